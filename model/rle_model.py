@@ -41,7 +41,7 @@ RESET_ERROR_WINDOW = 64
 
 # A map that ended this close before a main reset may still have records in the
 # partitions' pipeline, so they may be lost with the reset.
-RESET_MAP_WINDOW = 4096
+RESET_MAP_WINDOW = 3000
 
 IDENTITY_MAP = tuple(range(16))
 
@@ -308,9 +308,10 @@ class Stimulus:
         if n > 0:
             self.items.append(("S", n, beat_tag(row, beat), data))
 
-    def rows(self, first_row, last_row, fails=None, group_map=IDENTITY_MAP, last_beat=15):
+    def rows(self, first_row, last_row, fails=None, group_map=IDENTITY_MAP, last_beat=15,
+             first_beat=0):
         """Rows first_row..last_row, one beat a cycle; fails maps a physical column to its
-        failing rows. The last row stops after last_beat."""
+        failing rows. The first row starts at first_beat and the last stops after last_beat."""
         by_row = {}
         for column, rows in (fails or {}).items():
             k, rest = divmod(column, COLUMNS_PER_PARTITION)
@@ -319,7 +320,7 @@ class Stimulus:
                 if first_row <= row <= last_row:
                     by_row.setdefault((row, beat), 0)
                     by_row[(row, beat)] |= 1 << (32 * k + bit)
-        row, beat = first_row, 0
+        row, beat = first_row, first_beat
         zeros = 0
         zero_start = None
         while (row, beat) <= (last_row, last_beat):
