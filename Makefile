@@ -1,0 +1,100 @@
+# Ornans-RLE build
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# Synthesis targets (synth-LEVEL) and the executables of the flow
+include $(ROOT)/tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+PYTHON ?= python3
+FLOW_THREADS ?= 4
+LEVELS = rle_part ornans_rle
+
+export TMPDIR = /tmp
+
+# Inputs and folders of each level
+netlist = $(or $(NETLIST_$(1)),$(ROOT)/build/synth/$(1)/$(1).v)
+sdc = $(or $(SDC_$(1)),$(ROOT)/constraints/$(1).sdc)
+work = $(ROOT)/build/flow/$(1)
+results = $(call work,$(1))/results/ihp-sg13g2/$(1)/base
+
+PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+PLAN_LEFS = $(PLATFORM_LEF)/sg13g2_stdcell.lef $(wildcard $(SRAM_LEF)/RM_IHPSG13_*P_*x*_c2_bm_bist.lef)
+PARTITION_LEF = $(call results,rle_part)/rle_part.lef
+
+# The flow's make, run from the level's own folder. It would copy the netlist again at every
+# call and so redo every stage: the copies are made here instead, and kept out of its view.
+orfs = $(MAKE) --no-print-directory -C $(call work,$(1)) \
+	-f $(FLOW_HOME)/Makefile -f $(ROOT)/flow/stages.mk \
+	DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(call work,$(1)) \
+	FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(FLOW_EXE) NUM_CORES=$(FLOW_THREADS) \
+	SYNTH_NETLIST_FILES=$(call netlist,$(1)) SDC_FILE=$(call sdc,$(1)) \
+	-o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
+
+flow-exe:
+	@test -x "$(FLOW_EXE)" || { echo "FLOW_EXE '$(FLOW_EXE)' is no executable: tools/tools.mk names the place-and-route executable"; exit 1; }
+
+.PHONY: flow-exe $(foreach l,$(LEVELS),inputs-$(l) floorplan-$(l) place-$(l) report-place-$(l) clean-flow-$(l)) \
+	ci-place check-floorplan-bad
+
+define level_rules
+$(call results,$(1))/1_2_yosys.v: $(call netlist,$(1))
+	mkdir -p $$(@D)
+	cp $$< $$@
+	rm -f $$(@D)/1_synth.odb
+
+$(call results,$(1))/1_2_yosys.sdc: $(call sdc,$(1))
+	mkdir -p $$(@D)
+	cp $$< $$@
+	rm -f $$(@D)/1_synth.odb
+
+inputs-$(1): flow-exe $(call results,$(1))/1_2_yosys.v $(call results,$(1))/1_2_yosys.sdc $(call work,$(1))/plan/floorplan.mk
+
+floorplan-$(1): inputs-$(1)
+	$(call orfs,$(1)) floorplan
+
+place-$(1): inputs-$(1)
+	$(call orfs,$(1)) place
+	PLACED_NETLIST=$(call work,$(1))/placed.v $(call orfs,$(1)) run \
+		RUN_SCRIPT=$(ROOT)/flow/scripts/write_placed.tcl RUN_LOG_NAME_STEM=write_placed
+
+report-place-$(1): place-$(1)
+	$(call orfs,$(1)) run RUN_SCRIPT=$(ROOT)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
+clean-flow-$(1):
+	rm -rf $(call work,$(1))
+endef
+$(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
+
+# Floorplan plans
+$(call work,rle_part)/plan/floorplan.mk: $(call netlist,rle_part) $(ROOT)/flow/floorplan.py
+	$(PYTHON) $(ROOT)/flow/floorplan.py --level rle_part --netlist $< \
+		$(foreach f,$(PLAN_LEFS),--lef $(f)) --out $(@D)
+
+$(call work,ornans_rle)/plan/floorplan.mk: $(call netlist,ornans_rle) $(ROOT)/flow/floorplan.py \
+		$(PARTITION_LEF) $(call work,rle_part)/plan/floorplan.txt
+	$(PYTHON) $(ROOT)/flow/floorplan.py --level ornans_rle --netlist $< \
+		$(foreach f,$(PLAN_LEFS) $(PARTITION_LEF),--lef $(f)) \
+		--partition-plan $(call work,rle_part)/plan/floorplan.txt --out $(@D)
+
+# CI: the partition through global placement, its checks, and the DEF for the early sign-off
+CI_DEF = $(call work,rle_part)/rle_part.place.def
+check_floorplan = $(PYTHON) $(ROOT)/scripts/check_floorplan.py --def $(1) \
+	--plan $(call work,rle_part)/plan/floorplan.tcl --config $(ROOT)/flow/rle_part/config.mk \
+	--limits $(ROOT)/signoff/rle_part.limits.toml --chains $(call results,rle_part)/scan_chains.txt \
+	$(foreach f,$(PLAN_LEFS),--lef $(f))
+
+ci-place: inputs-rle_part
+	@start=$$(date +%s); \
+	$(call orfs,rle_part) $(call results,rle_part)/3_3_place_gp.odb && \
+	CI_DEF=$(CI_DEF) $(call orfs,rle_part) run RUN_SCRIPT=$(ROOT)/flow/scripts/ci_checks.tcl \
+		RUN_LOG_NAME_STEM=ci_checks && \
+	$(call check_floorplan,$(CI_DEF)); \
+	status=$$?; echo "ci-place: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+
+# The floorplan check on a copy of the CI layout with the west bank mirrored, which must fail
+check-floorplan-bad: $(CI_DEF)
+	sed -E '0,/RM_IHPSG13_1P_512x32/s/\) N ;/) FS ;/' $(CI_DEF) > $(call work,rle_part)/bad_mirrored_bank.def
+	! $(call check_floorplan,$(call work,rle_part)/bad_mirrored_bank.def)
