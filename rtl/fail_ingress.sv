@@ -40,11 +40,11 @@ module fail_ingress (
     localparam logic [10:0] MIN_GAP = 11'd1100;
     localparam logic [1:0]  KIND_ERROR = 2'b11;
 
-    localparam logic [3:0] CODE_SEQUENCE = 4'd1;
-    localparam logic [3:0] CODE_OUTSIDE = 4'd2;
-    localparam logic [3:0] CODE_EARLY = 4'd3;
-    localparam logic [3:0] CODE_INSIDE = 4'd4;
-    localparam logic [3:0] CODE_SELECT = 4'd5;
+    localparam logic [2:0] CODE_SEQUENCE = 3'd1;
+    localparam logic [2:0] CODE_OUTSIDE = 3'd2;
+    localparam logic [2:0] CODE_EARLY = 3'd3;
+    localparam logic [2:0] CODE_INSIDE = 3'd4;
+    localparam logic [2:0] CODE_SELECT = 3'd5;
 
     // I0 sample registers
     logic         sample_valid_q;
@@ -209,7 +209,7 @@ module fail_ingress (
     logic       error_early;
     logic       error_inside;
     logic       error_event;
-    logic [3:0] error_code;
+    logic [2:0] error_code;
     logic [7:0] error_map;
 
     assign error_sequence = is_beat & in_map & ~beat_expected;
@@ -239,7 +239,7 @@ module fail_ingress (
     logic        count_enable;
     logic        hold_fields_clk;
     logic        hold_count_clk;
-    logic [3:0]  hold_code_q;
+    logic [2:0]  hold_code_q;
     logic [19:0] hold_row_q;
     logic [3:0]  hold_beat_q;
     logic [7:0]  hold_map_q;
@@ -292,7 +292,7 @@ module fail_ingress (
     logic        send_clk;
     logic        send_valid_q;
     logic [7:0]  send_map_q;
-    logic [3:0]  send_code_q;
+    logic [2:0]  send_code_q;
     logic [19:0] send_row_q;
     logic [3:0]  send_beat_q;
     logic [15:0] send_total_q;
@@ -322,7 +322,7 @@ module fail_ingress (
 
     assign error_pending = hold_valid_q;
     assign error_valid = send_valid_q;
-    assign error_record = {KIND_ERROR, send_map_q, send_code_q, send_row_q, send_beat_q, 8'd0, send_total_q};
+    assign error_record = {KIND_ERROR, send_map_q, 1'b0, send_code_q, send_row_q, send_beat_q, 8'd0, send_total_q};
 
     // the arbiter grants only a waiting record
     assert property (@(posedge clk) disable iff (!rst_n) !grant_q || hold_valid_q);
