@@ -182,8 +182,9 @@ module record_fifo_read (
         .gated_clk(link_clk)
     );
 
+    // The data choice leaves out link_ready, which then only reaches the clock gate's enable.
     always_ff @(posedge link_clk) begin
-        link_data_q <= from_buffer ? buffer_data[head_q] : sram_read_data;
+        link_data_q <= buffer_empty ? sram_read_data : buffer_data[head_q];
     end
 
     assign link_valid = link_valid_q;
