@@ -325,6 +325,6 @@ module fail_ingress (
     assign error_record = {KIND_ERROR, send_map_q, 1'b0, send_code_q, send_row_q, send_beat_q, 8'd0, send_total_q};
 
     // the arbiter grants only a waiting record
-    assert property (@(posedge clk) disable iff (!rst_n) !grant_q || hold_valid_q);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !grant_q || hold_valid_q);
 
 endmodule

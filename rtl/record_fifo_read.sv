@@ -191,7 +191,7 @@ module record_fifo_read (
     assign link_data = link_data_q;
 
     // the credits bound the buffer
-    assert property (@(posedge rec_clk) disable iff (!rst_n) !push || (count_q < ($clog2(BUFFER_DEPTH)+1)'(BUFFER_DEPTH)));
-    assert property (@(posedge rec_clk) disable iff (!rst_n) owned_q <= 3'(PREFETCH_DEPTH));
+    assert property (@(posedge rec_clk) disable iff (rst_n !== 1'b1) !push || (count_q < ($clog2(BUFFER_DEPTH)+1)'(BUFFER_DEPTH)));
+    assert property (@(posedge rec_clk) disable iff (rst_n !== 1'b1) owned_q <= 3'(PREFETCH_DEPTH));
 
 endmodule

@@ -75,6 +75,6 @@ module record_fifo_write (
     assign stop = stop_q;
 
     // never written while full
-    assert property (@(posedge clk) disable iff (!rst_n) !write_valid || (9'(write_pointer_q - read_pointer_sync) < FULL_LEVEL));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !write_valid || (9'(write_pointer_q - read_pointer_sync) < FULL_LEVEL));
 
 endmodule
