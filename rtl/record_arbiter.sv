@@ -36,6 +36,10 @@ module record_arbiter (
     // grants not yet seen in the FIFO level, which follows the landing and FIFO write registers
     localparam int FIFO_WINDOW = GRANT_TO_RECORD + 3;
 
+    // counter widths, enough for GRANT_TO_RECORD and GRANT_TO_LEVEL up to 6
+    localparam int RUN_COUNT_WIDTH = 3;
+    localparam int FIFO_COUNT_WIDTH = 4;
+
     localparam logic [9:0] FIFO_ENTRIES = 10'd256;
 
     // landing registers
@@ -76,24 +80,24 @@ module record_arbiter (
     logic [3:0][GRANT_TO_LEVEL-1:0] overflow_history_q;
     logic [GRANT_TO_LEVEL-1:0]      error_history_q;
     logic [FIFO_WINDOW-1:0]         fifo_flight_q;
-    logic [3:0][1:0]                run_in_flight;
+    logic [3:0][RUN_COUNT_WIDTH-1:0] run_in_flight;
     logic [3:0]                     overflow_in_flight;
     logic                           error_in_flight;
-    logic [2:0]                     fifo_in_flight;
+    logic [FIFO_COUNT_WIDTH-1:0]    fifo_in_flight;
 
     // A landed level or flag misses the grant register and GRANT_TO_LEVEL older grants.
     always_comb begin
         for (int k = 0; k < 4; k++) begin
-            run_in_flight[k] = 2'(record_grant_q[k]);
+            run_in_flight[k] = RUN_COUNT_WIDTH'(record_grant_q[k]);
             for (int j = 0; j < GRANT_TO_LEVEL; j++) begin
-                run_in_flight[k] = run_in_flight[k] + 2'(run_history_q[k][j]);
+                run_in_flight[k] = run_in_flight[k] + RUN_COUNT_WIDTH'(run_history_q[k][j]);
             end
             overflow_in_flight[k] = record_grant_overflow_q[k] | (overflow_history_q[k] != '0);
         end
         error_in_flight = error_grant_q | (error_history_q != '0);
         fifo_in_flight = '0;
         for (int j = 0; j < FIFO_WINDOW; j++) begin
-            fifo_in_flight = fifo_in_flight + 3'(fifo_flight_q[j]);
+            fifo_in_flight = fifo_in_flight + FIFO_COUNT_WIDTH'(fifo_flight_q[j]);
         end
     end
 

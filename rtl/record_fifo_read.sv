@@ -28,7 +28,8 @@ module record_fifo_read (
     // address flop, the macro and its output flop, and the record then enters the link register. Five
     // records in hand keep the link busy; one sits in the link register and up to four in the buffer.
     localparam int PREFETCH_DEPTH = 5;
-    localparam int BUFFER_DEPTH = 4;
+    localparam int BUFFER_POINTER_WIDTH = 2;
+    localparam int BUFFER_DEPTH = 2 ** BUFFER_POINTER_WIDTH;
 
     function automatic logic [8:0] gray_to_binary(input logic [8:0] gray);
         logic [8:0] binary;
@@ -117,9 +118,9 @@ module record_fifo_read (
     logic                               from_buffer;
     logic                               bypass;
     logic                               push;
-    logic [$clog2(BUFFER_DEPTH)-1:0]    head_q;
-    logic [$clog2(BUFFER_DEPTH)-1:0]    tail_q;
-    logic [$clog2(BUFFER_DEPTH):0]      count_q;
+    logic [BUFFER_POINTER_WIDTH-1:0]    head_q;
+    logic [BUFFER_POINTER_WIDTH-1:0]    tail_q;
+    logic [BUFFER_POINTER_WIDTH:0]      count_q;
     logic [BUFFER_DEPTH-1:0]            buffer_clk;
     wire  [BUFFER_DEPTH-1:0][63:0]      buffer_data;
 
@@ -142,7 +143,7 @@ module record_fifo_read (
             if (push) begin
                 tail_q <= tail_q + 1'b1;
             end
-            count_q <= count_q + ($clog2(BUFFER_DEPTH)+1)'(push) - ($clog2(BUFFER_DEPTH)+1)'(from_buffer);
+            count_q <= count_q + (BUFFER_POINTER_WIDTH+1)'(push) - (BUFFER_POINTER_WIDTH+1)'(from_buffer);
         end
     end
 
@@ -191,7 +192,7 @@ module record_fifo_read (
     assign link_data = link_data_q;
 
     // the credits bound the buffer
-    assert property (@(posedge rec_clk) disable iff (rst_n !== 1'b1) !push || (count_q < ($clog2(BUFFER_DEPTH)+1)'(BUFFER_DEPTH)));
+    assert property (@(posedge rec_clk) disable iff (rst_n !== 1'b1) !push || (count_q < (BUFFER_POINTER_WIDTH+1)'(BUFFER_DEPTH)));
     assert property (@(posedge rec_clk) disable iff (rst_n !== 1'b1) owned_q <= 3'(PREFETCH_DEPTH));
 
 endmodule
