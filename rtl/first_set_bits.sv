@@ -1,6 +1,6 @@
 // Positions of the lowest set bits of a 32-bit word and their saturated number.
-// We merge pairs of blocks in a tree of five levels, so the depth grows with the log of the width:
-// a merged block keeps the low block's positions first and fills the rest from the high block.
+// We merge pairs of blocks in a tree of five levels, so the depth grows with the log of the width.
+// A merged block keeps the low block's positions first and fills the rest from the high block.
 
 module first_set_bits #(
     parameter int COUNT = 2,

@@ -1,9 +1,8 @@
-// Column run engine. One band column enters E0 per cycle with its band descriptor, and the column's
-// open-run record {open, start, last} is read from the record macros at E0 and arrives at E3.
-// Meanwhile E0 to E2 find the run starts and ends that the column gives on its own. E3 joins the
-// carried run, which either merges with the first fail group or closes by itself, and counts the
-// closed runs. E4 picks the run records or one dense record and the record to keep, and E5 writes
-// it back and hands the records to the queue.
+// Column run engine. One band column enters E0 per cycle, and while its open-run record
+// {open, start, last} is read from the record macros, E0 to E2 find the run starts and ends that
+// the column gives on its own. E3 joins the carried run, which either merges with the first fail
+// group or closes by itself, and counts the closed runs. E4 picks the run records or one dense
+// record and the record to keep, and E5 writes it back and hands the records to the queue.
 
 module run_engine #(
     parameter int RUNS_PER_BAND = 2
