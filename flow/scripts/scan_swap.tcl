@@ -64,3 +64,7 @@ if { $plain != {} } {
   utl::error FLW 11 "[llength $plain] flops kept their plain master"
 }
 puts "Scan swap: $swapped flops now scan flops, enable on [$scan_enable getName]"
+
+# Exceptions that named a swapped flop went with it: read the stage's constraints again, so
+# that they bind to the scan flops of the same names.
+read_sdc $::env(RESULTS_DIR)/1_synth.sdc
