@@ -18,9 +18,14 @@ PARTITION_ASPECT = 1370.0 / 940.0
 MARGIN_X = 10 * SITE_WIDTH
 MARGIN_Y = 1 * ROW_HEIGHT
 
-# Keep-out around every macro, for cells, in rows and sites
-HALO_X = 24 * SITE_WIDTH
-HALO_Y = 3 * ROW_HEIGHT
+# Keep-out around every macro, for cells, in sites and rows. The top's is narrow, so that the
+# 30 um channels between partitions keep rows for the repeaters of the nets that cross them.
+HALO = {
+    "rle_part": (24 * SITE_WIDTH, 3 * ROW_HEIGHT),
+    "ornans_rle": (6 * SITE_WIDTH, 2 * ROW_HEIGHT),
+}
+HALO_X, HALO_Y = HALO["rle_part"]
+TOP_HALO_X, TOP_HALO_Y = HALO["ornans_rle"]
 
 # Rows between the 512 x 32 record macro and the 512 x 16 one above it, where the run engine sits
 ENGINE_ROWS = 30
@@ -43,6 +48,9 @@ NORTH_STRIP = 170.0
 SOUTH_STRIP = 250.0
 CHANNEL = 30.0
 TOP_MARGIN = 20.0
+FIFO_CHANNEL = 90.0
+LANDING_HEIGHT = 40.0
+REGION_DENSITY = 0.5
 
 
 def snap(value, grid):
@@ -69,10 +77,17 @@ def read_instances(netlist, module):
     body = re.search(r"^\s*module\s+%s\b(.*?)^\s*endmodule" % re.escape(module), text, re.S | re.M)
     if not body:
         sys.exit("floorplan: module %s not found in %s" % (module, netlist))
-    counts = {}
-    for master in re.findall(r"^\s*(\\?[A-Za-z_][\w$]*)\s+\\?\S+\s*\(", body.group(1), re.M):
-        if master in ("input", "output", "inout", "wire", "assign", "module", "reg"):
+    instances = []
+    for master, name in re.findall(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", body.group(1), re.M):
+        if master in ("input", "output", "inout", "wire", "assign", "module", "reg", "logic"):
             continue
+        instances.append((master, name.lstrip("\\")))
+    return instances
+
+
+def count_masters(instances):
+    counts = {}
+    for master, _ in instances:
         counts[master] = counts.get(master, 0) + 1
     return counts
 
@@ -129,56 +144,129 @@ def partition_plan(cells, scan, macros, sizes):
          "record_grant record_grant_overflow stop record_valid record_overflow record_level record_data"),
         ("south", "Metal4", south_split, south[1], "scan_en scan_in scan_out"),
     ]
-    return die, core, macros_placed, pins
+    pin_spans = [
+        ("feed_begin_um", channel[0]), ("feed_end_um", channel[1]),
+        ("record_begin_um", south[0]), ("record_end_um", south_split),
+        ("scan_begin_um", south_split), ("scan_end_um", south[1]),
+    ]
+    return die, core, macros_placed, pins, pin_spans
 
 
-def top_plan(sizes, macro_count, part_width, part_height):
+def member_of(name, spec):
+    """A register of the netlist belongs to spec (prefix, or prefix with a bit range)."""
+    prefix = spec[0]
+    if not name.startswith(prefix):
+        return False
+    rest = name[len(prefix):]
+    if len(spec) == 1:
+        return rest == "" or rest[0] in ".[$"
+    bit = re.match(r"\[(\d+)\]", rest)
+    return bool(bit) and spec[1] <= int(bit.group(1)) <= spec[2]
+
+
+def region_box(instances, sizes, specs, centre_x, y0, y1, density):
+    area = 0.0
+    for master, name in instances:
+        if master in SCAN_TWIN and any(member_of(name, spec) for spec in specs):
+            width, height = sizes[SCAN_TWIN[master]]
+            area += width * height
+    if area == 0.0:
+        sys.exit("floorplan: no register matches %s" % (specs,))
+    width = snap_up(max(40.0, area / (density * (y1 - y0))), SITE_WIDTH)
+    return (snap(centre_x - width / 2, SITE_WIDTH), y0, snap(centre_x + width / 2, SITE_WIDTH), y1)
+
+
+def top_plan(sizes, instances, part_width, part_height, part_pins):
     fifo_width, fifo_height = sizes[FIFO]
-    core_width = snap_up(4 * part_width + 3 * CHANNEL, SITE_WIDTH)
+    channel = math.floor(CHANNEL / SITE_WIDTH) * SITE_WIDTH
+    core_width = snap_up(4 * part_width + 3 * channel, SITE_WIDTH)
     core_height = snap_up(NORTH_STRIP + part_height + SOUTH_STRIP, ROW_HEIGHT)
     margin_x = snap(TOP_MARGIN, SITE_WIDTH)
     margin_y = snap(TOP_MARGIN, ROW_HEIGHT)
-    core = (margin_x, margin_y, margin_x + core_width, margin_y + core_height)
+    core = (margin_x, margin_y, round(margin_x + core_width, 4), round(margin_y + core_height, 4))
     die = (0.0, 0.0, round(core[2] + margin_x, 4), round(core[3] + margin_y, 4))
+    centre = snap((core[0] + core[2]) / 2, SITE_WIDTH)
 
-    # Partitions in a row, each on the row grid, channels no wider than CHANNEL
-    part_y = snap_up(core[1] + SOUTH_STRIP, ROW_HEIGHT)
-    pitch = part_width + CHANNEL
-    macros_placed = []
-    for index in range(4):
-        x = snap(core[0] + index * pitch, SITE_WIDTH)
-        macros_placed.append(("rle_part", index, x, part_y, "R0"))
+    # Partitions in a row, west to east, channels no wider than CHANNEL
+    part_y = round(core[1] + snap_up(SOUTH_STRIP, ROW_HEIGHT), 4)
+    part_top = part_y + part_height
+    part_x = [round(core[0] + index * (part_width + channel), 4) for index in range(4)]
+    macros_placed = [("rle_part", index, part_x[index], part_y, "R0") for index in range(4)]
 
-    # FIFO macros side by side at the south strip's centre, pins up to the arbiter
-    centre = (core[0] + core[2]) / 2
-    fifo_gap = 4 * HALO_X
-    fifo_y = core[1]
-    macros_placed.append((FIFO, 0, snap(centre - fifo_gap / 2 - fifo_width, SITE_WIDTH), fifo_y, "R0"))
-    macros_placed.append((FIFO, 1, snap(centre + fifo_gap / 2, SITE_WIDTH), fifo_y, "R0"))
+    # FIFO macros at the south strip's centre, mirrored so that their pins face the arbiter,
+    # with the link pins between them
+    fifo_gap = snap(FIFO_CHANNEL, SITE_WIDTH)
+    fifo_west = snap(centre - fifo_gap / 2 - fifo_width, SITE_WIDTH)
+    fifo_east = snap(centre + fifo_gap / 2, SITE_WIDTH)
+    macros_placed.append((FIFO, 0, fifo_west, core[1], "MX"))
+    macros_placed.append((FIFO, 1, fifo_east, core[1], "MX"))
 
-    third = core_width / 8
-    pins = [
-        ("north", "Metal4", centre - third, centre + third, "clk rst_n fail_valid fail_tag fail_data"),
-        ("west", "Metal3", core[1] + SOUTH_STRIP + part_height, core[3], "exp_in"),
-        ("east", "Metal3", core[1] + SOUTH_STRIP + part_height, core[3], "exp_out"),
-        ("south", "Metal4", centre - third / 2, centre + third / 2,
-         "rec_clk rec_rst_n link_valid link_ready link_data"),
-        ("south", "Metal4", centre + third / 2 + 20, centre + third,
-         "scan_en test_mode scan_in scan_out"),
+    # Register regions: pass-through stations at a quarter and three quarters of the width,
+    # ingress and main reset synchronizer at the centre and a feed station over each
+    # partition's feed pins in the north strip; the record side's reset synchronizers between
+    # the FIFO macros, landing registers under each partition's record pins and the arbiter
+    # above the FIFO in the south strip
+    north = (part_top + 2 * TOP_HALO_Y, core[3] - ROW_HEIGHT)
+    landing = (part_y - TOP_HALO_Y - LANDING_HEIGHT, part_y - TOP_HALO_Y)
+    arbiter = (core[1] + fifo_height + 2 * TOP_HALO_Y, landing[0] - ROW_HEIGHT)
+    feed_centre = (part_pins["feed_begin_um"] + part_pins["feed_end_um"]) / 2
+    record_centre = (part_pins["record_begin_um"] + part_pins["record_end_um"]) / 2
+    regions = [
+        ("exp_station_a", die[2] / 4, north, [("u_exp_station_a",)]),
+        ("exp_station_b", 3 * die[2] / 4, north, [("u_exp_station_b",)]),
+        ("ingress", centre, north, [("u_fail_ingress",), ("u_reset_main",)]),
+        ("resets", centre, (core[1] + TOP_HALO_Y, core[1] + fifo_height),
+         [("u_reset_record",), ("u_reset_main_por",), ("u_reset_record_por",)]),
     ]
-    return die, core, macros_placed, pins
+    for index in range(4):
+        regions.append(("feed_station%d" % index, part_x[index] + feed_centre, north,
+                        [("u_feed_station%d" % index,)]))
+    for index in range(4):
+        regions.append(("landing%d" % index, part_x[index] + record_centre, landing, [
+            ("u_record_arbiter.landing_data_q", 62 * index, 62 * index + 61),
+            ("u_record_arbiter.landing_level_q", 5 * index, 5 * index + 4),
+            ("u_record_arbiter.landing_valid_q", index, index),
+            ("u_record_arbiter.landing_overflow_q", index, index),
+        ]))
+    regions.append(("arbiter", centre, arbiter, [("u_record_arbiter",)]))
+    placed_regions = []
+    for name, centre_x, (y0, y1), specs in regions:
+        box = region_box(instances, sizes, specs, centre_x, snap(y0, ROW_HEIGHT / 2), snap(y1, ROW_HEIGHT / 2),
+                         REGION_DENSITY)
+        placed_regions.append((name, box, specs))
+
+    # Pins: fail stream, clock, reset and test mode at the north centre, the pass-through bus on
+    # the north strip's height, link, record clock and reset between the FIFO macros, each
+    # partition's scan ports under its own scan pins, the top's chains and scan enable east of
+    # the FIFO
+    span = core_width / 8
+    pins = [
+        ("north", "Metal4", centre - span, centre + span, "clk rst_n test_mode fail_valid fail_tag fail_data"),
+        ("west", "Metal3", north[0], north[1], "exp_in"),
+        ("east", "Metal3", north[0], north[1], "exp_out"),
+        ("south", "Metal4", fifo_west + fifo_width + TOP_HALO_X, fifo_east - TOP_HALO_X,
+         "rec_clk rec_rst_n link_valid link_ready link_data"),
+    ]
+    for index in range(4):
+        pins.append(("south", "Metal4", part_x[index] + part_pins["scan_begin_um"],
+                     part_x[index] + part_pins["scan_end_um"],
+                     "scan_in[%d:%d] scan_out[%d:%d]" % (8 * index, 8 * index + 7, 8 * index, 8 * index + 7)))
+    pins.append(("south", "Metal4", fifo_east + fifo_width + 4 * TOP_HALO_X, fifo_east + fifo_width + 4 * TOP_HALO_X + 60,
+                 "scan_en scan_in[32:37] scan_out[32:37]"))
+    return die, core, macros_placed, pins, placed_regions
 
 
-def write_plan(out_dir, level, die, core, macros_placed, pins, figures):
+def write_plan(out_dir, level, die, core, macros_placed, pins, regions, figures):
     os.makedirs(out_dir, exist_ok=True)
     with open(os.path.join(out_dir, "floorplan.mk"), "w") as mk:
         mk.write("# written by flow/floorplan.py from the synthesized netlist\n")
         mk.write("export DIE_AREA = %g %g %g %g\n" % die)
         mk.write("export CORE_AREA = %g %g %g %g\n" % core)
+        mk.write("export MACRO_PLACE_HALO = %g %g\n" % HALO[level])
     with open(os.path.join(out_dir, "floorplan.tcl"), "w") as tcl:
         tcl.write("# written by flow/floorplan.py from the synthesized netlist\n")
         tcl.write("set ::floorplan_level %s\n" % level)
-        tcl.write("set ::floorplan_halo {%g %g}\n" % (HALO_X, HALO_Y))
+        tcl.write("set ::floorplan_halo {%g %g}\n" % HALO[level])
         tcl.write("set ::floorplan_macros {\n")
         for master, index, x, y, orient in macros_placed:
             tcl.write("  {%s %d %g %g %s}\n" % (master, index, x, y, orient))
@@ -186,6 +274,11 @@ def write_plan(out_dir, level, die, core, macros_placed, pins, figures):
         tcl.write("set ::floorplan_pins {\n")
         for edge, layer, begin, end, ports in pins:
             tcl.write("  {%s %s %g %g {%s}}\n" % (edge, layer, begin, end, ports))
+        tcl.write("}\n")
+        tcl.write("set ::floorplan_regions {\n")
+        for name, box, specs in regions:
+            members = " ".join("{%s}" % " ".join(str(v) for v in spec) for spec in specs)
+            tcl.write("  {%s {%g %g %g %g} {%s}}\n" % ((name,) + tuple(box) + (members,)))
         tcl.write("}\n")
     with open(os.path.join(out_dir, "floorplan.txt"), "w") as txt:
         for key, value in figures:
@@ -202,18 +295,23 @@ def main():
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
-    counts = read_instances(args.netlist, args.level)
-    cells, scan, macros, macro_count = netlist_area(counts, sizes)
+    instances = read_instances(args.netlist, args.level)
+    cells, scan, macros, macro_count = netlist_area(count_masters(instances), sizes)
 
     if args.level == "rle_part":
-        die, core, macros_placed, pins = partition_plan(cells, scan, macros, sizes)
-        for master, count in ((BANK, 2), (RECORD_WIDE, 1), (RECORD_NARROW, 1)):
-            if macro_count.get(master) != count:
-                sys.exit("floorplan: expected %d x %s, netlist has %s" % (count, master, macro_count.get(master)))
+        die, core, macros_placed, pins, pin_spans = partition_plan(cells, scan, macros, sizes)
+        regions = []
+        expected = ((BANK, 2), (RECORD_WIDE, 1), (RECORD_NARROW, 1))
     else:
         part = dict(line.split() for line in open(args.partition_plan))
-        die_width, die_height = float(part["die_width_um"]), float(part["die_height_um"])
-        die, core, macros_placed, pins = top_plan(sizes, macro_count, die_width, die_height)
+        part_pins = {key: float(value) for key, value in part.items() if key.endswith("_begin_um") or key.endswith("_end_um")}
+        die, core, macros_placed, pins, regions = top_plan(
+            sizes, instances, float(part["die_width_um"]), float(part["die_height_um"]), part_pins)
+        pin_spans = []
+        expected = (("rle_part", 4), (FIFO, 2))
+    for master, count in expected:
+        if macro_count.get(master) != count:
+            sys.exit("floorplan: expected %d x %s, netlist has %s" % (count, master, macro_count.get(master)))
 
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     figures = [
@@ -226,8 +324,8 @@ def main():
         ("die_width_um", "%.2f" % (die[2] - die[0])),
         ("die_height_um", "%.2f" % (die[3] - die[1])),
         ("utilization_pct", "%.1f" % (100 * (cells + scan + macros) / core_area)),
-    ]
-    write_plan(args.out, args.level, die, core, macros_placed, pins, figures)
+    ] + [(key, "%.2f" % value) for key, value in pin_spans]
+    write_plan(args.out, args.level, die, core, macros_placed, pins, regions, figures)
     for key, value in figures:
         print("%s %s" % (key, value))
 

@@ -20,7 +20,6 @@ export CORNERS = slow fast
 export FLOORPLAN_PLAN = $(WORK_HOME)/plan/floorplan.tcl
 include $(WORK_HOME)/plan/floorplan.mk
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
-export MACRO_PLACE_HALO = 11.52 11.34
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/rows.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
