@@ -21,7 +21,7 @@ results = $(call work,$(1))/results/ihp-sg13g2/$(1)/base
 
 PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
-PLAN_LEFS = $(PLATFORM_LEF)/sg13g2_stdcell.lef $(wildcard $(SRAM_LEF)/RM_IHPSG13_*P_*x*_c2_bm_bist.lef)
+PLAN_LEFS = $(PLATFORM_LEF)/sg13g2_stdcell.lef $(foreach m,1P_512x32 2P_512x32 2P_512x16 2P_256x32,$(SRAM_LEF)/RM_IHPSG13_$(m)_c2_bm_bist.lef)
 PARTITION_LEF = $(call results,rle_part)/rle_part.lef
 
 # The flow's make, run from the level's own folder. It would copy the netlist again at every
@@ -33,10 +33,16 @@ orfs = $(MAKE) --no-print-directory -C $(call work,$(1)) \
 	SYNTH_NETLIST_FILES=$(call netlist,$(1)) SDC_FILE=$(call sdc,$(1)) \
 	-o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
 
+# Floorplan check of a placed DEF: DEF, level, options
+check_floorplan = $(PYTHON) $(ROOT)/scripts/check_floorplan.py --def $(1) \
+	--plan $(call work,$(2))/plan/floorplan.tcl --config $(ROOT)/flow/$(2)/config.mk \
+	--limits $(ROOT)/signoff/$(2).limits.toml --chains $(call results,$(2))/scan_chains.txt \
+	$(foreach f,$(PLAN_LEFS) $(if $(filter ornans_rle,$(2)),$(PARTITION_LEF)),--lef $(f)) $(3)
+
 flow-exe:
 	@test -x "$(FLOW_EXE)" || { echo "FLOW_EXE '$(FLOW_EXE)' is no executable: tools/tools.mk names the place-and-route executable"; exit 1; }
 
-.PHONY: flow-exe $(foreach l,$(LEVELS),inputs-$(l) floorplan-$(l) place-$(l) report-place-$(l) clean-flow-$(l)) \
+.PHONY: flow-exe $(foreach l,$(LEVELS),inputs-$(l) floorplan-$(l) place-$(l) report-place-$(l) check-floorplan-$(l) clean-flow-$(l)) abstract-rle_part \
 	ci-place check-floorplan-bad
 
 define level_rules
@@ -60,6 +66,11 @@ place-$(1): inputs-$(1)
 	PLACED_NETLIST=$(call work,$(1))/placed.v $(call orfs,$(1)) run \
 		RUN_SCRIPT=$(ROOT)/flow/scripts/write_placed.tcl RUN_LOG_NAME_STEM=write_placed
 
+check-floorplan-$(1): place-$(1)
+	LAYOUT_DEF=$(call work,$(1))/$(1).place.def $(call orfs,$(1)) run \
+		RUN_SCRIPT=$(ROOT)/flow/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def
+	$(call check_floorplan,$(call work,$(1))/$(1).place.def,$(1),--legal)
+
 report-place-$(1): place-$(1)
 	$(call orfs,$(1)) run RUN_SCRIPT=$(ROOT)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place
 
@@ -67,6 +78,22 @@ clean-flow-$(1):
 	rm -rf $(call work,$(1))
 endef
 $(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
+
+# Partition abstract for the top: its LEF and a timing model per corner, each corner in a
+# session of its own, from the partition's latest placement
+abstract-rle_part: place-rle_part
+	for corner in slow fast; do \
+		PORT_DRIVERS=0 $(call orfs,rle_part) run CORNERS=$$corner \
+			RUN_SCRIPT=$(ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	done
+
+$(PARTITION_LEF): $(call results,rle_part)/3_place.odb
+	$(MAKE) abstract-rle_part
+
+$(call results,rle_part)/3_place.odb:
+	$(MAKE) place-rle_part
+
+inputs-ornans_rle: $(PARTITION_LEF)
 
 # Floorplan plans
 $(call work,rle_part)/plan/floorplan.mk: $(call netlist,rle_part) $(ROOT)/flow/floorplan.py
@@ -81,20 +108,15 @@ $(call work,ornans_rle)/plan/floorplan.mk: $(call netlist,ornans_rle) $(ROOT)/fl
 
 # CI: the partition through global placement, its checks, and the DEF for the early sign-off
 CI_DEF = $(call work,rle_part)/rle_part.place.def
-check_floorplan = $(PYTHON) $(ROOT)/scripts/check_floorplan.py --def $(1) \
-	--plan $(call work,rle_part)/plan/floorplan.tcl --config $(ROOT)/flow/rle_part/config.mk \
-	--limits $(ROOT)/signoff/rle_part.limits.toml --chains $(call results,rle_part)/scan_chains.txt \
-	$(foreach f,$(PLAN_LEFS),--lef $(f))
-
 ci-place: inputs-rle_part
 	@start=$$(date +%s); \
 	$(call orfs,rle_part) $(call results,rle_part)/3_3_place_gp.odb && \
 	CI_DEF=$(CI_DEF) $(call orfs,rle_part) run RUN_SCRIPT=$(ROOT)/flow/scripts/ci_checks.tcl \
 		RUN_LOG_NAME_STEM=ci_checks && \
-	$(call check_floorplan,$(CI_DEF)); \
+	$(call check_floorplan,$(CI_DEF),rle_part); \
 	status=$$?; echo "ci-place: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
 
 # The floorplan check on a copy of the CI layout with the west bank mirrored, which must fail
 check-floorplan-bad: $(CI_DEF)
 	sed -E '0,/RM_IHPSG13_1P_512x32/s/\) N ;/) FS ;/' $(CI_DEF) > $(call work,rle_part)/bad_mirrored_bank.def
-	! $(call check_floorplan,$(call work,rle_part)/bad_mirrored_bank.def)
+	! $(call check_floorplan,$(call work,rle_part)/bad_mirrored_bank.def,rle_part)

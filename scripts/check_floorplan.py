@@ -9,6 +9,10 @@ import tomllib
 UTILIZATION_TARGET = 52.0
 UTILIZATION_TOLERANCE = 4.0
 
+# Top level: channels between partitions and the die's shape
+CHANNEL_MAX = 30.0
+ASPECT_RANGE = (1.8, 2.4)
+
 # Depth in front of an SRAM's pin edge that must stay free of other macros and inside the core
 PIN_EDGE_CLEARANCE = 20.0
 
@@ -110,6 +114,7 @@ class Def:
 def read_plan(path):
     text = open(path).read()
     plan = {}
+    plan["level"] = re.search(r"floorplan_level\s+(\S+)", text).group(1)
     plan["halo"] = [float(v) for v in re.search(r"floorplan_halo\s+\{([^}]*)\}", text).group(1).split()]
     macros = re.search(r"floorplan_macros\s+\{(.*?)\n\}", text, re.S).group(1)
     plan["macros"] = [line.strip().strip("{}").split() for line in macros.strip().splitlines()]
@@ -220,9 +225,25 @@ def main():
     utilization = 100.0 * (cell_area + macro_area) / core_area
     print("utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)"
           % (utilization, cell_area, macro_area, core_area))
-    if abs(utilization - UTILIZATION_TARGET) > UTILIZATION_TOLERANCE:
+    if plan["level"] == "rle_part" and abs(utilization - UTILIZATION_TARGET) > UTILIZATION_TOLERANCE:
         fail("utilization %.1f%% is more than %.0f points from %.0f%%"
              % (utilization, UTILIZATION_TOLERANCE, UTILIZATION_TARGET))
+    if plan["level"] == "ornans_rle":
+        aspect = (layout.die[2] - layout.die[0]) / (layout.die[3] - layout.die[1])
+        print("die %.1f x %.1f um, aspect %.2f" % (layout.die[2] - layout.die[0], layout.die[3] - layout.die[1], aspect))
+        if not ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1]:
+            fail("die aspect %.2f outside %.1f to %.1f" % (aspect, ASPECT_RANGE[0], ASPECT_RANGE[1]))
+        partitions = sorted((placed_box(lef, component), name) for name, component in layout.components.items()
+                            if component[0] == "rle_part")
+        if len(partitions) != 4:
+            fail("%d partitions, not 4" % len(partitions))
+        for (west, west_name), (east, east_name) in zip(partitions, partitions[1:]):
+            gap = east[0] - west[2]
+            print("channel %s to %s: %.2f um" % (west_name, east_name, gap))
+            if gap > CHANNEL_MAX + 0.001 or gap < 0:
+                fail("channel of %.2f um between %s and %s" % (gap, west_name, east_name))
+            if abs(east[1] - west[1]) > 0.001:
+                fail("partitions %s and %s are not in a row" % (west_name, east_name))
 
     # Macros: place and orientation of the plan, pin edges clear
     by_master = {}
@@ -308,10 +329,22 @@ def main():
         fail("%d cells inside macro halos in all" % intruders)
 
     # Pins on their edges, stretches and layers
+    def port_bits(port):
+        bus = re.match(r"^(\w+)\[(\d+):(\d+)\]$", port)
+        if bus:
+            base, low, high = bus.group(1), int(bus.group(2)), int(bus.group(3))
+        else:
+            base, low, high = port, None, None
+        bits = []
+        for name in layout.pins:
+            bit = re.match(r"^%s\[(\d+)\]$" % re.escape(base), name)
+            if name == base or (bit and (low is None or low <= int(bit.group(1)) <= high)):
+                bits.append(name)
+        return bits
+
     for edge, layer, begin, end, ports in plan["pins"]:
         for port in ports:
-            bits = [name for name in layout.pins
-                    if name == port or re.match(r"^%s\[\d+\]$" % re.escape(port), name)]
+            bits = port_bits(port)
             if not bits:
                 fail("port %s of the plan is not in the layout" % port)
             for bit in bits:
@@ -332,9 +365,9 @@ def main():
     in_plan = set()
     for _, _, _, _, ports in plan["pins"]:
         for port in ports:
-            in_plan.add(port)
+            in_plan.update(port_bits(port))
     for name in signal_pins:
-        if re.sub(r"\[\d+\]$", "", name) not in in_plan:
+        if name not in in_plan:
             fail("pin %s has no place in the plan" % name)
 
     # Routing layers
@@ -431,28 +464,46 @@ def check_chains(layout, lef, chain_setting, chains_file, fail):
             net = net_of.get((source, "A"))
         return False
 
+    def chain_loads(net, index):
+        """Scan inputs and the scan output behind a net, through the buffers that repair added."""
+        scan_loads, out_loads = [], []
+        pending = [net]
+        for _ in range(64):
+            if not pending:
+                break
+            current = pending.pop()
+            for instance, pin in loads.get(current, []):
+                if instance == "PIN":
+                    if pin == "scan_out[%d]" % index:
+                        out_loads.append(pin)
+                elif pin == "SCD":
+                    scan_loads.append(instance)
+                elif re.match(r"sg13g2_buf_", layout.components[instance][0]) and (instance, "X") in net_of:
+                    pending.append(net_of[(instance, "X")])
+        return scan_loads, out_loads
+
     flops = [name for name, component in layout.components.items()
              if component[0] in lef.directions and scan_flop(name)]
     if not flops:
         fail("no scan flops in the layout")
         return
     seen = set()
-    lengths = []
     for domain, indexes in domains.items():
+        lengths = []
         for index in indexes:
             port_in = "scan_in[%d]" % index
             net = net_of.get(("PIN", port_in))
             chain = []
             while net is not None:
-                nexts = [term for term in loads.get(net, []) if term[1] == "SCD"]
-                outs = [term for term in loads.get(net, []) if term == ("PIN", "scan_out[%d]" % index)]
-                if outs:
+                scan_loads, out_loads = chain_loads(net, index)
+                if out_loads:
                     break
-                if len(nexts) != 1:
-                    fail("chain %d breaks after %d flops (%d scan inputs on net %s)" % (index, len(chain), len(nexts), net))
+                if len(scan_loads) != 1:
+                    fail("chain %d breaks after %d flops (%d scan inputs behind net %s)"
+                         % (index, len(chain), len(scan_loads), net))
                     chain = None
                     break
-                flop = nexts[0][0]
+                flop = scan_loads[0]
                 if flop in seen:
                     fail("chain %d runs through %s twice" % (index, flop))
                     chain = None
@@ -475,11 +526,11 @@ def check_chains(layout, lef, chain_setting, chains_file, fail):
                 fail("chain %d ends on a synchronizer's first stage %s" % (index, chain[-1]))
             lengths.append(len(chain))
             print("chain %d (%s): %d flops" % (index, domain, len(chain)))
+        if lengths and min(lengths) < (1 - CHAIN_BALANCE) * max(lengths) - 1:
+            fail("chain lengths of %s, %d to %d, are not balanced" % (domain, min(lengths), max(lengths)))
     missing = [flop for flop in flops if flop not in seen]
     if missing:
         fail("%d scan flops on no chain (%s)" % (len(missing), missing[0]))
-    if lengths and min(lengths) < (1 - CHAIN_BALANCE) * max(lengths) - 1:
-        fail("chain lengths %d to %d are not balanced" % (min(lengths), max(lengths)))
     if chains_file:
         listed = sum(int(line.split()[3]) for line in open(chains_file) if line.startswith("chain "))
         if listed != len(seen):
