@@ -347,10 +347,10 @@ module run_engine #(
     assign merge_near = e3_any_fail & (e3_merge_floor <= {1'b0, carried_last[4:0]});
 
     // A carried run whose last fail lies further back than gap + 1 rows (the gap was lowered in the
-    // map) never meets the close condition, so it takes in the first fail group wherever it lies.
-    assign merge = open_in & e3_any_fail & (~near | merge_near);
-    assign virtual_end = open_in & near & ~merge_near;
-    assign open_at_end = e3_any_fail ? e3_tail_open : (open_in & ~near);
+    // map) can no longer be extended, so it closes at the band's first row.
+    assign merge = open_in & near & merge_near;
+    assign virtual_end = open_in & ~(near & merge_near);
+    assign open_at_end = e3_any_fail & e3_tail_open;
 
     assign band_closed = 3'(virtual_end) + 3'(e3_end_number);
     assign closed = band_closed + 3'(e3_last_of_map & open_at_end);
