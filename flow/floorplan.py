@@ -110,7 +110,29 @@ def netlist_area(counts, sizes):
     return cells, scan, macros, macro_count
 
 
-def partition_plan(cells, scan, macros, sizes):
+def pin_edge_regions(instances, sizes, macros_placed, halo):
+    """A region in front of each SRAM's pin edge for the registers of its wrapper."""
+    regions = []
+    for master, index, x, y, orient in macros_placed:
+        if not master.startswith("RM_IHPSG13"):
+            continue
+        names = sorted(name for m, name in instances if m == master)
+        if not names[index].endswith(".u_macro"):
+            continue
+        wrapper = names[index][:-len(".u_macro")]
+        width, height = sizes[master]
+        area = sum(sizes[SCAN_TWIN[m]][0] * sizes[SCAN_TWIN[m]][1]
+                   for m, name in instances if m in SCAN_TWIN and member_of(name, (wrapper,)))
+        depth = snap_up(max(2 * ROW_HEIGHT, area / (REGION_DENSITY * width)), ROW_HEIGHT)
+        if orient == "R0":
+            box = (x, round(y - halo[1] - depth, 4), round(x + width, 4), round(y - halo[1], 4))
+        else:
+            box = (x, round(y + height + halo[1], 4), round(x + width, 4), round(y + height + halo[1] + depth, 4))
+        regions.append(("sram_%s_%s_%d" % (master.split("_")[2], master.split("_")[3], index), box, [(wrapper,)]))
+    return regions
+
+
+def partition_plan(cells, scan, macros, sizes, instances):
     core_area = (cells + scan + macros) / UTILIZATION
     core_width = snap_up(math.sqrt(core_area / PARTITION_ASPECT), SITE_WIDTH)
     core_height = snap_up(core_area / core_width, ROW_HEIGHT)
@@ -149,7 +171,8 @@ def partition_plan(cells, scan, macros, sizes):
         ("record_begin_um", south[0]), ("record_end_um", south_split),
         ("scan_begin_um", south_split), ("scan_end_um", south[1]),
     ]
-    return die, core, macros_placed, pins, pin_spans
+    regions = pin_edge_regions(instances, sizes, macros_placed, HALO["rle_part"])
+    return die, core, macros_placed, pins, pin_spans, regions
 
 
 def member_of(name, spec):
@@ -229,7 +252,7 @@ def top_plan(sizes, instances, part_width, part_height, part_pins):
             ("u_record_arbiter.landing_overflow_q", index, index),
         ]))
     regions.append(("arbiter", centre, arbiter, [("u_record_arbiter",)]))
-    placed_regions = []
+    placed_regions = pin_edge_regions(instances, sizes, macros_placed, HALO["ornans_rle"])
     for name, centre_x, (y0, y1), specs in regions:
         box = region_box(instances, sizes, specs, centre_x, snap(y0, ROW_HEIGHT / 2), snap(y1, ROW_HEIGHT / 2),
                          REGION_DENSITY)
@@ -299,8 +322,7 @@ def main():
     cells, scan, macros, macro_count = netlist_area(count_masters(instances), sizes)
 
     if args.level == "rle_part":
-        die, core, macros_placed, pins, pin_spans = partition_plan(cells, scan, macros, sizes)
-        regions = []
+        die, core, macros_placed, pins, pin_spans, regions = partition_plan(cells, scan, macros, sizes, instances)
         expected = ((BANK, 2), (RECORD_WIDE, 1), (RECORD_NARROW, 1))
     else:
         part = dict(line.split() for line in open(args.partition_plan))
