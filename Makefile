@@ -14,8 +14,9 @@ LEVELS = rle_part ornans_rle
 export TMPDIR = /tmp
 
 # Inputs and folders of each level
-netlist = $(or $(NETLIST_$(1)),$(ROOT)/build/synth/$(1)/$(1).v)
-sdc = $(or $(SDC_$(1)),$(ROOT)/constraints/$(1).sdc)
+# The netlist's path is the one tools/tools.mk builds, so that a changed RTL is synthesized again
+netlist = $(or $(NETLIST_$(1)),build/synth/$(1)/$(1).v)
+sdc = $(or $(SDC_$(1)),constraints/$(1).sdc)
 work = $(ROOT)/build/flow/$(1)
 results = $(call work,$(1))/results/ihp-sg13g2/$(1)/base
 
@@ -30,7 +31,7 @@ orfs = $(MAKE) --no-print-directory -C $(call work,$(1)) \
 	-f $(FLOW_HOME)/Makefile -f $(ROOT)/flow/stages.mk \
 	DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(call work,$(1)) \
 	FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(FLOW_EXE) NUM_CORES=$(FLOW_THREADS) \
-	SYNTH_NETLIST_FILES=$(call netlist,$(1)) SDC_FILE=$(call sdc,$(1)) \
+	SYNTH_NETLIST_FILES=$(abspath $(call netlist,$(1))) SDC_FILE=$(abspath $(call sdc,$(1))) \
 	-o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
 
 # Floorplan check of a placed DEF: DEF, level, options
