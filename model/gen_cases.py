@@ -46,8 +46,16 @@ class Case:
         self.group_map = IDENTITY_MAP
         self.flush_edge = None
 
-        # both resets low at first, so the FIFO starts empty
+        # Both resets are pulsed after power-up. A simulator that starts the synchronizers
+        # at 0 sees no falling reset edge otherwise, and flops behind a stopped clock gate
+        # would keep their power-up values.
         self.s.link(100)
+        self.s.idle(8)
+        self.s.main_reset(1)
+        self.s.rec_reset(1)
+        self.s.idle(6)
+        self.s.main_reset(0)
+        self.s.rec_reset(0)
         self.s.idle(8)
         self.s.main_reset(1)
         self.s.rec_reset(1)
@@ -315,6 +323,14 @@ def case_dr4(folder):
     c.idle(300)
     c.gap(15)
     c.idle(300)
+    c.flush()
+    c.wait_gap()
+
+    # a gap lowered between bands ends the carried run at the next band's first row
+    c.gap(15)
+    c.rows(0, 31, {700: [20], 701: [25], 702: [31]})
+    c.gap(0)
+    c.rows(32, 63, {700: [32], 701: [40], 702: [32]})
     c.flush()
     c.wait_gap()
     return c.finish(folder)

@@ -239,6 +239,11 @@ class RunEngine:
             for r in range(ROWS_PER_BAND):
                 x = band_start + r
                 f = (bits >> r) & 1
+                # A gap lowered since the run's last fail leaves it beyond reach: it closes
+                # at the band's first row whatever that row holds.
+                if is_open and r == 0 and x - last > band.gap + 1:
+                    closed.append((start, last))
+                    is_open = False
                 if is_open and not f and x - last == band.gap + 1:
                     closed.append((start, last))
                     is_open = False

@@ -66,6 +66,18 @@ def test_gap_fifteen_across_bands():
     assert lost_bands == [(0, 0), (0, 1), (0, 1)]
 
 
+def test_lowered_gap_closes_carried_run_at_band_start():
+    s = start()
+    s.packet(SELECT_GAP, 15)
+    s.rows(0, 31, {6: [20], 7: [25]})
+    s.packet(SELECT_GAP, 0)
+    s.rows(32, 63, {6: [32], 7: [40]})
+    s.packet(SELECT_FLUSH)
+    m = Model().run(s)
+    # row 32 is 12 rows after 20 at gap 0, so the run ends there although row 32 fails
+    assert runs(m) == [(6, 20, 20), (6, 32, 32), (7, 25, 25), (7, 40, 40)]
+
+
 # dense records, DR-6 pattern
 
 DR6_FAILS = {40: [28, 29, 30, 34, 40], 41: [2, 10]}
