@@ -1,0 +1,31 @@
+# Ornans-RLE top level
+include = "signoff/ornans_rle.limits.toml"
+design = "design.json"
+
+# Scan is stitched by the flow after placement. In functional mode the test pins stay at 0.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after placement, and scan_en and test_mode are 0 in functional mode"
+
+# record FIFO
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# partition banks and run records
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+# hardened partition, placed four times
+[[macro]]
+name = "rle_part"
+lef = "build/flow/rle_part/results/ihp-sg13g2/rle_part/base/rle_part.lef"
+gds = "build/flow/rle_part/results/ihp-sg13g2/rle_part/base/6_final.gds"
+lib = { slow = "build/flow/rle_part/results/ihp-sg13g2/rle_part/base/rle_part_slow_1p08V_125C.lib", typical = "build/flow/rle_part/results/ihp-sg13g2/rle_part/base/rle_part_typ_1p20V_25C.lib", fast = "build/flow/rle_part/results/ihp-sg13g2/rle_part/base/rle_part_fast_1p32V_m40C.lib" }
