@@ -73,7 +73,10 @@ check-floorplan-$(1): place-$(1)
 	$(call check_floorplan,$(call work,$(1))/$(1).place.def,$(1),--legal)
 
 report-place-$(1): place-$(1)
-	$(call orfs,$(1)) run RUN_SCRIPT=$(ROOT)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place
+	for mode in flow func shift; do \
+		REPORT_MODE=$$$$mode $(call orfs,$(1)) run RUN_SCRIPT=$(ROOT)/flow/scripts/report_place.tcl \
+			RUN_LOG_NAME_STEM=report_place_$$$$mode || exit 1; \
+	done
 
 clean-flow-$(1):
 	rm -rf $(call work,$(1))
