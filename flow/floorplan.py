@@ -124,10 +124,13 @@ def pin_edge_regions(instances, sizes, macros_placed, halo):
         area = sum(sizes[SCAN_TWIN[m]][0] * sizes[SCAN_TWIN[m]][1]
                    for m, name in instances if m in SCAN_TWIN and member_of(name, (wrapper,)))
         depth = snap_up(max(2 * ROW_HEIGHT, area / (REGION_DENSITY * width)), ROW_HEIGHT)
+        # Whole rows only, beyond the halo
         if orient == "R0":
-            box = (x, round(y - halo[1] - depth, 4), round(x + width, 4), round(y - halo[1], 4))
+            top = math.floor((y - halo[1]) / ROW_HEIGHT + 1e-9) * ROW_HEIGHT
+            box = (x, round(top - depth, 4), round(x + width, 4), round(top, 4))
         else:
-            box = (x, round(y + height + halo[1], 4), round(x + width, 4), round(y + height + halo[1] + depth, 4))
+            bottom = snap_up(y + height + halo[1], ROW_HEIGHT)
+            box = (x, round(bottom, 4), round(x + width, 4), round(bottom + depth, 4))
         regions.append(("sram_%s_%s_%d" % (master.split("_")[2], master.split("_")[3], index), box, [(wrapper,)]))
     return regions
 
@@ -229,9 +232,10 @@ def top_plan(sizes, instances, part_width, part_height, part_pins):
     # partition's feed pins in the north strip; the record side's reset synchronizers between
     # the FIFO macros, landing registers under each partition's record pins and the arbiter
     # above the FIFO in the south strip
+    wrapper_regions = pin_edge_regions(instances, sizes, macros_placed, HALO["ornans_rle"])
     north = (part_top + 2 * TOP_HALO_Y, core[3] - ROW_HEIGHT)
     landing = (part_y - TOP_HALO_Y - LANDING_HEIGHT, part_y - TOP_HALO_Y)
-    arbiter = (core[1] + fifo_height + 2 * TOP_HALO_Y, landing[0] - ROW_HEIGHT)
+    arbiter = (max(box[3] for _, box, _ in wrapper_regions), landing[0] - ROW_HEIGHT)
     feed_centre = (part_pins["feed_begin_um"] + part_pins["feed_end_um"]) / 2
     record_centre = (part_pins["record_begin_um"] + part_pins["record_end_um"]) / 2
     regions = [
@@ -252,7 +256,7 @@ def top_plan(sizes, instances, part_width, part_height, part_pins):
             ("u_record_arbiter.landing_overflow_q", index, index),
         ]))
     regions.append(("arbiter", centre, arbiter, [("u_record_arbiter",)]))
-    placed_regions = pin_edge_regions(instances, sizes, macros_placed, HALO["ornans_rle"])
+    placed_regions = wrapper_regions
     for name, centre_x, (y0, y1), specs in regions:
         box = region_box(instances, sizes, specs, centre_x, snap(y0, ROW_HEIGHT / 2), snap(y1, ROW_HEIGHT / 2),
                          REGION_DENSITY)
