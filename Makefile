@@ -38,6 +38,7 @@ orfs = $(MAKE) --no-print-directory -C $(call work,$(1)) \
 check_floorplan = $(PYTHON) $(ROOT)/scripts/check_floorplan.py --def $(1) \
 	--plan $(call work,$(2))/plan/floorplan.tcl --config $(ROOT)/flow/$(2)/config.mk \
 	--limits $(ROOT)/signoff/$(2).limits.toml --chains $(call results,$(2))/scan_chains.txt \
+	--sdc $(call results,$(2))/2_floorplan.sdc \
 	$(foreach f,$(PLAN_LEFS) $(if $(filter ornans_rle,$(2)),$(PARTITION_LEF)),--lef $(f)) $(3)
 
 flow-exe:

@@ -182,6 +182,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--chains")
+    parser.add_argument("--sdc", help="the stage's constraints, for the inputs timed against a clock")
     parser.add_argument("--legal", action="store_true", help="the placement is legalized: cells are held to the halos too")
     parser.add_argument("--lef", action="append", required=True)
     args = parser.parse_args()
@@ -390,7 +391,11 @@ def main():
 
     # Scan chains
     if "SCAN_CHAINS" in config:
-        check_chains(layout, lef, config["SCAN_CHAINS"].split(), args.chains, fail)
+        sdc = open(args.sdc).read().replace("\\\n", " ")
+        clocked_inputs = set()
+        for ports in re.findall(r"set_input_delay[^\n]*\[get_ports \{([^}]*)\}\]", sdc):
+            clocked_inputs.update(ports.split())
+        check_chains(layout, lef, config["SCAN_CHAINS"].split(), args.chains, clocked_inputs, fail)
 
     for message in failures:
         print("FAIL: %s" % message)
@@ -398,7 +403,7 @@ def main():
     return 1 if failures else 0
 
 
-def check_chains(layout, lef, chain_setting, chains_file, fail):
+def check_chains(layout, lef, chain_setting, chains_file, clocked_inputs, fail):
     domains = {}
     for domain, ports in zip(chain_setting[0::2], chain_setting[1::2]):
         first, _, last = ports.partition("-")
@@ -453,7 +458,7 @@ def check_chains(layout, lef, chain_setting, chains_file, fail):
                 return False
             source, pin = driver[net]
             if source == "PIN":
-                return False
+                return pin not in clocked_inputs
             master = layout.components[source][0]
             if "tie" in master:
                 return True

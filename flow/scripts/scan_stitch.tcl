@@ -4,8 +4,8 @@
 # buffers. Each domain takes the chain ports that SCAN_CHAINS gives it ("clk 0-7 rec_clk 37"),
 # its flops are ordered along a serpentine of horizontal bands, and the order is cut into
 # chains of equal length. A chain never ends on the first stage of a synchronizer (a flop fed
-# by another domain's flop or by a constant), because the crossing check would then see that
-# stage drive a second load.
+# by another domain's flop, by an input that the constraints time against no clock, or by a
+# constant), because the crossing check would then see that stage drive a second load.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band_height [expr { 30.0 * $dbu }]
@@ -48,10 +48,22 @@ proc clock_domain { inst } {
   return {}
 }
 
+# Inputs that the stage's constraints time against a clock
+set sdc_file [open $::env(RESULTS_DIR)/2_floorplan.sdc]
+set sdc_text [string map {"\\\n" " "} [read $sdc_file]]
+close $sdc_file
+set ::clocked_inputs {}
+foreach { match ports } [regexp -all -inline {set_input_delay[^\n]*\[get_ports \{([^\}]*)\}\]} $sdc_text] {
+  lappend ::clocked_inputs {*}$ports
+}
+
 proc first_stage { inst domain } {
   set net [[$inst findITerm D] getNet]
   for { set depth 0 } { $depth < 8 && $net != "NULL" } { incr depth } {
     lassign [net_driver $net] kind driver
+    if { $kind == "port" } {
+      return [expr { $driver ni $::clocked_inputs }]
+    }
     if { $kind != "inst" } {
       return 0
     }
