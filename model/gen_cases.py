@@ -2,9 +2,12 @@
 """Writes the testbench's stimulus and expected files, tests/cases/NAME.stim and NAME.exp.
 
 Expected file lines (after the header line):
-    T light min_burst figure      light: every record arrives and no overflow record comes;
+    T light min_burst figure rotation
+                                  light: every record arrives and no overflow record comes;
                                   min_burst: handshakes that must follow in a row once
-                                  link_ready rises; figure: print fail_bits_per_cycle
+                                  link_ready rises; figure: print fail_bits_per_cycle;
+                                  rotation: the first records (errors aside) that must come
+                                  from partitions 0, 1, 2, 3 in turn
     M index number may_be_lost    one line per map, in the order the maps started
     R partition word index start_band lost_band
                                   one line per run or dense record, in the partition's order
@@ -36,12 +39,13 @@ DRAIN = 1500
 
 
 class Case:
-    def __init__(self, name, seed=1, light=False, min_burst=0, figure=False):
+    def __init__(self, name, seed=1, light=False, min_burst=0, figure=False, rotation=0):
         self.name = name
         self.rng = random.Random(seed)
         self.light = light
         self.min_burst = min_burst
         self.figure = figure
+        self.rotation = rotation
         self.s = Stimulus()
         self.group_map = IDENTITY_MAP
         self.flush_edge = None
@@ -141,7 +145,8 @@ def write_case(folder, name, case, model):
         f.write("\n".join(case.s.lines()) + "\n")
 
     lines = [header]
-    lines.append("T %d %d %d" % (1 if case.light else 0, case.min_burst, 1 if case.figure else 0))
+    lines.append("T %d %d %d %d" % (1 if case.light else 0, case.min_burst, 1 if case.figure else 0,
+                                    case.rotation))
     for m in model.maps:
         lines.append("M %d %d %d" % (m.index, m.number, 1 if m.may_be_lost else 0))
     for p in range(PARTITIONS):
@@ -260,7 +265,7 @@ def case_dr1(folder):
 
 def case_dr2(folder):
     """One failing row across all 2,048 columns, then two failing rows in one partition."""
-    c = Case("dr2", seed=22)
+    c = Case("dr2", seed=22, rotation=500)
     c.map_number(0x21)
     c.rows(0, 95, {column: [10] for column in range(ALL_COLUMNS)})
     c.flush()
@@ -384,6 +389,24 @@ def case_dr5(folder):
     c.rows(160, 160, {400: [160]}, first_beat=11)
     c.rows(161, 220, merge(c.sparse_fails(161, 220, 60), {293: [161, 162], 400: [161]}))
     c.flush()
+    c.wait_gap(2000)
+
+    # test mode: a short rst_n pulse bypasses the synchronizer and ends the map at once
+    c.rows(0, 40, c.sparse_fails(0, 40, 40))
+    c.rows(41, 41, {}, last_beat=6)
+    c.s.test_mode_reset()
+    c.rows(41, 41, {32 * 8 + 3: [41], 512 + 32 * 12: [41]}, first_beat=7)
+    c.map_number(0x70)
+    c.rows(42, 90, merge(c.sparse_fails(42, 90, 60), {32 * 8 + 3: [42]}))
+
+    # a rec_rst_n pulse in test mode withdraws the offered record, which comes again
+    c.link(0)
+    c.rows(91, 130, c.sparse_fails(91, 130, 40))
+    c.s.test_mode_rec_reset()
+    c.idle(20)
+    c.link(100)
+    c.rows(131, 160, c.sparse_fails(131, 160, 20))
+    c.flush()
     c.wait_gap()
     return c.finish(folder)
 
@@ -446,7 +469,7 @@ def case_dr11(folder):
 
 def case_review(folder):
     """Second review: case 1 (every column fails for 208 rows) and case 5 (losses in two stalled maps)."""
-    c = Case("review", seed=28)
+    c = Case("review", seed=28, rotation=500)
     c.map_number(0x90)
     c.s.beats(208 * 16, 0, 0, ALL_ONES)
     c.flush()

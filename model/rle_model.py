@@ -294,6 +294,9 @@ class Stimulus:
     M v             rst_n from the next cycle on
     N v             rec_rst_n from the next clk cycle on
     L pct           link_ready high in pct percent of rec_clk cycles from now on
+    P 0             in the next cycle, before its sampling edge, a short rst_n pulse with
+                    test_mode at 1, so the reset bypasses its synchronizer
+    Q 0             likewise a short rec_rst_n pulse at the next rec_clk cycle
     """
 
     def __init__(self):
@@ -357,6 +360,12 @@ class Stimulus:
 
     def link(self, percent):
         self.items.append(("L", percent))
+
+    def test_mode_reset(self):
+        self.items.append(("P", 0))
+
+    def test_mode_rec_reset(self):
+        self.items.append(("Q", 0))
 
     def cycles(self):
         n = 0
@@ -439,11 +448,11 @@ class Model:
 
     # per cycle
 
-    def cycle(self, valid, tag=0, data=0, rst_n=1):
+    def cycle(self, valid, tag=0, data=0, rst_n=1, pulse=False):
         self.edge += 1
         previous = self.rst_history[-1]
         self.rst_history = self.rst_history[1:] + [rst_n]
-        if previous == 1 and rst_n == 0:
+        if (previous == 1 and rst_n == 0) or pulse:
             self._main_reset()
         if not valid or self._in_reset():
             return
@@ -570,27 +579,33 @@ class Model:
 
     def run(self, stimulus):
         rst_n = 0
+        pulse = False
         for item in stimulus.items:
             kind = item[0]
             if kind == "Z":
                 n = item[1]
                 # idle cycles only matter for reset timing and the gap count
-                if rst_n == 1 and 0 not in self.rst_history and n > 3:
+                if rst_n == 1 and 0 not in self.rst_history and n > 3 and not pulse:
                     self.edge += n
                 else:
                     for _ in range(n):
-                        self.cycle(0, rst_n=rst_n)
+                        self.cycle(0, rst_n=rst_n, pulse=pulse)
+                        pulse = False
             elif kind == "B":
-                self.cycle(1, item[1], item[2], rst_n)
+                self.cycle(1, item[1], item[2], rst_n, pulse)
+                pulse = False
             elif kind == "S":
                 n, tag, data = item[1], item[2], item[3]
                 row, beat = tag >> 4, tag & 0xF
                 for _ in range(n):
-                    self.cycle(1, beat_tag(row, beat), data, rst_n)
+                    self.cycle(1, beat_tag(row, beat), data, rst_n, pulse)
+                    pulse = False
                     beat += 1
                     if beat == 16:
                         beat = 0
                         row += 1
             elif kind == "M":
                 rst_n = item[1]
+            elif kind == "P":
+                pulse = True
         return self

@@ -161,6 +161,21 @@ def test_reset_release_timing():
     assert runs(m) == [(0, 102, 102)]
 
 
+def test_test_mode_reset_pulse_takes_the_next_beat():
+    s = start()
+    s.packet(SELECT_MAP_START, 9)
+    s.rows(0, 2, {3: [0, 1]}, last_beat=5)
+    s.test_mode_reset()
+    s.beat(2, 6)
+    s.beat(3, 0, 1 << 4)
+    s.beats(15, 3, 1)
+    s.packet(SELECT_FLUSH)
+    m = Model().run(s)
+    # no blind cycles after a pulse that bypasses the synchronizer
+    assert [(x.number, x.start_row, x.ended_by) for x in m.maps] == [(9, 0, "reset"), (0, 3, "flush")]
+    assert runs(m) == [(4, 3, 3)]
+
+
 # map numbers and errors
 
 def test_map_numbers_and_errors():
