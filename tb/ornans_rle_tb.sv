@@ -57,6 +57,7 @@ module ornans_rle_tb;
     real   period_ns = 8.695;
     string test_name = "workload";
     int    seed = 1;
+    bit    trace = 0;
     string stim_path;
     string exp_path;
 
@@ -97,6 +98,7 @@ module ornans_rle_tb;
     bit           light = 0;
     int           min_burst = 0;
     bit           figure = 0;
+    int           rotation = 0;
     int           map_of_number [256];
     bit           map_may_be_lost [256];
     int           maps = 0;
@@ -156,7 +158,7 @@ module ornans_rle_tb;
                 break;
             end
             case (line.getc(0))
-                "Z", "M", "N", "L": begin
+                "Z", "M", "N", "L", "P", "Q": begin
                     n = $sscanf(line, "%s %d", word, count);
                     if (n != 2) fail({"bad stimulus line: ", line});
                 end
@@ -212,11 +214,12 @@ module ornans_rle_tb;
                 continue;
             case (line.getc(0))
                 "T": begin
-                    n = $sscanf(line, "%s %d %d %d", word, a, b, c);
-                    if (n != 4) fail({"bad expected line: ", line});
+                    n = $sscanf(line, "%s %d %d %d %d", word, a, b, c, d);
+                    if (n != 5) fail({"bad expected line: ", line});
                     light = a[0];
                     min_burst = b;
                     figure = c[0];
+                    rotation = d;
                 end
                 "M": begin
                     n = $sscanf(line, "%s %d %d %d", word, a, b, c);
@@ -291,6 +294,9 @@ module ornans_rle_tb;
 
     // stimulus state shared with the clock processes
     logic   main_reset_next = 1'b0;
+    bit     main_pulse_next = 0;
+    bit     rec_pulse_request = 0;
+    bit     rec_pulse_done = 0;
     logic   rec_reset_request = 1'b0;
     logic   rec_reset_next = 1'b0;
     int     link_percent = 100;
@@ -309,6 +315,18 @@ module ornans_rle_tb;
         rec_reset_request = rec_reset_next;
         link_percent = link_percent_next;
         fail_valid = valid;
+        if (main_pulse_next) begin
+            // the pulse falls between two sampling edges and bypasses the synchronizer
+            main_pulse_next = 0;
+            #(period_ns / 4.0);
+            test_mode = 1'b1;
+            #0.5;
+            rst_n = 1'b0;
+            #0.5;
+            rst_n = 1'b1;
+            #0.5;
+            test_mode = 1'b0;
+        end
         if (valid) begin
             fail_tag = tag;
             fail_data = data;
@@ -345,6 +363,8 @@ module ornans_rle_tb;
                 "M": main_reset_next = item_count[i][0];
                 "N": rec_reset_next = item_count[i][0];
                 "L": link_percent_next = item_count[i];
+                "P": main_pulse_next = 1;
+                "Q": rec_pulse_request = 1;
                 default: ;
             endcase
         end
@@ -403,6 +423,17 @@ module ornans_rle_tb;
         rec_reset_seen = {rec_reset_seen[2:0], rec_rst_n};
         in_reset = !rec_reset_seen[2] || !rec_reset_seen[3];
 
+        if (rec_pulse_done) begin
+            if (link_valid !== 1'b0)
+                fail("link_valid is not low after a rec_rst_n pulse in test mode");
+            if (pending) begin
+                reoffer = 1;
+                reoffer_data = pending_data;
+            end
+            pending = 0;
+            rec_pulse_done = 0;
+        end
+
         if (in_reset) begin
             if (link_valid !== 1'b0)
                 fail("link_valid is not low while the rec_clk logic is in reset");
@@ -433,6 +464,8 @@ module ornans_rle_tb;
             fail("link_data has unknown bits");
 
         if (take) begin
+            if (trace)
+                $display("link %0d %h", handshakes, link_data);
             take_record(link_data);
             handshakes++;
             streak++;
@@ -446,7 +479,27 @@ module ornans_rle_tb;
         quiet = (link_valid === 1'b1) ? 0 : quiet + 1;
     end
 
+    // rec_rst_n pulse in test mode, just after a rising edge so that no handshake meets it
+
+    always @(posedge rec_clk) begin
+        if (rec_pulse_request) begin
+            rec_pulse_request = 0;
+            #1.0;
+            test_mode = 1'b1;
+            #0.5;
+            rec_rst_n = 1'b0;
+            #0.5;
+            rec_rst_n = 1'b1;
+            #0.5;
+            test_mode = 1'b0;
+            rec_pulse_done = 1;
+        end
+    end
+
     // received records
+
+    int rotation_seen = 0;
+    int rotation_last = 0;
 
     task automatic take_record(input logic [63:0] word);
         int p;
@@ -455,6 +508,16 @@ module ornans_rle_tb;
         logic [63:0] key;
 
         p = word[61:60];
+
+        // round robin while every partition is backlogged
+        if (word[63:62] != 2'b11 && rotation_seen < rotation) begin
+            if (rotation_seen > 0 && p != (rotation_last + 1) % 4)
+                fail($sformatf("record %0d came from partition %0d after partition %0d, not in round robin",
+                               rotation_seen, p, rotation_last));
+            rotation_last = p;
+            rotation_seen++;
+        end
+
         case (word[63:62])
             2'b00, 2'b01: begin
                 j = next_expected[p];
@@ -478,6 +541,8 @@ module ornans_rle_tb;
                     overflow_last_map[overflows] = map_of_number[word[36:29]];
                     overflow_last_band[overflows] = word[28:14];
                     overflow_lost[overflows] = word[13:0];
+                    $display("overflow record %h: partition %0d, maps %0d..%0d, bands %0d..%0d, lost %0d",
+                             word, p, word[59:52], word[36:29], word[51:37], word[28:14], word[13:0]);
                     if (map_of_number[word[59:52]] < 0 || map_of_number[word[36:29]] < 0)
                         fail($sformatf("overflow record %h names a map that never ran", word));
                     else if (map_of_number[word[59:52]] > map_of_number[word[36:29]]
@@ -652,6 +717,7 @@ module ornans_rle_tb;
 
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
+        trace = $test$plusargs("trace");
         main_random = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
         rec_random = 32'h8765_4321 ^ (seed * 32'h85EB_CA6B);
         if (main_random == 0) main_random = 1;
