@@ -44,19 +44,21 @@ check_floorplan = $(PYTHON) $(ROOT)/scripts/check_floorplan.py --def $(1) \
 flow-exe:
 	@test -x "$(FLOW_EXE)" || { echo "FLOW_EXE '$(FLOW_EXE)' is no executable: tools/tools.mk names the place-and-route executable"; exit 1; }
 
-.PHONY: flow-exe $(foreach l,$(LEVELS),inputs-$(l) floorplan-$(l) place-$(l) report-place-$(l) check-floorplan-$(l) clean-flow-$(l)) abstract-rle_part \
+FORCE:
+
+.PHONY: FORCE flow-exe $(foreach l,$(LEVELS),inputs-$(l) floorplan-$(l) place-$(l) report-place-$(l) check-floorplan-$(l) clean-flow-$(l)) abstract-rle_part \
 	ci-place check-floorplan-bad
 
+# The copies follow their sources by content, so that pointing a level at another netlist or SDC
+# takes effect even when that file is older
 define level_rules
-$(call results,$(1))/1_2_yosys.v: $(call netlist,$(1))
-	mkdir -p $$(@D)
-	cp $$< $$@
-	rm -f $$(@D)/1_synth.odb
+$(call results,$(1))/1_2_yosys.v: $(call netlist,$(1)) FORCE
+	@mkdir -p $$(@D)
+	@cmp -s $$< $$@ || { cp $$< $$@ && rm -f $$(@D)/1_synth.odb && echo "new netlist $$<"; }
 
-$(call results,$(1))/1_2_yosys.sdc: $(call sdc,$(1))
-	mkdir -p $$(@D)
-	cp $$< $$@
-	rm -f $$(@D)/1_synth.odb
+$(call results,$(1))/1_2_yosys.sdc: $(call sdc,$(1)) FORCE
+	@mkdir -p $$(@D)
+	@cmp -s $$< $$@ || { cp $$< $$@ && rm -f $$(@D)/1_synth.odb && echo "new constraints $$<"; }
 
 inputs-$(1): flow-exe $(call results,$(1))/1_2_yosys.v $(call results,$(1))/1_2_yosys.sdc $(call work,$(1))/plan/floorplan.mk
 
@@ -112,7 +114,8 @@ $(call work,ornans_rle)/plan/floorplan.mk: $(call netlist,ornans_rle) $(ROOT)/fl
 		--partition-plan $(call work,rle_part)/plan/floorplan.txt --out $(@D)
 
 # CI: the partition through global placement, its checks, and the DEF for the early sign-off
-CI_DEF = $(call work,rle_part)/rle_part.place.def
+CI_DEF = $(call work,rle_part)/rle_part.global_place.def
+
 ci-place: inputs-rle_part
 	@start=$$(date +%s); \
 	$(call orfs,rle_part) $(call results,rle_part)/3_3_place_gp.odb && \
@@ -120,6 +123,9 @@ ci-place: inputs-rle_part
 		RUN_LOG_NAME_STEM=ci_checks && \
 	$(call check_floorplan,$(CI_DEF),rle_part); \
 	status=$$?; echo "ci-place: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+
+$(CI_DEF):
+	$(MAKE) ci-place
 
 # The floorplan check on a copy of the CI layout with the west bank mirrored, which must fail
 check-floorplan-bad: $(CI_DEF)

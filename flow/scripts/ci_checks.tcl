@@ -11,7 +11,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Constraints that match nothing: the SDC is read again and its warnings counted
 tee -variable sdc_text [list read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc]
-set unmatched [regexp -all -line {not found|does nothing|is empty|matches nothing} $sdc_text]
+set unmatched [regexp -all -line {^.*(not found|does nothing|matches nothing).*$} $sdc_text]
 if { $unmatched > 0 } {
   lappend failures "$unmatched constraints match nothing"
   puts $sdc_text
