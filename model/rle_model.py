@@ -407,6 +407,40 @@ class ErrorEvent:
                       row=self.row, beat=self.beat, count=1, edge=self.edge)
 
 
+def explain_errors(events, records):
+    """Whether error records explain a list of error events under the holding register's
+    rules: each record carries the fields of the first event it takes and counts that
+    event and the ones after it, so records split the events into consecutive groups.
+    Droppable events (cut by a main reset) may go missing, and after a saturated count
+    any number of events may have been absorbed. Returns None, or what does not fit."""
+    position = 0
+    saturated = False
+    for record in records:
+        key = (record.code, record.row, record.beat, record.map_number)
+        start = position
+        while position < len(events):
+            e = events[position]
+            if (e.code, e.row, e.beat, e.map_number) == key:
+                break
+            if not (e.droppable or saturated):
+                break
+            position += 1
+        if position >= len(events):
+            return "record %d has no error left to stand for" % records.index(record)
+        e = events[position]
+        if (e.code, e.row, e.beat, e.map_number) != key:
+            return "record %d does not start with error %d" % (records.index(record), start)
+        if record.count == 0 or position + record.count > len(events):
+            return "record %d counts %d errors, %d are left" % (
+                records.index(record), record.count, len(events) - position)
+        position += record.count
+        saturated = record.count == ERROR_COUNT_MAX
+    for e in events[position:]:
+        if not (e.droppable or saturated):
+            return "error %d is in no record" % events.index(e)
+    return None
+
+
 class Model:
     SYNC = "SYNC"
     IDLE = "IDLE"

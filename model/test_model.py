@@ -7,7 +7,7 @@ from rle_model import (  # noqa: E402
     ERROR_EARLY_START, ERROR_OUTSIDE_MAP, ERROR_SELECT, ERROR_SEQUENCE, ERROR_START_IN_MAP,
     KIND_DENSE, KIND_ERROR, KIND_OVERFLOW, KIND_RUN, MIN_GAP, PACKET_ROW, SELECT_FLUSH,
     SELECT_GAP, SELECT_GROUP_MAP, SELECT_MAP_START, Model, Record, Stimulus, decode,
-    pack_group_map)
+    explain_errors, pack_group_map)
 
 
 def start():
@@ -228,6 +228,28 @@ def test_group_map_applies_from_next_beat():
     # input bit 0 lands on column 0 before the packet and on bit 120 (partition 3, bit 24) after
     assert runs(m, 0) == [(0, 0, 0)]
     assert runs(m, 3) == [(32 + 24, 0, 0)]
+
+
+def test_error_records_merge_consecutive_errors():
+    s = start()
+    s.rows(0, 0)
+    s.packet(SELECT_FLUSH)
+    s.idle(MIN_GAP - 200)
+    s.rows(7, 7)
+    m = Model().run(s)
+    # a map start 200 cycles early: error 3 for beat 0, error 2 for beats 1 to 15
+    assert [(e.code, e.beat) for e in m.errors] == [(3, 0)] + [(2, b) for b in range(1, 16)]
+
+    def error(code, beat, count):
+        return Record(kind=KIND_ERROR, code=code, row=7, beat=beat, map_number=1, count=count)
+
+    assert explain_errors(m.errors, [error(3, 0, 16)]) is None
+    assert explain_errors(m.errors, [error(3, 0, 1), error(2, 1, 15)]) is None
+    assert explain_errors(m.errors, [error(3, 0, 2), error(2, 2, 3), error(2, 5, 11)]) is None
+    assert explain_errors(m.errors, [error(3, 0, 15)]) == "error 15 is in no record"
+    assert explain_errors(m.errors, [error(2, 1, 16)]) == "record 0 does not start with error 0"
+    assert explain_errors(m.errors, [error(3, 0, 2), error(2, 3, 14)]) == "record 1 does not start with error 2"
+    assert explain_errors(m.errors, [error(3, 0, 17)]) == "record 0 counts 17 errors, 16 are left"
 
 
 # record words
