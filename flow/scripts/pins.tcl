@@ -2,7 +2,7 @@
 #
 # Each group of ports takes an edge and a stretch of it. The bits are spread evenly over the
 # stretch in the order given, buses from bit 0 up, so that the placer pulls each port register
-# under its pin.
+# under its pin. A port may name a range of its bits (scan_in[8:15]).
 source $::env(FLOORPLAN_PLAN)
 
 set block [ord::get_db_block]
@@ -13,7 +13,12 @@ set die_y0 [expr { [$die yMin] / double($dbu) }]
 set die_x1 [expr { [$die xMax] / double($dbu) }]
 set die_y1 [expr { [$die yMax] / double($dbu) }]
 
-proc port_bits { base } {
+proc port_bits { pattern } {
+  set low 0
+  set high -1
+  if { ![regexp {^(\w+)\[(\d+):(\d+)\]$} $pattern -> base low high] } {
+    set base $pattern
+  }
   set bits {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     set name [$bterm getName]
@@ -21,7 +26,9 @@ proc port_bits { base } {
     if { $plain == $base } {
       lappend bits [list 0 $name]
     } elseif { [regexp "^${base}\\\[(\\d+)\\\]\$" $plain -> bit] } {
-      lappend bits [list $bit $name]
+      if { $high < 0 || ($bit >= $low && $bit <= $high) } {
+        lappend bits [list $bit $name]
+      }
     }
   }
   return [lsort -integer -index 0 $bits]
