@@ -89,7 +89,7 @@ $(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
 # Partition abstract for the top: its LEF and a timing model per corner, each corner in a
 # session of its own, from the partition's latest placement
 abstract-rle_part: place-rle_part
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 		PORT_DRIVERS=0 $(call orfs,rle_part) run CORNERS=$$corner \
 			RUN_SCRIPT=$(ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done

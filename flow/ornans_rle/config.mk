@@ -14,10 +14,11 @@ SRAM_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef) $(PARTITION_DIR)/rle_part.lef
 export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) \
-	$(PARTITION_DIR)/rle_part_slow.lib
+	$(PARTITION_DIR)/rle_part_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) \
-	$(PARTITION_DIR)/rle_part_fast.lib
-export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+	$(PARTITION_DIR)/rle_part_fast_1p32V_m40C.lib
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib) \
+	$(PARTITION_DIR)/rle_part_typ_1p20V_25C.lib
 export CORNERS = slow fast
 
 # Floorplan

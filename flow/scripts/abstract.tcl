@@ -10,6 +10,9 @@ estimate_parasitics -placement
 # The model holds the tree's own latency, not the source's
 set_clock_latency -source 0 [all_clocks]
 
+# Views are named after the kit's corners, as sign-off looks them up
 set corner [lindex $::env(CORNERS) 0]
-write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+set corner_name [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner_name \
+  $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner_name.lib
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
