@@ -29,3 +29,13 @@ name = "rle_part"
 lef = "build/flow/rle_part/results/ihp-sg13g2/rle_part/base/rle_part.lef"
 gds = "build/flow/rle_part/results/ihp-sg13g2/rle_part/base/6_final.gds"
 lib = { slow = "build/flow/rle_part/results/ihp-sg13g2/rle_part/base/rle_part_slow_1p08V_125C.lib", typical = "build/flow/rle_part/results/ihp-sg13g2/rle_part/base/rle_part_typ_1p20V_25C.lib", fast = "build/flow/rle_part/results/ihp-sg13g2/rle_part/base/rle_part_fast_1p32V_m40C.lib" }
+
+# Modes
+# constraints/ornans_rle.sdc takes the mode from SIGNOFF_MODE: functional first, then scan shift at 25 MHz.
+[[mode]]
+name = "func"
+sdc = ["constraints/ornans_rle.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ornans_rle.sdc"]

@@ -23,3 +23,32 @@ name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 # record FIFO of the top, which the bench around the partition needs
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Modes
+# constraints/rle_part.sdc takes the mode from SIGNOFF_MODE: functional first, then scan shift at 25 MHz.
+[[mode]]
+name = "func"
+sdc = ["constraints/rle_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rle_part.sdc"]
+
+# Port budgets
+# Both sides of every port are registered. Each side starts with 60% of the period outside in
+# functional mode, to be tightened from flat timing, and a quarter of the period in shift mode.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 25]
+output_pct = [0, 25]
+driver = "sg13g2_buf_2"
+load_ff = 20
