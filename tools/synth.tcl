@@ -74,7 +74,10 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
-synthesize -stages $out/stages -removed $out/removed.tsv
+# Rewrites that eqcheck finds hardest to prove are left out. Without this the
+# partition's first netlist was refused by eqcheck, though no simulation found a
+# difference; with it the cell count stayed the same and the proof took seconds.
+synthesize -provable -stages $out/stages -removed $out/removed.tsv
 
 # Results
 write_netlist $out/$top.v

@@ -6,8 +6,13 @@
 #                                      EQ_NETLIST (default: the flow's placed netlist) against the RTL
 #   eqcheck-synth-rle_part, eqcheck-synth-ornans_rle
 #                                      the synthesized netlist against the RTL
+#   timing-synth-rle_part, timing-synth-ornans_rle
+#                                      setup of the synthesized netlist, slow corner, ideal clocks
 #   FLOW_EXE                           place and route, for the flow as OPENROAD_EXE
 #   SIM                                simulator
+
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
 
 FLOW_EXE ?= /usr/local/bin/laypnr
 SIM ?= poppy
@@ -106,3 +111,16 @@ eqcheck-synth-rle_part: $(SYNTH_DIR)/rle_part/rle_part.v
 
 eqcheck-synth-ornans_rle: $(SYNTH_DIR)/ornans_rle/ornans_rle.v
 	$(call eqcheck,ornans_rle,synth,$<,0)
+
+# Timing after synthesis
+# Setup at the slow corner in functional mode, ideal clocks and no wires, to find long paths in
+# the RTL early; layout decides the real slack.
+.PHONY: timing-synth-rle_part timing-synth-ornans_rle
+
+timing-synth-rle_part: $(SYNTH_DIR)/rle_part/rle_part.v
+timing-synth-ornans_rle: $(SYNTH_DIR)/ornans_rle/ornans_rle.v
+timing-synth-rle_part timing-synth-ornans_rle: timing-synth-%:
+	LEVEL=$* NETLIST=$(SYNTH_DIR)/$*/$*.v MACROS="$(MACROS_$*)" OUT=$(SYNTH_DIR)/$*/timing_func.txt \
+	    SIGNOFF_MODE=func $(FLOW_EXE) -exit tools/synth_timing.tcl > $(SYNTH_DIR)/$*/timing_func.log 2>&1 \
+	    || (tail -20 $(SYNTH_DIR)/$*/timing_func.log; exit 1)
+	@head -2 $(SYNTH_DIR)/$*/timing_func.txt
