@@ -338,6 +338,38 @@ def case_dr4(folder):
     c.rows(32, 63, {700: [32], 701: [40], 702: [32]})
     c.flush()
     c.wait_gap()
+
+    # runs that reach a band's first row from 1 to 16 rows back, each band pair at gap 15
+    # then a smaller gap, in every partition
+    fails = {}
+    for pair, low_gap in enumerate([1, 3, 7, 0, 2, 5]):
+        boundary = 32 * (2 * pair + 1)
+        for k in range(16):
+            for p in range(PARTITIONS):
+                column = 512 * p + 64 * pair + 4 * k + p
+                fails[column] = [boundary - 1 - k, boundary, boundary + 1 + low_gap + p]
+    for pair, low_gap in enumerate([1, 3, 7, 0, 2, 5]):
+        c.gap(15)
+        c.rows(64 * pair, 64 * pair + 31, fails)
+        c.gap(low_gap)
+        c.rows(64 * pair + 32, 64 * pair + 63, fails)
+    c.flush()
+    c.wait_gap()
+
+    # every gap against every distance: band g at gap g, in every partition two fails d rows
+    # apart inside the band and one fail d rows before the band's end
+    for g in range(16):
+        base = 32 * g
+        fails = {}
+        for p in range(PARTITIONS):
+            for d in range(1, 18):
+                fails[512 * p + 8 * d + 1] = [base + 2, base + 2 + d]
+            for d in range(1, 17):
+                fails[512 * p + 200 + 8 * d] = [base + 32 - d]
+        c.gap(g)
+        c.rows(base, base + 31, fails)
+    c.flush()
+    c.wait_gap()
     return c.finish(folder)
 
 
