@@ -585,6 +585,35 @@ module ornans_rle_tb;
         return after_first && before_last;
     endfunction
 
+    function automatic bit processed(input int map, input int band);
+        for (int b = 0; b < bands; b++)
+            if (band_map[b] == map && band_number[b] == band)
+                return 1;
+        return 0;
+    endfunction
+
+    // An overflow record starts at the band it was made in or at the start band of a
+    // record it lost, and ends at the band of its last update.
+    task automatic check_overflow_bounds();
+        bit known_start;
+        for (int o = 0; o < overflows; o++) begin
+            if (overflow_first_map[o] < 0 || overflow_last_map[o] < 0)
+                continue;
+            known_start = processed(overflow_first_map[o], overflow_first_band[o]);
+            for (int k = 0; k < expected_count[overflow_partition[o]] && !known_start; k++)
+                if (!received[overflow_partition[o]][k]
+                    && expected_map[overflow_partition[o]][k] == overflow_first_map[o]
+                    && expected_start_band[overflow_partition[o]][k] == overflow_first_band[o])
+                    known_start = 1;
+            if (!known_start)
+                fail($sformatf("overflow record %0d of partition %0d starts at map %0d band %0d, which holds no loss",
+                               o, overflow_partition[o], overflow_first_map[o], overflow_first_band[o]));
+            if (!processed(overflow_last_map[o], overflow_last_band[o]))
+                fail($sformatf("overflow record %0d of partition %0d ends at map %0d band %0d, which was never processed",
+                               o, overflow_partition[o], overflow_last_map[o], overflow_last_band[o]));
+        end
+    endtask
+
     task automatic final_checks();
         int  required_missing;
         int  optional_missing;
@@ -650,6 +679,7 @@ module ornans_rle_tb;
                      required_missing, optional_missing, lost_sum);
         end
 
+        check_overflow_bounds();
         if (light && overflows > 0)
             fail($sformatf("%0d overflow records in a light test", overflows));
 
