@@ -39,3 +39,36 @@ sdc = ["constraints/ornans_rle.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/ornans_rle.sdc"]
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_record_fifo.u_write.write_gray_q", "u_record_fifo.u_read.commit_gray_q"]
+reason = "the FIFO's write and committed read pointers cross in Gray code, each into a two-flop synchronizer on the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_main.stage1_q"]
+modes = ["func"]
+reason = "rst_n enters the clk domain only through its two-flop reset synchronizer, which takes both edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["rec_rst_n"]
+to = ["u_reset_record.stage1_q"]
+modes = ["func"]
+reason = "rec_rst_n enters the rec_clk domain only through its two-flop reset synchronizer, which takes both edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rec_rst_n"]
+to = ["u_reset_main_por.stage1_q", "u_reset_main_por.stage2_q", "u_reset_record_por.stage1_q", "u_reset_record_por.stage2_q"]
+modes = ["func"]
+reason = "por_n = rst_n | rec_rst_n clears each domain's power-on synchronizer at once, and the release passes its two flops"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rec_rst_n"]
+modes = ["shift"]
+reason = "in test mode each reset pin passes its synchronizer and clears its domain directly, so that scan controls the resets, and the tester holds them steady around the clock pulses"
