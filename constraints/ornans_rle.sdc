@@ -136,9 +136,12 @@ if {$mode eq "flow"} {
 # Resets
 # rst_n and rec_rst_n are asynchronous. In functional mode each reaches the
 # first flop of its domain's reset synchronizer and, as por_n, the clears of
-# both power-on synchronizers; in shift mode it clears its domain directly. We
+# both power-on synchronizers. In shift mode it clears its domain directly. We
 # bound the delay to one period of clk and drop hold, which has no meaning for
-# an asynchronous pin.
+# an asynchronous pin. The zero input delay on each pin's own clock only lets
+# the timer start its paths, so that no synchronizer input is left unconstrained.
+set_input_delay {*}$clk_outside 0.0 [get_ports rst_n]
+set_input_delay {*}$rec_outside 0.0 [get_ports rec_rst_n]
 set resets [get_ports {rst_n rec_rst_n}]
 set_max_delay -ignore_clock_latency 8.695 -from $resets
 set_false_path -hold -from $resets
