@@ -1,20 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the testbench's stimulus and expected files, tests/cases/NAME.stim and NAME.exp.
-
-Expected file lines (after the header line):
-    T light min_burst figure rotation
-                                  light: every record arrives and no overflow record comes;
-                                  min_burst: handshakes that must follow in a row once
-                                  link_ready rises; figure: print fail_bits_per_cycle;
-                                  rotation: the first records (errors aside) that must come
-                                  from partitions 0, 1, 2, 3 in turn
-    M index number may_be_lost    one line per map, in the order the maps started
-    R partition word index start_band lost_band
-                                  one line per run or dense record, in the partition's order
-    E word droppable              one line per error, in order, with count 1
-    C index band beats            accepted beats of each band
-    X                             end
-"""
+"""Writes the bench's stimulus and expected files, tests/cases/NAME.stim and NAME.exp."""
 
 import argparse
 import os
@@ -28,7 +13,7 @@ from rle_model import (  # noqa: E402
     SELECT_GROUP_MAP, SELECT_MAP_START, Model, Stimulus, beat_tag, pack_group_map)
 
 COMMAND = "python3 model/gen_cases.py"
-MAX_RECORDS = 16384
+MAX_RECORDS = 32768
 MAX_ERRORS = 4096
 MAX_BANDS = 1024
 ALL_COLUMNS = 4 * COLUMNS_PER_PARTITION
@@ -132,6 +117,21 @@ def merge(*fail_sets):
 
 
 def write_case(folder, name, case, model):
+    """Expected file lines, after the header line:
+
+    T light min_burst figure rotation
+                                  light: every record arrives and no overflow record comes;
+                                  min_burst: handshakes that must follow in a row once
+                                  link_ready rises; figure: print fail_bits_per_cycle;
+                                  rotation: the first records (errors aside) that must come
+                                  from partitions 0, 1, 2, 3 in turn
+    M index number may_be_lost    one line per map, in the order the maps started
+    R partition word index start_band lost_band
+                                  one line per run or dense record, in the partition's order
+    E word droppable              one line per error, in order, with count 1
+    C index band beats            accepted beats of each band
+    X                             end
+    """
     numbers = [m.number for m in model.maps]
     assert len(numbers) == len(set(numbers)), (name, "map numbers repeat", numbers)
     for p in range(PARTITIONS):
@@ -294,6 +294,18 @@ def case_dr3(folder):
     c.rows(128, 191, c.random_fails(128, 191, 0.002))
     c.flush()
     c.wait_gap()
+
+    # A stall through 17 heavy bands of partition 0 saturates its lost count. Runs that
+    # start in band 1 and are dropped in band 5 lower the waiting record's first band 3.
+    c.link(0)
+    fails = {column: [row for band in range(3, 20) for row in (32 * band + 4, 32 * band + 20)]
+             for column in range(504)}
+    fails.update({column: list(range(40, 171)) for column in range(505, 512)})
+    c.rows(0, 639, fails)
+    c.flush()
+    c.idle(1200)
+    c.link(100)
+    c.wait_gap(800)
     return c.finish(folder)
 
 

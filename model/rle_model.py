@@ -1,11 +1,4 @@
-"""Reference model of Ornans-RLE, beat by beat and aware of clk cycles.
-
-The model takes a cycle-exact stimulus (fail beats, configuration packets and reset
-events) and predicts, for each partition, the ordered list of run and dense records
-that the design emits when nothing is dropped, and the ordered list of ingress
-errors. Drops depend on arbitration timing, so the testbench checks them by
-accounting against overflow records instead.
-"""
+"""Reference model of Ornans-RLE, beat by beat and aware of clk cycles."""
 
 from dataclasses import dataclass, field
 
@@ -442,6 +435,10 @@ def explain_errors(events, records):
 
 
 class Model:
+    """Takes a cycle-exact stimulus and predicts each partition's run and dense records, in
+    order, as if none were dropped, and the ingress errors one by one. Drops depend on the
+    arbitration's timing, so the bench accounts for them with the overflow records."""
+
     SYNC = "SYNC"
     IDLE = "IDLE"
     MAP = "MAP"

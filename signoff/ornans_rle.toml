@@ -72,3 +72,9 @@ scheme = "other"
 from = ["rst_n", "rec_rst_n"]
 modes = ["shift"]
 reason = "in test mode each reset pin passes its synchronizer and clears its domain directly, so that scan controls the resets, and the tester holds them steady around the clock pulses"
+
+# coverage
+[[coverage.exclude]]
+module = "fail_ingress"
+text = ["end else if (hold_total_q != 16'hFFFF) begin"]
+reason = "the count saturates only after 65,535 errors merge into one waiting record, over 65,000 cycles of stalled link, far beyond the bench's time budget"

@@ -4,7 +4,7 @@
 module ornans_rle_tb;
 
     localparam int MAX_ITEMS = 65536;
-    localparam int MAX_RECORDS = 16384;
+    localparam int MAX_RECORDS = 32768;
     localparam int MAX_ERRORS = 4096;
     localparam int MAX_BANDS = 1024;
     localparam int MAX_OVERFLOWS = 4096;
