@@ -19,8 +19,8 @@ module ornans_rle (
 
     input  logic         scan_en,
     input  logic         test_mode,
-    input  logic [37:0]  scan_in,
-    output logic [37:0]  scan_out
+    input  logic [54:0]  scan_in,
+    output logic [54:0]  scan_out
 );
 
     // resets
@@ -181,8 +181,8 @@ module ornans_rle (
         .record_grant_overflow(record_grant_overflow[0]),
         .stop(fifo_stop),
         .scan_en(scan_en),
-        .scan_in(scan_in[7:0]),
-        .scan_out(scan_out[7:0])
+        .scan_in(scan_in[11:0]),
+        .scan_out(scan_out[11:0])
     );
 
     // partition 1, columns 512 to 1023
@@ -226,8 +226,8 @@ module ornans_rle (
         .record_grant_overflow(record_grant_overflow[1]),
         .stop(fifo_stop),
         .scan_en(scan_en),
-        .scan_in(scan_in[15:8]),
-        .scan_out(scan_out[15:8])
+        .scan_in(scan_in[23:12]),
+        .scan_out(scan_out[23:12])
     );
 
     // partition 2, columns 1024 to 1535
@@ -271,8 +271,8 @@ module ornans_rle (
         .record_grant_overflow(record_grant_overflow[2]),
         .stop(fifo_stop),
         .scan_en(scan_en),
-        .scan_in(scan_in[23:16]),
-        .scan_out(scan_out[23:16])
+        .scan_in(scan_in[35:24]),
+        .scan_out(scan_out[35:24])
     );
 
     // partition 3, columns 1536 to 2047
@@ -316,8 +316,8 @@ module ornans_rle (
         .record_grant_overflow(record_grant_overflow[3]),
         .stop(fifo_stop),
         .scan_en(scan_en),
-        .scan_in(scan_in[31:24]),
-        .scan_out(scan_out[31:24])
+        .scan_in(scan_in[47:36]),
+        .scan_out(scan_out[47:36])
     );
 
     // arbiter
@@ -362,6 +362,6 @@ module ornans_rle (
     );
 
     // The top's own chains are stitched by the flow.
-    assign scan_out[37:32] = 6'd0;
+    assign scan_out[54:48] = 7'd0;
 
 endmodule

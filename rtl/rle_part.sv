@@ -30,15 +30,15 @@ module rle_part #(
 
     // test
     input  logic        scan_en,
-    input  logic [7:0]  scan_in,
-    output logic [7:0]  scan_out
+    input  logic [11:0] scan_in,
+    output logic [11:0] scan_out
 );
 
     // chains are stitched after placement
-    logic [7:0] unused_scan_in;
+    logic [11:0] unused_scan_in;
 
     assign unused_scan_in = scan_in;
-    assign scan_out = 8'd0;
+    assign scan_out = 12'd0;
 
     // feed and band tracking
     logic        write_valid;
