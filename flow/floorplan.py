@@ -43,6 +43,10 @@ RECORD_WIDE = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 RECORD_NARROW = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 FIFO = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# Scan chains: twelve in each partition, and the top's own five on clk and two on rec_clk above them
+PARTITION_CHAINS = 12
+TOP_CHAINS = 7
+
 # Top level strips and channels
 NORTH_STRIP = 170.0
 SOUTH_STRIP = 250.0
@@ -275,11 +279,15 @@ def top_plan(sizes, instances, part_width, part_height, part_pins):
          "rec_clk rec_rst_n link_valid link_ready link_data"),
     ]
     for index in range(4):
+        low = PARTITION_CHAINS * index
+        high = low + PARTITION_CHAINS - 1
         pins.append(("south", "Metal4", part_x[index] + part_pins["scan_begin_um"],
                      part_x[index] + part_pins["scan_end_um"],
-                     "scan_in[%d:%d] scan_out[%d:%d]" % (8 * index, 8 * index + 7, 8 * index, 8 * index + 7)))
+                     "scan_in[%d:%d] scan_out[%d:%d]" % (low, high, low, high)))
+    own_low = 4 * PARTITION_CHAINS
+    own_high = own_low + TOP_CHAINS - 1
     pins.append(("south", "Metal4", fifo_east + fifo_width + 4 * TOP_HALO_X, fifo_east + fifo_width + 4 * TOP_HALO_X + 60,
-                 "scan_en scan_in[32:37] scan_out[32:37]"))
+                 "scan_en scan_in[%d:%d] scan_out[%d:%d]" % (own_low, own_high, own_low, own_high)))
     return die, core, macros_placed, pins, placed_regions
 
 

@@ -16,8 +16,12 @@ ASPECT_RANGE = (1.8, 2.4)
 # Depth in front of an SRAM's pin edge that must stay free of other macros and inside the core
 PIN_EDGE_CLEARANCE = 20.0
 
-# Chains may differ in length by this share of the longest
+# Chains may differ in length by this share of the longest, and hold about 300 flops
 CHAIN_BALANCE = 0.05
+CHAIN_LENGTH_MAX = 330
+
+# Chain ports of each partition at the top, from scan_in[0] of the westernmost one up
+PARTITION_CHAINS = 12
 
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
@@ -469,6 +473,29 @@ def check_chains(layout, lef, chain_setting, chains_file, clocked_inputs, fail):
             net = net_of.get((source, "A"))
         return False
 
+    def port_reaches(net, port):
+        """A partition's chain port net joins the top's port of that name, through buffers."""
+        for _ in range(16):
+            if net is None:
+                return False
+            terms = layout.nets.get(net, [])
+            if ("PIN", port) in terms:
+                return True
+            if port.startswith("scan_in"):
+                if net not in driver or driver[net][0] == "PIN":
+                    return False
+                source = driver[net][0]
+                if not re.match(r"sg13g2_buf_", layout.components[source][0]):
+                    return False
+                net = net_of.get((source, "A"))
+            else:
+                following = [net_of.get((instance, "X")) for instance, pin in loads.get(net, [])
+                             if instance != "PIN" and re.match(r"sg13g2_buf_", layout.components[instance][0])]
+                if len(following) != 1:
+                    return False
+                net = following[0]
+        return False
+
     def chain_loads(net, index):
         """Scan inputs and the scan output behind a net, through the buffers that repair added."""
         scan_loads, out_loads = [], []
@@ -486,6 +513,40 @@ def check_chains(layout, lef, chain_setting, chains_file, clocked_inputs, fail):
                 elif re.match(r"sg13g2_buf_", layout.components[instance][0]) and (instance, "X") in net_of:
                     pending.append(net_of[(instance, "X")])
         return scan_loads, out_loads
+
+    # Every chain port is either one of this level's chains or a partition's, in partition order
+    def port_index(name, base):
+        bit = re.match(r"^%s\[(\d+)\]$" % base, name)
+        return int(bit.group(1)) if bit else None
+
+    own = {index for indexes in domains.values() for index in indexes}
+    partitions = sorted((component[1], name) for name, component in layout.components.items()
+                        if lef.classes.get(component[0]) == "BLOCK" and "scan_in[0]" in lef.directions[component[0]])
+    partition_ports = {}
+    for rank, (_, partition) in enumerate(partitions):
+        for net, terms in layout.nets.items():
+            for instance, pin in terms:
+                if instance != partition:
+                    continue
+                for base in ("scan_in", "scan_out"):
+                    bit = port_index(pin.replace("\\", ""), base)
+                    if bit is not None:
+                        partition_ports[(base, PARTITION_CHAINS * rank + bit)] = (partition, net)
+    for base in ("scan_in", "scan_out"):
+        indexes = sorted(index for index in (port_index(name, base) for name in layout.pins) if index is not None)
+        for index in indexes:
+            if index in own:
+                continue
+            if (base, index) not in partition_ports:
+                fail("%s[%d] is on no chain of SCAN_CHAINS and reaches no partition's port" % (base, index))
+                continue
+            partition, net = partition_ports[(base, index)]
+            if not port_reaches(net, "%s[%d]" % (base, index)):
+                fail("%s[%d] does not reach %s's port %s[%d]"
+                     % (base, index, partition, base, index % PARTITION_CHAINS))
+        for index in own:
+            if index not in indexes:
+                fail("SCAN_CHAINS names chain %d, which has no %s port" % (index, base))
 
     flops = [name for name, component in layout.components.items()
              if component[0] in lef.directions and scan_flop(name)]
@@ -531,6 +592,8 @@ def check_chains(layout, lef, chain_setting, chains_file, clocked_inputs, fail):
                 fail("chain %d ends on a synchronizer's first stage %s" % (index, chain[-1]))
             lengths.append(len(chain))
             print("chain %d (%s): %d flops" % (index, domain, len(chain)))
+        if lengths and max(lengths) > CHAIN_LENGTH_MAX:
+            fail("a chain of %s holds %d flops, over %d" % (domain, max(lengths), CHAIN_LENGTH_MAX))
         if lengths and min(lengths) < (1 - CHAIN_BALANCE) * max(lengths) - 1:
             fail("chain lengths of %s, %d to %d, are not balanced" % (domain, min(lengths), max(lengths)))
     missing = [flop for flop in flops if flop not in seen]

@@ -36,4 +36,4 @@ export MAX_ROUTING_LAYER = TopMetal1
 export PLACE_DENSITY = 0.50
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export SCAN_CHAINS = clk 32-36 rec_clk 37
+export SCAN_CHAINS = clk 48-52 rec_clk 53-54

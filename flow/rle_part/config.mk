@@ -31,4 +31,4 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export SCAN_CHAINS = clk 0-7
+export SCAN_CHAINS = clk 0-11
