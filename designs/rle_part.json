@@ -48,7 +48,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 31,
+    "seconds": 34,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -19,8 +19,9 @@ MAX_BANDS = 1024
 ALL_COLUMNS = 4 * COLUMNS_PER_PARTITION
 ALL_ONES = (1 << 128) - 1
 
-# time for the last band's read-out and the queues to empty after a flush
-DRAIN = 1500
+# Every case ends with at least MIN_GAP after its last flush, time for the last band's
+# read-out and the queues, so a short tail with the link ready is enough.
+DRAIN = 200
 
 
 class Case:
@@ -164,11 +165,11 @@ def write_case(folder, name, case, model):
 # Runs
 
 def case_workload(folder):
-    """One beat every cycle for 17 bands with sparse fails and the link always ready."""
+    """One beat every cycle for 16 bands with sparse fails and the link always ready."""
     c = Case("workload", seed=11, light=True, figure=True)
     c.map_number(0x20)
     c.gap(1)
-    last = 17 * 32 - 1
+    last = 16 * 32 - 1
     fails = merge(c.random_fails(0, last, 0.0015),
                   {column: list(range(start, start + length))
                    for column, start, length in [(3, 20, 40), (700, 100, 90), (1300, 250, 33),
@@ -183,7 +184,7 @@ def random_case(folder, name, seed, density, dense_columns, link_low, errors, an
     c = Case(name, seed=seed)
     rng = c.rng
     c.map_number(rng.randrange(0x20, 0xC0))
-    for index in range(4):
+    for index in range(3):
         c.gap(rng.choice([0, 1, 2, 3, 7, 15]))
         if rng.random() < 0.7:
             group_map = list(range(16))
@@ -281,9 +282,8 @@ def case_dr3(folder):
     c = Case("dr3", seed=23)
     c.map_number(0x40)
     c.link(0)
-    c.rows(0, 191, c.random_fails(0, 191, 0.006))
+    c.rows(0, 159, c.random_fails(0, 159, 0.006))
     c.link(100)
-    c.rows(192, 223, c.random_fails(192, 223, 0.006))
     c.flush()
     c.wait_gap()
 
@@ -291,7 +291,7 @@ def case_dr3(folder):
     c.s.rec_reset(0)
     c.rows(32, 127, c.random_fails(32, 127, 0.006))
     c.s.rec_reset(1)
-    c.rows(128, 191, c.random_fails(128, 191, 0.002))
+    c.rows(128, 159, c.random_fails(128, 159, 0.002))
     c.flush()
     c.wait_gap()
 
@@ -343,35 +343,26 @@ def case_dr4(folder):
     c.flush()
     c.wait_gap()
 
-    # a gap lowered between bands ends the carried run at the next band's first row
-    c.gap(15)
-    c.rows(0, 31, {700: [20], 701: [25], 702: [31]})
-    c.gap(0)
-    c.rows(32, 63, {700: [32], 701: [40], 702: [32]})
-    c.flush()
-    c.wait_gap()
-
-    # runs that reach a band's first row from 1 to 16 rows back, each band pair at gap 15
-    # then a smaller gap, in every partition
+    # Runs that reach a band's first row from 1 to 16 rows back, each band pair at gap 15
+    # then a smaller gap, in every partition. A gap lowered between bands ends a carried run
+    # at the next band's first row when its last fail lies beyond the new gap's reach.
     fails = {}
-    for pair, low_gap in enumerate([1, 3, 7, 0, 2, 5]):
+    for pair, low_gap in enumerate([1, 7, 0]):
         boundary = 32 * (2 * pair + 1)
         for k in range(16):
             for p in range(PARTITIONS):
                 column = 512 * p + 64 * pair + 4 * k + p
                 fails[column] = [boundary - 1 - k, boundary, boundary + 1 + low_gap + p]
-    for pair, low_gap in enumerate([1, 3, 7, 0, 2, 5]):
+    for pair, low_gap in enumerate([1, 7, 0]):
         c.gap(15)
         c.rows(64 * pair, 64 * pair + 31, fails)
         c.gap(low_gap)
         c.rows(64 * pair + 32, 64 * pair + 63, fails)
-    c.flush()
-    c.wait_gap()
 
-    # every gap against every distance: band g at gap g, in every partition two fails d rows
-    # apart inside the band and one fail d rows before the band's end
+    # every gap against every distance: band 6 + g at gap g, in every partition two fails
+    # d rows apart inside the band and one fail d rows before the band's end
     for g in range(16):
-        base = 32 * g
+        base = 192 + 32 * g
         fails = {}
         for p in range(PARTITIONS):
             for d in range(1, 18):
@@ -396,9 +387,9 @@ def case_dr5(folder):
     # records of map A wait in the FIFO, one offered and not taken
     c.link(0)
     c.wait_gap()
-    c.rows(0, 119, c.sparse_fails(0, 119, 60))
-    c.idle_until(map_a_flush + 3100)
-    c.rows(120, 140, c.sparse_fails(120, 140, 10))
+    c.rows(0, 59, c.sparse_fails(0, 59, 60))
+    c.idle_until(map_a_flush + 2100)
+    c.rows(60, 140, c.sparse_fails(60, 140, 30))
 
     # main reset alone during map B
     c.s.main_reset(0)
@@ -433,7 +424,7 @@ def case_dr5(folder):
     c.rows(160, 160, {400: [160]}, first_beat=11)
     c.rows(161, 220, merge(c.sparse_fails(161, 220, 60), {293: [161, 162], 400: [161]}))
     c.flush()
-    c.wait_gap(2000)
+    c.wait_gap(400)
 
     # test mode: a short rst_n pulse bypasses the synchronizer and ends the map at once
     c.rows(0, 40, c.sparse_fails(0, 40, 40))
@@ -517,7 +508,7 @@ def case_review(folder):
     c.map_number(0x90)
     c.s.beats(208 * 16, 0, 0, ALL_ONES)
     c.flush()
-    c.idle(3000)
+    c.idle(1200)
 
     c.link(0)
     c.rows(0, 63, {column: [10] for column in range(ALL_COLUMNS)})

@@ -34,7 +34,7 @@ RESET_ERROR_WINDOW = 64
 
 # A map that ended this close before a main reset may still have records in the
 # partitions' pipeline, so they may be lost with the reset.
-RESET_MAP_WINDOW = 3000
+RESET_MAP_WINDOW = 2000
 
 IDENTITY_MAP = tuple(range(16))
 

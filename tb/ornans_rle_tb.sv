@@ -9,7 +9,7 @@ module ornans_rle_tb;
     localparam int MAX_BANDS = 1024;
     localparam int MAX_OVERFLOWS = 4096;
     localparam real REC_PERIOD_NS = 10.0;
-    localparam int QUIET_REC_CYCLES = 1000;
+    localparam int QUIET_REC_CYCLES = 400;
     localparam int DRAIN_LIMIT = 200000;
     localparam int WATCHDOG_MARGIN = 250000;
     localparam int LOST_MAX = 16383;
