@@ -31,8 +31,6 @@ module ornans_rle_tb;
     logic         link_ready = 1'b0;
     logic         scan_en = 1'b0;
     logic         test_mode = 1'b0;
-    logic [37:0]  scan_in = '0;
-    logic [37:0]  scan_out;
 
     ornans_rle dut (
         .clk(clk),
@@ -49,8 +47,8 @@ module ornans_rle_tb;
         .link_ready(link_ready),
         .scan_en(scan_en),
         .test_mode(test_mode),
-        .scan_in(scan_in),
-        .scan_out(scan_out)
+        .scan_in('0),
+        .scan_out()
     );
 
     // run settings
