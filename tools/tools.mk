@@ -15,6 +15,10 @@ PDK_ROOT ?= /opt/pdk
 export PDK_ROOT
 
 FLOW_EXE ?= /usr/local/bin/laypnr
+
+# laypnr's own options for the flow's steps, which a level's settings append to the stock ones
+# Its tree builder spends skew on data paths unless a limit is given (ns).
+export CTS_TOOL_ARGS ?= -max_skew 0.15
 SIM ?= poppy
 SYNTH ?= gatesyn
 EQCHECK ?= eqcheck
