@@ -32,7 +32,14 @@ orfs = $(MAKE) --no-print-directory -C $(call work,$(1)) \
 	DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(call work,$(1)) \
 	FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(FLOW_EXE) NUM_CORES=$(FLOW_THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(call netlist,$(1))) SDC_FILE=$(abspath $(call sdc,$(1))) \
+	CONSTRAINTS_SDC=$(abspath $(call sdc,$(1))) \
 	-o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
+
+# Timing of a stage in the flow's constraints and in sign-off's modes: level, stage
+report_stage = for mode in flow func shift; do \
+	REPORT_STAGE=$(2) REPORT_MODE=$$$$mode $(call orfs,$(1)) run RUN_SCRIPT=$(ROOT)/flow/scripts/report_stage.tcl \
+		RUN_LOG_NAME_STEM=report_$(2)_$$$$mode || exit 1; \
+	done
 
 # Floorplan check of a placed DEF: DEF, level, options
 check_floorplan = $(PYTHON) $(ROOT)/scripts/check_floorplan.py --def $(1) \
@@ -46,8 +53,12 @@ flow-exe:
 
 FORCE:
 
-.PHONY: FORCE flow-exe $(foreach l,$(LEVELS),inputs-$(l) floorplan-$(l) place-$(l) report-place-$(l) check-floorplan-$(l) clean-flow-$(l)) abstract-rle_part \
-	ci-place check-floorplan-bad
+STAGES = place cts grt route final
+REPORTED = place cts grt final
+
+.PHONY: FORCE flow-exe abstract-rle_part ci-place check-floorplan-bad \
+	$(foreach l,$(LEVELS),inputs-$(l) floorplan-$(l) check-floorplan-$(l) clean-flow-$(l) flow-$(l) \
+		$(foreach s,$(STAGES),$(s)-$(l)) $(foreach s,$(REPORTED),report-$(s)-$(l)))
 
 # The copies follow their sources by content, so that pointing a level at another netlist or SDC
 # takes effect even when that file is older
@@ -75,11 +86,34 @@ check-floorplan-$(1): place-$(1)
 		RUN_SCRIPT=$(ROOT)/flow/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def
 	$(call check_floorplan,$(call work,$(1))/$(1).place.def,$(1),--legal)
 
+# Stages after placement, each from the database that the stage before saved
+cts-$(1): inputs-$(1)
+	$(call orfs,$(1)) cts
+
+grt-$(1): inputs-$(1)
+	$(call orfs,$(1)) grt
+
+route-$(1): inputs-$(1)
+	$(call orfs,$(1)) route
+
+final-$(1): inputs-$(1)
+	$(call orfs,$(1)) finish
+
 report-place-$(1): place-$(1)
-	for mode in flow func shift; do \
-		REPORT_MODE=$$$$mode $(call orfs,$(1)) run RUN_SCRIPT=$(ROOT)/flow/scripts/report_place.tcl \
-			RUN_LOG_NAME_STEM=report_place_$$$$mode || exit 1; \
-	done
+	$(call report_stage,$(1),3_place)
+
+report-cts-$(1): cts-$(1)
+	$(call report_stage,$(1),4_cts)
+
+report-grt-$(1): grt-$(1)
+	$(call report_stage,$(1),5_1_grt)
+
+report-final-$(1): final-$(1)
+	$(call report_stage,$(1),6_final)
+
+# Any of the flow's own targets, for a restart from one stage: make flow-LEVEL FLOW_TARGETS=do-5_1_grt
+flow-$(1): inputs-$(1)
+	$(call orfs,$(1)) $(FLOW_TARGETS)
 
 clean-flow-$(1):
 	rm -rf $(call work,$(1))
@@ -87,18 +121,18 @@ endef
 $(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
 
 # Partition abstract for the top: its LEF and a timing model per corner, each corner in a
-# session of its own, from the partition's latest placement
-abstract-rle_part: place-rle_part
+# session of its own, from the routed partition
+abstract-rle_part: final-rle_part
 	for corner in slow typ fast; do \
 		PORT_DRIVERS=0 $(call orfs,rle_part) run CORNERS=$$corner \
 			RUN_SCRIPT=$(ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
 
-$(PARTITION_LEF): $(call results,rle_part)/3_place.odb
+$(PARTITION_LEF): $(call results,rle_part)/6_final.odb
 	$(MAKE) abstract-rle_part
 
-$(call results,rle_part)/3_place.odb:
-	$(MAKE) place-rle_part
+$(call results,rle_part)/6_final.odb:
+	$(MAKE) final-rle_part
 
 inputs-ornans_rle: $(PARTITION_LEF)
 

@@ -26,9 +26,32 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = clk 0-11
+
+# Clock tree
+# The tree starts at the clk pin. The kit's fanout limit of 8 holds on clock nets too, so no
+# cluster of sinks is larger. Timing is repaired in the hook, once the constraints are read
+# again against the built tree (CONSTRAINTS_SDC, from the Makefile).
+# CTS_ARGS replaces the stock options, so they are all given here; CTS_TOOL_ARGS bounds the skew.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+	-sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) $(CTS_TOOL_ARGS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+
+# The SRAMs' input hold times are large at the fast corner, so hold is repaired with margin.
+export HOLD_SLACK_MARGIN = 0.1
+
+# Global route
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+
+# Fill
+# Decap cells break the kit's rule M1.b, so the rows are filled with plain fill cells only.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -1,11 +1,16 @@
-# Partition abstract for the top: LEF of the placed partition and a timing model of one corner
+# Partition abstract for the top: LEF of the routed partition and a timing model of one corner
 #
 # Run once per corner, each in a session of its own, since with several corners loaded every
 # model takes the slow corner's clock-to-output and hides hold misses at the top. The SDC is
-# read with PORT_DRIVERS=0, so that no driving cell is counted into the arcs.
+# read with PORT_DRIVERS=0, so that no driving cell is counted into the arcs, and with the tree
+# marked as built, as the flow read it after the clock tree.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 1_2_yosys.sdc
-estimate_parasitics -placement
+set ::clock_tree_built 1
+load_design 6_final.odb 1_2_yosys.sdc
+set_propagated_clock [all_clocks]
+
+# The one extraction of the final report, at nominal wire values, serves every corner
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # The model holds the tree's own latency, not the source's
 set_clock_latency -source 0 [all_clocks]
