@@ -400,6 +400,7 @@ module ornans_rle_tb;
     // link side, evaluated at the falling edge for the next rising edge
 
     logic [3:0]  rec_reset_seen = 4'b1111;
+    int          rec_edges = 0;
     bit          pending = 0;
     logic [63:0] pending_data = '0;
     bit          reoffer = 0;
@@ -412,14 +413,9 @@ module ornans_rle_tb;
     int          error_records = 0;
     int          offered_at_main_reset = 0;
 
-    always @(negedge rec_clk) begin
-        bit in_reset;
+    // one rec_clk edge of the link, seen just before it
+    task automatic link_edge(input bit in_reset);
         bit take;
-
-        // rec_rst_n for the coming edge; [k] is its value k edges before
-        rec_rst_n = rec_reset_request;
-        rec_reset_seen = {rec_reset_seen[2:0], rec_rst_n};
-        in_reset = !rec_reset_seen[2] || !rec_reset_seen[3];
 
         if (rec_pulse_done) begin
             if (link_valid !== 1'b0)
@@ -450,7 +446,7 @@ module ornans_rle_tb;
         rec_random = next_random(rec_random);
         link_ready = (link_percent >= 100) || (int'(rec_random[15:0] % 100) < link_percent);
 
-        take = (link_valid === 1'b1) && link_ready;
+        take = (link_valid === 1'b1) && link_ready && !in_reset;
         if (link_valid === 1'b1 && reoffer) begin
             if (link_data !== reoffer_data)
                 fail($sformatf("record %h offered before rec_rst_n was not offered again first (got %h)",
@@ -475,6 +471,22 @@ module ornans_rle_tb;
         pending = (link_valid === 1'b1) && !take;
         pending_data = link_data;
         quiet = (link_valid === 1'b1) ? 0 : quiet + 1;
+    endtask
+
+    always @(negedge rec_clk) begin
+        bit in_reset;
+
+        // rec_rst_n for the coming edge; [k] is its value k edges before
+        rec_rst_n = rec_reset_request;
+        rec_reset_seen = {rec_reset_seen[2:0], rec_rst_n};
+        in_reset = !rec_reset_seen[2] || !rec_reset_seen[3];
+        rec_edges++;
+
+        // the link says nothing before the power-up reset has acted
+        if (rec_edges < 3)
+            link_ready = 1'b0;
+        else
+            link_edge(in_reset);
     end
 
     // rec_rst_n pulse in test mode, just after a rising edge so that no handshake meets it
@@ -741,6 +753,8 @@ module ornans_rle_tb;
         for (int p = 0; p < 4; p++) begin
             expected_count[p] = 0;
             next_expected[p] = 0;
+            for (int k = 0; k < MAX_RECORDS; k++)
+                received[p][k] = 0;
         end
 
         void'($value$plusargs("test=%s", test_name));
