@@ -389,7 +389,9 @@ def case_dr5(folder):
     c.wait_gap()
     c.rows(0, 59, c.sparse_fails(0, 59, 60))
     c.idle_until(map_a_flush + 2100)
-    c.rows(60, 140, c.sparse_fails(60, 140, 30))
+    # runs still open at the cut must not come back in the next map
+    open_at_cut = {512 * p + 50 + k: list(range(118, 136)) for p in range(PARTITIONS) for k in range(4)}
+    c.rows(60, 140, merge(c.sparse_fails(60, 140, 30), open_at_cut))
 
     # main reset alone during map B
     c.s.main_reset(0)
@@ -413,7 +415,8 @@ def case_dr5(folder):
     c.wait_gap()
 
     # main reset released in mid-row: the rest of the row goes without error or fail
-    c.rows(0, 159, c.sparse_fails(0, 159, 60))
+    open_at_cut = {512 * p + 70 + k: list(range(150, 160)) for p in range(PARTITIONS) for k in range(4)}
+    c.rows(0, 159, merge(c.sparse_fails(0, 159, 60), open_at_cut))
     c.rows(160, 160, {}, last_beat=3)
     c.s.main_reset(0)
     c.idle(3)
