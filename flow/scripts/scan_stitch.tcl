@@ -106,6 +106,21 @@ proc port_net { name } {
   return $bterm
 }
 
+# A buffer between a chain port and its flop, placed at the pin. The flow buffered the ports
+# before the chains existed, and sign-off wants a cell at every port that switches.
+proc port_buffer { name bterm from_net to_net } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr { min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - 2000) }]
+  set y [expr { min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - 4000) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $from_net
+  [$buffer findITerm X] connect $to_net
+}
+
 # Chain ports per domain
 set chain_ports {}
 foreach { domain range } $::env(SCAN_CHAINS) {
@@ -167,11 +182,13 @@ dict for { domain members } $flops {
 
     # scan_in -> SCD ... Q -> scan_out
     set in_port [port_net "scan_in\[$index\]"]
-    set net [$in_port getNet]
-    if { $net == "NULL" } {
-      set net [odb::dbNet_create $block "scan_in_$index"]
-      $in_port connect $net
+    set port_net [$in_port getNet]
+    if { $port_net == "NULL" } {
+      set port_net [odb::dbNet_create $block "scan_in_$index"]
+      $in_port connect $port_net
     }
+    set net [odb::dbNet_create $block "scan_in_${index}_buffered"]
+    port_buffer "scan_in_buffer_$index" $in_port $port_net $net
     foreach cell $cells {
       set scan_data [$cell findITerm SCD]
       if { [$scan_data getNet] != "NULL" } {
@@ -184,7 +201,9 @@ dict for { domain members } $flops {
     set out_port [port_net "scan_out\[$index\]"]
     set old [$out_port getNet]
     $out_port disconnect
-    $out_port connect $net
+    set out_net [odb::dbNet_create $block "scan_out_${index}_port"]
+    $out_port connect $out_net
+    port_buffer "scan_out_buffer_$index" $out_port $net $out_net
     if { $old != "NULL" } {
       set loads 0
       foreach iterm [$old getITerms] {
