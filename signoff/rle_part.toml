@@ -2,6 +2,13 @@
 include = "signoff/rle_part.limits.toml"
 design = "designs/rle_part.json"
 
+# Layout from the flow (make final-rle_part): the synthesized netlist it started from, and its
+# final DEF and GDS
+[files]
+synth = "build/flow/rle_part/results/ihp-sg13g2/rle_part/base/1_2_yosys.v"
+def = "build/flow/rle_part/results/ihp-sg13g2/rle_part/base/6_final.def"
+gds = "build/flow/rle_part/results/ihp-sg13g2/rle_part/base/6_final.gds"
+
 # Scan is stitched by the flow after placement. In functional mode scan_en stays at 0.
 [[inserted]]
 hold = { scan_en = 0 }
