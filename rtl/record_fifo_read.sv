@@ -191,8 +191,17 @@ module record_fifo_read (
     assign link_valid = link_valid_q;
     assign link_data = link_data_q;
 
+    // A power-up state can break these bounds before the first reset, so they wait for one.
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge rec_clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // the credits bound the buffer
-    assert property (@(posedge rec_clk) disable iff (rst_n !== 1'b1) !push || (count_q < (BUFFER_POINTER_WIDTH+1)'(BUFFER_DEPTH)));
-    assert property (@(posedge rec_clk) disable iff (rst_n !== 1'b1) owned_q <= 3'(PREFETCH_DEPTH));
+    assert property (@(posedge rec_clk) disable iff (rst_n !== 1'b1 || !reset_seen) !push || (count_q < (BUFFER_POINTER_WIDTH+1)'(BUFFER_DEPTH)));
+    assert property (@(posedge rec_clk) disable iff (rst_n !== 1'b1 || !reset_seen) owned_q <= 3'(PREFETCH_DEPTH));
 
 endmodule
