@@ -345,13 +345,14 @@ def case_dr4(folder):
 
     # Runs that reach a band's first row from 1 to 16 rows back, each band pair at gap 15
     # then a smaller gap, in every partition. A gap lowered between bands ends a carried run
-    # at the next band's first row when its last fail lies beyond the new gap's reach.
+    # at the next band's first row when its last fail lies beyond the new gap's reach. The
+    # columns stand ten apart so that three runs a column stay within the queue's guarantee.
     fails = {}
     for pair, low_gap in enumerate([1, 7, 0]):
         boundary = 32 * (2 * pair + 1)
         for k in range(16):
             for p in range(PARTITIONS):
-                column = 512 * p + 64 * pair + 4 * k + p
+                column = 512 * p + 160 * pair + 10 * k + p
                 fails[column] = [boundary - 1 - k, boundary, boundary + 1 + low_gap + p]
     for pair, low_gap in enumerate([1, 7, 0]):
         c.gap(15)

@@ -443,7 +443,7 @@ class Model:
     IDLE = "IDLE"
     MAP = "MAP"
 
-    def __init__(self, runs_per_band=2):
+    def __init__(self, runs_per_band=3):
         self.runs_per_band = runs_per_band
         self.engines = [RunEngine(p, runs_per_band) for p in range(PARTITIONS)]
         self.records = [[] for _ in range(PARTITIONS)]

@@ -5,7 +5,7 @@
 // overflow record) through the output register in the next cycle.
 
 module record_queue #(
-    parameter int RUNS_PER_BAND = 2,
+    parameter int RUNS_PER_BAND = 3,
     parameter int QUEUE_DEPTH = 16
 ) (
     input  logic                           clk,

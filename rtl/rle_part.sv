@@ -1,7 +1,7 @@
 // Column-run partition: 512 columns from feed to records
 
 module rle_part #(
-    parameter int RUNS_PER_BAND = 2
+    parameter int RUNS_PER_BAND = 3
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -5,7 +5,7 @@
 // record and the record to keep, and E5 writes it back and hands the records to the queue.
 
 module run_engine #(
-    parameter int RUNS_PER_BAND = 2
+    parameter int RUNS_PER_BAND = 3
 ) (
     input  logic        clk,
     input  logic        rst_n,
