@@ -259,12 +259,23 @@ def top_plan(sizes, instances, part_width, part_height, part_pins):
             ("u_record_arbiter.landing_valid_q", index, index),
             ("u_record_arbiter.landing_overflow_q", index, index),
         ]))
-    regions.append(("arbiter", centre, arbiter, [("u_record_arbiter",)]))
+    # The FIFO's write side and the read pointer's synchronizer join the arbiter, on clk
+    regions.append(("arbiter", centre, arbiter, [("u_record_arbiter",), ("u_record_fifo.u_write",),
+                                                 ("u_record_fifo.u_sync_read_gray",)]))
     placed_regions = wrapper_regions
     for name, centre_x, (y0, y1), specs in regions:
         box = region_box(instances, sizes, specs, centre_x, snap(y0, ROW_HEIGHT / 2), snap(y1, ROW_HEIGHT / 2),
                          REGION_DENSITY)
         placed_regions.append((name, box, specs))
+
+    # The read side on rec_clk, with the write pointer's synchronizer, west of the west FIFO macro
+    # and level with it. Unheld, the placer drew it up the channel between the middle partitions,
+    # whose vertical tracks then overflowed.
+    read_specs = [("u_record_fifo.u_read",), ("u_record_fifo.u_sync_write_gray",)]
+    read_rows = (snap(core[1] + TOP_HALO_Y, ROW_HEIGHT / 2), snap(core[1] + fifo_height, ROW_HEIGHT / 2))
+    box = region_box(instances, sizes, read_specs, 0.0, read_rows[0], read_rows[1], REGION_DENSITY)
+    east = snap(fifo_west - TOP_HALO_X, SITE_WIDTH)
+    placed_regions.append(("fifo_read", (round(east - (box[2] - box[0]), 4), box[1], east, box[3]), read_specs))
 
     # Pins: fail stream, clock, reset and test mode at the north centre, the pass-through bus on
     # the north strip's height, link, record clock and reset between the FIFO macros, each

@@ -12,7 +12,7 @@ PARTITION_DIR = $(WORK_HOME)/../rle_part/results/ihp-sg13g2/rle_part/base
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef) $(PARTITION_DIR)/rle_part.lef
-export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds) $(PARTITION_DIR)/6_final.gds
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) \
 	$(PARTITION_DIR)/rle_part_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) \
@@ -31,9 +31,33 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 
 # Placement
 export PLACE_DENSITY = 0.50
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = clk 48-52 rec_clk 53-54
+
+# Clock tree
+# The tree starts at clk and rec_clk. Each partition's model gives the latency of its own tree,
+# against which the builder balances the top's registers and the FIFO macros. Clusters stay
+# within the kit's fanout limit of 8, and CTS_TOOL_ARGS bounds the skew.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+	-sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) $(CTS_TOOL_ARGS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# Global route
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+# The channels between partitions carry the nets between the strips and need most of their
+# tracks, so the top keeps less in reserve than the partition.
+export ROUTING_RESERVE = 0.15
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/partition_antennas.tcl
+
+# Fill
+# Decap cells break the kit's rule M1.b, so the rows are filled with plain fill cells only.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -51,6 +51,7 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # Global route
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export ROUTING_RESERVE = 0.3
 
 # Fill
 # Decap cells break the kit's rule M1.b, so the rows are filled with plain fill cells only.

@@ -20,4 +20,18 @@ set corner [lindex $::env(CORNERS) 0]
 set corner_name [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner_name \
   $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner_name.lib
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+set lef_file $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+write_abstract_lef -bloat_occupied_layers $lef_file
+
+# The top runs the signals between its strips vertically on TopMetal1 over the partitions,
+# since the channels can't hold them. The partition's only TopMetal1 shapes are its supply
+# straps, which stay in the LEF as pin shapes, so the TopMetal1 obstruction is taken out.
+set lef_channel [open $lef_file]
+set lef_text [read $lef_channel]
+close $lef_channel
+if { ![regsub {(\n  OBS\n(?:[^\n]*\n)*?)    LAYER TopMetal1 ;\n(?:     RECT [^\n]*\n)+} $lef_text {\1} lef_text] } {
+  utl::error FLW 40 "No TopMetal1 obstruction in $lef_file"
+}
+set lef_channel [open $lef_file w]
+puts -nonewline $lef_channel $lef_text
+close $lef_channel
