@@ -149,11 +149,12 @@ $(call work,ornans_rle)/plan/floorplan.mk: $(call netlist,ornans_rle) $(ROOT)/fl
 
 # CI: the partition through global placement, its checks, and the DEF for the early sign-off
 CI_DEF = $(call work,rle_part)/rle_part.global_place.def
+CI_NETLIST = $(call work,rle_part)/rle_part.global_place.v
 
 ci-place: inputs-rle_part
 	@start=$$(date +%s); \
 	$(call orfs,rle_part) $(call results,rle_part)/3_3_place_gp.odb && \
-	CI_DEF=$(CI_DEF) $(call orfs,rle_part) run RUN_SCRIPT=$(ROOT)/flow/scripts/ci_checks.tcl \
+	CI_DEF=$(CI_DEF) CI_NETLIST=$(CI_NETLIST) $(call orfs,rle_part) run RUN_SCRIPT=$(ROOT)/flow/scripts/ci_checks.tcl \
 		RUN_LOG_NAME_STEM=ci_checks && \
 	$(call check_floorplan,$(CI_DEF),rle_part); \
 	status=$$?; echo "ci-place: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status

@@ -85,8 +85,9 @@ foreach net [$block getNets] {
   }
 }
 
-# DEF for the early sign-off
+# DEF for the early sign-off, netlist for the equivalence check
 write_def $::env(CI_DEF)
+write_verilog $::env(CI_NETLIST)
 
 if { $failures != {} } {
   foreach failure $failures {
