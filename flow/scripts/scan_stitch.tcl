@@ -227,3 +227,6 @@ dict for { domain members } $flops {
 }
 close $chain_file
 puts "Scan stitch: $total flops in [llength [concat {*}[dict values $chain_ports]]] chains"
+
+# Supplies of the port buffers
+global_connect
