@@ -10,8 +10,9 @@ expected-data bus from its west edge to its east edge through exactly two flops.
 This document gives what is seen at the ports of the top level ``ornans_rle`` and of the
 partition ``rle_part``, which is placed four times (``u_part0`` to ``u_part3``, west to east).
 Partition k owns physical columns 512k to 512k + 511. The partition parameter
-``RUNS_PER_BAND`` is 2 (1 to 3 are allowed) and ``QUEUE_DEPTH`` is 16. The top sets neither,
+``RUNS_PER_BAND`` is 3 (1 to 3 are allowed) and ``QUEUE_DEPTH`` is 16. The top sets neither,
 so the defaults are the design, and every figure below is for them unless it says otherwise.
+Edges are rising edges of ``clk`` unless ``rec_clk`` is named.
 
 
 Top-level ports
@@ -98,17 +99,18 @@ Top-level ports
      - 1 in the test modes, where the reset synchronizers pass their pins through
    * - ``scan_in``
      - in
-     - 38
+     - 55
      -
-     - [8k+7:8k] partition k's chains, [36:32] top ``clk`` chains, [37] top ``rec_clk`` chain
+     - [12k+11:12k] partition k's chains, [52:48] the top's ``clk`` chains, [54:53] its
+       ``rec_clk`` chains
    * - ``scan_out``
      - out
-     - 38
+     - 55
      -
      - same layout as ``scan_in``, tied to 0 in the RTL and stitched by the flow
 
 Every input is sampled by a flop and every output comes from a flop, except the clocks, the
-resets, ``scan_en`` and ``test_mode``. All transfers happen at rising edges.
+resets, ``scan_en`` and ``test_mode``.
 
 
 Partition ports
@@ -171,7 +173,7 @@ register drives ``stop``.
    * - ``record_valid``
      - out
      - 1
-     - a record is on ``record_data``, one per grant at a fixed latency
+     - a record is on ``record_data``, one per grant
    * - ``record_data``
      - out
      - 62
@@ -202,16 +204,21 @@ register drives ``stop``.
      - scan shift enable and clock-gate test enable
    * - ``scan_in``
      - in
-     - 8
+     - 12
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 8
+     - 12
      - scan chain outputs, tied to 0 in the RTL
 
-A grant sampled at the partition's grant input flop returns its record on ``record_valid`` and
-``record_data`` a fixed number of cycles later. The RTL fixes this latency, and its figure will
-be entered here. ``record_level`` and ``record_overflow`` come from flops.
+A grant sampled high at edge N puts its record on ``record_data`` with ``record_valid`` high from
+edge N+1 to edge N+2. A granted run or dense record has left ``record_level`` at edge N+1, and a
+granted overflow record has cleared ``record_overflow`` at edge N+1 unless a new overflow band
+sets it again at that edge. Counted from the top's grant register, which drives the pin one cycle
+before the partition samples it, both latencies are two cycles, and the arbiter counts them so.
+A grant on an empty queue, or an overflow grant with no overflow record waiting, returns nothing
+and fires an assertion in the RTL. The arbiter never makes either. ``record_data`` is not reset
+and means nothing while ``record_valid`` is low.
 
 
 Clocks and resets
@@ -234,25 +241,34 @@ Clocks and resets
      - 40 ns
      - FIFO read side and link
 
-The two clocks are asynchronous. Mode func has ``scan_en`` and ``test_mode`` at 0, mode shift
-has ``test_mode`` at 1.
+The two clocks are asynchronous in mode func. Mode func has ``scan_en`` and ``test_mode`` at 0,
+and mode shift has ``test_mode`` at 1 with both clocks driven from one source.
 
 Each reset pin goes through a two-flop synchronizer on its own clock that synchronizes both its
 assertion and its release, and the synchronizer's output clears the domain's flops
-asynchronously. The timing at the pins follows from the two flops:
+asynchronously. The timing at the pins follows from the two flops.
 
-* If ``rst_n`` falls before ``clk`` edge N, the domain is cleared just after edge N+1. Nothing
-  sampled at edge N+1 or later is accepted, and beats and packets sampled earlier that are still
-  in the pipeline are lost.
-* If ``rst_n`` rises before edge N, a beat sampled at edge N+1 is ignored and the beat sampled at
-  edge N+2 is the first that can be accepted.
-* ``rec_rst_n`` acts likewise on ``rec_clk``. If it falls before edge N, a handshake at edge N+1
-  still completes and ``link_valid`` is low after it. If it rises before edge N, the read side
-  starts to prefetch after edge N+1, and ``link_valid`` rises a fixed number of cycles later,
-  which the RTL sets and which will be entered here.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
-An edge of a reset pin that falls inside the first flop's setup window is seen at edge N or N+1.
-With ``test_mode`` at 1 each synchronizer passes its pin straight through.
+   * - Pin event
+     - Effect
+   * - ``rst_n`` falls before edge N
+     - The ``clk`` domain is cleared just after edge N+1. A beat or packet sampled at edge N or
+       later is not accepted.
+   * - ``rst_n`` rises before edge N
+     - A beat sampled at edge N+1 is ignored. The beat sampled at edge N+2 is the first that can
+       be accepted.
+   * - ``rec_rst_n`` falls before ``rec_clk`` edge N
+     - A handshake at edge N+1 still completes, and ``link_valid`` is low after it.
+   * - ``rec_rst_n`` rises before ``rec_clk`` edge N
+     - The first read address is registered at edge N+3. If records wait in the FIFO,
+       ``link_valid`` rises after edge N+6.
+
+An edge of a reset pin inside the first flop's setup window is seen at edge N or N+1. With
+``test_mode`` at 1 each synchronizer passes its pin straight through, so a reset pulse acts at
+once.
 
 .. list-table::
    :header-rows: 1
@@ -261,23 +277,32 @@ With ``test_mode`` at 1 each synchronizer passes its pin straight through.
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - Ends the open map without a last band. Open runs, band data, queued records, the overflow
-       and error holding registers and the configuration registers are cleared. The FIFO's write
-       side writes nothing while in reset and keeps its pointer, and the read side goes on
-       delivering what was already written. After release the ingress is in state SYNC.
+     - Ends the open map without a last band. The ingress returns to state SYNC with the reset
+       configuration, and the error holding register, the partitions (open runs, band data,
+       queued records, the overflow record), the landing registers and the arbiter are cleared.
+       While the domain is in reset the FIFO's write-side level is held at 256 and ``stop`` is
+       high. The write side writes nothing and keeps its pointer, and the read side goes on
+       delivering what was already written.
    * - ``rec_rst_n`` alone
      - ``link_valid`` is low and the prefetched records are discarded. The committed read
-       pointer is kept. The FIFO fills, stop rises at level 249 and the partitions report their
+       pointer is kept, and the read pointer follows it while the domain is in reset and for one
+       cycle after. The FIFO fills, ``stop`` rises at level 249 and the partitions report their
        losses in overflow records. After release the read side reads again from the committed
-       pointer, so a record that was offered and not taken is offered again.
+       pointer, so a record that was offered and not taken is offered again first.
    * - both together
-     - Also empties the FIFO. Its pointers and their Gray synchronizers are cleared by
-       ``por_n = rst_n | rec_rst_n``, asserted asynchronously and released through a synchronizer
-       in each domain.
+     - The power-on reset ``por_n = rst_n | rec_rst_n`` is asserted asynchronously while both
+       pins are low and released through a two-flop synchronizer in each domain. It clears only
+       the FIFO's pointers, which are the write pointer and its Gray copy, the committed read pointer and
+       its Gray copy, the read pointer, both pointer synchronizers and the enable flops of the
+       FIFO's SRAM wrappers. Everything else is cleared by each domain's own reset. The FIFO is
+       then empty.
 
-Records of a map cut by ``rst_n`` that reach the link are correct records of that map, but which
-of them reach it is not specified, and the cut map gets no overflow record. The pass-through
-flops have no reset and pass data through either reset.
+Both pins low at the same time, even briefly, is a power-on reset and empties the FIFO.
+
+A main reset drops every record that has not reached the FIFO, of the cut map and of earlier
+maps alike, and no overflow record reports them. The records that do reach the link are correct
+records, but which records of the cut map reach it is not specified. The pass-through flops have
+no reset and pass data through either reset.
 
 The reset values of the configuration are the identity group map, gap length 0 and next map
 number 0.
@@ -367,9 +392,9 @@ states.
        at that row. No minimum gap applies.
    * - IDLE
      - after a flush
-     - A beat 0 starts a map if its sampling edge comes at least MIN_GAP = 1,100 ``clk`` edges
-       after the edge that sampled the flush. An earlier beat 0 is error 3 and the state stays
-       IDLE. A beat whose beat field is not 0 is error 2.
+     - A beat 0 starts a map if its sampling edge comes at least MIN_GAP = 1,100 edges after the
+       edge that sampled the flush. An earlier beat 0 is error 3 and the state stays IDLE. A beat
+       whose beat field is not 0 is error 2.
    * - MAP
      - a map starts
      - The beat with the expected tag is accepted. The expected tag is (row, beat + 1), or
@@ -421,7 +446,8 @@ the dropped beat or packet (a packet has row 0xFFFFF and its select as beat), th
 a count of 1. The map number is the open map's, or in SYNC and IDLE the next map number. While
 the record waits for its grant, each further error adds one to its count (saturating at 65,535)
 and leaves the other fields as they are, whatever its code. An error in the cycle in which the
-waiting record is granted starts a fresh record, so no error is lost.
+waiting record is sent starts a fresh record, so no error is lost. A main reset clears a waiting
+error record.
 
 For example, a map start 200 cycles too early gives an error 3 for the row's beat 0 and an error
 2 for each of its beats 1 to 15. If the first record is not granted before them, they arrive as
@@ -449,8 +475,7 @@ makes the open band the map's last band. Each band carries a descriptor to the e
    * - band number
      - ``row[19:5]``
    * - gap
-     - gap length in force when the band's first beat was accepted, or at the flush for an
-       empty last band
+     - the gap length latched at the band's first beat, or at the flush for an empty last band
    * - map
      - number of the map
    * - first-of-map
@@ -465,17 +490,20 @@ map's first band, the rows after the flush and the row cut by it, and any row cu
 
 If the open band has no accepted beat when the flush comes, which is the case right after a
 complete band, the flush creates an empty last band. It is numbered one after the last complete
-band, has every row masked, and goes through the read-out and the engine like any other band, so
-it closes every run still open (design review case SR-4). This holds however long after the
-band's end the flush comes. For example, a map whose band 2 completes with row 95 and which is
-flushed 5 or 5,000 cycles later gets an empty band 3 as its last band. A column failing rows 94
-and 95 at gap 0 closes its run 94 to 95 at row 96 of that band.
+band, has every row masked, and takes its turn in the bank alternation, so its read-out reads
+the bank that the next band would have used, fully masked. It goes through the engine like any
+other band and so closes every run still open (design review case SR-4). This holds however long
+after the band's end the flush comes. For example, a map whose band 2 completes with row 95 and
+which is flushed 5 or 5,000 cycles later gets an empty band 3 as its last band. A column failing
+rows 94 and 95 at gap 0 closes its run 94 to 95 at row 96 of that band. A flush that reaches a
+partition with no map open is ignored, and the ingress never sends one.
 
-A band's read-out starts when the band is complete or flushed and the previous read-out has
-ended. It reads 512 words in 512 cycles, tile by tile, where tile b is the 32 words of beat b for
-row offsets 0 to 31. A 32 x 32 transposer turns each tile into 32 columns of 32 bits (bit r is
-row offset r), one column per cycle, so the engine sees the columns in ascending order 0 to 511.
-A bank is never read and written in the same cycle, and the RTL checks it with an assertion.
+A band's read-out starts in the cycle after the band's last write, or, if the previous read-out
+is still running, right after it ends. It reads 512 words in 512 cycles, tile by tile, where
+tile b is the 32 words of beat b for row offsets 0 to 31. A 32 x 32 transposer turns each tile
+into 32 columns of 32 bits (bit r is row offset r), one column per cycle, so the engine sees each
+band's columns in ascending order 0 to 511. The column stream can pause between bands. A bank is
+never read and written in the same cycle, and the RTL checks it with an assertion.
 
 
 Run engine
@@ -483,14 +511,14 @@ Run engine
 
 The engine takes one column per cycle. For each column it keeps a 48-bit record {open, start,
 last} of the run it has open, with start and last as absolute rows (open 1 bit, start 20, last
-20, and 7 spare bits written as 0). In a first-of-map band the stored record is ignored and the
-column starts with open at 0. With g the band's gap length and f the column's fail bit of
-absolute row x = 32 * band + r after the mask, the band is processed as follows:
+20, and 7 spare bits). In a first-of-map band the stored record is ignored and the column starts
+with open at 0. With g the band's gap length and f the column's fail bit of absolute row
+x = 32 * band + r after the mask, the band is processed as follows:
 
 .. code-block:: text
 
    for x in the band's 32 rows, in ascending order:
-       if open and not f and x - last == g + 1:
+       if open and (x - last > g + 1 or (x - last == g + 1 and not f)):
            close the run (start, last); open = 0
        if f and open:
            last = x
@@ -499,8 +527,12 @@ absolute row x = 32 * band + r after the mask, the band is processed as follows:
    if the band is last-of-map and open:
        close the run (start, last); open = 0
 
-A run therefore bridges up to g passing rows. A run open at the start of a band always has
-``last`` at or after the band's first row less g + 1, so it closes in that band or a later one.
+A run therefore bridges up to g passing rows. Within a band x - last grows by one a row, so a run
+closes g + 1 rows after its last fail unless a fail comes first. The case x - last > g + 1 arises
+only at a band's first row, when the gap was lowered after the run's last fail. The carried run
+can then no longer be extended, so it closes at the band's first row and counts among the runs
+closed in this band, whatever that row holds. The updated record is written back after every band, as
+all zeros when no run is open.
 
 The runs closed by one column in one band are counted (n). If n is at most ``RUNS_PER_BAND``,
 each closed run gives a run record, in closing order. If n is larger, the column gives one dense
@@ -510,7 +542,7 @@ because a new run opens only after the open one has closed. A dense record stand
 that the column closed in its band. All of them lie between the carried start (or the band's
 first row if carried-valid is 0) and the band's last row.
 
-Example 1: a column fails rows 4, 6 and 8 of a map's first band (band 0).
+Example 1: a column fails rows 4, 6, 8 and 10 of a map's first band (band 0).
 
 .. list-table::
    :header-rows: 1
@@ -545,27 +577,58 @@ Example 1: a column fails rows 4, 6 and 8 of a map's first band (band 0).
      - closes 8 to 8
      - x - last = 1
    * - 10
+     - 1
+     - opens, start 10
+     - last = 10
+   * - 11
+     - 0
+     - closes 10 to 10
+     - x - last = 1
+   * - 12
      - 0
      -
      - x - last = 2
-   * - 11
+   * - 13
      - 0
      -
-     - x - last = 3, closes 4 to 8
+     - x - last = 3, closes 4 to 10
 
-At gap 0 the column closes three runs, so with ``RUNS_PER_BAND`` = 2 it gives one dense record
-for band 0 with carried-valid 0 (with ``RUNS_PER_BAND`` = 3 it gives three run records). At gap 2
-it gives one run record, start 4 and end 8.
+At gap 0 the column closes four runs, more than three, so it gives one dense record for band 0
+with carried-valid 0. At gap 2 it gives one run record, start 4 and end 10.
 
-Example 2 (the DR-6 pattern): gap 2, ``RUNS_PER_BAND`` = 2, a column failing rows 28, 29 and 30
-in band 0 and rows 40 and 50 in band 1. In band 0 the run opens at 28 and is still open at the
-band's end (row 31 gives x - last = 1), so the column writes back {1, 28, 30} and sends nothing.
-In band 1 row 33 closes 28 to 30, row 40 opens a run that row 43 closes, and row 50 opens one that
-row 53 closes. Three runs close, so the column sends one dense record for band 1 with
-carried-valid 1 and carried start 28, and rows 28 to 30 stay covered.
+Example 2 (the DR-6 pattern): gap 2, a column failing rows 30 and 31 in band 0 and rows 35, 40
+and 45 in band 1. In band 0 the run opens at 30 and is still open at the band's end, so the
+column writes back {1, 30, 31} and sends nothing. In band 1 row 34 closes 30 to 31, and the runs
+opened at 35, 40 and 45 close at rows 38, 43 and 48. Four runs close, so the column sends one
+dense record for band 1 with carried-valid 1 and carried start 30, and rows 30 and 31 stay
+covered.
 
-The updated record {open, start, last} is written back after every band. Records leave a
-partition ordered by band, then by column ascending, then in closing order.
+Example 3 (a lowered gap): band 0 runs at gap 15 and band 1 at gap 0, with a gap packet between
+them. Column 6 fails row 20 and column 7 fails row 25 in band 0. In band 1 column 6 fails row 32
+and column 7 fails row 40.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Column
+     - Band 0, gap 15
+     - Row 32, gap 0
+     - Rest of band 1
+   * - 6
+     - opens at 20, open at row 31 (x - last = 11)
+     - x - last = 12, closes 20 to 20, then opens at 32
+     - row 33 closes 32 to 32
+   * - 7
+     - opens at 25, open at row 31 (x - last = 6)
+     - x - last = 7, closes 25 to 25
+     - row 40 opens, row 41 closes 40 to 40
+
+Column 6 sends the run records 20 to 20 and 32 to 32 in band 1, and column 7 sends 25 to 25 and
+40 to 40. Without the first-row case, x - last = 1 would never hold again in band 1, and column 7's run
+would have taken in row 40 as one run from 25 to 40.
+
+Records leave a partition ordered by band, then by column ascending, then in closing order.
 
 
 Record formats
@@ -661,7 +724,7 @@ Error record (kind 11):
    * - [59:52]
      - map number
    * - [51:48]
-     - code (1 to 5)
+     - code (1 to 5), so bit 51 is always 0
    * - [47:28]
      - row field of the dropped beat or packet
    * - [27:24]
@@ -675,66 +738,112 @@ Error record (kind 11):
 Record queue and overflow records
 ---------------------------------
 
-Each partition queues up to 16 run and dense records. Up to ``RUNS_PER_BAND`` run records, or
-one dense record, enter per cycle, and one leaves per ``record_grant``. The entry that a grant
-frees is available to the records entering in the same cycle. A record that finds the queue full
-is dropped and counted. The newest records are the ones dropped and records already queued are
+Each partition queues up to 16 run and dense records. A column's records (up to three run
+records, or one dense record) enter the queue in one cycle, and one record leaves per
+``record_grant``. A record popped in a cycle frees its entry for the records entering in that
+cycle. Records that find no free entry are dropped and counted. Within one column the first
+records in closing order are kept and the later ones dropped, and records already queued are
 never lost. The records that a partition delivers are therefore a subsequence of its records in
 the order above. Each record it drops is counted in an overflow record whose range holds the
 record's band, and unless a count saturates, the lost counts add up to the records produced and
 not delivered.
 
-The depth guarantees that a cluster of 12 adjacent columns, each closing two runs in a band,
-passes without loss while the other partitions and the error register do not request and the
-FIFO is below its stop level. The Ornans-RLE specification derives the figure from the grant
-latency (section Sizes and margins). Design review case SR-3, a cluster of five such columns
-with the FIFO empty, is well inside it.
+A cluster of C adjacent columns that each close n runs in a band passes without loss while the
+other partitions and the error register do not request and the FIFO is below its stop level, if
+(n - 1) * C + 4 <= 16. That allows 12 columns closing two runs each (design review case SR-3
+has five) or 6 columns closing three. The 4 is the grant latency of the queue, derived in the
+Ornans-RLE specification, section Sizes and margins.
 
-A band is an overflow band if ``stop`` was sampled high in a cycle in which the engine processed
-one of its columns, or if one of its records was dropped. After its last column an overflow band
-produces or updates the partition's overflow record:
+A band is an overflow band if one of its records was dropped, or if the partition's registered
+``stop`` input was high in a cycle in which the engine handed one of the band's columns to the
+queue. One cycle after the band's last column has been handed over, an overflow band makes or
+updates the partition's overflow record:
 
 * If no overflow record waits, a new one gets first = last = (map, band) and the number of
-  records dropped in the band. Its first band is then lowered to the earliest band in which a
-  dropped run record started (``start row[19:5]``), or in which the carried start of a dropped
-  dense record lies (design review case SR-1).
+  records dropped in the band. Its first band is then lowered to the lowest start band of the
+  band's dropped records, if there are any.
 * If an overflow record waits, its last (map, band) becomes this band's, the lost count adds this
   band's drops (saturating), and if this band's map is the record's first map, the first band is
-  lowered as above.
-* An update in the cycle in which the waiting record is granted goes into a fresh record, and the
-  granted record leaves unchanged.
+  lowered to the band's lowest start band if that is lower.
+* An update in the cycle in which the waiting record is sent goes into a fresh record, and the
+  sent record leaves unchanged.
+
+Only a column's first record can start in an earlier band. A run record's start band is
+``start row[19:5]``, and a dense record's is the band of its carried start if carried-valid is 1,
+or else its own band (design review case SR-1).
 
 A record thus covers every loss from (first map, first band) to (last map, last band) in the
 order in which the maps were processed, also when a stall spans several maps (design review
-case SR-5). Its lost count may be 0 when ``stop`` alone made the band an overflow band.
-Which band a change of ``stop`` falls into depends on the engine's timing, so a band processed
-while ``stop`` changes may or may not be reported with a count of 0. A band with a dropped record
-is always reported.
+case SR-5). Its lost count may be 0 when ``stop`` alone made the band an overflow band. Which
+band a change of ``stop`` falls into depends on the engine's timing, so a band processed while
+``stop`` changes may or may not be reported with a count of 0. A band with a dropped record is
+always reported.
 
 
 Arbiter, FIFO and stop
 ----------------------
 
-The arbiter in the top has five requesters, partitions 0 to 3 and the ingress error register,
-and grants one of them per cycle, round robin. A partition whose overflow record waits is granted
-that record before its run and dense records. The arbiter never grants a partition more run or
-dense records than the ``record_level`` it has seen less its grants still in flight. Each grant
-returns exactly one record a fixed number of cycles later, and the top writes at most one record
-per cycle into the FIFO after inserting the partition number. The order between requesters is
-free. Within one partition the order of run and dense records is kept, and its overflow record
-may overtake its queued run and dense records.
+The arbiter in the top has five requesters, partitions 0 to 3 and the ingress error register
+(4), and grants one of them per cycle in round robin. After a grant to requester i, requesters
+i + 1 onward come first, and after reset the order is 0 to 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requester
+     - Requests while
+   * - partition, overflow record waiting
+     - the FIFO has room, under ``stop`` too
+   * - partition, no overflow record waiting
+     - its landed ``record_level`` exceeds its run and dense grants in flight, and ``stop`` is
+       low
+   * - error register
+     - its record waits, is not in flight, and the FIFO has room
+
+While a partition's overflow record waits and has not been granted, that partition gets no run
+or dense grant, so its overflow record goes first and may overtake its queued records. The room
+check for overflow and error records is registered one cycle ahead from the FIFO level and the
+grants in flight. It never lets the FIFO overfill and is exact apart from the lag of the
+synchronized read pointer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Step of a grant
+   * - g
+     - grant register loaded
+   * - g+1
+     - partition's grant input (the error register's likewise)
+   * - g+2
+     - ``record_valid`` and ``record_data``, ``record_level`` or ``record_overflow`` updated
+   * - g+3
+     - landing register
+   * - g+4
+     - FIFO write register and write pointer
+   * - g+5
+     - FIFO level register
+   * - g+6
+     - ``stop``
+
+A landed level or flag can be granted one cycle later. The error register answers a grant like a
+partition, and its pending flag drops with its record at g+2. The top writes at most one record
+per cycle into the FIFO and inserts the partition number. The order between requesters is free.
+Within one partition the order of run and dense records is kept.
 
 The FIFO holds 256 records of 64 bits in two two-port 256 x 32 macros, written on ``clk`` and
 read on ``rec_clk``. Its pointers cross in Gray code through two-flop synchronizers. The write
 side's level is the write pointer less the synchronized committed read pointer, so it never
 understates. ``stop`` is a register set while the level is 249 or more (256 less 7). While
-``stop`` is high the arbiter grants no run or dense record. Overflow and error records are
-granted, under ``stop`` too, while the FIFO has an entry free beyond the grants in flight. The
-FIFO is never written when full.
+``stop`` is high the arbiter grants no run or dense record.
 
 The loop from the level register through ``stop``, the grant register, the partition's grant
 input, its output register, the landing register and the FIFO write register back to the level
-has seven flops. Through run and dense records the level therefore reaches at most 255.
+has seven flops. Run and dense records therefore fill the FIFO to 255 at most, and overflow and
+error records may take the last entry. The FIFO is never written when full, and the RTL checks
+it with an assertion.
 
 
 Link
@@ -743,21 +852,25 @@ Link
 A record moves at each rising ``rec_clk`` edge at which ``link_valid`` and ``link_ready`` are
 both 1. Once ``link_valid`` is 1 it stays 1 and ``link_data`` holds until the record moves, except
 that ``rec_rst_n`` withdraws it. ``link_ready`` is ignored while ``link_valid`` is 0. Records
-leave in FIFO order. With records in the FIFO and ``link_ready`` held at 1, one record moves at
-every ``rec_clk`` edge (DR-8). The read side advances its committed read pointer only on a
-handshake, and that pointer is the one that the write side sees.
+leave in FIFO order. The read side advances its committed read pointer only on a handshake, and
+that pointer is the one that the write side sees.
 
-The latency from a record's FIFO write to ``link_valid`` (with the FIFO empty before) is set by
-the RTL and will be entered here.
+The read side keeps up to five records in hand (the link register, a four-entry buffer and the
+SRAM read pipeline), which covers its read loop. With records in the FIFO and ``link_ready`` held
+at 1, one record therefore moves at every ``rec_clk`` edge (DR-8).
+
+A record written into an empty FIFO makes ``link_valid`` rise after the sixth ``rec_clk`` edge
+that follows the ``clk`` edge loading the FIFO write register. The pointer synchronizer can add
+one ``rec_clk`` cycle to this in silicon.
 
 
 Pass-through bus
 ----------------
 
 ``exp_out`` is driven by the second of two flops on every bit. The value sampled at ``exp_in`` at
-``clk`` edge N appears on ``exp_out`` just after edge N+1, so the east neighbour samples it at
-edge N+2. This holds in reset and out of it. The flops have no reset, so ``exp_out`` is unknown
-until two edges after power-up.
+edge N appears on ``exp_out`` just after edge N+1, so the east neighbour samples it at edge N+2.
+This holds in reset and out of it. The flops have no reset, so ``exp_out`` is unknown until two
+edges after power-up.
 
 
 Throughput and record rates
@@ -774,7 +887,7 @@ Throughput and record rates
    * - columns through each engine
      - 1 per ``clk`` cycle, 512 per band time of 512 cycles
    * - records into a partition's queue
-     - up to ``RUNS_PER_BAND`` per cycle
+     - up to 3 per cycle
    * - records into the FIFO
      - at most 1 per ``clk`` cycle
    * - records over the link
@@ -782,12 +895,13 @@ Throughput and record rates
    * - records of one failing row
      - 2,048 in one band time, one run per column
 
-A band of one partition can produce up to 512 x ``RUNS_PER_BAND`` records, so heavy fail
-patterns lose records by design and report every loss. A fully failing row, for example, closes
-2,048 runs in one band time, while the FIFO takes at most 512 and the link drains about 445.
+A band of one partition can produce up to 512 x 3 = 1,536 records, so heavy fail patterns lose
+records by design and report every loss. A fully failing row, for example, closes 2,048 runs in
+one band time, while the FIFO takes at most 512 and the link drains about 445.
 
-The latency from a band's last beat at the pins to the band's first record at the link is set by
-the RTL and will be entered here.
+Let N be the edge that samples a band's last beat. With the queues and the FIFO empty and no
+other requester, the records of the band's column c are written into the FIFO at edge N + 51 + c
+and offered on the link six ``rec_clk`` edges later, as above.
 
 
 Where requests meet
@@ -802,22 +916,24 @@ Where requests meet
    * - a configuration packet and fail beats
      - They share the stream, one per cycle. A packet applies to beats sampled at later edges,
        and a gap packet sampled the cycle before a band's first beat applies to that band.
-   * - an error record and partition records at the arbiter
-     - Round robin between the five requesters, so the order between them is free.
-   * - an error in the cycle its waiting record is granted
-     - The error starts a fresh record with count 1, and the granted record leaves unchanged.
-   * - an overflow update in the cycle its record is granted
-     - The update goes into a fresh overflow record, and the granted record leaves unchanged.
+   * - several requesters at the arbiter
+     - Round robin, starting after the requester granted last, so the order between partitions
+       and the error register is free.
+   * - an error in the cycle its waiting record is sent
+     - The error starts a fresh record with count 1, and the sent record leaves unchanged.
+   * - an overflow update in the cycle its record is sent
+     - The update goes into a fresh overflow record, and the sent record leaves unchanged.
    * - an overflow record and the partition's queued records
-     - The overflow record is granted first.
+     - The overflow record is granted first. The partition gets no run or dense grant while it
+       waits.
    * - ``stop`` and overflow or error records
-     - They are granted under ``stop`` while the FIFO has an entry free beyond the grants in
-       flight. Run and dense records are not.
+     - They are granted under ``stop`` while the FIFO has room. Run and dense records are not.
    * - a full FIFO
      - No record of any kind is granted. Queues fill, their drops are counted, and the overflow
        records absorb later bands until they are granted.
    * - records entering a full queue in the cycle of a grant
-     - The freed entry takes the first entering record. Further records are dropped and counted.
+     - The entry freed by the grant takes the column's first record in closing order. Further
+       records of the column are dropped and counted.
    * - a flush during a read-out
      - The band ended by the flush waits until the running read-out ends, then is read.
    * - a map start during the read-out of the previous map's last band
@@ -828,10 +944,15 @@ Where requests meet
    * - a band's read and write in one bank
      - Never in one cycle, checked by an assertion.
    * - a record's read and write-back in the engine's two-port macros
-     - A column is visited once per band, 512 cycles apart, so the read at E0 and the write at E5
-       never meet on one address.
+     - A column is visited once per band, 512 cycles apart, so the read at the engine's first
+       stage and the write at its last never meet on one address.
    * - FIFO write and read ports
      - The write side writes only below the level limit and the read side reads only below the
        synchronized write pointer, so the two ports never address one entry in the same cycle.
    * - ``rec_rst_n`` and a handshake at the same edge
-     - A handshake at the edge after which the reset is applied (edge N+1 above) completes.
+     - If ``rec_rst_n`` falls before edge N, a handshake at edge N+1 completes.
+   * - ``rst_n`` and records in flight
+     - Every record not yet in the FIFO is dropped without report. Records in the FIFO are
+       delivered.
+   * - ``rst_n`` and ``rec_rst_n`` low together
+     - A power-on reset, which empties the FIFO.
