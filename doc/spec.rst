@@ -10,10 +10,10 @@ runs leave as 64-bit records, which the top merges into an asynchronous FIFO and
 a valid/ready link on the controller's clock. The block also carries the pattern generator's
 144-bit expected-data bus from west to east through exactly two flops per bit.
 
-The design is implemented in IHP SG13G2 at 115 MHz, with about 73,000 placed cells and 18 SRAM
-macros. What is seen at the ports (formats, sequence rules, record order and the outcome wherever
-requests meet) is fixed in the Ornans-RLE interface document, and this specification does not
-repeat it.
+The design is implemented in IHP SG13G2 at 115 MHz with 18 SRAM macros. What is seen at the
+ports (formats, sequence rules, latencies, record order and the outcome wherever requests meet)
+is fixed in the Ornans-RLE interface document, and this specification does not repeat it. The
+RTL is not frozen yet, so the sizes below follow its latest synthesis.
 
 
 Levels and names
@@ -38,9 +38,10 @@ Levels and names
      - bank store, transposer, run engine, record queue, overflow record
 
 The partition is hardened once and placed four times in orientation R0. Partition k owns
-physical columns 512k to 512k + 511. Its parameter ``RUNS_PER_BAND`` (2, with 1 to 3 allowed) is
-the number of runs a column may close in one band before the engine reports it as dense, and
-``QUEUE_DEPTH`` is 16. The top instantiates the partition with the defaults.
+physical columns 512k to 512k + 511. Its parameter ``RUNS_PER_BAND`` is the number of runs a
+column may close in one band before the engine reports it as dense. It is 3, chosen from the
+synthesis counts in section Sizes and margins, and 1 to 3 are allowed. ``QUEUE_DEPTH`` is 16. The
+top instantiates the partition with the defaults.
 
 SRAMs, clock gates and synchronizers sit behind wrappers. Each SRAM wrapper registers every
 address, data and enable input and puts a flop right on the read data output. It ties A_DLY and
@@ -85,61 +86,98 @@ with the column's fails, writes it back and hands the closed runs to the queue. 
 south through the partition's output register and the top's landing register to the arbiter and
 the FIFO.
 
+The last column of the table counts edges from N, the edge at which the band's last beat is
+sampled at the pins, for the records of the band's column c when nothing waits on the way.
+
 .. list-table::
    :header-rows: 1
-   :widths: 10 20 70
+   :widths: 9 17 56 18
 
    * - Stage
      - Unit
      - Work
+     - Edge
    * - I0
      - ``fail_ingress``
      - registers ``fail_*`` beside the north pins
+     - N
    * - I1
      - ``fail_ingress``
      - decodes the tag, takes packets, checks the sequence, descrambles the 16 groups
+     -
    * - I2
      - feed station k
      - registers partition k's 32 bits, row, beat and command just north of the partition
+     - N+1
    * - P0
      - ``feed_in``
-     - partition input registers, band position, row-written mask
-   * - P1
+     - partition input registers, band position, row-written mask, bank write
+     - N+2
+   * - R
      - ``band_store``
-     - writes word {``row[4:0]``, ``beat``} of the band's bank
-   * - R0, R1
-     - ``band_store``
-     - reads the complete band in tile order, 512 reads in 512 cycles, output registered at the
-       macro
+     - read-out from the next cycle, 512 reads in tile order, each through the wrapper's input
+       register, the macro and its output register
+     - N+3 to N+6
    * - T
      - ``transposer``
-     - 32 x 32 flops whose shift direction alternates each tile, one column out per cycle
-   * - E0 to E5
+     - 32 x 32 flops whose shift axis alternates each tile, one column out per cycle
+     - N+7 to N+38
+   * - E0
      - ``run_engine``
-     - reads the column's record, merges the column's fails, finds and counts closed runs, writes
-       the record back
+     - transposer output register, record read issued, masking and run starts and ends of the
+       column alone
+     - N+39+c
+   * - E1 to E2
+     - ``run_engine``
+     - positions of the first starts and ends, last start and last fail, bounds for the gap
+     - N+40+c, N+41+c
+   * - E3
+     - ``run_engine``
+     - record arrives, joins the carried run and counts the closed runs
+     - N+42+c
+   * - E4
+     - ``run_engine``
+     - picks the run records or the dense record and the record to keep
+     - N+43+c
+   * - E5
+     - ``run_engine``
+     - writes the record back and hands the records to the queue
+     - N+44+c
    * - Q
      - ``record_queue``
-     - up to ``RUNS_PER_BAND`` run records or one dense record in per cycle, one out per grant
-   * - O, L
-     - partition, top
-     - partition output register, top landing register
+     - up to ``RUNS_PER_BAND`` run records or one dense record in per cycle, level register
+     - N+45+c
+   * - L
+     - top
+     - landing register of ``record_level``
+     - N+46+c
    * - A
      - arbiter
-     - one grant per cycle among five requesters
+     - grant register, one grant per cycle among five requesters
+     - N+47+c
+   * - Q, O
+     - ``record_queue``
+     - grant input register, then the partition's output register
+     - N+48+c, N+49+c
+   * - L
+     - top
+     - landing register of the record
+     - N+50+c
    * - W
      - FIFO write side
-     - write register, port A of the FIFO macros, level and ``stop``
+     - write register and pointer, port A of the FIFO macros, level and ``stop``
+     - N+51+c
    * - B
      - FIFO read side
-     - read address flop, port B, output flop, prefetch buffer, ``link_*`` registers
+     - read address register, port B, output register, four-entry buffer, ``link_*`` registers
+     - six ``rec_clk`` edges later
 
-The banks alternate by band. The read-out of a band starts once its last beat is written and the
-previous read-out has ended, and takes 512 cycles. Every band except the first and last of a map
-has 512 beats, so a single-port bank is never read and written in one cycle. Each column is
-visited once per band, so the engine's read-modify-write of a record from E0 to E5 has no hazard.
-In a map's first band the engine ignores what it reads, so neither reset nor map start needs a
-clearing sweep.
+The banks alternate by band. The read-out of a band starts in the cycle after its last write, or
+right after the previous read-out ends, and takes 512 cycles. Every band except the first and
+last of a map has 512 beats, so a single-port bank is never read and written in one cycle. Each
+column is visited once per band, so the engine's read-modify-write of a record from E0 to E5 has
+no hazard. In a map's first band the engine ignores what it reads, so neither reset nor map start
+needs a clearing sweep. A column with no open run writes back all zeros.
 
 
 Clocks, modes and resets
@@ -165,22 +203,37 @@ Clocks, modes and resets
      - 0.300 ns
      - FIFO read side and south link
 
-The clocks are asynchronous to each other. Setup uncertainty is 3% of each period (1.2 ns in mode
-shift) and hold uncertainty is 0.05 ns. Timing is signed off at slow_1p08V_125C and
-fast_1p32V_m40C with 5% OCV, early and late, on cells and nets. Mode func has ``scan_en`` and
-``test_mode`` at 0. Mode shift holds ``test_mode`` at 1 and runs both clocks at 40 ns (25 MHz).
-We leave ``scan_en`` free in it, so capture paths are timed at 25 MHz too.
+In mode func the clocks are asynchronous to each other. Setup uncertainty is 3% of each period
+(1.2 ns in mode shift) and hold uncertainty is 0.05 ns. Timing is signed off at slow_1p08V_125C
+and fast_1p32V_m40C with 5% OCV, early and late, on cells and nets. Mode func has ``scan_en`` and
+``test_mode`` at 0.
+
+Mode shift holds ``test_mode`` at 1 and runs both clocks at 40 ns (25 MHz). The tester drives
+both clocks from one source in test, so in this mode we time ``clk`` and ``rec_clk`` together as
+synchronous clocks. We leave ``scan_en`` free, so capture paths are timed at 25 MHz too. The
+layout flow reads the constraints without a mode, and then keeps the functional clocks and leaves
+``scan_en`` and ``test_mode`` free, so that repair sees the shift paths and the reset bypass as
+well. There the paths between the two clocks through ``scan_en`` and ``test_mode`` are dropped,
+because those pins change only while one source drives both clocks.
 
 The only crossings are the FIFO's Gray pointers, each through a two-flop ``sync_bit`` per bit,
 and the resets. Each reset pin goes through a ``reset_sync`` of two flops on its own clock that
 synchronizes both its assertion and its release, so no retained pointer or FIFO write control
 sees a reset edge inside its setup window (design review case SR-2). The synchronized reset
 clears the domain's flops asynchronously, and the partitions get the synchronized main reset on
-their ``rst_n`` port. The FIFO's pointers and pointer synchronizers are cleared only while both
-resets are low, through ``por_n = rst_n | rec_rst_n`` with an asynchronous-assert,
-synchronous-release synchronizer in each domain. With ``test_mode`` at 1 the synchronizers pass
-their pins through, so scan controls the resets. What each reset does at the pins is given in the
-interface document, section Clocks and resets.
+their ``rst_n`` port. The FIFO's pointers, pointer synchronizers and SRAM enable flops are
+cleared only while both resets are low, through ``por_n = rst_n | rec_rst_n`` with an
+asynchronous-assert, synchronous-release synchronizer in each domain. With ``test_mode`` at 1
+the synchronizers pass their pins through, so scan controls the resets. What each reset does at
+the pins is given in the interface document, section Clocks and resets.
+
+The crossings are bounded rather than cut. The paths from each reset pin, and from each bit of
+the write and committed read pointers in Gray code to its synchronizer's first flop, have
+``set_max_delay -ignore_clock_latency 8.695`` (the shorter period), and their hold checks are
+dropped with ``set_false_path -hold``. With the bound, the far side samples either the old or the
+new pointer. Each reset pin also has a zero input delay on its own clock, so that the timer starts
+its paths. Apart from the flow's test-control paths above, there are no clock groups and no false
+paths between the clocks, so any other path between them is timed and would show.
 
 
 Floorplan
@@ -188,42 +241,49 @@ Floorplan
 
 .. code-block:: text
 
-    north edge: fail_*, clk (centre), rst_n, test and scan pins
+    north edge: fail_*, clk, rst_n, test_mode (centre)
    +------------------------------------------------------------------------+
    | exp_in > A ......................................... B > exp_out      |  north strip
-   | feed 0          feed 1     ingress, descrambler   feed 2     feed 3    |  about 170 um
+   | feed 0          feed 1     ingress, descrambler   feed 2     feed 3    |  170.1 um
    +---------------+  +---------------+  +---------------+  +---------------+
    | bank 0 | bank 1|  |               |  |               |  |               |
    | transposer    |  |               |  |               |  |               |
    | run engine    |  |   u_part1     |  |   u_part2     |  |   u_part3     |  partitions
-   | rec16         |  |               |  |               |  |               |  about 940 x 1,370 um
-   | (engine)      |  |               |  |               |  |               |  30 um channels
+   | rec16         |  |               |  |               |  |               |  969.60 x 1,406.16 um
+   | (engine)      |  |               |  |               |  |               |  29.76 um channels
    | rec32   queue |  |               |  |               |  |               |
    +---------------+  +---------------+  +---------------+  +---------------+
-   | landing, arbiter, FIFO (2 x 256x32 two-port, pins north), read side     |  south strip
-   +------------------------------------------------------------------------+  about 250 um
-    south edge: link_*, rec_clk (centre), rec_rst_n
+   | landing registers under each partition, arbiter above the FIFO         |  south strip
+   | read side   FIFO (pins north)  link  FIFO (pins north)   scan pins     |  253.3 um
+   +------------------------------------------------------------------------+
+    south edge: link_*, rec_clk, rec_rst_n (centre), scan ports
 
-The die is about 3,880 by 1,820 um. The four partitions stand in a row between a north strip and
-a south strip, with 30 um channels between them and 15 um margins to the die edge. The channels
-carry the clock, reset and test nets between the strips.
+The die is 4,008.00 x 1,867.32 um. The four partitions stand in a row between a north strip and
+a south strip, with 29.76 um channels between them and margins of 20.16 um (east and west) and
+18.9 um (north and south) to the die edge. The channels carry the clock, reset and test nets
+between the strips. ``flow/floorplan.py`` writes these figures from the synthesized netlist, and
+section Sizes and margins derives them.
 
-Inside a partition the two banks stand on the north edge in orientation R0, one at the west end
-and one at the east end, so that their pins (all on the macro's lower edge) face south towards
-the transposer. The gap of about 100 um between them holds the feed pins and the wires from them
-to P0. The 512 x 32 record macro lies at the south-west corner in MX with its pins facing north,
-and the 512 x 16 record macro stands above it in R0 with its pins facing south. The engine's
+Inside a partition the two banks stand on the north edge in orientation R0, one in each corner,
+so that their pins (all on the macro's lower edge) face south towards the transposer. The
+126.72 um between them hold the feed pins and the wires from them to P0. The 512 x 32 record
+macro lies in the south-west corner in MX with its pins facing north, and the 512 x 16 record
+macro stands 30 rows (113.4 um) above it in R0 with its pins facing south. The engine's
 macro-side flops sit in the channel between the two. The queue lies east of the 512 x 32 macro,
-with the record, grant and stop pins on the south edge below it. Every IHP SRAM has all its pins
-on one edge on Metal2, so no macro edge with pins faces another macro or the partition's edge.
+with the record, grant and stop pins on the south edge below it and the scan pins at the east end
+of that edge. Every IHP SRAM has all its pins on one edge on Metal2, so no macro edge with pins
+faces another macro or the partition's edge. Each macro keeps cells 11.52 um (24 sites) and
+11.34 um (3 rows) away, and its wrapper's registers are held in a region in front of its pin
+edge.
 
-In the top, the ingress and descrambler sit at the north strip's centre, with a feed station
-above each partition's feed pins and the two pass-through stations at about a quarter and three
-quarters of the die's width. The landing registers sit just south of each partition's record
-pins. The arbiter, the FIFO's write and read sides and the two FIFO macros sit at the south
-strip's centre. The macros stand side by side in MX with their pins facing north towards the
-logic, and the link wires reach the south pins on TopMetal1 over them or through the gap between
-them.
+In the top, the ingress and the main reset synchronizer sit at the north strip's centre, with a
+feed station above each partition's feed pins and the two pass-through stations at a quarter and
+three quarters of the die's width. The landing registers sit just south of each partition's
+record pins. The two FIFO macros stand at the south strip's centre in MX, about 90 um apart, with
+their pins facing north towards the arbiter, the FIFO's write side and the read pointer's
+synchronizer, which sit above them. The read side and the write pointer's synchronizer sit west
+of the west macro, level with it, and the record side's reset synchronizers between the macros.
+The link pins leave between the macros.
 
 .. list-table::
    :header-rows: 1
@@ -232,20 +292,23 @@ them.
    * - Edge
      - Pins
    * - north
-     - ``fail_valid``, ``fail_tag``, ``fail_data`` and ``clk`` at the centre, ``rst_n``,
-       ``scan_en``, ``test_mode``, ``scan_in[36:0]``, ``scan_out[36:0]``
+     - ``fail_valid``, ``fail_tag``, ``fail_data``, ``clk``, ``rst_n`` and ``test_mode`` at the
+       centre
    * - west
-     - ``exp_in``
+     - ``exp_in``, level with the north strip
    * - east
-     - ``exp_out``
+     - ``exp_out``, level with the north strip
    * - south
-     - ``link_valid``, ``link_data``, ``link_ready`` and ``rec_clk`` at the centre,
-       ``rec_rst_n``, ``scan_in[37]``, ``scan_out[37]``
+     - ``link_valid``, ``link_data``, ``link_ready``, ``rec_clk`` and ``rec_rst_n`` between the
+       FIFO macros, ``scan_in[12k+11:12k]`` and ``scan_out[12k+11:12k]`` under partition k's
+       scan pins, ``scan_en``, ``scan_in[54:48]`` and ``scan_out[54:48]`` east of the east FIFO
+       macro
 
 Partitions route on Metal1 to Metal5 and have their grid on Metal5 and TopMetal1. The top adds
-TopMetal1 for signals and uses TopMetal2 for power only. The pass-through bus and the feeds run on
-Metal3 and Metal5 in the north strip and never over a partition, since a partition owns Metal1
-to Metal5 and the top's TopMetal1 is vertical.
+TopMetal1 for signals and uses TopMetal2 for power only. The partition's abstract leaves
+TopMetal1 free between its supply straps, so the top's vertical wires may cross a partition
+there. The pass-through bus and the feeds run on Metal3 and Metal5 in the north strip and never
+over a partition, since a partition owns Metal1 to Metal5 and the top's TopMetal1 is vertical.
 
 
 Power grid
@@ -253,9 +316,10 @@ Power grid
 
 A partition's grid has Metal1 followpins, horizontal Metal5 straps that cross the SRAMs' Metal4
 supply pins (VDD!, VDDARRAY! and VSS!), and vertical TopMetal1 straps, which are its supply pins.
-The top adds Metal1 followpins in the strips and channels, TopMetal1 straps over its own area,
-horizontal Metal5 straps across the FIFO macros' Metal4 supply pins (DR-7), and horizontal
-TopMetal2 straps over the whole die that join the partitions' TopMetal1 pins.
+The top adds Metal1 followpins in the strips and channels, TopMetal1 straps over its own area
+with a pair down the middle of each channel, horizontal Metal5 straps across the FIFO macros'
+Metal4 supply pins (DR-7), and horizontal TopMetal2 straps over the whole die that join the
+partitions' TopMetal1 pins and are the block's supply pins.
 
 Static IR drop is held to 1.5% in a partition and 1.5% in the top. A partition's supply comes
 through the top's grid, so the two drops add, and together they stay within the 3% that a rail
@@ -266,14 +330,45 @@ DCCURRENTDENSITY limits.
 Scan and clock gating
 ---------------------
 
-Every flop is a scan flop. Chains are stitched by placement, each within one clock domain, and
-none ends on a synchronizer's first stage. A partition has 8 chains on ``scan_in[7:0]`` and
-``scan_out[7:0]``. The top has 5 chains on ``clk`` and 1 on ``rec_clk``, and its ports
-``scan_in`` and ``scan_out`` carry all 38 (the interface document gives the layout). The chains
-of one domain are of about equal length, near 300 flops by the estimate.
+Every flop is a scan flop. The flops are swapped for their scan twins after the floorplan, and
+the chains are stitched by location after global placement, each within one clock domain, with a
+buffer at each chain's scan pin. No chain ends on a synchronizer's first stage, and the
+floorplan check fails a chain of more than 330 flops.
 
-Every register group with an enable (transposer, engine stages, queue entries, configuration) is
-clock gated through ``clock_gate``, whose test enable is ``scan_en``. The pass-through flops are
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 12 16 30
+
+   * - Level
+     - Ports
+     - Clock
+     - Chains
+     - Flops per chain
+   * - partition
+     - ``scan_in[11:0]``, ``scan_out[11:0]``
+     - ``clk``
+     - 12
+     - 288 to 292 (3,500 flops)
+   * - top
+     - ``scan_in[52:48]``, ``scan_out[52:48]``
+     - ``clk``
+     - 5
+     - 289 to 293
+   * - top
+     - ``scan_in[54:53]``, ``scan_out[54:53]``
+     - ``rec_clk``
+     - 2
+     - 233 and 234
+
+The top passes ``scan_in[12k+11:12k]`` and ``scan_out[12k+11:12k]`` to partition k. The chain
+lengths are those stitched by ``make place-rle_part`` and ``make place-ornans_rle``.
+
+Every register group with an enable is clock gated through ``clock_gate``, whose test enable is
+``scan_en``. A partition has 63 gates: one per transposer row and two more for its output and
+descriptor, two for each engine stage from E1 to E5, one per queue entry and one for the queue's
+output, and two in the bank store. The top has 9: the group map, the error register's fields,
+its count and its output, the four entries of the link buffer and the link register. The I0
+registers, feed stations, landing registers and pass-through stations load every cycle and are
 not gated.
 
 
@@ -313,27 +408,34 @@ the setup uncertainty, before the flop's setup or clock-to-output.
      - ``rec_clk``
      - 4.5 ns in and out
      - 5.20 ns
-   * - other ports, mode func
-     - ``scan_out``
+   * - test ports, mode func
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` of the ``clk`` chains
      - ``clk``
      - 3.5 ns
      - 4.93 ns
+   * - test ports, mode func
+     - ``scan_in[54:53]``, ``scan_out[54:53]``
+     - ``rec_clk``
+     - 3.5 ns
+     - 6.20 ns
    * - every port, mode shift
      - all
      - 40 ns
      - 25% of the period
      - 28.8 ns
 
-Minimum outside delays are 0. Test ports are ``scan_en``, ``test_mode``, ``scan_in`` and
-``scan_out``. Resets are asynchronous inputs with a bounded delay.
+Minimum outside delays are 0. Resets are asynchronous inputs, bounded as in section Clocks,
+modes and resets.
 
-The top has 342 input and 247 output pins (589 in all). The partition has 86 inputs and 77
-outputs. Its ``clk``, ``rst_n``, ``feed_*``, ``cfg_*`` and test pins are on its north edge and its
-``record_*``, ``record_grant*`` and ``stop`` pins on its south edge.
+The top has 359 input and 264 output pins (623 in all). The partition has 89 inputs and 81
+outputs (170). Its ``clk``, ``rst_n``, ``feed_*`` and ``cfg_*`` pins are on its north edge, and
+its ``record_*``, ``record_grant*``, ``stop`` and test pins on its south edge.
 
 Every partition port is registered on both sides, so each crossing is a flop-to-flop path with
-one boundary. The starting budget gives the outside 60% of the period on each side, which leaves
-the partition 8.695 - 5.22 - 0.261 = 3.21 ns inside. The budgets are tightened from flat timing.
+one boundary. The starting budget gives the outside 60% of the period on each side (5.217 ns),
+which leaves the partition 8.695 - 5.217 - 0.261 = 3.22 ns inside. The partition's ``rst_n``
+comes from the top's reset synchronizer and is timed like the feed, with recovery and removal at
+the clears. The budgets are tightened from flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -344,25 +446,25 @@ the partition 8.695 - 5.22 - 0.261 = 3.21 ns inside. The budgets are tightened f
      - Outside (max)
      - Inside
      - Top-side register
-   * - ``feed_*``, ``cfg_*``
+   * - ``rst_n``, ``feed_*``, ``cfg_*``
      - north
-     - 5.22 ns in
-     - 3.21 ns
-     - feed station I2
+     - 5.217 ns in
+     - 3.22 ns
+     - reset synchronizer, feed station I2
    * - ``record_*``
      - south
-     - 5.22 ns out
-     - 3.21 ns
+     - 5.217 ns out
+     - 3.22 ns
      - landing register
    * - ``record_grant``, ``record_grant_overflow``
      - south
-     - 5.22 ns in
-     - 3.21 ns
+     - 5.217 ns in
+     - 3.22 ns
      - arbiter grant register
    * - ``stop``
      - south
-     - 5.22 ns in
-     - 3.21 ns
+     - 5.217 ns in
+     - 3.22 ns
      - stop register
 
 
@@ -384,29 +486,75 @@ must not retime, merge or duplicate them, and hold repair adds only buffers.
      - Budget
    * - input
      - west pins to station A
-     - about 970 um
+     - about 1,000 um
      - 8.695 - 4.35 - 0.261 = 4.08 ns less setup
    * - middle
      - station A to station B
-     - about 1,940 um
+     - about 2,000 um
      - 8.695 - 0.261 = 8.43 ns less clock-to-output and setup
    * - output
      - station B to east pins
-     - about 970 um
+     - about 1,000 um
      - 4.08 ns less clock-to-output
 
-Station A stands at about a quarter of the die's width and station B at about three quarters,
-both in the north strip. The 1:2:1 spacing matches the budgets, so each segment has about 4.2 to
-4.3 ns per millimetre and the repeaters are spread evenly. Repeated Metal5 is far faster than
-that. The bus plan records each bit's width, layers, stations and repeaters with the flat slack
-at every station.
+Station A stands at a quarter of the die's width and station B at three quarters, both in the
+north strip. The 1:2:1 spacing matches the budgets, so each segment has about 4.1 to 4.2 ns per
+millimetre and the repeaters are spread evenly. Repeated Metal5 is far faster than that. The bus
+plan records each bit's width, layers, stations and repeaters with the flat slack at every
+station.
 
 
 Sizes and margins
 -----------------
 
-Figures here that rest only on Liberty tables, LEF sizes or the cell estimate are estimates. They
-are replaced by measured figures as synthesis and layout give them.
+Figures here that rest only on Liberty tables or LEF sizes are marked as estimates. The others
+come from the runs named with them.
+
+Runs per band
+~~~~~~~~~~~~~
+
+The requirements accept 1 to 3 runs per column and band before a column goes dense, with 2
+planned, and throughput holds across that range. We synthesized the partition at each value
+(``make synth-counts``, with eight scan ports per partition at the time).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 20
+
+   * - ``RUNS_PER_BAND``
+     - Cells
+     - Flops
+     - Planned cells
+   * - 1
+     - 9,596
+     - 3,358
+     - 15,000
+   * - 2
+     - 11,680
+     - 3,428
+     - 15,000
+   * - 3
+     - 12,050
+     - 3,500
+     - 15,000
+
+All three fall short of the plan's 15,000, and 3 comes nearest. It also reports more columns as
+runs before they go dense. The cost is in the queue. At 3 a column that closes three runs sends
+three records, so a cluster of such columns passes without loss for up to 6 columns (section
+Record queue depth), where at 2 each of them sent one dense record. We set ``RUNS_PER_BAND`` to
+3.
+
+Cell counts
+~~~~~~~~~~~
+
+The plan's 15,000 cells per partition and 13,000 at the top were the requirements' estimates,
+made before any RTL existed. Synthesis of the RTL (``make synth-rle_part synth-ornans_rle``)
+gives 12,060 cells with 3,500 flops in the partition at ``RUNS_PER_BAND`` = 3 and its twelve scan
+ports, and 5,436 cells with 1,928 flops in the top, with the partitions as black boxes. We pad
+neither level and cut neither to the old figures. The planned sizes are therefore about 12,000
+cells per partition after synthesis, plus about 280 SRAM hold delay cells and the clock tree, and
+about 5,500 cells at the top, plus the repeaters of its long buses. With the four partitions that
+is about 54,000 cells before layout adds its own.
 
 Partition area
 ~~~~~~~~~~~~~~
@@ -436,28 +584,35 @@ Partition area
      -
      - 398,572 um2
 
-The estimate of 15,000 cells at about 18 um2 each with scan flops gives 270,000 um2 (estimate).
-At 52% utilization the partition needs (398,572 + 270,000) / 0.52 = 1,285,700 um2, about
-1.29 mm2, which an outline of about 940 x 1,370 um provides. The banks side by side take 833 um of
-the 940 um width, and the macros stacked at the west end take 192 + 220 + 220 um of the height
-plus the engine's channel, which leaves the middle of the partition to the transposer and the
-engine. The cell figure is corrected from the first synthesis.
+The synthesized cells take 248,711 um2, and swapping the 3,500 flops for their scan twins adds
+50,803 um2, so the logic takes 299,514 um2 (about 25 um2 a cell, where the plan assumed 18). At
+52% utilization the partition's core needs (398,572 + 299,514) / 0.52 = 1,342,473 um2. The plan
+keeps the shape of the first outline (940 x 1,370 um) and snaps to whole sites and rows, which
+gives a core of 960.00 x 1,398.60 um. A margin of 10 sites east and west and one row north and
+south makes the die 969.60 x 1,406.16 um (``make floorplan-rle_part``). The banks side by side
+take 833.28 um of the 960 um width, and the macros stacked at the west end take 220 + 113 + 220
+um of the height, which leaves the middle of the partition to the transposer and the engine.
 
 Die outline
 ~~~~~~~~~~~
 
-The width is four partitions, three channels and two margins, 4 x 940 + 3 x 30 + 2 x 15 =
-3,880 um. The height is a partition, the two strips and two margins, 1,370 + 170 + 250 + 2 x 15
-= 1,820 um. The aspect ratio is 3,880 / 1,820 = 2.13, a little over twice as wide as tall, and
-the die is about 7.06 mm2.
+The channel is the largest whole number of sites within 30 um, 62 x 0.48 = 29.76 um. The core's
+width is four partitions and three channels, 4 x 969.60 + 3 x 29.76 = 3,967.68 um. Its height is
+the partition and the two strips, 170 + 1,406.16 + 250 um, rounded up to whole rows, 1,829.52 um,
+where the south strip's 250 um also round up to 253.26 um and the north strip keeps 170.10 um.
+Margins of 20.16 um and 18.9 um give a die of 4,008.00 x 1,867.32 um, 7.48 mm2, with an aspect
+ratio of 2.15, a little over twice as wide as tall. ``flow/floorplan.py`` gives these figures
+for the partition above, and ``make floorplan-ornans_rle`` runs it. The top's last placement
+still used the partition at ``RUNS_PER_BAND`` = 2 (963.84 x 1,398.60 um) and had a die of
+3,984.96 x 1,859.76 um.
 
 The north strip's height comes from its horizontal wiring. Just west of the centre it carries the
 144 bits of the pass-through bus and the feeds of two partitions (2 x 71 bits), 286 wires. On
 Metal3 and Metal5 at a pitch of 0.42 um that is 60 um of tracks at full use, about 120 um at
-half, plus a row for the stations. The south strip holds the FIFO macros (137 um high) and about
+half, plus rows for the stations. The south strip holds the FIFO macros (137 um high) and about
 110 um of logic between them and the partitions, where the four record returns converge on the
-arbiter. The top's 13,000 cells (estimate) and the two FIFO macros (192,535 um2) fill about a
-quarter of the strips and channels.
+arbiter. The top's logic (156,515 um2 with scan) and the two FIFO macros (192,535 um2) fill about
+a fifth of the strips and channels.
 
 SRAM access
 ~~~~~~~~~~~
@@ -508,9 +663,9 @@ one, so the enables need one delay cell and the address and data pins up to two 
 
 A partition drives 180 such pins: 44 on each bank (9 address, 32 data, 3 enables) and, on the
 record macros, 11 on each read port and 43 and 27 on the write ports of the 512 x 32 and 512 x 16
-macros. That is between 180 and 360 delay cells per partition, and the cell estimate counts about
-280. The top's FIFO has 104 such pins and needs about 150. Placed timing at both corners gives the
-real figures.
+macros. That is between 180 and 360 delay cells per partition, and we count about 280. The
+routed partition (``make final-rle_part``) holds 289 delay cells from hold repair. The top's FIFO
+has 104 such pins and needs about 150 (estimate). The top's hold is not repaired yet.
 
 FIFO headroom and stop level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -522,8 +677,8 @@ the stop level, each of the other six flops can still hold one record or one gra
 stop acted, and no more, since at most one record per cycle enters the loop. The stop level is
 therefore 256 - 7 = 249, and the level reaches at most 249 + 6 = 255 through run and dense
 records. The last entry is left to overflow and error records, which are granted under stop only
-while an entry is free beyond the grants in flight. A script checks the seven flops on the flat
-netlist.
+while the FIFO has room. The level and stop registers reset to 256 and high, so that the level is
+never understated. A script checks the seven flops on the flat netlist.
 
 Record rates
 ~~~~~~~~~~~~
@@ -531,7 +686,7 @@ Record rates
 The FIFO takes at most one record per ``clk`` cycle (115 M records/s). The link moves one per
 ``rec_clk`` cycle, 100 / 115 = 0.87 per ``clk`` cycle. A band time is 512 ``clk`` cycles
 (4.45 us), in which the FIFO can take 512 records and the link drain 445. One band of one
-partition can produce up to 512 x ``RUNS_PER_BAND`` = 1,024 records.
+partition can produce up to 512 x ``RUNS_PER_BAND`` = 1,536 records.
 
 A fully failing row closes one run in each of the 2,048 columns, 2,048 records in one band time.
 The FIFO then gains about 512 - 445 = 67 records a band, so from empty it reaches the stop level
@@ -542,18 +697,17 @@ loss is reported.
 Record queue depth
 ~~~~~~~~~~~~~~~~~~
 
-A cluster of C adjacent columns that each close R runs puts R records a cycle into the queue for
+A cluster of C adjacent columns that each close n runs puts n records a cycle into the queue for
 C cycles. The first grant that these records cause empties an entry L cycles after the first of
-them enters, where L is the grant latency of the loop: the queue's level flop, the landing
-register, the grant register and the partition's grant input, so L = 4 as planned. From then on
-one record leaves per cycle while the partition is the only requester and the FIFO is below stop.
-At the end of the cluster the queue holds R x C - (C - L) = (R - 1) x C + L records.
+them enters. L counts the queue's level register, the landing register, the grant register and
+the partition's grant input, so L = 4 in the RTL, and a record popped in a cycle frees its entry
+for that cycle's records. From then on one record leaves per cycle while the partition is the
+only requester and the FIFO is below stop. At the end of the cluster the queue holds n x C -
+(C - L) = (n - 1) x C + L records, its peak.
 
-With 16 entries and R = 2, this allows C = 16 - 4 = 12 columns without loss. With R = 3 it allows
-6 columns, and with R = 1 the queue never holds more than 4. An 8-entry queue allowed only 4
-columns, so it lost records of design review case SR-3's cluster of five columns even with the
-FIFO empty. The RTL's measured grant latency will be entered here, and the guaranteed cluster
-holds for L up to 4.
+With 16 entries, n = 2 allows C = 16 - 4 = 12 columns without loss and n = 3 allows 6. With
+n = 1 the queue never holds more than 4. An 8-entry queue allowed only 4 columns at n = 2, so it
+lost records of design review case SR-3's cluster of five columns even with the FIFO empty.
 
 Minimum gap after a flush
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -562,15 +716,17 @@ The tightest case is a flush right after a complete band n, followed by a map wh
 a single row (start row at offset 31). Times here are taken at the bank store, where the beats and
 the flush keep the spacing they had at the pins. Let band n's last write be at cycle C, at most
 F - 1 for a flush at F. Band n is read from C + h to C + h + 511 in its bank, where h is the
-hand-off from a band's last write to its first read. The empty last band n+1 is then read from the
-other bank until C + h + 1,023 + k, where k is any idle cycle between two read-outs. The new map's
-first band goes to band n's bank, which is free by then, and its second band starts to write band
-n+1's bank 16 cycles after the map's first beat at S. So S + 16 must come after C + h + 1,023 +
-k, which holds for all C when S - F >= 1,007 + h + k.
+hand-off from a band's last write to its first read. The empty last band n+1 takes its turn in
+the bank alternation and is read from the other bank until C + h + 1,023 + k, where k is any idle
+cycle between two read-outs. The new map's first band goes to band n's bank, which is free by
+then, and its second band starts to write band n+1's bank 16 cycles after the map's first beat at
+S. So S + 16 must come after C + h + 1,023 + k, which holds for all C when S - F >= 1,007 + h +
+k.
 
-MIN_GAP = 1,100 therefore covers two band times and leaves 93 - h - k cycles for the hand-off.
-The RTL's h and k will be entered here. A flush that follows a partly written band ends its
-last read-out no later than in this case.
+In the RTL a read-out starts in the cycle after the band's last write, so h = 1, and a waiting
+band starts right after the read-out before it, so k = 0. MIN_GAP = 1,100 therefore covers two
+band times and leaves 92 cycles. A flush that follows a partly written band ends its last
+read-out no later than in this case.
 
 IR drop
 ~~~~~~~
@@ -584,5 +740,5 @@ RTL freeze
 ----------
 
 The outline is fixed at RTL freeze from the measured partition area at 52% utilization, and then
-joins the locked limits. The RTL is not frozen yet, so the outline and all area figures above
-come from the estimate.
+joins the locked limits. The RTL is not frozen yet, so the outline follows each synthesis through
+``flow/floorplan.py``, and the figures above are those of the current RTL.
