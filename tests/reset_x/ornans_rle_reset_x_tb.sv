@@ -40,7 +40,7 @@ module ornans_rle_reset_x_tb;
     int unknown = 0;
     int samples = 0;
 
-    // link_valid is judged just before each rising rec_clk edge
+    // link_valid judged at each falling rec_clk edge
     task automatic sample(input int cycle);
         samples++;
         if ($isunknown(link_valid)) begin

@@ -42,7 +42,7 @@ module rle_part_reset_x_tb;
     int unknown = 0;
     int samples = 0;
 
-    // the control outputs are judged just before each rising clk edge
+    // control outputs judged at each falling clk edge
     task automatic sample(input int cycle);
         samples++;
         if ($isunknown({record_valid, record_level, record_overflow})) begin
