@@ -98,10 +98,10 @@ set_output_delay {*}$rec_outside -max $south_out $link_out
 set_output_delay {*}$rec_outside -min 0.0 $link_out
 
 # Scan ports
-# Bit 37 carries the top's rec_clk chain, the other bits chains on clk.
+# Bits 53 and 54 carry the top's rec_clk chains, the other bits chains on clk.
 set clk_scan_in {}
 set clk_scan_out {}
-for {set bit 0} {$bit < 37} {incr bit} {
+for {set bit 0} {$bit < 53} {incr bit} {
     lappend clk_scan_in "scan_in\[$bit\]"
     lappend clk_scan_out "scan_out\[$bit\]"
 }
@@ -114,11 +114,11 @@ set scan_out [get_ports $clk_scan_out]
 set_output_delay {*}$clk_outside -max $test_out $scan_out
 set_output_delay {*}$clk_outside -min 0.0 $scan_out
 
-set rec_scan_in [get_ports {scan_in[37]}]
+set rec_scan_in [get_ports {scan_in[53] scan_in[54]}]
 set_input_delay {*}$rec_outside -max $test_in $rec_scan_in
 set_input_delay {*}$rec_outside -min 0.0 $rec_scan_in
 
-set rec_scan_out [get_ports {scan_out[37]}]
+set rec_scan_out [get_ports {scan_out[53] scan_out[54]}]
 set_output_delay {*}$rec_outside -max $test_out $rec_scan_out
 set_output_delay {*}$rec_outside -min 0.0 $rec_scan_out
 
