@@ -45,7 +45,7 @@ def kit_liberty():
 
 
 def register_name(name):
-    return re.sub(r"\$_[A-Z0-9_]+$", "", name)
+    return re.sub(r"\$_[A-Z]+_[A-Z0-9]+_$", "", name)
 
 
 def bit_index(name):
@@ -58,8 +58,6 @@ def trace_forward(design, start):
     """Every path from a net through buffers, inverters and flop data pins to the ports."""
     arrivals = []
     misses = []
-    flops = set()
-    buffers = set()
     stack = [(start, 0, 0, ())]
     seen = set()
     while stack:
@@ -77,17 +75,16 @@ def trace_forward(design, start):
             if cell.kind == "sink":
                 continue
             if cell.kind in ("buffer", "inverter"):
-                buffers.add(number)
                 output = cell.outputs()[0]
                 if output in instance.pins:
-                    stack.append((instance.pins[output], count, inversions + (cell.kind == "inverter"), path))
+                    flipped = inversions + (cell.kind == "inverter")
+                    stack.append((instance.pins[output], count, flipped, path + (number,)))
                 else:
                     misses.append("%s (%s) has no output net" % (instance.name, cell.name))
                 continue
             if cell.kind == "flop" and pin in cell.scan_pins:
                 continue
             if cell.kind == "flop" and pin in cell.data_pins:
-                flops.add(number)
                 if count + 1 > PATH_FLOPS_MAX:
                     misses.append("more than %d flops at %s" % (PATH_FLOPS_MAX, instance.name))
                     continue
@@ -97,7 +94,7 @@ def trace_forward(design, start):
                         stack.append((instance.pins[output], count + 1, flipped, path + (number,)))
                 continue
             misses.append("reaches pin %s of %s (%s)" % (pin, instance.name, cell.name))
-    return arrivals, misses, flops, buffers
+    return arrivals, misses
 
 
 def trace_backward(design, start):
@@ -141,7 +138,7 @@ def check_pass_through(design):
     failures = 0
     for index, name in bits:
         target = "%s[%d]" % (PASS_OUT, index)
-        arrivals, misses, flops, buffers = trace_forward(design, design.ports[name][1])
+        arrivals, misses = trace_forward(design, design.ports[name][1])
         counts = sorted({count for port, count, _, _ in arrivals})
         for port, count, inversions, path in arrivals:
             if port != target:
@@ -157,15 +154,18 @@ def check_pass_through(design):
             misses.append("%s: %s" % (target, problem))
         elif source != name or back_count != PASS_FLOPS or back_inversions % 2:
             misses.append("%s comes from %s through %d flops" % (target, source, back_count))
-        stations = [design.instances[number].name for number in sorted(flops, key=lambda n: design.instances[n].name)]
-        rows.append((index, ",".join(str(count) for count in counts) or "-", len(buffers),
-                     " ".join(register_name(station) for station in stations), misses))
+        cells = {number for _, _, _, path in arrivals for number in path}
+        flops = sorted(design.instances[number].name for number in cells if design.instances[number].cell.kind == "flop")
+        buffers = max((sum(design.instances[number].cell.kind != "flop" for number in path)
+                       for port, _, _, path in arrivals if port == target), default=0)
+        rows.append((index, ",".join(str(count) for count in counts) or "-", buffers,
+                     " ".join(register_name(flop) for flop in flops), misses))
         failures += bool(misses)
 
     print("Pass-through bits, %s[i] to %s[i] (data pins only, scan inputs and scan outputs left out)" % (PASS_IN, PASS_OUT))
-    print("%-5s %-6s %-8s %-58s %s" % ("bit", "flops", "buffers", "flops on the paths", "result"))
-    for index, counts, buffer_count, stations, misses in rows:
-        print("%-5d %-6s %-8d %-58s %s" % (index, counts, buffer_count, stations, "; ".join(misses) if misses else "ok"))
+    print("%-5s %-6s %-8s %-58s %s" % ("bit", "flops", "buffers", "flops on the paths to the ports", "result"))
+    for index, counts, buffer_count, flops, misses in rows:
+        print("%-5d %-6s %-8d %-58s %s" % (index, counts, buffer_count, flops, "; ".join(misses) if misses else "ok"))
     print("pass-through: %d of %d bits with exactly %d flops, %d misses" % (len(rows) - failures, len(rows), PASS_FLOPS, failures))
     print()
     return failures, rows

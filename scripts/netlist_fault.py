@@ -28,7 +28,7 @@ def instances(text):
 def find(text, name):
     """The instance of that name, given with or without the register's suffix ($_DFF_P_ and the like)."""
     name = name.replace("\\", "")
-    found = [item for item in instances(text) if name in (item[3], re.sub(r"\$_[A-Z0-9_]+$", "", item[3]))]
+    found = [item for item in instances(text) if name in (item[3], re.sub(r"\$_[A-Z]+_[A-Z0-9]+_$", "", item[3]))]
     if len(found) != 1:
         sys.exit("netlist_fault: %d instances named %s" % (len(found), name))
     return found[0]
