@@ -18,11 +18,13 @@ PARTITION_ASPECT = 1370.0 / 940.0
 MARGIN_X = 10 * SITE_WIDTH
 MARGIN_Y = 1 * ROW_HEIGHT
 
-# Keep-out around every macro, for cells, in sites and rows. The top's is narrow, so that the
-# 30 um channels between partitions keep rows for the repeaters of the nets that cross them.
+# Keep-out around every macro, for cells, in sites and rows. The top's reaches across half a
+# channel, so the 30 um channels between partitions have no rows. Their vertical tracks then all
+# serve the nets between the strips: with rows, the cells and the supply vias of a channel took
+# half its tracks, and the error records' bus overflowed the one between the middle partitions.
 HALO = {
     "rle_part": (24 * SITE_WIDTH, 3 * ROW_HEIGHT),
-    "ornans_rle": (6 * SITE_WIDTH, 2 * ROW_HEIGHT),
+    "ornans_rle": (32 * SITE_WIDTH, 2 * ROW_HEIGHT),
 }
 HALO_X, HALO_Y = HALO["rle_part"]
 TOP_HALO_X, TOP_HALO_Y = HALO["ornans_rle"]

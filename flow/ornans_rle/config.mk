@@ -53,9 +53,10 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # Global route
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
-# The channels between partitions carry the nets between the strips and need most of their
-# tracks, so the top keeps less in reserve than the partition.
-export ROUTING_RESERVE = 0.15
+# The channels between partitions carry the nets between the strips on their vertical layers,
+# and the north strip's centre carries the pass-through bus and the east feeds past the
+# ingress on its horizontal ones, so the top keeps less in reserve than the partition.
+export ROUTING_RESERVE = Metal2 0.05 Metal3 0.1 Metal4 0.05 Metal5 0.1 TopMetal1 0.15
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/partition_antennas.tcl
 
 # Fill

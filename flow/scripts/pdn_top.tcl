@@ -1,6 +1,6 @@
 # Top power grid
 #
-# Metal1 followpins feed the rows of the strips and channels, and TopMetal1 straps cross them
+# Metal1 followpins feed the rows of the strips, and TopMetal1 straps cross them
 # over the top's own area. Horizontal TopMetal2 straps run over the whole die: they are the
 # top's supply pins and join the partitions' TopMetal1 pins. The FIFO SRAMs bring their
 # supplies only as vertical Metal4 stripes, so each gets horizontal Metal5 straps up to
@@ -22,35 +22,17 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.2 -pitch 45.6 -offset 11.4
 add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 48.0 -offset 12.0 -extend_to_boundary
 
-# Masters by kind, and the partitions from west to east
+# Masters by kind
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set sram_masters {}
 set partition_masters {}
-set partitions {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if { [string match RM_IHPSG13_* $master] } {
     lappend sram_masters $master
   } elseif { [[$inst getMaster] isBlock] } {
     lappend partition_masters $master
-    lappend partitions [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
   }
-}
-set partitions [lsort -integer -index 0 $partitions]
-
-# One TopMetal1 pair down the middle of each channel between partitions, since the regular
-# pitch misses the channels' rows
-set core_x [[$block getCoreArea] xMin]
-set strap_width 3.2
-set strap_spacing 4.0
-for { set i 1 } { $i < [llength $partitions] } { incr i } {
-  set west_edge [lindex $partitions [expr { $i - 1 }] 1]
-  set east_edge [lindex $partitions $i 0]
-  set middle [expr { ($west_edge + $east_edge) / 2.0 / $dbu }]
-  set offset [expr { $middle - $core_x / double($dbu) - $strap_width - $strap_spacing / 2 }]
-  add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing \
-    -pitch [expr { 2 * ($strap_width + $strap_spacing) }] -offset $offset -number_of_straps 1
 }
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
