@@ -9,6 +9,8 @@ include $(ROOT)/scripts/checks.mk
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 PYTHON ?= python3
+OPENROAD ?= openroad
+CONVERT ?= convert
 FLOW_THREADS ?= 4
 LEVELS = rle_part ornans_rle
 
@@ -59,7 +61,7 @@ REPORTED = place cts grt final
 
 .PHONY: FORCE flow-exe abstract-rle_part ci-place check-floorplan-bad \
 	$(foreach l,$(LEVELS),inputs-$(l) floorplan-$(l) check-floorplan-$(l) clean-flow-$(l) flow-$(l) \
-		$(foreach s,$(STAGES),$(s)-$(l)) $(foreach s,$(REPORTED),report-$(s)-$(l)))
+		image-$(l) $(foreach s,$(STAGES),$(s)-$(l)) $(foreach s,$(REPORTED),report-$(s)-$(l)))
 
 # The copies follow their sources by content, so that pointing a level at another netlist or SDC
 # takes effect even when that file is older
@@ -112,6 +114,14 @@ report-grt-$(1): grt-$(1)
 report-final-$(1): final-$(1)
 	$(call report_stage,$(1),6_final)
 
+# Layout picture, drawn by OpenROAD from the final DEF and reduced to a few colours
+image-$(1):
+	IMAGE_LEFS="$(PLATFORM_LEF)/sg13g2_tech.lef $(PLAN_LEFS) $(if $(filter ornans_rle,$(1)),$(PARTITION_LEF))" \
+	IMAGE_DEF=$(call results,$(1))/6_final.def IMAGE_PNG=$(call work,$(1))/$(1).png QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_init -exit $(ROOT)/flow/scripts/image.tcl > $(call work,$(1))/image.log 2>&1 \
+		|| { tail -5 $(call work,$(1))/image.log; exit 1; }
+	$(CONVERT) $(call work,$(1))/$(1).png -colors 32 $(ROOT)/runs/layout_$(1).png
+
 # Any of the flow's own targets, for a restart from one stage: make flow-LEVEL FLOW_TARGETS=do-5_1_grt
 flow-$(1): inputs-$(1)
 	$(call orfs,$(1)) $(FLOW_TARGETS)
@@ -123,7 +133,7 @@ $(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
 
 # Partition abstract for the top: its LEF and a timing model per corner, each corner in a
 # session of its own, from the routed partition
-abstract-rle_part: final-rle_part
+abstract-rle_part: $(call results,rle_part)/6_final.odb
 	for corner in slow typ fast; do \
 		PORT_DRIVERS=0 $(call orfs,rle_part) run CORNERS=$$corner \
 			RUN_SCRIPT=$(ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
