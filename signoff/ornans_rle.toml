@@ -2,6 +2,13 @@
 include = "signoff/ornans_rle.limits.toml"
 design = "design.json"
 
+# Layout from the flow (make final-ornans_rle): the synthesized netlist it started from, and its
+# final DEF and GDS, which holds the partitions' GDS
+[files]
+synth = "build/flow/ornans_rle/results/ihp-sg13g2/ornans_rle/base/1_2_yosys.v"
+def = "build/flow/ornans_rle/results/ihp-sg13g2/ornans_rle/base/6_final.def"
+gds = "build/flow/ornans_rle/results/ihp-sg13g2/ornans_rle/base/6_final.gds"
+
 # Scan is stitched by the flow after placement. In functional mode the test pins stay at 0.
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
