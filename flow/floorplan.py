@@ -265,8 +265,9 @@ def top_plan(sizes, instances, part_width, part_height, part_pins):
     regions.append(("arbiter", centre, arbiter, [("u_record_arbiter",), ("u_record_fifo.u_write",),
                                                  ("u_record_fifo.u_sync_read_gray",)]))
     placed_regions = wrapper_regions
+    # Regions hold whole rows: check_placement fails on a region edge in the middle of a row
     for name, centre_x, (y0, y1), specs in regions:
-        box = region_box(instances, sizes, specs, centre_x, snap(y0, ROW_HEIGHT / 2), snap(y1, ROW_HEIGHT / 2),
+        box = region_box(instances, sizes, specs, centre_x, snap(y0, ROW_HEIGHT), snap(y1, ROW_HEIGHT),
                          REGION_DENSITY)
         placed_regions.append((name, box, specs))
 
@@ -274,7 +275,7 @@ def top_plan(sizes, instances, part_width, part_height, part_pins):
     # and level with it. Unheld, the placer drew it up the channel between the middle partitions,
     # whose vertical tracks then overflowed.
     read_specs = [("u_record_fifo.u_read",), ("u_record_fifo.u_sync_write_gray",)]
-    read_rows = (snap(core[1] + TOP_HALO_Y, ROW_HEIGHT / 2), snap(core[1] + fifo_height, ROW_HEIGHT / 2))
+    read_rows = (snap(core[1] + TOP_HALO_Y, ROW_HEIGHT), snap(core[1] + fifo_height, ROW_HEIGHT))
     box = region_box(instances, sizes, read_specs, 0.0, read_rows[0], read_rows[1], REGION_DENSITY)
     east = snap(fifo_west - TOP_HALO_X, SITE_WIDTH)
     placed_regions.append(("fifo_read", (round(east - (box[2] - box[0]), 4), box[1], east, box[3]), read_specs))

@@ -107,7 +107,8 @@ proc port_net { name } {
 }
 
 # A buffer between a chain port and its flop, placed at the pin. The flow buffered the ports
-# before the chains existed, and sign-off wants a cell at every port that switches.
+# before the chains existed, and sign-off wants a cell at every port that switches. Repair
+# would take a lone buffer out again, so it is not to be touched.
 proc port_buffer { name bterm from_net to_net } {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
@@ -119,6 +120,7 @@ proc port_buffer { name bterm from_net to_net } {
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $from_net
   [$buffer findITerm X] connect $to_net
+  $buffer setDoNotTouch 1
 }
 
 # Chain ports per domain
