@@ -62,3 +62,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/partition_antennas.tcl
 # Fill
 # Decap cells break the kit's rule M1.b, so the rows are filled with plain fill cells only.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# Final
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/drop_regions.tcl
