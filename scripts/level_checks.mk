@@ -1,10 +1,16 @@
 # Checks across both levels on the routed layouts, included by the project's Makefile
 
 PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
 FLAT := build/flat
 LEVEL_CHECKS := build/level_checks
 
-.PHONY: flat-timing flat-timing-bad
+level_lefs = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(foreach m,1P_512x32 2P_512x32 2P_512x16 2P_256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_$(m)_c2_bm_bist.lef) \
+	build/flow/rle_part/results/ihp-sg13g2/rle_part/base/rle_part.lef
+
+.PHONY: flat-timing flat-timing-bad level-checks level-checks-bad
 
 # Flat timing in both modes at both corners, with parasitics extracted from each level's final DEF
 flat-timing:
@@ -26,3 +32,32 @@ flat-timing-bad:
 	    $(flat_reuse) --spef rle_part:slow_1p08V_125C=$(FLAT)/bad/no_such.spef > $(FLAT)/bad/no_spef.txt
 	grep -E 'no file .*no_such.spef' $(FLAT)/bad/no_spef.txt
 	@echo "flat-timing-bad: both runs failed as they must"
+
+# Partition utilization, channels, and clock arrival across both levels from the flat run
+# The specification gives no skew limit, so every register of both levels is held to sign-off's
+# rule for a level's port registers: within 2% of the period or 300 ps of the clock's mean arrival,
+# macros within 3% or 500 ps.
+level_checks = $(PYTHON) scripts/level_checks.py $(foreach f,$(level_lefs),--lef $(f)) \
+	--period clk=8.695 --period rec_clk=10.0 --flop-limit 0.02 0.3 --macro-limit 0.03 0.5
+
+level-checks:
+	@mkdir -p $(LEVEL_CHECKS)
+	$(level_checks) --flat $(FLAT) --out $(LEVEL_CHECKS)/figures.json
+
+# Two inputs that must fail: the top's layout with u_part3 moved 20 um east, and the flat run's
+# clock arrivals with u_part1's registers 0.6 ns late
+level-checks-bad:
+	@rm -rf $(LEVEL_CHECKS)/bad && mkdir -p $(LEVEL_CHECKS)/bad
+	top=$$($(PYTHON) -c 'import json; print(json.load(open("$(FLAT)/summary.json"))["layouts"]["ornans_rle"])'); \
+	awk '$$2 == "u_part3" && $$3 == "rle_part" { $$7 += 20000 } { print }' $$top > $(LEVEL_CHECKS)/bad/moved.def
+	! $(level_checks) --flat $(FLAT) --top-def $(LEVEL_CHECKS)/bad/moved.def > $(LEVEL_CHECKS)/bad/moved.txt
+	grep -E '^FAIL: channel of 49.76 um between u_part2 and u_part3' $(LEVEL_CHECKS)/bad/moved.txt
+	cp $(FLAT)/summary.json $(LEVEL_CHECKS)/bad/summary.json
+	for run in $(FLAT)/func_*; do \
+	    mkdir -p $(LEVEL_CHECKS)/bad/$$(basename $$run); \
+	    awk '$$1 ~ /^u_part1\// { $$4 += 0.6; $$5 += 0.6 } { print }' $$run/clock_arrival.txt \
+	        > $(LEVEL_CHECKS)/bad/$$(basename $$run)/clock_arrival.txt; \
+	done
+	! $(level_checks) --flat $(LEVEL_CHECKS)/bad > $(LEVEL_CHECKS)/bad/late.txt
+	grep -E '^FAIL: clk at .* flop of u_part1 arrives' $(LEVEL_CHECKS)/bad/late.txt
+	@echo "level-checks-bad: both inputs failed as they must"
