@@ -5,12 +5,14 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 FLAT := build/flat
 LEVEL_CHECKS := build/level_checks
+TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 level_lefs = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(foreach m,1P_512x32 2P_512x32 2P_512x16 2P_256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_$(m)_c2_bm_bist.lef) \
 	build/flow/rle_part/results/ihp-sg13g2/rle_part/base/rle_part.lef
 
-.PHONY: flat-timing flat-timing-bad level-checks level-checks-bad
+.PHONY: flat-timing flat-timing-bad level-checks level-checks-bad current-density current-density-case \
+	current-density-bad
 
 # Flat timing in both modes at both corners, with parasitics extracted from each level's final DEF
 flat-timing:
@@ -61,3 +63,30 @@ level-checks-bad:
 	! $(level_checks) --flat $(LEVEL_CHECKS)/bad > $(LEVEL_CHECKS)/bad/late.txt
 	grep -E '^FAIL: clk at .* flop of u_part1 arrives' $(LEVEL_CHECKS)/bad/late.txt
 	@echo "level-checks-bad: both inputs failed as they must"
+
+# Current density on every supply net of each level, from sign-off's segment currents and the
+# layout that its IR analysis read
+current_density = $(PYTHON) scripts/current_density.py --tech-lef $(TECH_LEF)
+DENSITY_CASES := tests/cases/current_density
+
+current-density:
+	@mkdir -p $(LEVEL_CHECKS)
+	status=0; for level in rle_part ornans_rle; do \
+	    $(current_density) --def build/signoff/$$level/layout/final.def --ir build/signoff/$$level/ir \
+	        --out $(LEVEL_CHECKS)/current_density_$$level.txt || status=1; \
+	done; exit $$status
+
+# The made-up case within the limits
+current-density-case:
+	$(current_density) --def $(DENSITY_CASES)/supply.def --ir $(DENSITY_CASES)/within
+
+# Two cases that must fail: a followpin and a via array over their limits, and a supply net
+# without its currents
+current-density-bad:
+	@mkdir -p $(LEVEL_CHECKS)
+	! $(current_density) --def $(DENSITY_CASES)/supply.def --ir $(DENSITY_CASES)/over > $(LEVEL_CHECKS)/density_over.txt
+	grep -E '^FAIL: VDD: Metal1 .* carries 1.364 mA/um, over 1.000' $(LEVEL_CHECKS)/density_over.txt
+	grep -E '^FAIL: VDD: Via4 .* 6 cuts carries 0.500 mA/cut, over 0.400' $(LEVEL_CHECKS)/density_over.txt
+	! $(current_density) --def $(DENSITY_CASES)/supply.def --ir $(DENSITY_CASES)/missing > $(LEVEL_CHECKS)/density_missing.txt
+	grep -E '^FAIL: no segment currents .*VSS.current.csv' $(LEVEL_CHECKS)/density_missing.txt
+	@echo "current-density-bad: both cases failed as they must"
