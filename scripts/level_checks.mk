@@ -11,8 +11,12 @@ level_lefs = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(foreach m,1P_512x32 2P_512x32 2P_512x16 2P_256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_$(m)_c2_bm_bist.lef) \
 	build/flow/rle_part/results/ihp-sg13g2/rle_part/base/rle_part.lef
 
-.PHONY: flat-timing flat-timing-bad level-checks level-checks-bad current-density current-density-case \
-	current-density-bad
+.PHONY: flat-timing flat-timing-bad bus-plan bus-plan-bad level-checks level-checks-bad current-density \
+	current-density-case current-density-bad cross-level-checks cross-level-checks-bad
+
+cross-level-checks: flat-timing bus-plan level-checks current-density
+
+cross-level-checks-bad: flat-timing-bad bus-plan-bad level-checks-bad current-density-bad
 
 # Flat timing in both modes at both corners, with parasitics extracted from each level's final DEF
 flat-timing:
@@ -34,6 +38,26 @@ flat-timing-bad:
 	    $(flat_reuse) --spef rle_part:slow_1p08V_125C=$(FLAT)/bad/no_such.spef > $(FLAT)/bad/no_spef.txt
 	grep -E 'no file .*no_such.spef' $(FLAT)/bad/no_spef.txt
 	@echo "flat-timing-bad: both runs failed as they must"
+
+# The bus plan from the last flat run and the routed top, written into the documents
+bus-plan:
+	$(PYTHON) scripts/bus_plan.py --flat $(FLAT) --out doc/bus_plan.rst --command "make bus-plan"
+
+# Two netlists that must fail: station B's flop of bit 5 turned into a buffer, and u_part3 renamed,
+# so that its feed and record return are missing
+bus-plan-bad:
+	@rm -rf $(LEVEL_CHECKS)/bus_bad && mkdir -p $(LEVEL_CHECKS)/bus_bad
+	$(PYTHON) scripts/netlist_fault.py $(FLAT)/ornans_rle/ornans_rle.v $(LEVEL_CHECKS)/bus_bad/buffer.v \
+	    --buffer 'u_exp_station_b.exp_q[5]'
+	! $(PYTHON) scripts/bus_plan.py --flat $(FLAT) --netlist ornans_rle=$(LEVEL_CHECKS)/bus_bad/buffer.v \
+	    --out $(LEVEL_CHECKS)/bus_bad/buffer.rst > $(LEVEL_CHECKS)/bus_bad/buffer.txt
+	grep -E '^FAIL: pass-through: station .*exp_station_b.* holds 143 bits of the bus, not 144' $(LEVEL_CHECKS)/bus_bad/buffer.txt
+	sed 's/^ rle_part u_part3 (/ rle_part u_part9 (/' $(FLAT)/ornans_rle/ornans_rle.v > $(LEVEL_CHECKS)/bus_bad/renamed.v
+	! $(PYTHON) scripts/bus_plan.py --flat $(FLAT) --netlist ornans_rle=$(LEVEL_CHECKS)/bus_bad/renamed.v \
+	    --out $(LEVEL_CHECKS)/bus_bad/renamed.rst > $(LEVEL_CHECKS)/bus_bad/renamed.txt
+	grep -E '^FAIL: bus feed 3 is missing' $(LEVEL_CHECKS)/bus_bad/renamed.txt
+	grep -E '^FAIL: bus record return 3 is missing' $(LEVEL_CHECKS)/bus_bad/renamed.txt
+	@echo "bus-plan-bad: both netlists failed as they must"
 
 # Partition utilization, channels, and clock arrival across both levels from the flat run
 # The specification gives no skew limit, so every register of both levels is held to sign-off's
