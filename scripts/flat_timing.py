@@ -108,7 +108,7 @@ def run(command, environment, log, timeout):
 
 # Parasitics
 
-def extraction_jobs(args, layouts, failures):
+def extraction_jobs(args, layouts, times, failures):
     """Which SPEF and netlist each level and corner uses, and the extractions still to run."""
     spefs = pairs(args.spef, ":", "--spef")
     netlists = pairs(args.netlist, "=", "--netlist")
@@ -129,7 +129,7 @@ def extraction_jobs(args, layouts, failures):
             if given:
                 continue
             stamp = os.path.join(folder, corner + ".source")
-            source = "%s %s %s rc %s %s\n" % (layout, os.path.getmtime(layout) if layout else 0, rules,
+            source = "%s %s %s rc %s %s\n" % (layout, times[level], rules,
                                               *CORNERS[corner]["rc"])
             writes_netlist = level not in netlists and corner == args.corners[0]
             fresh = (os.path.isfile(spef) and os.path.isfile(stamp) and open(stamp).read() == source
@@ -309,7 +309,7 @@ def worst_crossing(figures, delay):
     return min(values) if values else None
 
 
-def write_summary(args, layouts, chosen, runs, failures):
+def write_summary(args, layouts, times, chosen, runs, failures):
     lines = ["Flat timing of %s with %s bound to %s" % (TOP, ", ".join(COPIES), PARTITION), ""]
     lines.append("Inputs")
     for level in LEVELS:
@@ -357,10 +357,6 @@ def write_summary(args, layouts, chosen, runs, failures):
     text = "\n".join(lines) + "\n"
     with open(os.path.join(args.out, "summary.txt"), "w") as handle:
         handle.write(text)
-    times = {level: os.path.getmtime(path) if path and os.path.isfile(path) else None
-             for level, path in layouts.items()}
-    if args.reports_only:
-        times = json.load(open(os.path.join(args.out, "summary.json")))["layout_times"]
     record = {
         "layouts": layouts,
         "layout_times": times,
@@ -402,17 +398,21 @@ def main():
 
     given = pairs(args.layout, "=", "--layout")
     layouts = {level: given.get(level) or default_layout(level) for level in LEVELS}
+    # The layouts' times are taken before anything reads them, so that a layout rebuilt during the
+    # run shows as newer than the run in the checks that read its reports.
+    times = {level: os.path.getmtime(path) if path and os.path.isfile(path) else None
+             for level, path in layouts.items()}
     if args.reports_only:
         # The reports belong to the inputs of the run that made them.
         last = json.load(open(os.path.join(args.out, "summary.json")))
-        layouts = last["layouts"]
+        layouts, times = last["layouts"], last["layout_times"]
     for level, layout in layouts.items():
         if not layout or not os.path.isfile(layout):
             failures.add("no routed layout of %s (%s)" % (level, layout))
             layouts[level] = layout or None
     print("layouts: %s" % ", ".join("%s %s" % item for item in layouts.items()))
 
-    chosen, jobs = extraction_jobs(args, layouts, failures)
+    chosen, jobs = extraction_jobs(args, layouts, times, failures)
     tasks = [(mode, corner) for mode in args.modes for corner in args.corners]
     timed = {task: args.reports_only for task in tasks}
     if not args.reports_only and not failures:
@@ -431,7 +431,7 @@ def main():
         if timed[task]:
             runs[task] = read_run(os.path.join(args.out, "%s_%s" % task), failures)
     judge(runs, failures)
-    write_summary(args, layouts, chosen, runs, failures)
+    write_summary(args, layouts, times, chosen, runs, failures)
     return 1 if failures else 0
 
 
