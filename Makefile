@@ -5,6 +5,7 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 # Synthesis targets (synth-LEVEL) and the executables of the flow
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/scripts/checks.mk
+include $(ROOT)/scripts/level_checks.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
