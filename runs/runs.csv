@@ -1,0 +1,24 @@
+run,level,netlist,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,record,note
+p1,rle_part,RUNS_PER_BAND 2,place,0.479,0.000,-0.668,,,306035,,twelve chains of 282 to 286 flops; hold before the tree is not judged
+t1,ornans_rle,RUNS_PER_BAND 2,place,-5.137,-9.585,-0.669,,,179181,,worst paths are scan_in[37] and scan_out[37] on rec_clk in the constraints; otherwise +0.16 ns
+p2,rle_part,RUNS_PER_BAND 2,cts,0.965,0.000,0.101,,,,partition_clock_tree.rst,tree without a skew limit: 835 ps of skew
+p3,rle_part,RUNS_PER_BAND 2,cts,0.967,0.000,0.100,,,,partition_clock_tree.rst,skew limit 0.15 ns: 172 ps
+p3,rle_part,RUNS_PER_BAND 2,grt,1.025,0.000,0.100,0,,,,first routes overflowed by 875 tracks
+p3,rle_part,RUNS_PER_BAND 2,final,1.122,0.000,0.070,0,0,324150,partition_port_buffers.rst,sign-off timing and layout: port_buffers failed on 13 scan ports
+p4,rle_part,RUNS_PER_BAND 2,final,0.728,0.000,0.075,0,0,,partition_port_buffers.rst,scan ports buffered; sign-off electrical passes (setup +0.712 hold +0.065)
+p5,rle_part,RUNS_PER_BAND 3,place,0.348,0.000,-0.664,,,314093,partition_route.rst,
+p5,rle_part,RUNS_PER_BAND 3,cts,0.905,0.000,0.095,,,328858,partition_route.rst,
+p5,rle_part,RUNS_PER_BAND 3,grt,1.085,0.000,0.086,0,,336438,partition_route.rst,first routes overflowed by 507 tracks
+p5,rle_part,RUNS_PER_BAND 3,final,1.121,0.000,0.058,0,0,336438,partition_route.rst,whole sign-off FAIL on record (no row yet); gatesim open; sign-off setup +1.111 hold +0.062
+p6,rle_part,RUNS_PER_BAND 3,final,1.121,0.000,0.060,0,0,336520,partition_route.rst,whole sign-off OPEN (gatesim); sign-off setup +1.116 hold +0.064
+t2,ornans_rle,RUNS_PER_BAND 2,grt,,,,3626,,,top_channels.rst,failed (GRT-0116): the channel between the middle partitions overflowed
+t3,ornans_rle,RUNS_PER_BAND 2,grt,,,,1311,,,top_channels.rst,TopMetal1 open over the partitions; FIFO sides in regions
+t4,ornans_rle,RUNS_PER_BAND 3,grt,,,,123,,,top_channels.rst,reserve 0.15 on every layer
+t5,ornans_rle,RUNS_PER_BAND 3,grt,,,,515,,,top_channels.rst,reserve 0.05 on Metal2 and Metal4; narrow channel straps; a new placement
+t6,ornans_rle,RUNS_PER_BAND 3,grt,1.22,,0.034,9,,,top_channels.rst,no rows in the channels
+t7,ornans_rle,RUNS_PER_BAND 3,grt,,,,0,,,top_channels.rst,reserve 0.1 on Metal3 and Metal5
+t7,ornans_rle,RUNS_PER_BAND 3,final,0.80,,0.015,0,0,198336,top_channels.rst,func slack without the stale scan port constraints (-6.11 ns with them)
+t8,ornans_rle,RUNS_PER_BAND 3,final,1.25,0.000,0.058,1,0,,top_channels.rst,scan constraints updated; sign-off's check_placement stopped on the regions
+t9,ornans_rle,RUNS_PER_BAND 3,cts,1.383,0.000,0.082,,,,top_channels.rst,routed partition views
+t9,ornans_rle,RUNS_PER_BAND 3,grt,1.300,0.000,0.101,1,,,top_channels.rst,
+t9,ornans_rle,RUNS_PER_BAND 3,final,1.534,0.000,0.066,1,0,197450,top_channels.rst,regions dropped from the final database; sign-off timing and layout pass (setup +1.249 hold +0.040)
