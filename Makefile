@@ -60,7 +60,7 @@ FORCE:
 STAGES = place cts grt route final
 REPORTED = place cts grt final
 
-.PHONY: FORCE flow-exe abstract-rle_part ci-place check-floorplan-bad \
+.PHONY: FORCE flow-exe abstract-rle_part ci-place check-floorplan-bad signoff \
 	$(foreach l,$(LEVELS),inputs-$(l) floorplan-$(l) check-floorplan-$(l) clean-flow-$(l) flow-$(l) \
 		image-$(l) $(foreach s,$(STAGES),$(s)-$(l)) $(foreach s,$(REPORTED),report-$(s)-$(l)))
 
@@ -158,6 +158,20 @@ $(call work,ornans_rle)/plan/floorplan.mk: $(call netlist,ornans_rle) $(ROOT)/fl
 	$(PYTHON) $(ROOT)/flow/floorplan.py --level ornans_rle --netlist $< \
 		$(foreach f,$(PLAN_LEFS) $(PARTITION_LEF),--lef $(f)) \
 		--partition-plan $(call work,rle_part)/plan/floorplan.txt --out $(@D)
+
+# Sign-off from the checkout: both levels to GDS, the partition's views between them, the
+# sign-off command at each level and the project's own checks. Every step runs, and the target
+# fails if any of them did.
+SIGNOFF ?= signoff
+
+signoff:
+	$(MAKE) final-rle_part
+	$(MAKE) abstract-rle_part
+	$(MAKE) final-ornans_rle
+	status=0; \
+	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml -j $(FLOW_THREADS) || status=1; done; \
+	$(MAKE) own-checks cross-level-checks || status=1; \
+	exit $$status
 
 # CI: the partition through global placement, its checks, and the DEF for the early sign-off
 CI_DEF = $(call work,rle_part)/rle_part.global_place.def
