@@ -79,8 +79,17 @@ module band_store (
         end
     end
 
+    // A power-up state can break these invariants before the first reset, so they wait for one.
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // one band at most may wait for the read-out
-    single_pending_band: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(load_pending && pending_valid && !start_pending));
+    single_pending_band: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(load_pending && pending_valid && !start_pending));
 
     clock_gate u_pending_gate (
         .clk(clk),
@@ -147,7 +156,7 @@ module band_store (
         assign bank_read[b] = active & (active_bank == 1'(b)) & ~bank_write[b];
 
         // a single-port bank is never read and written in one cycle
-        bank_read_or_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(bank_write[b] && active && active_bank == 1'(b)));
+        bank_read_or_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(bank_write[b] && active && active_bank == 1'(b)));
 
         sram_1p_512x32 u_bank (
             .clk(clk),

@@ -324,7 +324,16 @@ module fail_ingress (
     assign error_valid = send_valid_q;
     assign error_record = {KIND_ERROR, send_map_q, 1'b0, send_code_q, send_row_q, send_beat_q, 8'd0, send_total_q};
 
+    // A power-up state can break these invariants before the first reset, so they wait for one.
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // the arbiter grants only a waiting record
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !grant_q || hold_valid_q);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !grant_q || hold_valid_q);
 
 endmodule

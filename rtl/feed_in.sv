@@ -128,8 +128,17 @@ module feed_in (
         end
     end
 
+    // A power-up state can break these invariants before the first reset, so they wait for one.
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // the flush never comes with a beat
-    flush_without_beat: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(valid_q && flush_q));
+    flush_without_beat: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(valid_q && flush_q));
 
     // bank write
     assign write_valid = valid_q;

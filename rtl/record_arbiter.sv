@@ -198,8 +198,17 @@ module record_arbiter (
 
     assign write_valid = (landing_valid_q != 4'd0) | landing_error_valid_q;
 
+    // A power-up state can break these invariants before the first reset, so they wait for one.
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // one record per grant, exactly GRANT_TO_RECORD + 1 cycles after the grant register
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (5'({landing_error_valid_q, landing_valid_q} & ({landing_error_valid_q, landing_valid_q} - 5'd1)) == 5'd0));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write_valid == fifo_flight_q[GRANT_TO_RECORD + 1]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) (5'({landing_error_valid_q, landing_valid_q} & ({landing_error_valid_q, landing_valid_q} - 5'd1)) == 5'd0));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) write_valid == fifo_flight_q[GRANT_TO_RECORD + 1]);
 
 endmodule

@@ -74,7 +74,16 @@ module record_fifo_write (
     assign level = level_q;
     assign stop = stop_q;
 
+    // A power-up state can break these invariants before the first reset, so they wait for one.
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // never written while full
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !write_valid || (9'(write_pointer_q - read_pointer_sync) < FULL_LEVEL));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !write_valid || (9'(write_pointer_q - read_pointer_sync) < FULL_LEVEL));
 
 endmodule

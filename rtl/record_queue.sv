@@ -74,7 +74,16 @@ module record_queue #(
     assign accepted = (LEVEL_WIDTH'(offered) > space) ? space[1:0] : offered;
     assign dropped = offered - accepted;
 
-    grant_with_record: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(grant_q && level == '0));
+    // A power-up state can break these invariants before the first reset, so they wait for one.
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    grant_with_record: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(grant_q && level == '0));
 
     for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : gen_entry
         logic [POINTER_WIDTH-1:0] slot;
@@ -210,7 +219,7 @@ module record_queue #(
         end
     end
 
-    grant_overflow_with_record: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(grant_overflow_q && (!overflow_valid || grant_q)));
+    grant_overflow_with_record: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(grant_overflow_q && (!overflow_valid || grant_q)));
 
     assign record_overflow = overflow_valid;
 

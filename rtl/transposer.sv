@@ -106,8 +106,17 @@ module transposer (
         end
     end
 
+    // A power-up state can break these invariants before the first reset, so they wait for one.
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // a finished tile has left before the next one is complete
-    tile_drained: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(word_valid && word_tile_end && draining && drain_step != 5'd31));
+    tile_drained: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(word_valid && word_tile_end && draining && drain_step != 5'd31));
 
     // output register
     logic emit;
