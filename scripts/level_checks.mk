@@ -102,15 +102,15 @@ current-density:
 
 # The made-up case within the limits
 current-density-case:
-	$(current_density) --def $(DENSITY_CASES)/supply.def --ir $(DENSITY_CASES)/within
+	$(current_density) --def $(DENSITY_CASES)/supply_grid.txt --ir $(DENSITY_CASES)/within
 
 # Two cases that must fail: a followpin and a via array over their limits, and a supply net
 # without its currents
 current-density-bad:
 	@mkdir -p $(LEVEL_CHECKS)
-	! $(current_density) --def $(DENSITY_CASES)/supply.def --ir $(DENSITY_CASES)/over > $(LEVEL_CHECKS)/density_over.txt
+	! $(current_density) --def $(DENSITY_CASES)/supply_grid.txt --ir $(DENSITY_CASES)/over > $(LEVEL_CHECKS)/density_over.txt
 	grep -E '^FAIL: VDD: Metal1 .* carries 1.364 mA/um, over 1.000' $(LEVEL_CHECKS)/density_over.txt
 	grep -E '^FAIL: VDD: Via4 .* 6 cuts carries 0.500 mA/cut, over 0.400' $(LEVEL_CHECKS)/density_over.txt
-	! $(current_density) --def $(DENSITY_CASES)/supply.def --ir $(DENSITY_CASES)/missing > $(LEVEL_CHECKS)/density_missing.txt
+	! $(current_density) --def $(DENSITY_CASES)/supply_grid.txt --ir $(DENSITY_CASES)/missing > $(LEVEL_CHECKS)/density_missing.txt
 	grep -E '^FAIL: no segment currents .*VSS.current.csv' $(LEVEL_CHECKS)/density_missing.txt
 	@echo "current-density-bad: both cases failed as they must"
