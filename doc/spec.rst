@@ -739,6 +739,10 @@ pins, so a partition cell sees the top's drop and its own added. We give each le
 RTL freeze
 ----------
 
-The outline is fixed at RTL freeze from the measured partition area at 52% utilization, and then
-joins the locked limits. The RTL is not frozen yet, so the outline follows each synthesis through
-``flow/floorplan.py``, and the figures above are those of the current RTL.
+The RTL is frozen at commit fee58e2. The partition outline is fixed there from the synthesized
+partition (12,056 cells, 248,711 um2 of standard cells, 50,803 um2 more for their scan twins and
+398,572 um2 of macros) at 52% utilization, which ``flow/floorplan.py`` turns into a core of
+960.00 x 1,398.60 um and a partition of 969.60 x 1,406.16 um (1,363,413 um2). Four partitions in a
+row with 29.76 um channels and the two strips give a die of 4,008.00 x 1,867.32 um (7,484,219 um2,
+aspect 2.15). From here on an RTL change needs a reason from a report, a review or a
+failing test, and the outline changes only with the RTL.
