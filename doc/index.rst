@@ -10,3 +10,4 @@ Ornans-RLE is the column-run fail-map engine of the fail-capture ASIC in IHP SG1
    interface
    integration
    design_review
+   bus_plan
