@@ -63,8 +63,18 @@ run p6 with ``--record``, reported for p6:
    figures: ... cell_area_um2=3.3652e+05 ... power_mw=32.368 period_ns=8.695 setup_slack_ns=1.1161 hold_slack_ns=0.064191
    SIGNOFF OPEN rle_part (not signed off): 27 passed; open: gatesim; not applicable: frozen, rebuilt, levels, goals, faults, record
 
-The gate simulation is open on its own listed cause: the top's FIFO read assertions fire before
-the reset has acted, from three of the four start states. Run p5 had the same verdict but for
-the record check, which asked for a first row in ``runs/signoff.csv``. Between the two runs only
-the scan port buffers were marked as not to be touched, and the layout came out the same to
+The gate simulation was open on its own listed cause: the top's FIFO read assertions fired
+before the reset had acted, from three of the four start states. Run p5 had the same verdict but
+for the record check, which asked for a first row in ``runs/signoff.csv``. Between the two runs
+only the scan port buffers were marked as not to be touched, and the layout came out the same to
 within 5 ps of slack.
+
+Once the RTL held its register invariants until a first reset (a change to assertions alone,
+which left both synthesized netlists as they were), the same layout was signed off again with
+``--record``:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 1417 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rle_part: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record

@@ -10,7 +10,7 @@ p5,rle_part,RUNS_PER_BAND 3,place,0.348,0.000,-0.664,,,314093,partition_route.rs
 p5,rle_part,RUNS_PER_BAND 3,cts,0.905,0.000,0.095,,,328858,partition_route.rst,
 p5,rle_part,RUNS_PER_BAND 3,grt,1.085,0.000,0.086,0,,336438,partition_route.rst,first routes overflowed by 507 tracks
 p5,rle_part,RUNS_PER_BAND 3,final,1.121,0.000,0.058,0,0,336438,partition_route.rst,whole sign-off FAIL on record (no row yet); gatesim open; sign-off setup +1.111 hold +0.062
-p6,rle_part,RUNS_PER_BAND 3,final,1.121,0.000,0.060,0,0,336520,partition_route.rst,whole sign-off OPEN (gatesim); sign-off setup +1.116 hold +0.064
+p6,rle_part,RUNS_PER_BAND 3,final,1.121,0.000,0.060,0,0,336520,partition_route.rst,whole sign-off OPEN (gatesim) then PASS on the RTL with its assertions held to a first reset; sign-off setup +1.116 hold +0.064
 t2,ornans_rle,RUNS_PER_BAND 2,grt,,,,3626,,,top_channels.rst,failed (GRT-0116): the channel between the middle partitions overflowed
 t3,ornans_rle,RUNS_PER_BAND 2,grt,,,,1311,,,top_channels.rst,TopMetal1 open over the partitions; FIFO sides in regions
 t4,ornans_rle,RUNS_PER_BAND 3,grt,,,,123,,,top_channels.rst,reserve 0.15 on every layer
