@@ -13,13 +13,15 @@ west edge to its east edge through exactly two flops per bit.
 ![Routed top level with its four partitions](runs/layout_ornans_rle.png)
 
 The design is **not signed off**. Both levels have been taken to GDS and each has had a whole
-sign-off run; the open items are listed in `signoff/pending` and under Open items below. The RTL is
-frozen at commit fee58e2, with the outlines of the specification's RTL freeze section.
+sign-off run. The partition gives SIGNOFF PASS; the top's open items are listed under Open items
+below. The RTL is frozen at commit fee58e2, with the outlines of the specification's RTL freeze
+section.
 
 ## Targets and results
 
-Figures come from the runs named in the last column; `runs/runs.csv` gives each run's stage and
-commit range, and `runs/signoff.csv` the partition's recorded sign-off figures.
+Figures come from the runs named in the last column, which `runs/runs.csv` lists with a record of
+each. Run p6 is the partition's layout, signed off at commit a711ce8 (its figures are recorded in
+`runs/signoff.csv`). Run t9 is the top's layout, whose whole sign-off ran at commit e2c7b78.
 
 | Target | Specification | Partition `rle_part` | Top `ornans_rle` | Run |
 |---|---|---|---|---|
@@ -36,22 +38,21 @@ commit range, and `runs/signoff.csv` the partition's recorded sign-off figures.
 | Outline | about 2:1, channels of 30 um at most | 969.60 x 1,406.16 um | 4,008.00 x 1,867.32 um (2.15), channels 29.76 um | `make level-checks` |
 | Cells | 15,000 per partition and 13,000 at the top, planned | 12,056 synthesized, 15,905 placed | 5,435 synthesized, 9,913 placed; 73,533 placed in all | sign-off, runs p6 and t9 |
 | Coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 29, 17 | 27, 19 | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 29, 18 | 27, 19 | sign-off |
 | Clock arrival across levels | within 300 ps of the mean (the project's own limit) | | **missed**: top flops up to 0.484 ns early at the slow corner | `make level-checks` |
-| Sign-off | SIGNOFF PASS at both levels | **OPEN** (gate simulation, fixed since in fee58e2; whole run to be repeated) | **FAIL** (gate simulation as for the partition, levels, record) | sign-off, runs p6 and t9 |
+| Sign-off | SIGNOFF PASS at both levels | **PASS** (28 checks, on the frozen RTL at a711ce8) | **FAIL** (gate simulation, fixed since in fee58e2; levels; record) | sign-off, runs p6 and t9 |
 
 ## Open items
 
-- The whole sign-off runs of both levels (runs p6 and t9) ran on the RTL before commit fee58e2.
-  Their gate-level simulations failed from random and all-ones starts, because register
-  assertions fired before the first reset. fee58e2 fixed that, and the partition's gate-level
-  simulation then passed all 24 runs (`signoff run signoff/rle_part.toml --only gatesim`). Whole
-  runs of both levels on the frozen RTL are the next work. The top's `levels` check waits for a
-  passing partition run, and its `record` check for a recorded top run.
+- The top's whole sign-off (run t9) ran on the RTL before commit fee58e2. Its gate-level
+  simulation failed from random and all-ones starts, because register assertions fired before the
+  first reset. fee58e2 fixed that, and the partition then passed its whole sign-off on the frozen
+  RTL (SIGNOFF PASS, run p6, recorded in `runs/signoff.csv`). The top's whole run on the frozen RTL
+  is the next work: its `levels` check needed that partition pass and its `record` check a recorded
+  top run, and everything else in it passed.
 - The project's own level check finds the top's flops clocked up to 0.484 ns before the mean of
   both levels' registers at the slow corner, against its limit of 300 ps. Flat timing passes in
   every mode and corner all the same.
-- Nothing has been checked against a layout rebuilt after the runs above, since none was.
 
 ## Building
 
