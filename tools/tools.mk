@@ -107,6 +107,10 @@ endef
 
 .PHONY: eqcheck-rle_part eqcheck-ornans_rle eqcheck-synth-rle_part eqcheck-synth-ornans_rle
 
+# Names that the rest of the project uses
+.PHONY: equivalence-rle_part equivalence-ornans_rle
+equivalence-rle_part equivalence-ornans_rle: equivalence-%: eqcheck-%
+
 eqcheck-rle_part eqcheck-ornans_rle: eqcheck-%:
 	$(call eqcheck,$*,placed,$(EQ_NETLIST_$*),$(EQ_SCAN))
 
