@@ -47,7 +47,7 @@ step place-partition make ci-place
 step floorplan-check-fails-on-bad-input make check-floorplan-bad
 
 # Equivalence of the placed partition netlist with the RTL
-step equivalence make eqcheck-rle_part EQ_NETLIST_rle_part=build/flow/rle_part/rle_part.global_place.v
+step equivalence make equivalence-rle_part EQ_NETLIST_rle_part=build/flow/rle_part/rle_part.global_place.v
 
 # Constraints and taps before routing, at both levels
 step early-partition signoff_step build/ci/early_part.log signoff/rle_part.toml \
