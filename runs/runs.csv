@@ -21,4 +21,4 @@ t7,ornans_rle,RUNS_PER_BAND 3,final,0.80,,0.015,0,0,198336,top_channels.rst,func
 t8,ornans_rle,RUNS_PER_BAND 3,final,1.25,0.000,0.058,1,0,,top_channels.rst,scan constraints updated; sign-off's check_placement stopped on the regions
 t9,ornans_rle,RUNS_PER_BAND 3,cts,1.383,0.000,0.082,,,,top_channels.rst,routed partition views
 t9,ornans_rle,RUNS_PER_BAND 3,grt,1.300,0.000,0.101,1,,,top_channels.rst,
-t9,ornans_rle,RUNS_PER_BAND 3,final,1.534,0.000,0.066,1,0,197450,top_channels.rst,regions dropped from the final database; sign-off timing and layout pass (setup +1.249 hold +0.040)
+t9,ornans_rle,RUNS_PER_BAND 3,final,1.534,0.000,0.066,1,0,197450,top_signoff.rst,regions dropped from the final database; whole sign-off FAIL (gatesim levels record) then PASS; setup +1.249 hold +0.040

@@ -1,4 +1,19 @@
 name,figure,value
+ornans_rle,bench_cycles,8424
+ornans_rle,bench_fail_bits_per_cycle,128
+ornans_rle,cell_area_um2,197454
+ornans_rle,core_area_um2,7.25895e+06
+ornans_rle,die_area_um2,7.48422e+06
+ornans_rle,excepted_endpoints,752
+ornans_rle,exceptions,8
+ornans_rle,hold_slack_ns,0.039914
+ornans_rle,max_delays_ns,8.695
+ornans_rle,period_ns,8.695
+ornans_rle,power_mw,146.048
+ornans_rle,setup_slack_ns,1.24913
+ornans_rle,synth_cells,5435
+ornans_rle,timed_endpoints,11723
+ornans_rle,wire_length_um,2.06832e+06
 rle_part,bench_cycles,8424
 rle_part,bench_fail_bits_per_cycle,128
 rle_part,cell_area_um2,336519
