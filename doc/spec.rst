@@ -260,8 +260,10 @@ Floorplan
 
 The die is 4,008.00 x 1,867.32 um. The four partitions stand in a row between a north strip and
 a south strip, with 29.76 um channels between them and margins of 20.16 um (east and west) and
-18.9 um (north and south) to the die edge. The channels carry the clock, reset and test nets
-between the strips. ``flow/floorplan.py`` writes these figures from the synthesized netlist, and
+18.9 um (north and south) to the die edge. The channels hold no cell rows, because the supply
+straps and their vias left too few vertical tracks for placed cells there. They carry the clock,
+reset and test nets between the strips, and the centre channel also carries the error-record
+bus (about 60 wires) from the ingress down to the arbiter. ``flow/floorplan.py`` writes these figures from the synthesized netlist, and
 section Sizes and margins derives them.
 
 Inside a partition the two banks stand on the north edge in orientation R0, one in each corner,
@@ -316,7 +318,7 @@ Power grid
 
 A partition's grid has Metal1 followpins, horizontal Metal5 straps that cross the SRAMs' Metal4
 supply pins (VDD!, VDDARRAY! and VSS!), and vertical TopMetal1 straps, which are its supply pins.
-The top adds Metal1 followpins in the strips and channels, TopMetal1 straps over its own area
+The top adds Metal1 followpins in the strips, TopMetal1 straps over its own area
 with a pair down the middle of each channel, horizontal Metal5 straps across the FIFO macros'
 Metal4 supply pins (DR-7), and horizontal TopMetal2 straps over the whole die that join the
 partitions' TopMetal1 pins and are the block's supply pins.
