@@ -227,6 +227,13 @@ asynchronous-assert, synchronous-release synchronizer in each domain. With ``tes
 the synchronizers pass their pins through, so scan controls the resets. What each reset does at
 the pins is given in the interface document, section Clocks and resets.
 
+Each clock reaches its registers through one tree per level. The partition's tree starts at its
+``clk`` pin, and the top's tree balances its own flops and the FIFO macros against the partition
+latency that the partition's timing views give. Across both levels every register of a clock
+should be clocked within 2% of the period or 300 ps (whichever is larger) of the mean arrival over
+all of them, and every macro within 3% or 500 ps. These are the limits of ``make level-checks``,
+taken from sign-off's rule for port registers.
+
 The crossings are bounded rather than cut. The paths from each reset pin, and from each bit of
 the write and committed read pointers in Gray code to its synchronizer's first flop, have
 ``set_max_delay -ignore_clock_latency 8.695`` (the shorter period), and their hold checks are
