@@ -84,3 +84,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_fail_bits_per_cycle"
 min = 128
+
+# outline fixed at RTL freeze: 4,008.00 x 1,867.32 um, from the partitions at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7484219
