@@ -163,13 +163,15 @@ $(call work,ornans_rle)/plan/floorplan.mk: $(call netlist,ornans_rle) $(ROOT)/fl
 # sign-off command at each level and the project's own checks. Every step runs, and the target
 # fails if any of them did.
 SIGNOFF ?= signoff
+# Extra options of each level's sign-off run, such as --record or --release
+SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) final-rle_part
 	$(MAKE) abstract-rle_part
 	$(MAKE) final-ornans_rle
 	status=0; \
-	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml -j $(FLOW_THREADS) || status=1; done; \
+	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || status=1; done; \
 	$(MAKE) own-checks cross-level-checks || status=1; \
 	exit $$status
 
