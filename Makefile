@@ -29,6 +29,9 @@ SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 PLAN_LEFS = $(PLATFORM_LEF)/sg13g2_stdcell.lef $(foreach m,1P_512x32 2P_512x32 2P_512x16 2P_256x32,$(SRAM_LEF)/RM_IHPSG13_$(m)_c2_bm_bist.lef)
 PARTITION_LEF = $(call results,rle_part)/rle_part.lef
 
+# The specification, whose section RTL freeze fixes both outlines
+SPEC = $(ROOT)/doc/spec.rst
+
 # The flow's make, run from the level's own folder. It would copy the netlist again at every
 # call and so redo every stage: the copies are made here instead, and kept out of its view.
 orfs = $(MAKE) --no-print-directory -C $(call work,$(1)) \
@@ -148,14 +151,14 @@ $(call results,rle_part)/6_final.odb:
 
 inputs-ornans_rle: $(PARTITION_LEF)
 
-# Floorplan plans
-$(call work,rle_part)/plan/floorplan.mk: $(call netlist,rle_part) $(ROOT)/flow/floorplan.py
-	$(PYTHON) $(ROOT)/flow/floorplan.py --level rle_part --netlist $< \
+# Floorplan plans in the fixed outlines
+$(call work,rle_part)/plan/floorplan.mk: $(call netlist,rle_part) $(ROOT)/flow/floorplan.py $(SPEC)
+	$(PYTHON) $(ROOT)/flow/floorplan.py --level rle_part --netlist $< --spec $(SPEC) \
 		$(foreach f,$(PLAN_LEFS),--lef $(f)) --out $(@D)
 
-$(call work,ornans_rle)/plan/floorplan.mk: $(call netlist,ornans_rle) $(ROOT)/flow/floorplan.py \
+$(call work,ornans_rle)/plan/floorplan.mk: $(call netlist,ornans_rle) $(ROOT)/flow/floorplan.py $(SPEC) \
 		$(PARTITION_LEF) $(call work,rle_part)/plan/floorplan.txt
-	$(PYTHON) $(ROOT)/flow/floorplan.py --level ornans_rle --netlist $< \
+	$(PYTHON) $(ROOT)/flow/floorplan.py --level ornans_rle --netlist $< --spec $(SPEC) \
 		$(foreach f,$(PLAN_LEFS) $(PARTITION_LEF),--lef $(f)) \
 		--partition-plan $(call work,rle_part)/plan/floorplan.txt --out $(@D)
 

@@ -270,8 +270,8 @@ a south strip, with 29.76 um channels between them and margins of 20.16 um (east
 18.9 um (north and south) to the die edge. The channels hold no cell rows, because the supply
 straps and their vias left too few vertical tracks for placed cells there. They carry the clock,
 reset and test nets between the strips, and the centre channel also carries the error-record
-bus (about 60 wires) from the ingress down to the arbiter. ``flow/floorplan.py`` writes these figures from the synthesized netlist, and
-section Sizes and margins derives them.
+bus (about 60 wires) from the ingress down to the arbiter. Section Sizes and margins derives
+these figures, and section RTL freeze fixes the outlines.
 
 Inside a partition the two banks stand on the north edge in orientation R0, one in each corner,
 so that their pins (all on the macro's lower edge) face south towards the transposer. The
@@ -595,10 +595,11 @@ Partition area
 
 The synthesized cells take 248,711 um2, and swapping the 3,500 flops for their scan twins adds
 50,803 um2, so the logic takes 299,514 um2 (about 25 um2 a cell, where the plan assumed 18). At
-52% utilization the partition's core needs (398,572 + 299,514) / 0.52 = 1,342,473 um2. The plan
-keeps the shape of the first outline (940 x 1,370 um) and snaps to whole sites and rows, which
-gives a core of 960.00 x 1,398.60 um. A margin of 10 sites east and west and one row north and
-south makes the die 969.60 x 1,406.16 um (``make floorplan-rle_part``). The banks side by side
+52% utilization the partition's core needs (398,572 + 299,514) / 0.52 = 1,342,473 um2. We kept
+the shape of the first outline (940 x 1,370 um) and snapped to whole sites and rows, which gives a
+core of 960.00 x 1,398.60 um (1,342,656 um2, so the netlist of the RTL freeze fills it to within
+183 um2). A margin of 10 sites east and west and one row north and south makes the die
+969.60 x 1,406.16 um, the partition outline fixed at RTL freeze. The banks side by side
 take 833.28 um of the 960 um width, and the macros stacked at the west end take 220 + 113 + 220
 um of the height, which leaves the middle of the partition to the transposer and the engine.
 
@@ -610,18 +611,17 @@ width is four partitions and three channels, 4 x 969.60 + 3 x 29.76 = 3,967.68 u
 the partition and the two strips, 170 + 1,406.16 + 250 um, rounded up to whole rows, 1,829.52 um,
 where the south strip's 250 um also round up to 253.26 um and the north strip keeps 170.10 um.
 Margins of 20.16 um and 18.9 um give a die of 4,008.00 x 1,867.32 um, 7.48 mm2, with an aspect
-ratio of 2.15, a little over twice as wide as tall. ``flow/floorplan.py`` gives these figures
-for the partition above, and ``make floorplan-ornans_rle`` runs it. The top's last placement
-still used the partition at ``RUNS_PER_BAND`` = 2 (963.84 x 1,398.60 um) and had a die of
-3,984.96 x 1,859.76 um.
+ratio of 2.15, a little over twice as wide as tall. This is the die outline fixed at RTL freeze,
+and the routed top of run t9 has it.
 
 The north strip's height comes from its horizontal wiring. Just west of the centre it carries the
 144 bits of the pass-through bus and the feeds of two partitions (2 x 71 bits), 286 wires. On
 Metal3 and Metal5 at a pitch of 0.42 um that is 60 um of tracks at full use, about 120 um at
 half, plus rows for the stations. The south strip holds the FIFO macros (137 um high) and about
 110 um of logic between them and the partitions, where the four record returns converge on the
-arbiter. The top's logic (156,515 um2 with scan) and the two FIFO macros (192,535 um2) fill about
-a fifth of the strips and channels.
+arbiter. The top's logic (156,561 um2 with scan) and the two FIFO macros (192,533 um2) fill about
+a fifth of the strips, which take 3,967.68 x (1,829.52 - 1,406.16) = 1,679,757 um2 of the core. At
+52% utilization they need 671,335 um2.
 
 SRAM access
 ~~~~~~~~~~~
@@ -748,10 +748,35 @@ pins, so a partition cell sees the top's drop and its own added. We give each le
 RTL freeze
 ----------
 
-The RTL is frozen at commit fee58e2. The partition outline is fixed there from the synthesized
-partition (12,056 cells, 248,711 um2 of standard cells, 50,803 um2 more for their scan twins and
-398,572 um2 of macros) at 52% utilization, which ``flow/floorplan.py`` turns into a core of
-960.00 x 1,398.60 um and a partition of 969.60 x 1,406.16 um (1,363,413 um2). Four partitions in a
-row with 29.76 um channels and the two strips give a die of 4,008.00 x 1,867.32 um (7,484,219 um2,
-aspect 2.15). From here on an RTL change needs a reason from a report, a review or a
-failing test, and the outline changes only with the RTL.
+The RTL is frozen at commit fee58e2. The outlines of both levels are fixed there from the
+synthesized partition (12,056 cells, 248,711 um2 of standard cells, 50,803 um2 more for their scan
+twins and 398,572 um2 of macros) at 52% utilization, as sections Partition area and Die outline
+derive them. The partition's core is 960.00 x 1,398.60 um, and the die's aspect ratio is 2.15.
+
+.. list-table:: Fixed outlines
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Level
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - ``rle_part``
+     - 969.60
+     - 1,406.16
+     - 1,363,413
+   * - ``ornans_rle``
+     - 4,008.00
+     - 1,867.32
+     - 7,484,219
+
+The layout flow takes each level's die from this table. ``flow/floorplan.py`` reads it and stops
+on a missing or malformed entry. It also stops when the synthesized netlist needs more area than
+its outline gives at 52% utilization, and reports the area needed against the area there is: the
+partition's cells, scan twins and macros against its core, and the top's own cells, scan twins
+and FIFO macros against the strips. The floorplan check in CI holds the placed die to the same
+table. ``make check-outline-bad`` shows both checks failing, on a partition netlist with 100 more
+flops and on a placed partition 20 sites wider.
+
+From here on an RTL change needs a reason from a report, a review or a failing test, and the
+outline changes only with the RTL.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Outline, macro and pin plan of one level, derived from its synthesized netlist."""
+"""Macro, pin and region plan of one level inside the outline fixed at RTL freeze."""
 
 import argparse
 import math
@@ -11,8 +11,11 @@ SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 UTILIZATION = 0.52
 
-# The partition keeps the plan's shape (940 x 1,370 um) and scales it to the measured area.
-PARTITION_ASPECT = 1370.0 / 940.0
+# Fixed outlines, from the specification's section RTL freeze
+OUTLINE_SECTION = "RTL freeze"
+OUTLINE_TABLE = "Fixed outlines"
+OUTLINE_HEADER = ["Level", "Width (um)", "Height (um)", "Area (um2)"]
+LEVELS = ("rle_part", "ornans_rle")
 
 # Core margin inside the die
 MARGIN_X = 10 * SITE_WIDTH
@@ -65,6 +68,76 @@ def snap(value, grid):
 
 def snap_up(value, grid):
     return round(math.ceil(value / grid - 1e-9) * grid, 4)
+
+
+def parse_figure(text):
+    if not re.fullmatch(r"\d{1,3}(,\d{3})*(\.\d+)?", text):
+        raise ValueError("%r is not a figure written as 1,406.16" % text)
+    return float(text.replace(",", ""))
+
+
+def read_outlines(spec):
+    """Die width and height of each level from the table of the RTL freeze section."""
+    def fail(message):
+        raise SystemExit("floorplan: %s, section %s: %s" % (spec, OUTLINE_SECTION, message))
+
+    lines = open(spec).read().splitlines()
+    underline = re.compile(r"^([=\-~^])\1{2,}$")
+    titles = [index for index in range(len(lines) - 1)
+              if lines[index].strip() and underline.match(lines[index + 1])
+              and len(lines[index + 1]) >= len(lines[index])]
+    starts = [index for index in titles if lines[index] == OUTLINE_SECTION]
+    if len(starts) != 1:
+        fail("%d sections of that name, not 1" % len(starts))
+    following = [index for index in titles if index > starts[0]]
+    body = lines[starts[0] + 2:following[0] if following else len(lines)]
+
+    directive = ".. list-table:: %s" % OUTLINE_TABLE
+    tables = [index for index, line in enumerate(body) if line.strip() == directive]
+    if len(tables) != 1:
+        fail("%d tables '%s', not 1" % (len(tables), OUTLINE_TABLE))
+
+    # Options, then rows of '* - ' and '  - ' cells, up to the first line that is not indented
+    rows = []
+    for line in body[tables[0] + 1:]:
+        if not line.strip():
+            continue
+        if not line.startswith(" "):
+            break
+        text = line.strip()
+        if text.startswith(":"):
+            if rows:
+                fail("option inside the table: %s" % text)
+            continue
+        if text.startswith("* - "):
+            rows.append([text[4:].strip()])
+        elif text.startswith("- ") and rows:
+            rows[-1].append(text[2:].strip())
+        else:
+            fail("line not understood: %s" % text)
+    if not rows or rows[0] != OUTLINE_HEADER:
+        fail("the table's header is %s, not %s" % (rows[0] if rows else None, OUTLINE_HEADER))
+
+    outlines = {}
+    for row in rows[1:]:
+        if len(row) != len(OUTLINE_HEADER):
+            fail("row %s has %d cells, not %d" % (row, len(row), len(OUTLINE_HEADER)))
+        level = row[0].strip("`")
+        if level not in LEVELS:
+            fail("unknown level %s" % row[0])
+        if level in outlines:
+            fail("level %s is given twice" % level)
+        try:
+            width, height, area = (parse_figure(cell) for cell in row[1:])
+        except ValueError as error:
+            fail("level %s: %s" % (level, error))
+        if abs(width * height - area) > 1.0:
+            fail("level %s: %s x %s um is not %s um2" % (level, row[1], row[2], row[3]))
+        outlines[level] = (width, height)
+    for level in LEVELS:
+        if level not in outlines:
+            fail("no outline for %s" % level)
+    return outlines
 
 
 def read_lef_sizes(paths):
@@ -141,12 +214,36 @@ def pin_edge_regions(instances, sizes, macros_placed, halo):
     return regions
 
 
-def partition_plan(cells, scan, macros, sizes, instances):
-    core_area = (cells + scan + macros) / UTILIZATION
-    core_width = snap_up(math.sqrt(core_area / PARTITION_ASPECT), SITE_WIDTH)
-    core_height = snap_up(core_area / core_width, ROW_HEIGHT)
-    core = (MARGIN_X, MARGIN_Y, MARGIN_X + core_width, MARGIN_Y + core_height)
-    die = (0.0, 0.0, round(core[2] + MARGIN_X, 4), round(core[3] + MARGIN_Y, 4))
+def fixed_core(level, outline, margin_x, margin_y):
+    width, height = outline
+    core = (margin_x, margin_y, round(width - margin_x, 4), round(height - margin_y, 4))
+    sites = (core[2] - core[0]) / SITE_WIDTH
+    rows = (core[3] - core[1]) / ROW_HEIGHT
+    if abs(sites - round(sites)) > 1e-6 or abs(rows - round(rows)) > 1e-6:
+        sys.exit("floorplan: the fixed outline of %s, %s, leaves %.3f sites by %.3f rows inside its margins"
+                 % (level, size(width, height), sites, rows))
+    return (0.0, 0.0, width, height), core
+
+
+def size(width, height):
+    return "{:,.2f} x {:,.2f} um".format(width, height)
+
+
+def um2(value):
+    return "{:,.0f}".format(value)
+
+
+def partition_plan(outline, cells, scan, macros, sizes, instances):
+    die, core = fixed_core("rle_part", outline, MARGIN_X, MARGIN_Y)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    needed = (cells + scan + macros) / UTILIZATION
+    if needed > core_area:
+        sys.exit("floorplan: rle_part does not fit its fixed outline. At %.0f%% utilization it needs "
+                 "%s um2 of core (%s um2 of cells, %s um2 more for their scan twins, %s um2 of macros), "
+                 "and the outline of %s has a core of %s, %s um2."
+                 % (100 * UTILIZATION, um2(needed), um2(cells), um2(scan), um2(macros),
+                    size(die[2], die[3]), size(core[2] - core[0], core[3] - core[1]), um2(core_area)))
+    fit = [("needed_core_um2", "%.0f" % needed), ("core_area_um2", "%.0f" % core_area)]
 
     bank_width, bank_height = sizes[BANK]
     wide_width, wide_height = sizes[RECORD_WIDE]
@@ -181,7 +278,7 @@ def partition_plan(cells, scan, macros, sizes, instances):
         ("scan_begin_um", south_split), ("scan_end_um", south[1]),
     ]
     regions = pin_edge_regions(instances, sizes, macros_placed, HALO["rle_part"])
-    return die, core, macros_placed, pins, pin_spans, regions
+    return die, core, macros_placed, pins, regions, [(key, "%.2f" % value) for key, value in pin_spans] + fit
 
 
 def member_of(name, spec):
@@ -208,19 +305,41 @@ def region_box(instances, sizes, specs, centre_x, y0, y1, density):
     return (snap(centre_x - width / 2, SITE_WIDTH), y0, snap(centre_x + width / 2, SITE_WIDTH), y1)
 
 
-def top_plan(sizes, instances, part_width, part_height, part_pins):
+def top_plan(outline, cells, scan, sizes, instances, part_width, part_height, part_pins):
     fifo_width, fifo_height = sizes[FIFO]
-    channel = math.floor(CHANNEL / SITE_WIDTH) * SITE_WIDTH
-    core_width = snap_up(4 * part_width + 3 * channel, SITE_WIDTH)
-    core_height = snap_up(NORTH_STRIP + part_height + SOUTH_STRIP, ROW_HEIGHT)
-    margin_x = snap(TOP_MARGIN, SITE_WIDTH)
-    margin_y = snap(TOP_MARGIN, ROW_HEIGHT)
-    core = (margin_x, margin_y, round(margin_x + core_width, 4), round(margin_y + core_height, 4))
-    die = (0.0, 0.0, round(core[2] + margin_x, 4), round(core[3] + margin_y, 4))
+    die, core = fixed_core("ornans_rle", outline, snap(TOP_MARGIN, SITE_WIDTH), snap(TOP_MARGIN, ROW_HEIGHT))
+    core_width = core[2] - core[0]
+    core_height = core[3] - core[1]
     centre = snap((core[0] + core[2]) / 2, SITE_WIDTH)
 
-    # Partitions in a row, west to east, channels no wider than CHANNEL
-    part_y = round(core[1] + snap_up(SOUTH_STRIP, ROW_HEIGHT), 4)
+    # Four partitions in a row with channels of whole sites, and the strips above and below
+    channel = math.floor((core_width - 4 * part_width) / 3 / SITE_WIDTH + 1e-6) * SITE_WIDTH
+    south_strip = snap_up(SOUTH_STRIP, ROW_HEIGHT)
+    north_strip = core_height - south_strip - part_height
+    if channel < 0 or north_strip < NORTH_STRIP:
+        sys.exit("floorplan: ornans_rle does not fit its fixed outline. Four partitions of %s and the "
+                 "strips need a core of at least %s, and the outline of %s has a core of %s."
+                 % (size(part_width, part_height), size(4 * part_width, south_strip + part_height + NORTH_STRIP),
+                    size(die[2], die[3]), size(core_width, core_height)))
+    if channel > CHANNEL:
+        sys.exit("floorplan: the fixed outline of ornans_rle leaves channels of %.2f um between the "
+                 "partitions, over %.0f um" % (channel, CHANNEL))
+
+    # The top's own cells and the FIFO macros go in the strips, at the partition's utilization
+    fifo_area = 2 * fifo_width * fifo_height
+    strip_area = core_width * (core_height - part_height)
+    needed = (cells + scan + fifo_area) / UTILIZATION
+    if needed > strip_area:
+        sys.exit("floorplan: ornans_rle does not fit its fixed outline. At %.0f%% utilization its own "
+                 "logic needs %s um2 of the strips (%s um2 of cells, %s um2 more for their scan twins, "
+                 "%s um2 of FIFO macros), and the outline of %s leaves %s um2 beside the partitions."
+                 % (100 * UTILIZATION, um2(needed), um2(cells), um2(scan), um2(fifo_area),
+                    size(die[2], die[3]), um2(strip_area)))
+    fit = [("needed_strip_um2", "%.0f" % needed), ("strip_area_um2", "%.0f" % strip_area),
+           ("channel_um", "%.2f" % channel)]
+
+    # Partitions west to east
+    part_y = round(core[1] + south_strip, 4)
     part_top = part_y + part_height
     part_x = [round(core[0] + index * (part_width + channel), 4) for index in range(4)]
     macros_placed = [("rle_part", index, part_x[index], part_y, "R0") for index in range(4)]
@@ -302,36 +421,46 @@ def top_plan(sizes, instances, part_width, part_height, part_pins):
     own_high = own_low + TOP_CHAINS - 1
     pins.append(("south", "Metal4", fifo_east + fifo_width + 4 * TOP_HALO_X, fifo_east + fifo_width + 4 * TOP_HALO_X + 60,
                  "scan_en scan_in[%d:%d] scan_out[%d:%d]" % (own_low, own_high, own_low, own_high)))
-    return die, core, macros_placed, pins, placed_regions
+    return die, core, macros_placed, pins, placed_regions, fit
 
 
 def write_plan(out_dir, level, die, core, macros_placed, pins, regions, figures):
     os.makedirs(out_dir, exist_ok=True)
-    with open(os.path.join(out_dir, "floorplan.mk"), "w") as mk:
-        mk.write("# written by flow/floorplan.py from the synthesized netlist\n")
-        mk.write("export DIE_AREA = %g %g %g %g\n" % die)
-        mk.write("export CORE_AREA = %g %g %g %g\n" % core)
-        mk.write("export MACRO_PLACE_HALO = %g %g\n" % HALO[level])
-    with open(os.path.join(out_dir, "floorplan.tcl"), "w") as tcl:
-        tcl.write("# written by flow/floorplan.py from the synthesized netlist\n")
-        tcl.write("set ::floorplan_level %s\n" % level)
-        tcl.write("set ::floorplan_halo {%g %g}\n" % HALO[level])
-        tcl.write("set ::floorplan_macros {\n")
-        for master, index, x, y, orient in macros_placed:
-            tcl.write("  {%s %d %g %g %s}\n" % (master, index, x, y, orient))
-        tcl.write("}\n")
-        tcl.write("set ::floorplan_pins {\n")
-        for edge, layer, begin, end, ports in pins:
-            tcl.write("  {%s %s %g %g {%s}}\n" % (edge, layer, begin, end, ports))
-        tcl.write("}\n")
-        tcl.write("set ::floorplan_regions {\n")
-        for name, box, specs in regions:
-            members = " ".join("{%s}" % " ".join(str(v) for v in spec) for spec in specs)
-            tcl.write("  {%s {%g %g %g %g} {%s}}\n" % ((name,) + tuple(box) + (members,)))
-        tcl.write("}\n")
-    with open(os.path.join(out_dir, "floorplan.txt"), "w") as txt:
-        for key, value in figures:
-            txt.write("%s %s\n" % (key, value))
+    mk = "# written by flow/floorplan.py from the synthesized netlist\n"
+    mk += "export DIE_AREA = %g %g %g %g\n" % die
+    mk += "export CORE_AREA = %g %g %g %g\n" % core
+    mk += "export MACRO_PLACE_HALO = %g %g\n" % HALO[level]
+
+    tcl = "# written by flow/floorplan.py from the synthesized netlist\n"
+    tcl += "set ::floorplan_level %s\n" % level
+    tcl += "set ::floorplan_halo {%g %g}\n" % HALO[level]
+    tcl += "set ::floorplan_macros {\n"
+    for master, index, x, y, orient in macros_placed:
+        tcl += "  {%s %d %g %g %s}\n" % (master, index, x, y, orient)
+    tcl += "}\n"
+    tcl += "set ::floorplan_pins {\n"
+    for edge, layer, begin, end, ports in pins:
+        tcl += "  {%s %s %g %g {%s}}\n" % (edge, layer, begin, end, ports)
+    tcl += "}\n"
+    tcl += "set ::floorplan_regions {\n"
+    for name, box, specs in regions:
+        members = " ".join("{%s}" % " ".join(str(v) for v in spec) for spec in specs)
+        tcl += "  {%s {%g %g %g %g} {%s}}\n" % ((name,) + tuple(box) + (members,))
+    tcl += "}\n"
+
+    # The flow reruns from the floorplan when floorplan.tcl is newer, so an unchanged plan keeps
+    # its file and time. The other two are written every time, since make tracks floorplan.mk.
+    def unchanged(name, text):
+        path = os.path.join(out_dir, name)
+        return os.path.exists(path) and open(path).read() == text
+
+    if not (unchanged("floorplan.tcl", tcl) and unchanged("floorplan.mk", mk)):
+        with open(os.path.join(out_dir, "floorplan.tcl"), "w") as out:
+            out.write(tcl)
+    with open(os.path.join(out_dir, "floorplan.mk"), "w") as out:
+        out.write(mk)
+    with open(os.path.join(out_dir, "floorplan.txt"), "w") as out:
+        out.write("".join("%s %s\n" % (key, value) for key, value in figures))
 
 
 def main():
@@ -339,27 +468,39 @@ def main():
     parser.add_argument("--level", required=True, choices=["rle_part", "ornans_rle"])
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--spec", required=True, help="the specification, whose RTL freeze section fixes the outlines")
     parser.add_argument("--partition-plan", help="floorplan.txt of the partition, for the top")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
+    outlines = read_outlines(args.spec)
     sizes = read_lef_sizes(args.lef)
     instances = read_instances(args.netlist, args.level)
     cells, scan, macros, macro_count = netlist_area(count_masters(instances), sizes)
 
     if args.level == "rle_part":
-        die, core, macros_placed, pins, pin_spans, regions = partition_plan(cells, scan, macros, sizes, instances)
         expected = ((BANK, 2), (RECORD_WIDE, 1), (RECORD_NARROW, 1))
     else:
-        part = dict(line.split() for line in open(args.partition_plan))
-        part_pins = {key: float(value) for key, value in part.items() if key.endswith("_begin_um") or key.endswith("_end_um")}
-        die, core, macros_placed, pins, regions = top_plan(
-            sizes, instances, float(part["die_width_um"]), float(part["die_height_um"]), part_pins)
-        pin_spans = []
         expected = (("rle_part", 4), (FIFO, 2))
     for master, count in expected:
         if macro_count.get(master) != count:
             sys.exit("floorplan: expected %d x %s, netlist has %s" % (count, master, macro_count.get(master)))
+
+    if args.level == "rle_part":
+        die, core, macros_placed, pins, regions, plan_figures = partition_plan(
+            outlines["rle_part"], cells, scan, macros, sizes, instances)
+    else:
+        # The partition's abstract and its plan must both have the fixed partition outline
+        part = dict(line.split() for line in open(args.partition_plan))
+        part_width, part_height = outlines["rle_part"]
+        for name, width, height in (("abstract", sizes["rle_part"][0], sizes["rle_part"][1]),
+                                    ("plan", float(part["die_width_um"]), float(part["die_height_um"]))):
+            if abs(width - part_width) > 0.001 or abs(height - part_height) > 0.001:
+                sys.exit("floorplan: the partition's %s is %s, its fixed outline %s"
+                         % (name, size(width, height), size(part_width, part_height)))
+        part_pins = {key: float(value) for key, value in part.items() if key.endswith("_begin_um") or key.endswith("_end_um")}
+        die, core, macros_placed, pins, regions, plan_figures = top_plan(
+            outlines["ornans_rle"], cells, scan, sizes, instances, part_width, part_height, part_pins)
 
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     figures = [
@@ -372,7 +513,7 @@ def main():
         ("die_width_um", "%.2f" % (die[2] - die[0])),
         ("die_height_um", "%.2f" % (die[3] - die[1])),
         ("utilization_pct", "%.1f" % (100 * (cells + scan + macros) / core_area)),
-    ] + [(key, "%.2f" % value) for key, value in pin_spans]
+    ] + plan_figures
     write_plan(args.out, args.level, die, core, macros_placed, pins, regions, figures)
     for key, value in figures:
         print("%s %s" % (key, value))
