@@ -51,7 +51,7 @@ report_stage = for mode in flow func shift; do \
 # Floorplan check of a placed DEF: DEF, level, options
 check_floorplan = $(PYTHON) $(ROOT)/scripts/check_floorplan.py --def $(1) \
 	--plan $(call work,$(2))/plan/floorplan.tcl --config $(ROOT)/flow/$(2)/config.mk \
-	--limits $(ROOT)/signoff/$(2).limits.toml --chains $(call results,$(2))/scan_chains.txt \
+	--limits $(ROOT)/signoff/$(2).limits.toml --spec $(SPEC) --chains $(call results,$(2))/scan_chains.txt \
 	--sdc $(call results,$(2))/2_floorplan.sdc \
 	$(foreach f,$(PLAN_LEFS) $(if $(filter ornans_rle,$(2)),$(PARTITION_LEF)),--lef $(f)) $(3)
 
@@ -63,7 +63,7 @@ FORCE:
 STAGES = place cts grt route final
 REPORTED = place cts grt final
 
-.PHONY: FORCE flow-exe abstract-rle_part ci-place check-floorplan-bad signoff \
+.PHONY: FORCE flow-exe abstract-rle_part ci-place check-floorplan-bad check-outline-bad signoff \
 	$(foreach l,$(LEVELS),inputs-$(l) floorplan-$(l) check-floorplan-$(l) clean-flow-$(l) flow-$(l) \
 		image-$(l) $(foreach s,$(STAGES),$(s)-$(l)) $(foreach s,$(REPORTED),report-$(s)-$(l)))
 
@@ -197,3 +197,19 @@ $(CI_DEF):
 check-floorplan-bad: $(CI_DEF)
 	sed -E '0,/RM_IHPSG13_1P_512x32/s/\) N ;/) FS ;/' $(CI_DEF) > $(call work,rle_part)/bad_mirrored_bank.def
 	! $(call check_floorplan,$(call work,rle_part)/bad_mirrored_bank.def,rle_part)
+
+# The outline checks on bad copies, each of which must fail with its own message: the partition
+# netlist with 100 more flops, which no longer fits the fixed outline at 52%, and the CI layout
+# with its die 20 sites wider
+BAD = $(call work,rle_part)/bad
+check-outline-bad: $(CI_DEF) $(call netlist,rle_part)
+	@mkdir -p $(BAD)
+	awk '/^endmodule/ { for (i = 0; i < 100; i++) print "  sg13g2_dfrbpq_1 extra_flop_" i " ();" } { print }' \
+		$(call netlist,rle_part) > $(BAD)/grown.v
+	$(PYTHON) $(ROOT)/flow/floorplan.py --level rle_part --netlist $(BAD)/grown.v --spec $(SPEC) \
+		$(foreach f,$(PLAN_LEFS),--lef $(f)) --out $(BAD)/plan > $(BAD)/grown.log 2>&1; \
+		status=$$?; cat $(BAD)/grown.log; test $$status -ne 0 && grep -q "does not fit its fixed outline" $(BAD)/grown.log
+	sed -E 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 979200 1406160 ) ;/' $(CI_DEF) > $(BAD)/wide_die.def
+	$(call check_floorplan,$(BAD)/wide_die.def,rle_part) > $(BAD)/wide_die.log 2>&1; \
+		status=$$?; grep -E "^(die|FAIL: die|check_floorplan)" $(BAD)/wide_die.log; \
+		test $$status -ne 0 && grep -q "differs from the outline fixed at RTL freeze" $(BAD)/wide_die.log

@@ -2,9 +2,13 @@
 """Holds a placed DEF and the flow's settings to the floorplan and scan targets."""
 
 import argparse
+import os
 import re
 import sys
 import tomllib
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from floorplan import read_outlines
 
 UTILIZATION_TARGET = 52.0
 UTILIZATION_TOLERANCE = 4.0
@@ -185,6 +189,7 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--limits", required=True)
+    parser.add_argument("--spec", required=True, help="the specification, whose RTL freeze section fixes the outlines")
     parser.add_argument("--chains")
     parser.add_argument("--sdc", help="the stage's constraints, for the inputs timed against a clock")
     parser.add_argument("--legal", action="store_true", help="the placement is legalized: cells are held to the halos too")
@@ -198,11 +203,17 @@ def main():
     plan = read_plan(args.plan)
     config = read_config(args.config)
     limits = tomllib.load(open(args.limits, "rb"))
+    outline = read_outlines(args.spec)[plan["level"]]
 
     def fail(message):
         failures.append(message)
 
-    # Outline and utilization
+    # Outline fixed at RTL freeze, and utilization
+    fixed = (0.0, 0.0) + outline
+    print("die %.2f x %.2f um, fixed outline %.2f x %.2f um" % (layout.die[2] - layout.die[0], layout.die[3] - layout.die[1],
+                                                              outline[0], outline[1]))
+    if any(abs(a - b) > 0.001 for a, b in zip(fixed, layout.die)):
+        fail("die %s differs from the outline fixed at RTL freeze %s" % (layout.die, fixed))
     die = tuple(float(v) for v in re.search(r"DIE_AREA\s*=\s*(.*)", open(args.plan.replace(".tcl", ".mk")).read())
                 .group(1).split())
     if any(abs(a - b) > 0.001 for a, b in zip(die, layout.die)):
@@ -235,7 +246,7 @@ def main():
              % (utilization, UTILIZATION_TOLERANCE, UTILIZATION_TARGET))
     if plan["level"] == "ornans_rle":
         aspect = (layout.die[2] - layout.die[0]) / (layout.die[3] - layout.die[1])
-        print("die %.1f x %.1f um, aspect %.2f" % (layout.die[2] - layout.die[0], layout.die[3] - layout.die[1], aspect))
+        print("aspect %.2f" % aspect)
         if not ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1]:
             fail("die aspect %.2f outside %.1f to %.1f" % (aspect, ASPECT_RANGE[0], ASPECT_RANGE[1]))
         partitions = sorted((placed_box(lef, component), name) for name, component in layout.components.items()

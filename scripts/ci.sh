@@ -42,9 +42,10 @@ step function-top signoff_step build/ci/function_top.log signoff/ornans_rle.toml
 step function-partition signoff_step build/ci/function_part.log signoff/rle_part.toml \
     --only lock,design --out build/ci/function_part
 
-# Partition through global placement, its checks, and the floorplan check on a bad copy
+# Partition through global placement, its checks, and the floorplan checks on bad copies
 step place-partition make ci-place
 step floorplan-check-fails-on-bad-input make check-floorplan-bad
+step outline-check-fails-on-bad-input make check-outline-bad
 
 # Equivalence of the placed partition netlist with the RTL
 step equivalence make equivalence-rle_part EQ_NETLIST_rle_part=build/flow/rle_part/rle_part.global_place.v
