@@ -75,7 +75,7 @@ First review
      - bench run dr5 (each reset alone in mid-traffic with a record offered and not taken,
        beats one cycle before and at the first accepted cycle after release), sign-off's
        crossing check at the top
-     - dr5 passes, the crossing check has not run at the top yet
+     - passes, the crossing check in the top's sign-off (run t9)
    * - DR-6
      - At gap 2 and ``RUNS_PER_BAND`` = 2, a run on rows 28 to 30 stays open past band 0 and
        closes in band 1 with two more, so the dense record for band 1 lost rows 28 to 30.
@@ -90,7 +90,7 @@ First review
      - serious
      - Horizontal Metal5 straps across the FIFO macros, joined to TopMetal1.
      - sign-off's grid, macro and LVS checks at the top
-     - not run yet, since the top has reached global routing only
+     - passes in the top's sign-off (run t9)
    * - DR-8
      - A read decided in cycle c is usable in c+3, so a two-entry buffer gave two records in
        three ``rec_clk`` cycles.
@@ -104,7 +104,8 @@ First review
      - minor
      - Maxima quoted, about 280 delay cells per partition counted.
      - synthesis counts (``make synth-counts``), hold repair and timing at both corners per level
-     - the routed partition holds 289 delay cells, the top's hold is not repaired yet
+     - passes, with 293 delay cells in the routed partition (run p6) and 311 in the routed top
+       (run t9)
    * - DR-10
      - The banks' orientation was misstated, since IHP SRAM pins lie on the lower edge.
      - minor
@@ -153,7 +154,7 @@ Second review
      - Single-domain resets are synchronized on both edges. Only both resets together clear the
        pointers asynchronously.
      - bench run dr5, sign-off's crossing check at the top
-     - dr5 passes, the crossing check has not run at the top yet
+     - passes, the crossing check in the top's sign-off (run t9)
    * - SR-3
      - An 8-entry queue lost records of a cluster of five columns, each closing two runs, with the
        FIFO empty.

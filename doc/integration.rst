@@ -33,11 +33,10 @@ Placement
      - ``link_valid``, ``link_data[63:0]``, ``link_ready``, ``rec_clk`` and ``rec_rst_n`` at the
        centre, the scan ports (section Scan) along the rest of the edge
 
-The block is a rectangle of 4,008.00 x 1,867.32 um for the current RTL, placed in R0. The
-outline follows each synthesis until RTL freeze, when it is fixed from the measured partition
-area. Inside the block signals use Metal1 to TopMetal1, and TopMetal2 carries only the block's
-power straps, which are also its supply pins (VDD and VSS). The chip routes no signals over the
-block.
+The block is a rectangle of 4,008.00 x 1,867.32 um, placed in R0. The outline was fixed at RTL
+freeze and changes only with the RTL. Inside the block signals use Metal1 to TopMetal1, and
+TopMetal2 carries only the block's power straps, which are also its supply pins (VDD and VSS). The
+chip routes no signals over the block.
 
 
 Clocks
@@ -209,7 +208,9 @@ Hand-off views
 --------------
 
 Each view comes from a make target of the block's repository. The flow writes a level's results
-to ``build/flow/<level>/results/ihp-sg13g2/<level>/base/``.
+to ``build/flow/<level>/results/ihp-sg13g2/<level>/base/``. Both levels are routed, and the views
+below were built from the layouts that gave SIGNOFF PASS (run p6 for the partition, run t9 for
+the top).
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +223,7 @@ to ``build/flow/<level>/results/ihp-sg13g2/<level>/base/``.
    * - GDS
      - ``make final-rle_part``, ``make final-ornans_rle``
      - ``6_final.gds``, the top's with the four partitions merged in
-     - partition only
+     - both levels
    * - LEF
      - ``make abstract-rle_part``
      - ``rle_part.lef``, pins, obstructions and supply pins
@@ -236,16 +237,15 @@ to ``build/flow/<level>/results/ihp-sg13g2/<level>/base/``.
      - ``make synth-<level>``, ``make place-<level>``, ``make final-<level>``
      - synthesized netlist, placed netlist with scan stitched (``placed.v``), routed netlist
        (``6_final.v``)
-     - partition routed, top placed
+     - both levels, routed
    * - SPEF
      - ``make final-<level>``
      - ``6_final.spef``
-     - partition only
+     - both levels
    * - SDC
      - none, a source file
      - ``constraints/<level>.sdc``, modes func and shift by ``SIGNOFF_MODE``
      - both levels
 
-Not built yet are the top's GDS, routed netlist and SPEF, since the top has not been routed, and
-the top's LEF and Liberty, for which the Makefile has no target yet. No single target collects
-the views.
+The top's LEF and Liberty are not built, since the Makefile has no target for them. No single
+target collects the views.

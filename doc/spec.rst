@@ -13,7 +13,7 @@ a valid/ready link on the controller's clock. The block also carries the pattern
 The design is implemented in IHP SG13G2 at 115 MHz with 18 SRAM macros. What is seen at the
 ports (formats, sequence rules, latencies, record order and the outcome wherever requests meet)
 is fixed in the Ornans-RLE interface document, and this specification does not repeat it. The
-RTL is not frozen yet, so the sizes below follow its latest synthesis.
+RTL is frozen, and both outlines with it (section RTL freeze).
 
 
 Levels and names
@@ -673,8 +673,9 @@ one, so the enables need one delay cell and the address and data pins up to two 
 A partition drives 180 such pins: 44 on each bank (9 address, 32 data, 3 enables) and, on the
 record macros, 11 on each read port and 43 and 27 on the write ports of the 512 x 32 and 512 x 16
 macros. That is between 180 and 360 delay cells per partition, and we count about 280. The
-routed partition (``make final-rle_part``) holds 289 delay cells from hold repair. The top's FIFO
-has 104 such pins and needs about 150 (estimate). The top's hold is not repaired yet.
+top's FIFO has 104 such pins and needs about 150 (estimate). Hold repair placed 293 delay cells
+in the routed partition of run p6 and 311 in the routed top of run t9, whose hold slack in
+sign-off is +0.064 ns and +0.040 ns.
 
 FIFO headroom and stop level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

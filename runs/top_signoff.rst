@@ -30,9 +30,6 @@ the partition's own shapes near its edge for the top's spacing checks, without i
 so the patch stood alone there. The partition's own DRC is clean, and the check's verdict did
 not count them (drc passed 3 of 3).
 
-Beside sign-off, a stricter copy of the kit's antenna deck, which gives no credit to a driver
-that only a higher metal joins, ran on the same GDS outside the project and gave no marker.
-
 The second run, with ``--record``, passed every check:
 
 .. code-block:: text
