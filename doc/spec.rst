@@ -513,6 +513,387 @@ plan records each bit's width, layers, stations and repeaters with the flat slac
 station.
 
 
+Bus plan
+--------
+
+Every long connection of the top is planned as a bus. The plan gives each bus its width, the
+layers it may use in each direction, its stations with the region each of them stands in, and
+the longest distance that one driver may carry it. ``make bus-plan`` reads the three tables of
+this section, holds the routed top and the flat timing run to them, and writes the comparison
+into the document Bus plan check. It fails on a row that is missing or that it cannot read.
+
+The top routes horizontally on Metal3 and Metal5 and vertically on Metal2 and Metal4. A
+partition owns Metal1 to Metal5, so TopMetal1 is the only layer on which a top net may cross
+one. Its tracks are 2.28 um apart and its via stacks block the layers below, so we keep them for
+the nets that must go between the strips: the error records, the scan chains and the test
+controls. Every other bus stays within its strip and never uses TopMetal1. Metal1 is left to
+the cells, and TopMetal2 carries power only. The router may lift a wire onto another layer for
+no more than that layer's track pitch, to cross a wire or to break an antenna. Such a bridge is
+not counted as routing on that layer, and the check lists the bridges apart.
+
+On Metal3 to Metal5 the flat run's slow extraction gives about 0.22 fF and 1.1 ohm per um. A
+buffer of drive 2 turns 0.22 pF into a 0.69 ns edge at the slow corner, 8% of the 8.695 ns
+period, and the wire adds about 0.12 ns. A bus within a strip therefore gets a repeater at least
+every 1,000 um. For the pass-through bus this is one repeater in the middle of the 2,000 um
+between its stations, so its repeaters are spread evenly. The channels have no rows, so a bus
+that goes from one strip to the other can only be repeated within the strips, and crosses the
+partitions' height of 1,406 um in one span. Such a bus may run 2,000 um, about the die's height,
+between repeaters, and a driver of drive 4 keeps the 0.44 pF of that span to the same 0.7 ns
+edge. The spacing of a net is the longest distance (x plus y) from its driver to a load that
+belongs to the bus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 7 31 14 18 16
+
+   * - Bus
+     - Width
+     - From, to
+     - Horizontal layers
+     - Vertical layers
+     - Repeater spacing (um)
+   * - pass-through
+     - 144
+     - ``exp_in`` on the west edge through stations A and B to ``exp_out`` on the east edge
+     - Metal3, Metal5
+     - Metal2, Metal4
+     - 1,000
+   * - fail ingress
+     - 153
+     - ``fail_*`` on the north edge to stage I0
+     - Metal3, Metal5
+     - Metal2, Metal4
+     - 1,000
+   * - feed 0
+     - 71
+     - descrambler through feed station 0 to the feed pins of ``u_part0``
+     - Metal3, Metal5
+     - Metal2, Metal4
+     - 1,000
+   * - feed 1
+     - 71
+     - descrambler through feed station 1 to the feed pins of ``u_part1``
+     - Metal3, Metal5
+     - Metal2, Metal4
+     - 1,000
+   * - feed 2
+     - 71
+     - descrambler through feed station 2 to the feed pins of ``u_part2``
+     - Metal3, Metal5
+     - Metal2, Metal4
+     - 1,000
+   * - feed 3
+     - 71
+     - descrambler through feed station 3 to the feed pins of ``u_part3``
+     - Metal3, Metal5
+     - Metal2, Metal4
+     - 1,000
+   * - record return 0
+     - 69
+     - record pins of ``u_part0`` to its landing registers
+     - Metal3, Metal5
+     - Metal2, Metal4
+     - 1,000
+   * - record return 1
+     - 69
+     - record pins of ``u_part1`` to its landing registers
+     - Metal3, Metal5
+     - Metal2, Metal4
+     - 1,000
+   * - record return 2
+     - 69
+     - record pins of ``u_part2`` to its landing registers
+     - Metal3, Metal5
+     - Metal2, Metal4
+     - 1,000
+   * - record return 3
+     - 69
+     - record pins of ``u_part3`` to its landing registers
+     - Metal3, Metal5
+     - Metal2, Metal4
+     - 1,000
+   * - grants and stop
+     - 9
+     - arbiter's grant registers and the FIFO's stop register to every partition
+     - Metal3, Metal5
+     - Metal2, Metal4
+     - 1,000
+   * - error records
+     - 54
+     - ingress error register down the centre channel to the arbiter, and its grant back
+     - Metal3, Metal5
+     - Metal2, Metal4, TopMetal1
+     - 2,000
+   * - FIFO write
+     - 64
+     - landing registers through the arbiter's select to the FIFO's write registers
+     - Metal3, Metal5
+     - Metal2, Metal4
+     - 1,000
+   * - FIFO read
+     - 64
+     - FIFO's read registers at the macros to the read side's buffer
+     - Metal3, Metal5
+     - Metal2, Metal4
+     - 1,000
+   * - link
+     - 66
+     - link registers of the read side to the south pins, and ``link_ready`` back
+     - Metal3, Metal5
+     - Metal2, Metal4
+     - 1,000
+   * - scan chains
+     - 110
+     - ``scan_in`` and ``scan_out`` on the south edge to the ends of every chain
+     - Metal3, Metal5
+     - Metal2, Metal4, TopMetal1
+     - 2,000
+   * - test controls
+     - 2
+     - ``scan_en`` and ``test_mode`` to every flop, clock gate and reset synchronizer
+     - Metal3, Metal5
+     - Metal2, Metal4, TopMetal1
+     - 2,000
+
+The width counts the drivers of a bus's bits. The error records have 54, because the record's
+kind and its empty fields are constants at the landing register.
+
+A station is a group of registers or pins that a bus meets through repeaters alone. A station
+reached through logic is met only through gates, so its bits are not counted. A register belongs
+to the first station of its bus whose name matches. A station named by an instance (such as
+``u_feed_station0``) takes every register inside it, and ``*`` matches any part of a name. A
+region is one of the register regions that ``flow/floorplan.py`` places (such as
+``exp_station_a``), a strip, channel or partition of the routed top, or corners in um. Regions
+joined by "or" are alternatives. The north strip reaches from the partitions' north edge to the
+die's, and the south strip from the die's south edge to the partitions. The west, centre and
+east channels lie between partitions 0 and 1, 1 and 2, and 2 and 3, and partition k is the
+outline of ``u_partk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 14 32
+
+   * - Bus
+     - Station
+     - Bits
+     - Region
+   * - pass-through
+     - ``exp_in`` pins
+     - 144
+     - north strip
+   * - pass-through
+     - ``u_exp_station_a``
+     - 144
+     - ``exp_station_a``
+   * - pass-through
+     - ``u_exp_station_b``
+     - 144
+     - ``exp_station_b``
+   * - pass-through
+     - ``exp_out`` pins
+     - 144
+     - north strip
+   * - fail ingress
+     - ``fail_*`` pins
+     - 153
+     - north strip
+   * - fail ingress
+     - ``u_fail_ingress``
+     - 153
+     - ``ingress``
+   * - feed 0
+     - ``u_fail_ingress``
+     - through logic
+     - ``ingress``
+   * - feed 0
+     - ``u_feed_station0``
+     - 71
+     - ``feed_station0``
+   * - feed 0
+     - ``u_part0/u_feed_in``
+     - 71
+     - partition 0
+   * - feed 1
+     - ``u_fail_ingress``
+     - through logic
+     - ``ingress``
+   * - feed 1
+     - ``u_feed_station1``
+     - 71
+     - ``feed_station1``
+   * - feed 1
+     - ``u_part1/u_feed_in``
+     - 71
+     - partition 1
+   * - feed 2
+     - ``u_fail_ingress``
+     - through logic
+     - ``ingress``
+   * - feed 2
+     - ``u_feed_station2``
+     - 71
+     - ``feed_station2``
+   * - feed 2
+     - ``u_part2/u_feed_in``
+     - 71
+     - partition 2
+   * - feed 3
+     - ``u_fail_ingress``
+     - through logic
+     - ``ingress``
+   * - feed 3
+     - ``u_feed_station3``
+     - 71
+     - ``feed_station3``
+   * - feed 3
+     - ``u_part3/u_feed_in``
+     - 71
+     - partition 3
+   * - record return 0
+     - ``u_part0/u_record_queue``
+     - 69
+     - partition 0
+   * - record return 0
+     - ``u_record_arbiter.landing_*``
+     - 69
+     - ``landing0``
+   * - record return 1
+     - ``u_part1/u_record_queue``
+     - 69
+     - partition 1
+   * - record return 1
+     - ``u_record_arbiter.landing_*``
+     - 69
+     - ``landing1``
+   * - record return 2
+     - ``u_part2/u_record_queue``
+     - 69
+     - partition 2
+   * - record return 2
+     - ``u_record_arbiter.landing_*``
+     - 69
+     - ``landing2``
+   * - record return 3
+     - ``u_part3/u_record_queue``
+     - 69
+     - partition 3
+   * - record return 3
+     - ``u_record_arbiter.landing_*``
+     - 69
+     - ``landing3``
+   * - grants and stop
+     - ``u_record_arbiter.record_grant*``
+     - 8
+     - ``arbiter``
+   * - grants and stop
+     - ``u_record_arbiter.*_history_q``
+     - 4
+     - ``arbiter``
+   * - grants and stop
+     - ``u_record_fifo.u_write.stop_q``
+     - 1
+     - ``arbiter``
+   * - grants and stop
+     - ``u_part0/u_record_queue``
+     - 3
+     - partition 0
+   * - grants and stop
+     - ``u_part1/u_record_queue``
+     - 3
+     - partition 1
+   * - grants and stop
+     - ``u_part2/u_record_queue``
+     - 3
+     - partition 2
+   * - grants and stop
+     - ``u_part3/u_record_queue``
+     - 3
+     - partition 3
+   * - error records
+     - ``u_fail_ingress``
+     - 54
+     - ``ingress``
+   * - error records
+     - ``u_record_arbiter``
+     - 55
+     - ``arbiter``
+   * - FIFO write
+     - ``u_record_arbiter.landing_*``
+     - through logic
+     - ``landing0`` or ``landing1`` or ``landing2`` or ``landing3`` or ``arbiter``
+   * - FIFO write
+     - ``u_record_fifo.u_sram_*``
+     - 64
+     - ``sram_2P_256x32_0`` or ``sram_2P_256x32_1``
+   * - FIFO read
+     - ``u_record_fifo.u_sram_*``
+     - 64
+     - ``sram_2P_256x32_0`` or ``sram_2P_256x32_1``
+   * - FIFO read
+     - ``u_record_fifo.u_read``
+     - 256
+     - ``fifo_read``
+   * - link
+     - ``u_record_fifo.u_read.link_*``
+     - 65
+     - ``fifo_read``
+   * - link
+     - ``u_record_fifo.u_read``
+     - through logic
+     - ``fifo_read``
+   * - link
+     - ``link_*`` pins
+     - 66
+     - south strip
+   * - scan chains
+     - ``scan_*`` pins
+     - 110
+     - south strip
+   * - scan chains
+     - ``u_part0``
+     - 24
+     - partition 0
+   * - scan chains
+     - ``u_part1``
+     - 24
+     - partition 1
+   * - scan chains
+     - ``u_part2``
+     - 24
+     - partition 2
+   * - scan chains
+     - ``u_part3``
+     - 24
+     - partition 3
+   * - scan chains
+     - ``*``
+     - 14
+     - north strip or south strip
+   * - test controls
+     - none
+     - 0
+     - none
+
+The test controls have no station. A scan chain's ends are met at their scan input or output,
+where the flat run gives no slack, so the chains are judged at their pins. The flop count of the
+pass-through is checked on every bit, and the stop loop is the one of section FIFO headroom and
+stop level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Bus
+     - Path
+     - Flops
+   * - pass-through
+     - each bit
+     - 2
+   * - grants and stop
+     - stop loop
+     - at most 7
+
+
 Sizes and margins
 -----------------
 
