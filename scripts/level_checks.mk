@@ -39,25 +39,45 @@ flat-timing-bad:
 	grep -E 'no file .*no_such.spef' $(FLAT)/bad/no_spef.txt
 	@echo "flat-timing-bad: both runs failed as they must"
 
-# The bus plan from the last flat run and the routed top, written into the documents
-bus-plan:
-	$(PYTHON) scripts/bus_plan.py --flat $(FLAT) --out doc/bus_plan.rst --command "make bus-plan"
+# The routed top and the flat run held to the specification's bus plan, written into the
+# documents. The runs named there are the last final runs in runs/runs.csv, or TOP_RUN and
+# PARTITION_RUN.
+bus_plan = $(PYTHON) scripts/bus_plan.py --flat $(FLAT) --tech-lef $(TECH_LEF) \
+	--floorplan build/flow/ornans_rle/plan/floorplan.tcl
+BUS_BAD := $(LEVEL_CHECKS)/bus_bad
 
-# Two netlists that must fail: station B's flop of bit 5 turned into a buffer, and u_part3 renamed,
-# so that its feed and record return are missing
+bus-plan:
+	$(bus_plan) --spec doc/spec.rst --out doc/bus_plan.rst --command "make bus-plan" \
+	    $(if $(TOP_RUN),--top-run $(TOP_RUN)) $(if $(PARTITION_RUN),--partition-run $(PARTITION_RUN))
+
+# Five inputs that must fail: two netlists, station B's flop of bit 5 turned into a buffer and
+# u_part3 renamed, so that its feed and record return are missing; and three copies of the plan,
+# with the pass-through's horizontal layers cut to Metal5, with station A's region moved to
+# station B's, and without the link's row
 bus-plan-bad:
-	@rm -rf $(LEVEL_CHECKS)/bus_bad && mkdir -p $(LEVEL_CHECKS)/bus_bad
-	$(PYTHON) scripts/netlist_fault.py $(FLAT)/ornans_rle/ornans_rle.v $(LEVEL_CHECKS)/bus_bad/buffer.v \
+	@rm -rf $(BUS_BAD) && mkdir -p $(BUS_BAD)
+	$(PYTHON) scripts/netlist_fault.py $(FLAT)/ornans_rle/ornans_rle.v $(BUS_BAD)/buffer.v \
 	    --buffer 'u_exp_station_b.exp_q[5]'
-	! $(PYTHON) scripts/bus_plan.py --flat $(FLAT) --netlist ornans_rle=$(LEVEL_CHECKS)/bus_bad/buffer.v \
-	    --out $(LEVEL_CHECKS)/bus_bad/buffer.rst > $(LEVEL_CHECKS)/bus_bad/buffer.txt
-	grep -E '^FAIL: pass-through: station .*exp_station_b.* holds 143 bits of the bus, not 144' $(LEVEL_CHECKS)/bus_bad/buffer.txt
-	sed 's/^ rle_part u_part3 (/ rle_part u_part9 (/' $(FLAT)/ornans_rle/ornans_rle.v > $(LEVEL_CHECKS)/bus_bad/renamed.v
-	! $(PYTHON) scripts/bus_plan.py --flat $(FLAT) --netlist ornans_rle=$(LEVEL_CHECKS)/bus_bad/renamed.v \
-	    --out $(LEVEL_CHECKS)/bus_bad/renamed.rst > $(LEVEL_CHECKS)/bus_bad/renamed.txt
-	grep -E '^FAIL: bus feed 3 is missing' $(LEVEL_CHECKS)/bus_bad/renamed.txt
-	grep -E '^FAIL: bus record return 3 is missing' $(LEVEL_CHECKS)/bus_bad/renamed.txt
-	@echo "bus-plan-bad: both netlists failed as they must"
+	! $(bus_plan) --netlist ornans_rle=$(BUS_BAD)/buffer.v --out $(BUS_BAD)/buffer.rst > $(BUS_BAD)/buffer.txt
+	grep -E '^FAIL: pass-through: station u_exp_station_b holds 143 bits, the plan gives 144' $(BUS_BAD)/buffer.txt
+	grep -E '^FAIL: pass-through: bit 5 passes 1 flops' $(BUS_BAD)/buffer.txt
+	sed 's/^ rle_part u_part3 (/ rle_part u_part9 (/' $(FLAT)/ornans_rle/ornans_rle.v > $(BUS_BAD)/renamed.v
+	! $(bus_plan) --netlist ornans_rle=$(BUS_BAD)/renamed.v --out $(BUS_BAD)/renamed.rst > $(BUS_BAD)/renamed.txt
+	grep -E '^FAIL: feed 3: 0 bits, the plan gives 71' $(BUS_BAD)/renamed.txt
+	grep -E '^FAIL: record return 3: 0 bits, the plan gives 69' $(BUS_BAD)/renamed.txt
+	awk '/^   \* - pass-through$$/ && !row { row = 1 } row == 1 && /^     - Metal3, Metal5$$/ { sub(/Metal3, /, ""); row = 2 } \
+	    { print }' doc/spec.rst > $(BUS_BAD)/layers.rst
+	! cmp -s doc/spec.rst $(BUS_BAD)/layers.rst
+	! $(bus_plan) --spec $(BUS_BAD)/layers.rst --out $(BUS_BAD)/layers_plan.rst > $(BUS_BAD)/layers.txt
+	grep -E '^FAIL: pass-through: [0-9.]+ um of wire on Metal3 in [0-9]+ nets, which the plan does not give it' $(BUS_BAD)/layers.txt
+	sed 's/^     - ``exp_station_a``$$/     - ``exp_station_b``/' doc/spec.rst > $(BUS_BAD)/region.rst
+	! cmp -s doc/spec.rst $(BUS_BAD)/region.rst
+	! $(bus_plan) --spec $(BUS_BAD)/region.rst --out $(BUS_BAD)/region_plan.rst > $(BUS_BAD)/region.txt
+	grep -E '^FAIL: pass-through: 144 of 144 bits of u_exp_station_a lie outside ``exp_station_b``' $(BUS_BAD)/region.txt
+	awk '/^   \* - link$$/ && !done { skip = 6; done = 1 } skip { skip--; next } { print }' doc/spec.rst > $(BUS_BAD)/missing.rst
+	! $(bus_plan) --spec $(BUS_BAD)/missing.rst --out $(BUS_BAD)/missing_plan.rst > $(BUS_BAD)/missing.txt
+	grep -E '^bus_plan: buses table: no row for link' $(BUS_BAD)/missing.txt
+	@echo "bus-plan-bad: all five inputs failed as they must"
 
 # Partition utilization, channels, and clock arrival across both levels from the flat run
 # The specification gives no skew limit, so every register of both levels is held to sign-off's
