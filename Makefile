@@ -60,7 +60,7 @@ FORCE:
 STAGES = place cts grt route final
 REPORTED = place cts grt final
 
-.PHONY: FORCE flow-exe abstract-rle_part ci-place check-floorplan-bad signoff \
+.PHONY: FORCE flow-exe parasitics-rle_part abstract-rle_part ci-place check-floorplan-bad signoff \
 	$(foreach l,$(LEVELS),inputs-$(l) floorplan-$(l) check-floorplan-$(l) clean-flow-$(l) flow-$(l) \
 		image-$(l) $(foreach s,$(STAGES),$(s)-$(l)) $(foreach s,$(REPORTED),report-$(s)-$(l)))
 
@@ -132,9 +132,22 @@ clean-flow-$(1):
 endef
 $(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
 
+# Corner parasitics of the routed partition, extracted by OpenRCX as sign-off extracts them: the
+# kit's rules, the technology LEF's via resistances, and one extraction whose capacitance is scaled
+# for the slow corner's maximum and the fast corner's minimum RC, as in sign-off's corner SPEFs
+PARTITION_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+PARTITION_CORNER_CAPACITANCE = slow_1p08V_125C 1.12 typ_1p20V_25C 1 fast_1p32V_m40C 0.88
+
+parasitics-rle_part: $(call results,rle_part)/6_final.odb
+	EXTRACT_LEFS="$(PLATFORM_LEF)/sg13g2_tech.lef $(PLAN_LEFS)" EXTRACT_DEF=$(call results,rle_part)/6_final.def \
+	RCX_RULES=$(PARTITION_RCX_RULES) CORNER_CAPACITANCE="$(PARTITION_CORNER_CAPACITANCE)" \
+	SPEF_DIR=$(call results,rle_part) DESIGN_NAME=rle_part \
+		$(OPENROAD) -no_splash -no_init -threads $(FLOW_THREADS) -exit $(ROOT)/flow/scripts/extract_corners.tcl \
+		> $(call work,rle_part)/extract_corners.log 2>&1 || { tail -5 $(call work,rle_part)/extract_corners.log; exit 1; }
+
 # Partition abstract for the top: its LEF and a timing model per corner, each corner in a
-# session of its own, from the routed partition
-abstract-rle_part: $(call results,rle_part)/6_final.odb
+# session of its own with its own parasitics, from the routed partition
+abstract-rle_part: parasitics-rle_part
 	for corner in slow typ fast; do \
 		PORT_DRIVERS=0 $(call orfs,rle_part) run CORNERS=$$corner \
 			RUN_SCRIPT=$(ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \

@@ -9,15 +9,16 @@ set ::clock_tree_built 1
 load_design 6_final.odb 1_2_yosys.sdc
 set_propagated_clock [all_clocks]
 
-# The one extraction of the final report, at nominal wire values, serves every corner
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# Views are named after the kit's corners, as sign-off looks them up
+set corner [lindex $::env(CORNERS) 0]
+set corner_name [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+
+# The corner's own parasitics (make parasitics-rle_part)
+read_spef $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner_name.spef
 
 # The model holds the tree's own latency, not the source's
 set_clock_latency -source 0 [all_clocks]
 
-# Views are named after the kit's corners, as sign-off looks them up
-set corner [lindex $::env(CORNERS) 0]
-set corner_name [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner_name \
   $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner_name.lib
 set lef_file $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
