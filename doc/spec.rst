@@ -323,8 +323,24 @@ over a partition, since a partition owns Metal1 to Metal5 and the top's TopMetal
 Power grid
 ----------
 
-A partition's grid has Metal1 followpins, horizontal Metal5 straps that cross the SRAMs' Metal4
-supply pins (VDD!, VDDARRAY! and VSS!), and vertical TopMetal1 straps, which are its supply pins.
+A partition's grid has Metal1 followpins, vertical TopMetal1 straps, which are its supply pins,
+and horizontal Metal5 straps that mesh with them. The TopMetal1 straps are 3.2 um wide, with a VDD
+and a VSS strap every 45.6 um. Over the rows, a VDD and a VSS Metal5 strap of 1.2 um repeat every
+45.36 um (12 rows), so the mesh is square. Each strap lies midway between two followpins, half a
+row off the row edge, so that the via stacks from the followpins up to TopMetal1 pass beside it,
+and it joins TopMetal1 at every crossing. Over the SRAMs, Metal5 straps of 2.4 um every 20 um
+cross the macros' Metal4 supply pins (VDD!, VDDARRAY! and VSS!) and reach up to TopMetal1.
+
+The pitch of the row straps is set by horizontal routing, since the drop stays far below its
+budget at any pitch we tried.
+Metal3 and Metal5 are the partition's horizontal signal layers. Before the row straps the global
+router used 15.5% of Metal3's tracks and 10.1% of Metal5's, with the busiest windows where the
+transposer hands its columns to the run engine and along the banks' pin edge (run p7). A 1.2 um strap takes four Metal5 tracks, so a pair
+every 45.36 um takes about 7% of Metal5 over the rows, and the router moves that demand to Metal3
+(Metal3 at 16.5% and Metal5 at 9.5% in run p8). A pitch of 22.68 um took twice as much from
+Metal5 (17.7% and 8.9% in run p9). The drop comes from the followpins carrying each cell's current to the nearest
+TopMetal1 strap, and it stays near 0.02% of the supply with the mesh (run p8).
+
 The top adds Metal1 followpins in the strips, TopMetal1 straps over its own area
 with a pair down the middle of each channel, horizontal Metal5 straps across the FIFO macros'
 Metal4 supply pins (DR-7), and horizontal TopMetal2 straps over the whole die that join the
