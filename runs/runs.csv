@@ -22,3 +22,11 @@ t8,ornans_rle,RUNS_PER_BAND 3,final,1.25,0.000,0.058,1,0,,top_channels.rst,scan 
 t9,ornans_rle,RUNS_PER_BAND 3,cts,1.383,0.000,0.082,,,,top_channels.rst,routed partition views
 t9,ornans_rle,RUNS_PER_BAND 3,grt,1.300,0.000,0.101,1,,,top_channels.rst,
 t9,ornans_rle,RUNS_PER_BAND 3,final,1.534,0.000,0.066,1,0,197450,top_signoff.rst,regions dropped from the final database; whole sign-off FAIL (gatesim levels record) then PASS; setup +1.249 hold +0.040
+p7,rle_part,RUNS_PER_BAND 3,grt,1.087,0.000,0.091,0,,336518,partition_grid.rst,rerun of p6 in a fresh build folder with the same layout; grid without Metal5 over the rows; first routes overflowed by 504 tracks
+p7,rle_part,RUNS_PER_BAND 3,final,1.121,0.000,0.060,0,0,336518,partition_grid.rst,sign-off ir 0.033%; views written from the flow's nominal SPEF and then from the corner SPEFs
+p8,rle_part,RUNS_PER_BAND 3,grt,1.074,0.000,0.089,0,,336355,partition_grid.rst,Metal5 row straps of 1.2 um every 45.36 um; first routes overflowed by 559 tracks
+p8,rle_part,RUNS_PER_BAND 3,final,1.103,0.000,0.059,0,0,336355,partition_grid.rst,sign-off setup +1.076 hold +0.065 ir 0.022%; views from the corner SPEFs
+p9,rle_part,RUNS_PER_BAND 3,grt,1.095,0.000,0.100,0,,335874,partition_grid.rst,pitch trial: row straps every 22.68 um in a copy of the grid script; first routes overflowed by 580 tracks
+p9,rle_part,RUNS_PER_BAND 3,final,1.103,0.000,0.075,0,0,335874,partition_grid.rst,pitch trial; not signed off
+p10,rle_part,RUNS_PER_BAND 3,grt,0.846,0.000,0.100,0,,334023,partition_grid.rst,pitch trial: row straps every 68.04 um in a copy of the grid script; first routes overflowed by 700 tracks
+p10,rle_part,RUNS_PER_BAND 3,final,0.951,0.000,0.072,0,0,334023,partition_grid.rst,pitch trial; not signed off
