@@ -10,6 +10,7 @@ foreach lef $::env(EXTRACT_LEFS) {
 }
 read_def $::env(EXTRACT_DEF)
 
+# Cut resistances, for the log
 foreach layer [[ord::get_db_tech] getLayers] {
   if { [$layer getType] eq "CUT" } {
     puts "cut [$layer getName] [$layer getResistance] ohm"
