@@ -11,7 +11,8 @@ A bench run is a run of the top-level testbench selected with ``+test=NAME``. Th
 workload, random (with ``+seed=1`` to ``3``), dr1, dr2, dr3, dr4, dr5, dr6, dr11 and review.
 Every run checks the pass-through delay, the link protocol through resets, each partition's
 records as an in-order subsequence of the model's, the coverage of every lost record by overflow
-records with their lost counts, and the error records. All twelve runs pass on the RTL at
+records with their lost counts, the order of each partition's overflow records (each ends at a
+later band than the one before it), and the error records. All twelve runs pass on the RTL at
 ``RUNS_PER_BAND`` = 3 in sign-off's bench check.
 
 

@@ -515,6 +515,7 @@ module ornans_rle_tb;
         int p;
         int j;
         int count;
+        int previous;
         logic [63:0] key;
 
         p = word[61:60];
@@ -558,6 +559,20 @@ module ornans_rle_tb;
                     else if (map_of_number[word[59:52]] > map_of_number[word[36:29]]
                              || (word[59:52] == word[36:29] && word[51:37] > word[28:14]))
                         fail($sformatf("overflow record %h ends before it starts", word));
+
+                    // Bands leave the engine in order, so each overflow record of a partition
+                    // ends at a later band than the one before it.
+                    previous = overflows - 1;
+                    while (previous >= 0 && overflow_partition[previous] != p)
+                        previous--;
+                    if (previous >= 0 && overflow_last_map[previous] >= 0 && overflow_last_map[overflows] >= 0) begin
+                        overflow_last_band_advances: assert (overflow_last_map[overflows] > overflow_last_map[previous]
+                            || (overflow_last_map[overflows] == overflow_last_map[previous]
+                                && overflow_last_band[overflows] > overflow_last_band[previous]))
+                        else fail($sformatf("overflow record %h of partition %0d ends at map %0d band %0d, not after the one before it (map %0d band %0d)",
+                                            word, p, overflow_last_map[overflows], overflow_last_band[overflows],
+                                            overflow_last_map[previous], overflow_last_band[previous]));
+                    end
                     overflows++;
                 end
             end
