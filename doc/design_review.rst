@@ -176,7 +176,8 @@ Second review
        map.
      - serious
      - An 8-bit map number in every record. The overflow record carries first and last map.
-     - bench run review (one overflow record covering two stalled maps)
+     - bench run review (one overflow record covering two stalled maps, and records sent while
+       the next map's first band is in the engine)
      - passes
    * - SR-6
      - A reset released in mid-row let old SRAM data of the row's missing beats appear as new

@@ -507,7 +507,8 @@ def case_dr11(folder):
 
 
 def case_review(folder):
-    """Second review: case 1 (every column fails for 208 rows) and case 5 (losses in two stalled maps)."""
+    """Second review: case 1 (every column fails for 208 rows) and case 5 (losses in two stalled
+    maps, and a stall that ends while the next map's first band is in the engine)."""
     c = Case("review", seed=28, rotation=500)
     c.map_number(0x90)
     c.s.beats(208 * 16, 0, 0, ALL_ONES)
@@ -523,6 +524,21 @@ def case_review(folder):
     c.idle(1500)
     c.link(100)
     c.wait_gap(2000)
+
+    # Every partition's overflow record waits with its last band in the stalled map (band 3,
+    # empty) when the next map's band 0 enters the engine. The link comes back 160 cycles after
+    # that band's last beat, about column 115, so the records go out in mid-band and must still
+    # end at band 3 of the old map. Band 0 then makes new records, which end in the new map.
+    c.link(0)
+    c.rows(0, 95, {column: [10] for column in range(ALL_COLUMNS)})
+    c.flush()
+    c.wait_gap()
+    c.rows(0, 31, {column: [4] for column in range(0, ALL_COLUMNS, 64)})
+    c.rows(32, 41)
+    c.link(100)
+    c.rows(42, 47)
+    c.flush()
+    c.wait_gap()
     return c.finish(folder)
 
 
