@@ -11,4 +11,5 @@ record here, named in the table.
 ``layout_rle_part.png`` and ``layout_ornans_rle.png`` are drawn from the final DEF by
 ``make image-rle_part`` and ``make image-ornans_rle``. ``signoff.csv`` is written by
 ``signoff run signoff/LEVEL.toml --record`` and holds the figures that the record check
-compares.
+compares. ``mutants.rst`` records the survivors of sign-off's mutants check and how each was
+answered.
