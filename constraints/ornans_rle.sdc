@@ -47,7 +47,11 @@ if {$mode eq "func"} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+# PORT_DRIVERS=0 leaves the drivers out when the top's timing views are written,
+# since a view must not count a driving cell into its arcs.
+if {![info exists ::env(PORT_DRIVERS)] || $::env(PORT_DRIVERS)} {
+    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # Port budgets
