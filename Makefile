@@ -6,6 +6,7 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/scripts/checks.mk
 include $(ROOT)/scripts/level_checks.mk
+include $(ROOT)/scripts/handoff.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
