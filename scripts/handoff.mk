@@ -18,7 +18,7 @@ corner_typ = typ_1p20V_25C 1.0 1.0
 corner_fast = fast_1p32V_m40C 1.0 0.88
 
 .PHONY: handoff extract-rle_part extract-ornans_rle abstract-ornans_rle handoff-netlist-rle_part \
-	handoff-netlist-ornans_rle
+	handoff-netlist-ornans_rle check-handoff check-handoff-bad
 
 # Parasitics of each corner and the routed netlists, from the level's final DEF
 extract-rle_part extract-ornans_rle: extract-%:
@@ -41,7 +41,8 @@ handoff-netlist-rle_part handoff-netlist-ornans_rle: handoff-netlist-%:
 		|| { tail -5 $(call handoff_log,$*)/netlist.log; exit 1; }
 
 # Top abstract: its LEF and a timing model per corner, each corner in a session of its own,
-# from the routed top, its parasitics at that corner and the partition's views
+# from the routed top, its parasitics at that corner and the partition's views.
+#
 # The flow's run target ends with a pipe into tee, which hides a failed session, so the views are
 # removed first and must be there after it.
 top_abstract = $(call handoff_results,ornans_rle)/ornans_rle.lef \
@@ -69,3 +70,31 @@ handoff:
 	$(MAKE) abstract-ornans_rle handoff-netlist-ornans_rle
 	$(PYTHON) scripts/handoff.py sdc --out $(HANDOFF)
 	$(PYTHON) scripts/handoff.py collect --out $(HANDOFF) --since $(HANDOFF)/logs/started
+
+# The views read back: files against the manifest, the merged GDS, links, annotation, and each
+# Liberty model against its level's netlist and parasitics within HANDOFF_TOLERANCE (ns)
+HANDOFF_TOLERANCE ?= 0.010
+
+check-handoff:
+	$(PYTHON) scripts/check_handoff.py --handoff $(HANDOFF) --tolerance $(HANDOFF_TOLERANCE)
+
+# A copy of the top's views that must fail: exp_out[5]'s arc scaled by 1.2 in the slow model, the
+# net of exp_out[5] taken out of the max RC parasitics, and the min RC parasitics missing.
+# Unchanged files are hard links, which the damaged files replace.
+HANDOFF_BAD := build/handoff_bad
+
+check-handoff-bad:
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	cp -al $(HANDOFF)/rle_part $(HANDOFF)/ornans_rle $(HANDOFF)/manifest.json $(HANDOFF_BAD)/
+	$(PYTHON) scripts/view_fault.py liberty $(HANDOFF)/ornans_rle/ornans_rle_slow_1p08V_125C.lib \
+	    $(HANDOFF_BAD)/ornans_rle/ornans_rle_slow_1p08V_125C.lib --pin 'exp_out[5]' --scale 1.2
+	$(PYTHON) scripts/view_fault.py spef $(HANDOFF)/ornans_rle/ornans_rle_max_rc.spef \
+	    $(HANDOFF_BAD)/ornans_rle/ornans_rle_max_rc.spef --net 'exp_out[5]'
+	rm $(HANDOFF_BAD)/ornans_rle/ornans_rle_min_rc.spef
+	! $(PYTHON) scripts/check_handoff.py --handoff $(HANDOFF_BAD) --levels ornans_rle --corners slow_1p08V_125C \
+	    --no-gds --tolerance $(HANDOFF_TOLERANCE) > $(HANDOFF_BAD)/check.txt
+	cat $(HANDOFF_BAD)/check.txt
+	grep -E '^FAIL: ornans_rle slow_1p08V_125C: clock-to-output max of exp_out\[5\] differs by \+[0-9.]+ ns' $(HANDOFF_BAD)/check.txt
+	grep -E '^FAIL: ornans_rle slow_1p08V_125C: 1 loaded nets have no parasitics in ornans_rle_max_rc.spef, such as exp_out\[5\]' $(HANDOFF_BAD)/check.txt
+	grep -E '^FAIL: ornans_rle: no SPEF, min RC, ornans_rle/ornans_rle_min_rc.spef is missing' $(HANDOFF_BAD)/check.txt
+	@echo "check-handoff-bad: the damaged views failed as they must"

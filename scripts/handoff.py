@@ -225,7 +225,8 @@ def command_collect(args):
                     failures.append("%s: no %s (%s)" % (level, what, os.path.relpath(source, ROOT)))
                     continue
                 if made and since is not None and os.path.getmtime(source) < since:
-                    failures.append("%s: %s (%s) was not written by this run" % (level, what, os.path.relpath(source, ROOT)))
+                    failures.append("%s: %s (%s) was not written by this run"
+                                    % (level, what, os.path.relpath(source, ROOT)))
                     continue
                 shutil.copyfile(source, target)
                 source = os.path.relpath(source, ROOT)
