@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Reads the hand-off views back: every file against the manifest, the partitions in the top's GDS,
-each netlist linked against the LEFs, each SPEF annotated onto its netlist, and each Liberty model's
-port timing against the timing of the level's netlist with its parasitics at the same corner."""
+each netlist linked against the LEFs, each SPEF annotated onto its netlist, each SDC read onto it,
+and each Liberty model's port timing against the timing of the level's netlist with its parasitics
+at the same corner."""
 
 import argparse
 import json
@@ -11,8 +12,8 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from handoff import (CORNERS, LEVELS, PARTITION, ROOT, SCRIPTS, TOP, kit_lefs, kit_liberty, run,  # noqa: E402
-                     sha256, views)
+from handoff import (CORNERS, LEVELS, MODES, PARTITION, ROOT, SCRIPTS, TOP, kit_lefs, kit_liberty,  # noqa: E402
+                     run, sha256, views)
 
 CLOCKS = {TOP: ["clk", "rec_clk"], PARTITION: ["clk"]}
 
@@ -276,6 +277,39 @@ def timing_session(args, level, corner, role):
     return None
 
 
+def sdc_session(args, level, mode):
+    """Reads one mode's SDC onto the level's netlist with its max RC parasitics at the slow corner."""
+    corner = "slow_1p08V_125C"
+    out = os.path.join(args.out, level)
+    os.makedirs(out, exist_ok=True)
+    liberty = kit_liberty(level, corner)
+    if level == TOP:
+        liberty.append(view_path(args, PARTITION, "%s_%s.lib" % (PARTITION, corner)))
+    sdc = view_path(args, level, "%s_%s.sdc" % (level, mode))
+    needed = liberty + [view_path(args, level, level + ".v"), view_path(args, level, spef_name(level, corner)), sdc]
+    missing = [path for path in needed if not os.path.isfile(path)]
+    if missing:
+        return "%s %s: SDC not read, no file %s" % (level, mode, ", ".join(missing))
+    environment = dict(os.environ, CHECK_LIBERTY=" ".join(liberty), CHECK_NETLIST=needed[-3], CHECK_TOP=level,
+                       CHECK_SPEF=needed[-2], CHECK_SDC=sdc)
+    log = os.path.join(out, "sdc_%s.log" % mode)
+    status = run([args.sta, "-no_init", "-no_splash", "-threads", "1", "-exit",
+                  os.path.join(SCRIPTS, "check_handoff_sdc.tcl")], environment, log, args.timeout)
+    text = open(log).read()
+    if status != 0 or "check_handoff_sdc: read" not in text:
+        errors = [line for line in text.splitlines() if line.startswith("Error")][:2]
+        return "%s %s: %s does not read (%s) %s, see %s" % (level, mode, os.path.basename(sdc), status,
+                                                            " ".join(errors), log)
+    warnings = [line for line in text.splitlines() if line.startswith("Warning") and os.path.basename(sdc) in line]
+    if warnings:
+        return "%s %s: %d warnings on %s, such as: %s" % (level, mode, len(warnings), os.path.basename(sdc),
+                                                         warnings[0])
+    slacks = re.findall(r"^worst slack (max|min) (\S+)$", text, re.M)
+    print("%s: %s reads onto %s.v, worst slack at the slow corner with max RC %s" % (
+        level, os.path.basename(sdc), level, ", ".join("%s %s ns" % (side, value) for side, value in slacks)))
+    return None
+
+
 def write_wrapper(netlist, level, path):
     """A module with the level's own ports that holds one instance of its Liberty model."""
     text = open(netlist).read()
@@ -418,6 +452,10 @@ def main():
     tasks = [(level, corner, role) for level in args.levels for corner in args.corners for role in ("netlist", "model")]
     with ThreadPoolExecutor(args.jobs) as pool:
         for message in pool.map(lambda task: timing_session(args, *task), tasks):
+            if message:
+                failures.add(message)
+        for message in pool.map(lambda task: sdc_session(args, *task),
+                                [(level, mode) for level in args.levels for mode in MODES]):
             if message:
                 failures.add(message)
     for level in args.levels:
