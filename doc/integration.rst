@@ -208,44 +208,149 @@ placement, so their order within a chain is given with each layout, and the RTL 
 Hand-off views
 --------------
 
-Each view comes from a make target of the block's repository. The flow writes a level's results
-to ``build/flow/<level>/results/ihp-sg13g2/<level>/base/``.
+The block is handed over as two sets of views, one of the partition ``rle_part`` and one of the
+top ``ornans_rle``. ``make handoff`` writes them from the routed layouts that sign-off passed
+into ``build/handoff/rle_part/`` and ``build/handoff/ornans_rle/``, with a manifest in
+``build/handoff/manifest.json``. No view is kept in the repository. In the table, ``LEVEL``
+stands for either level.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 30 30 28
+   :widths: 12 30 58
 
    * - View
-     - Make target
-     - Result
-     - Built
+     - File
+     - Content
    * - GDS
-     - ``make final-rle_part``, ``make final-ornans_rle``
-     - ``6_final.gds``, the top's with the four partitions merged in
-     - partition only
+     - ``LEVEL.gds``
+     - The flow's final GDS. The top's holds the partition's GDS, placed four times, so it is the
+       whole block.
    * - LEF
-     - ``make abstract-rle_part``
-     - ``rle_part.lef``, pins, obstructions and supply pins
-     - partition only, no target for the top
+     - ``LEVEL.lef``
+     - Pins with their antenna data, the supply pins ``VDD`` and ``VSS``, and obstructions over
+       the whole outline. The partition obstructs Metal1 to Metal5 and has its supply pins on
+       TopMetal1, which the top crosses with signals. The top obstructs every layer up to
+       TopMetal2 and has its supply pins on its TopMetal2 straps.
    * - Liberty
-     - ``make abstract-rle_part``
-     - ``rle_part_slow_1p08V_125C.lib``, ``rle_part_typ_1p20V_25C.lib``,
-       ``rle_part_fast_1p32V_m40C.lib``
-     - partition only, no target for the top
+     - ``LEVEL_slow_1p08V_125C.lib``, ``LEVEL_typ_1p20V_25C.lib``, ``LEVEL_fast_1p32V_m40C.lib``
+     - A timing model of one corner, written in a session with only that corner loaded, from that
+       corner's parasitics and from constraints without driving cells. The arcs hold the clock
+       tree's latency and no derate, so the user applies its own OCV. The partition's models do
+       not meet this yet (section Checking the views).
    * - netlist
-     - ``make synth-<level>``, ``make place-<level>``, ``make final-<level>``
-     - synthesized netlist, placed netlist with scan stitched (``placed.v``), routed netlist
-       (``6_final.v``)
-     - partition routed, top placed
+     - ``LEVEL.v``, ``LEVEL_physical.v``
+     - The routed netlist, written from the final DEF. ``LEVEL.v`` leaves out the cells without
+       signal pins (fill), for timing and simulation. ``LEVEL_physical.v`` has every cell and the
+       supply connections, for LVS and power. Both hold the router's antenna diodes.
    * - SPEF
-     - ``make final-<level>``
-     - ``6_final.spef``
-     - partition only
+     - ``LEVEL_max_rc.spef``, ``LEVEL_nom_rc.spef``, ``LEVEL_min_rc.spef``
+     - Parasitics at max, nominal and min RC, which go with the slow, typical and fast corners.
    * - SDC
-     - none, a source file
-     - ``constraints/<level>.sdc``, modes func and shift by ``SIGNOFF_MODE``
-     - both levels
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - The constraints of each mode as the timer reads them from the level's source constraints,
+       with the port budgets, drivers, loads, derates and exceptions. The partition's are its
+       budgets. Port delays count from the register nearest the mean clock arrival at the slow
+       corner, which each file names as ``-reference_pin``.
+   * - manifest
+     - ``manifest.json``
+     - Every file with its view, the file it came from, the commit of the checkout that wrote
+       it, the layout run (table of runs), its size and its sha256 checksum. For each level it
+       also gives the verdict of the last whole sign-off and any file that sign-off read and that
+       has changed since.
 
-Not built yet are the top's GDS, routed netlist and SPEF, since the top has not been routed, and
-the top's LEF and Liberty, for which the Makefile has no target yet. No single target collects
-the views.
+Sign-off extracts each level once, with the kit's nominal rule set for OpenRCX
+(``IHP_rcx_patterns.rules``). It takes max RC as that extraction with its capacitance times 1.12
+and min RC with its capacitance times 0.88, and leaves the resistance as extracted. The SPEF
+views are made the same way from the final DEF, and each Liberty model is written from the SPEF
+of its corner. For runs p6 and t9 the nominal SPEF equals sign-off's apart from its date, and the
+total capacitance at max and min RC equals sign-off's (132.27 and 103.93 pF in the partition,
+394.51 and 309.97 pF in the top). Flat timing scales its own extraction differently (resistance
+times 1.19 and capacitance times 1.09 at max RC), so its parasitics are not those of the views.
+
+Rebuilding
+~~~~~~~~~~
+
+``make handoff`` first reads each level's report of its last whole sign-off. It stops when the
+verdict is not PASS or when a file that sign-off read has changed since, unless it is run with
+``HANDOFF_UNSIGNED=1``, in which case the manifest lists the changed files. It then runs these
+steps, about two minutes in all, each of which can also be run alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Step
+     - Writes
+   * - ``make abstract-rle_part``
+     - the partition's LEF and Liberty
+   * - ``make extract-LEVEL``
+     - the level's SPEF at the three RC corners
+   * - ``make handoff-netlist-LEVEL``
+     - the level's two netlists
+   * - ``make abstract-ornans_rle``
+     - the top's LEF and Liberty, each corner with the partition's model of that corner
+   * - ``scripts/handoff.py sdc`` and ``collect``
+     - the SDC files, the copies in ``build/handoff/`` and the manifest
+
+The top's model is built on the partition's, so both are written again whenever the partition
+changes. The timer leaves path exceptions that use ``-through`` or ``-to`` out of a model. In the
+top's model this concerns only ``scan_en`` and ``test_mode``, which are timed against both
+clocks.
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``make check-handoff`` reads the views back in OpenROAD and OpenSTA and fails on any of these:
+
+* a view that is missing or differs from its checksum in the manifest,
+* a top GDS that does not place the partition four times, whose partition cell differs from the
+  partition's GDS, or that has an empty cell other than the SRAM cells that the kit leaves empty,
+* a netlist that does not link against the kit's LEF and the hand-off LEFs (the top's against
+  the partition's), a port that is no pin of the level's LEF or has another direction, or a LEF
+  that obstructs fewer layers than listed above,
+* an SDC that does not read onto its level's netlist, or reads with warnings,
+* a SPEF line that names no object of the netlist, or a net with loads that
+  ``report_parasitic_annotation`` lists as unannotated (the drivers it lists are unused SRAM
+  outputs, which drive no net),
+* a Liberty model whose port timing differs from the level's netlist with the SPEF of the same
+  corner by more than 10 ps (``HANDOFF_TOLERANCE``).
+
+For the last item, both are timed under the same plain constraints: one 10 ns period on every
+clock, asynchronous clocks, 0.1 ns input transitions, 20 fF loads and no derate. The figures
+compared are the clock-to-output (max and min) at each output and the setup and hold times at
+each input of the pass-through bus and the south link in the top, and of the feed,
+configuration, record, grant and stop ports in the partition. A model written from the same
+parasitics as the netlist agreed within 6 ps, the error of interpolating its tables.
+``make check-handoff-bad`` runs the check on a copy of the top's views with the arc of
+``exp_out[5]`` scaled by 1.2 in the slow model, the net of ``exp_out[5]`` taken out of the max
+RC SPEF and the min RC SPEF deleted, and passes only when the check reports each of the three.
+
+The last run of both targets is recorded in the run record Hand-off views check. The top's
+views pass. The partition's model fails, since ``make abstract-rle_part`` still writes every
+corner from the flow's own nominal extraction and leaves the constraints' 5% derate in the setup
+and hold arcs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Largest difference, model less netlist
+     - slow
+     - typical
+     - fast
+   * - top, clock-to-output
+     - +6 ps
+     - ±1 ps
+     - -2 ps
+   * - top, setup and hold
+     - ±2 ps
+     - ±2 ps
+     - ±1 ps
+   * - partition, clock-to-output
+     - -154 ps
+     - -36 ps
+     - +19 ps
+   * - partition, setup and hold
+     - +175 ps
+     - +96 ps
+     - +58 ps
