@@ -51,6 +51,10 @@ frozen RTL of commit fee58e2, and `runs/signoff.csv` records their figures.
 - `make signoff` rebuilds both levels from a clean checkout and runs sign-off and the project's
   checks. It has not been run end to end yet. The sign-off runs above were made on the layouts
   that the same make targets built step by step.
+- The partition's timing views fail the hand-off check. They are written from the flow's nominal
+  extraction for every corner and keep the derate in their setup and hold arcs, so they differ
+  from its netlist with each corner's parasitics by up to 175 ps, against 10 ps. The top's agree
+  within 6 ps. `runs/handoff_views.rst` keeps the run.
 - The first whole run of each level failed its gate-level simulation from random and all-ones
   starts, because register assertions fired before the first reset. Commit fee58e2 held them until
   a first reset, and changed no synthesized netlist. `runs/partition_route.rst` and
@@ -72,6 +76,7 @@ Verilator, Yosys, OpenROAD and KLayout. `build/` holds every output and is not c
 | `make own-checks` | flop counts on the flat netlist, scan shift through every chain, four-state reset |
 | `make flat-timing bus-plan level-checks` | flat timing across both levels, the bus plan, utilization, channels and clock arrival |
 | `signoff run signoff/rle_part.toml`, then `signoff/ornans_rle.toml` | the sign-off of each level |
+| `make handoff`, `make check-handoff` | the views for chip integration of both levels in `build/handoff/`, and their check |
 
 ## Documents
 
