@@ -270,10 +270,11 @@ times 1.19 and capacitance times 1.09 at max RC), so its parasitics are not thos
 Rebuilding
 ~~~~~~~~~~
 
-``make handoff`` first reads each level's report of its last whole sign-off. It stops when the
-verdict is not PASS or when a file that sign-off read has changed since, unless it is run with
-``HANDOFF_UNSIGNED=1``, in which case the manifest lists the changed files. It then runs these
-steps, about two minutes in all, each of which can also be run alone:
+``make handoff`` first reads each level's report of its last whole sign-off. It fails when the
+verdict is not PASS or when a file that sign-off read has changed since, and judges this again
+once the views are written, because it writes the partition's models again and the top's
+sign-off read them. With ``HANDOFF_UNSIGNED=1`` it goes on, and the manifest lists the changed
+files. It runs these steps, about two minutes in all, each of which can also be run alone:
 
 .. list-table::
    :header-rows: 1

@@ -56,9 +56,10 @@ abstract-ornans_rle: extract-ornans_rle
 	done
 	@for view in $(top_abstract); do test -s $$view || { echo "abstract-ornans_rle: no $$view"; exit 1; }; done
 
-# Every view from the signed-off layouts, in one folder per level with a manifest. It stops when
-# a level's sign-off report is not PASS or an input that sign-off read has changed since;
-# HANDOFF_UNSIGNED=1 goes on, and the manifest then records what changed.
+# Every view from the signed-off layouts, in one folder per level with a manifest. It fails when
+# a level's sign-off report is not PASS or an input that sign-off read has changed since, before
+# the views are written and again once they are. HANDOFF_UNSIGNED=1 goes on, and the manifest
+# then records what changed.
 HANDOFF_UNSIGNED ?=
 
 handoff:
@@ -69,7 +70,8 @@ handoff:
 	$(MAKE) extract-rle_part handoff-netlist-rle_part
 	$(MAKE) abstract-ornans_rle handoff-netlist-ornans_rle
 	$(PYTHON) scripts/handoff.py sdc --out $(HANDOFF)
-	$(PYTHON) scripts/handoff.py collect --out $(HANDOFF) --since $(HANDOFF)/logs/started
+	$(PYTHON) scripts/handoff.py collect --out $(HANDOFF) --since $(HANDOFF)/logs/started \
+	    $(if $(HANDOFF_UNSIGNED),--unsigned)
 
 # The views read back: files against the manifest, the merged GDS, links, annotation, and each
 # Liberty model against its level's netlist and parasitics within HANDOFF_TOLERANCE (ns)

@@ -246,6 +246,12 @@ def command_collect(args):
                                              "" if record["signed_off"] else ", changed since: "
                                              + ", ".join(record["changed_since_signoff"])))
     print("%d files in %s" % (len(manifest["files"]), os.path.relpath(os.path.join(args.out, "manifest.json"), ROOT)))
+    # make handoff writes the partition's views again after its first look at sign-off, and the
+    # top's sign-off read them, so each level is judged again on the files as they stand.
+    if not args.unsigned:
+        failures += ["%s is not signed off as its views stand, changed since: %s"
+                     % (level, ", ".join(record["changed_since_signoff"]))
+                     for level, record in manifest["levels"].items() if not record["signed_off"]]
     for message in failures:
         print("FAIL: " + message)
     return 1 if failures else 0
