@@ -1,0 +1,102 @@
+# Hand-off views of both levels for chip integration, included by the project's Makefile
+
+PYTHON ?= python3
+OPENROAD ?= openroad
+HANDOFF := build/handoff
+HANDOFF_CORNERS = slow typ fast
+
+handoff_results = build/flow/$(1)/results/ihp-sg13g2/$(1)/base
+handoff_lefs = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLAN_LEFS) $(if $(filter ornans_rle,$(1)),$(PARTITION_LEF))
+handoff_log = $(HANDOFF)/logs/$(1)
+
+# Corners: the kit's name, then the RC factors for resistance and capacitance
+# Sign-off extracts once with the kit's nominal rules and takes max and min RC as that
+# extraction with its capacitance scaled by 1.12 and 0.88. The views are made the same way, so
+# that they describe the parasitics that were signed off.
+corner_slow = slow_1p08V_125C 1.0 1.12
+corner_typ = typ_1p20V_25C 1.0 1.0
+corner_fast = fast_1p32V_m40C 1.0 0.88
+
+.PHONY: handoff extract-rle_part extract-ornans_rle abstract-ornans_rle handoff-netlist-rle_part \
+	handoff-netlist-ornans_rle check-handoff check-handoff-bad
+
+# Parasitics of each corner and the routed netlists, from the level's final DEF
+extract-rle_part extract-ornans_rle: extract-%:
+	@mkdir -p $(call handoff_log,$*)
+	for corner in $(HANDOFF_CORNERS); do \
+		case $$corner in slow) set -- $(corner_slow);; typ) set -- $(corner_typ);; fast) set -- $(corner_fast);; esac; \
+		EXTRACT_LEFS="$(call handoff_lefs,$*)" EXTRACT_DEF=$(call handoff_results,$*)/6_final.def \
+		EXTRACT_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules EXTRACT_SCALE="$$2 $$3" \
+		EXTRACT_SPEF=$(call handoff_results,$*)/6_final_$$1.spef \
+			$(OPENROAD) -no_init -threads 1 -exit scripts/extract_rc.tcl > $(call handoff_log,$*)/extract_$$1.log 2>&1 \
+			|| { tail -5 $(call handoff_log,$*)/extract_$$1.log; exit 1; }; \
+	done
+
+handoff-netlist-rle_part handoff-netlist-ornans_rle: handoff-netlist-%:
+	@mkdir -p $(call handoff_log,$*)
+	HANDOFF_LEFS="$(call handoff_lefs,$*)" HANDOFF_DEF=$(call handoff_results,$*)/6_final.def \
+	HANDOFF_NETLIST=$(call handoff_results,$*)/6_final_routed.v \
+	HANDOFF_PHYSICAL_NETLIST=$(call handoff_results,$*)/6_final_physical.v \
+		$(OPENROAD) -no_init -threads 1 -exit scripts/handoff_netlist.tcl > $(call handoff_log,$*)/netlist.log 2>&1 \
+		|| { tail -5 $(call handoff_log,$*)/netlist.log; exit 1; }
+
+# Top abstract: its LEF and a timing model per corner, each corner in a session of its own,
+# from the routed top, its parasitics at that corner and the partition's views.
+#
+# The flow's run target ends with a pipe into tee, which hides a failed session, so the views are
+# removed first and must be there after it.
+top_abstract = $(call handoff_results,ornans_rle)/ornans_rle.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_results,ornans_rle)/ornans_rle_$(firstword $(corner_$(corner))).lib)
+
+abstract-ornans_rle: extract-ornans_rle
+	rm -f $(top_abstract)
+	for corner in $(HANDOFF_CORNERS); do \
+		PORT_DRIVERS=0 $(call orfs,ornans_rle) run CORNERS=$$corner \
+			RUN_SCRIPT=$(ROOT)/flow/scripts/abstract_top.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	done
+	@for view in $(top_abstract); do test -s $$view || { echo "abstract-ornans_rle: no $$view"; exit 1; }; done
+
+# Every view from the signed-off layouts, in one folder per level with a manifest. It fails when
+# a level's sign-off report is not PASS or an input that sign-off read has changed since, before
+# the views are written and again once they are. HANDOFF_UNSIGNED=1 goes on, and the manifest
+# then records what changed.
+HANDOFF_UNSIGNED ?=
+
+handoff:
+	$(PYTHON) scripts/handoff.py signed $(if $(HANDOFF_UNSIGNED),--unsigned)
+	rm -rf $(HANDOFF)/rle_part $(HANDOFF)/ornans_rle $(HANDOFF)/manifest.json $(HANDOFF)/check
+	mkdir -p $(HANDOFF)/logs && touch $(HANDOFF)/logs/started
+	$(MAKE) abstract-rle_part
+	$(MAKE) extract-rle_part handoff-netlist-rle_part
+	$(MAKE) abstract-ornans_rle handoff-netlist-ornans_rle
+	$(PYTHON) scripts/handoff.py sdc --out $(HANDOFF)
+	$(PYTHON) scripts/handoff.py collect --out $(HANDOFF) --since $(HANDOFF)/logs/started \
+	    $(if $(HANDOFF_UNSIGNED),--unsigned)
+
+# The views read back: files against the manifest, the merged GDS, links, annotation, and each
+# Liberty model against its level's netlist and parasitics within HANDOFF_TOLERANCE (ns)
+HANDOFF_TOLERANCE ?= 0.010
+
+check-handoff:
+	$(PYTHON) scripts/check_handoff.py --handoff $(HANDOFF) --tolerance $(HANDOFF_TOLERANCE)
+
+# A copy of the top's views that must fail: exp_out[5]'s arc scaled by 1.2 in the slow model, the
+# net of exp_out[5] taken out of the max RC parasitics, and the min RC parasitics missing.
+# Unchanged files are hard links, which the damaged files replace.
+HANDOFF_BAD := build/handoff_bad
+
+check-handoff-bad:
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	cp -al $(HANDOFF)/rle_part $(HANDOFF)/ornans_rle $(HANDOFF)/manifest.json $(HANDOFF_BAD)/
+	$(PYTHON) scripts/view_fault.py liberty $(HANDOFF)/ornans_rle/ornans_rle_slow_1p08V_125C.lib \
+	    $(HANDOFF_BAD)/ornans_rle/ornans_rle_slow_1p08V_125C.lib --pin 'exp_out[5]' --scale 1.2
+	$(PYTHON) scripts/view_fault.py spef $(HANDOFF)/ornans_rle/ornans_rle_max_rc.spef \
+	    $(HANDOFF_BAD)/ornans_rle/ornans_rle_max_rc.spef --net 'exp_out[5]'
+	rm $(HANDOFF_BAD)/ornans_rle/ornans_rle_min_rc.spef
+	! $(PYTHON) scripts/check_handoff.py --handoff $(HANDOFF_BAD) --levels ornans_rle --corners slow_1p08V_125C \
+	    --no-gds --tolerance $(HANDOFF_TOLERANCE) > $(HANDOFF_BAD)/check.txt
+	cat $(HANDOFF_BAD)/check.txt
+	grep -E '^FAIL: ornans_rle slow_1p08V_125C: clock-to-output max of exp_out\[5\] differs by \+[0-9.]+ ns' $(HANDOFF_BAD)/check.txt
+	grep -E '^FAIL: ornans_rle slow_1p08V_125C: 1 loaded nets have no parasitics in ornans_rle_max_rc.spef, such as exp_out\[5\]' $(HANDOFF_BAD)/check.txt
+	grep -E '^FAIL: ornans_rle: no SPEF, min RC, ornans_rle/ornans_rle_min_rc.spef is missing' $(HANDOFF_BAD)/check.txt
+	@echo "check-handoff-bad: the damaged views failed as they must"
