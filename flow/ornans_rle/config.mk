@@ -40,15 +40,17 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = clk 48-52 rec_clk 53-54
 
 # Clock tree
-# The tree starts at clk and rec_clk. Each partition's model gives the latency of its own tree,
-# against which the builder balances the top's registers and the FIFO macros. Clusters stay
-# within the kit's fanout limit of 8, and CTS_TOOL_ARGS bounds the skew.
+# The tree starts at clk and rec_clk. Clusters stay within the kit's fanout limit of 8, and
+# CTS_TOOL_ARGS bounds the skew. The builder sees only the slow view's latency of each partition,
+# so after the tree the top's leaves get delay cells until they meet the partitions' registers at
+# every corner, and the timing repair follows.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 160
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_balance.tcl
+export CLOCK_BALANCE_CELL = sg13g2_dlygate4sd1_1
 export HOLD_SLACK_MARGIN = 0.1
 
 # Global route
