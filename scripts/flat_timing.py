@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Flat timing of the top with its four partition copies, from the routed layouts of both levels."""
+"""Flat timing of the top with its four partition copies, on each level's sign-off netlist and parasitics."""
 
 import argparse
 import json
@@ -25,38 +25,26 @@ MACROS = {
                 "RM_IHPSG13_2P_512x16_c2_bm_bist"],
 }
 
-# The platform's extraction rules are nominal. The kit's own max and min rule sets lie on average
-# 19% above and below nominal in resistance and 9% in capacitance, so the nominal extraction is
-# scaled by these factors: max RC at the slow corner, min RC at the fast one. The SRAMs have no
-# view at -40 C, and their -55 C view stands in at the fast corner.
+# Inputs of each level, all written by that level's sign-off run (build/signoff/LEVEL):
+#   layout/final.v             the netlist exported from the routed layout, antenna diodes included
+#   layout/final.def           the same layout, for the checks that read this run after it
+#   parasitics/CORNER.spef     the extraction that sign-off times, max RC at the slow corner and
+#                              min RC at the fast one
+# At each corner the libraries are those that sign-off's timing sessions load: the platform's
+# standard cells and the kit's SRAM views. The SRAMs have no view at -40 C, and their -55 C view
+# stands in at the fast corner. The partition is read as its netlist, not as its Liberty view.
 CORNERS = {
-    "slow_1p08V_125C": {"cells": "slow_1p08V_125C", "sram": "slow_1p08V_125C", "rc": (1.19, 1.09)},
-    "fast_1p32V_m40C": {"cells": "fast_1p32V_m40C", "sram": "fast_1p32V_m55C", "rc": (0.81, 0.91)},
+    "slow_1p08V_125C": {"cells": "slow_1p08V_125C", "sram": "slow_1p08V_125C", "role": "slow"},
+    "fast_1p32V_m40C": {"cells": "fast_1p32V_m40C", "sram": "fast_1p32V_m55C", "role": "fast"},
 }
 
 SESSION_END = "flat_timing: reports in"
-EXTRACT_END = "extract_rc: wrote"
 
 
 class Failures(list):
     def add(self, message):
         print("FAIL: " + message)
         self.append(message)
-
-
-def flow_results(level):
-    return os.path.join(ROOT, "build/flow", level, "results/ihp-sg13g2", level, "base")
-
-
-def newest(paths):
-    present = [path for path in paths if os.path.isfile(path)]
-    return max(present, key=os.path.getmtime) if present else None
-
-
-def default_layout(level):
-    """The newest final DEF of a level, the flow's or the one that sign-off exported."""
-    return newest([os.path.join(flow_results(level), "6_final.def"),
-                   os.path.join(ROOT, "build/signoff", level, "layout/final.def")])
 
 
 def kit_paths():
@@ -66,29 +54,20 @@ def kit_paths():
 
 
 def liberty_files(corner):
-    pdk, _ = kit_paths()
+    pdk, flow = kit_paths()
     names = CORNERS[corner]
-    files = [pdk + "/sg13g2_stdcell/lib/sg13g2_stdcell_%s.lib" % names["cells"]]
+    files = [flow + "/lib/sg13g2_stdcell_%s.lib" % names["cells"]]
     for level in LEVELS:
         files += [pdk + "/sg13g2_sram/lib/%s_%s.lib" % (macro, names["sram"]) for macro in MACROS[level]]
     return files
 
 
-def layout_lefs(level, partition_lef):
-    pdk, flow = kit_paths()
-    files = [flow + "/lef/sg13g2_tech.lef", flow + "/lef/sg13g2_stdcell.lef"]
-    files += [pdk + "/sg13g2_sram/lef/%s.lef" % macro for macro in MACROS[level]]
-    if level == TOP:
-        files.append(partition_lef)
-    return files
-
-
-def pairs(values, separator, what):
+def pairs(values, what):
     found = {}
     for value in values or []:
         key, mark, path = value.partition("=")
         if not mark or not path:
-            raise SystemExit("flat_timing: %s '%s' is not KEY=FILE" % (what, value))
+            raise SystemExit("flat_timing: %s '%s' is not KEY=FOLDER" % (what, value))
         found[key] = path
     return found
 
@@ -106,80 +85,47 @@ def run(command, environment, log, timeout):
     return status, time.time() - started
 
 
-# Parasitics
+# Sign-off outputs
 
-def extraction_jobs(args, layouts, times, failures):
-    """Which SPEF and netlist each level and corner uses, and the extractions still to run."""
-    spefs = pairs(args.spef, ":", "--spef")
-    netlists = pairs(args.netlist, "=", "--netlist")
-    partition_lef = args.partition_lef or os.path.join(flow_results(PARTITION), PARTITION + ".lef")
-    _, flow = kit_paths()
-    rules = args.rules or flow + "/rcx_patterns.rules"
-    chosen = {}
-    jobs = []
+def signoff_inputs(args, failures):
+    """Netlist, layout and parasitics of each level, as its sign-off run left them."""
+    folders = pairs(args.signoff, "--signoff")
+    unknown = sorted(set(folders) - set(LEVELS))
+    if unknown:
+        raise SystemExit("flat_timing: --signoff names no level: %s" % ", ".join(unknown))
+    inputs = {}
     for level in LEVELS:
-        folder = os.path.join(args.out, level)
-        os.makedirs(folder, exist_ok=True)
-        layout = layouts[level]
-        netlist = netlists.get(level, os.path.join(folder, level + ".v"))
-        for corner in args.corners:
-            given = spefs.get("%s:%s" % (level, corner))
-            spef = given or os.path.join(folder, corner + ".spef")
-            chosen[(level, corner)] = (spef, netlist)
-            if given:
-                continue
-            stamp = os.path.join(folder, corner + ".source")
-            source = "%s %s %s rc %s %s\n" % (layout, times[level], rules,
-                                              *CORNERS[corner]["rc"])
-            writes_netlist = level not in netlists and corner == args.corners[0]
-            fresh = (os.path.isfile(spef) and os.path.isfile(stamp) and open(stamp).read() == source
-                     and os.path.getmtime(spef) >= os.path.getmtime(os.path.join(SCRIPTS, "extract_rc.tcl"))
-                     and (not writes_netlist or os.path.isfile(netlist)))
-            if fresh:
-                continue
-            lefs = layout_lefs(level, partition_lef)
-            missing = [path for path in lefs + [layout, rules] if not path or not os.path.isfile(path)]
-            if missing:
-                failures.add("extraction of %s at %s lacks %s" % (level, corner, ", ".join(map(str, missing))))
-                continue
-            environment = dict(os.environ, EXTRACT_LEFS=" ".join(lefs), EXTRACT_DEF=layout,
-                               EXTRACT_RULES=rules, EXTRACT_SCALE="%s %s" % CORNERS[corner]["rc"],
-                               EXTRACT_SPEF=spef, EXTRACT_NETLIST=netlist if writes_netlist else "")
-            jobs.append((level, corner, environment, stamp, source, spef))
-    return chosen, jobs
-
-
-def extract(args, job):
-    level, corner, environment, stamp, source, spef = job
-    log = os.path.join(args.out, level, corner + ".extract.log")
-    command = [args.openroad, "-no_init", "-threads", "1", "-exit", os.path.join(SCRIPTS, "extract_rc.tcl")]
-    status, seconds = run(command, environment, log, args.timeout)
-    text = open(log).read()
-    if status != 0 or EXTRACT_END not in text:
-        return "extraction of %s at %s failed (%s), see %s" % (level, corner, status, log)
-    with open(stamp, "w") as handle:
-        handle.write(source)
-    print("extracted %s at %s in %.0f s: %s" % (level, corner, seconds, spef))
-    return None
+        folder = os.path.abspath(folders.get(level, os.path.join(ROOT, "build/signoff", level)))
+        found = {"folder": folder, "netlist": os.path.join(folder, "layout/final.v"),
+                 "layout": os.path.join(folder, "layout/final.def"),
+                 "spef": {corner: os.path.join(folder, "parasitics/%s.spef" % corner) for corner in args.corners}}
+        for path in [found["netlist"], found["layout"]] + [found["spef"][corner] for corner in args.corners]:
+            if not os.path.isfile(path):
+                failures.add("no file %s: the sign-off output of %s is missing, run its sign-off first" % (path, level))
+        # Sign-off exports the layout that the flow finished, so a flow layout newer than the
+        # export has not been signed off yet.
+        routed = os.path.join(ROOT, "build/flow", level, "results/ihp-sg13g2", level, "base/6_final.def")
+        if (os.path.isfile(routed) and os.path.isfile(found["layout"])
+                and os.path.getmtime(routed) > os.path.getmtime(found["layout"])):
+            failures.add("%s is newer than the sign-off output %s: run the sign-off of %s again"
+                         % (routed, found["layout"], level))
+        inputs[level] = found
+    return inputs
 
 
 # Timing sessions
 
-def session(args, mode, corner, chosen):
+def session(args, mode, corner, inputs):
     out = os.path.join(args.out, "%s_%s" % (mode, corner))
     os.makedirs(out, exist_ok=True)
-    top_spef, top_netlist = chosen[(TOP, corner)]
-    part_spef, part_netlist = chosen[(PARTITION, corner)]
-    spef_pairs = [".", top_spef] + [item for copy in COPIES for item in (copy, part_spef)]
-    environment = dict(os.environ, SIGNOFF_MODE=mode, FLAT_OUT=out, FLAT_TOP=TOP,
+    part_spef = inputs[PARTITION]["spef"][corner]
+    spef_pairs = [".", inputs[TOP]["spef"][corner]] + [item for copy in COPIES for item in (copy, part_spef)]
+    environment = dict(os.environ, SIGNOFF_MODE=mode, SIGNOFF_CORNER=corner, SIGNOFF_ROLE=CORNERS[corner]["role"],
+                       FLAT_OUT=out, FLAT_TOP=TOP,
                        FLAT_LIBERTY=" ".join(liberty_files(corner)),
-                       FLAT_NETLISTS=" ".join([top_netlist, part_netlist]),
+                       FLAT_NETLISTS=" ".join(inputs[level]["netlist"] for level in LEVELS),
                        FLAT_SPEF=" ".join(spef_pairs), FLAT_SDC=args.sdc)
-    for name in ("FLAT_LIBERTY", "FLAT_NETLISTS"):
-        for path in environment[name].split():
-            if not os.path.isfile(path):
-                return "%s %s: no file %s" % (mode, corner, path)
-    for path in spef_pairs[1::2] + [args.sdc]:
+    for path in environment["FLAT_LIBERTY"].split() + [args.sdc]:
         if not os.path.isfile(path):
             return "%s %s: no file %s" % (mode, corner, path)
     log = os.path.join(out, "sta.log")
@@ -309,15 +255,18 @@ def worst_crossing(figures, delay):
     return min(values) if values else None
 
 
-def write_summary(args, layouts, times, chosen, runs, failures):
+def slack_text(value):
+    return "%.3f" % value if value is not None else "-"
+
+
+def write_summary(args, inputs, times, runs, failures):
     lines = ["Flat timing of %s with %s bound to %s" % (TOP, ", ".join(COPIES), PARTITION), ""]
-    lines.append("Inputs")
+    lines.append("Inputs, from each level's sign-off run")
     for level in LEVELS:
-        lines.append("  %s layout %s" % (level, layouts[level]))
+        lines.append("  %s netlist %s" % (level, inputs[level]["netlist"]))
+        lines.append("  %s layout %s" % (level, inputs[level]["layout"]))
         for corner in args.corners:
-            spef, netlist = chosen[(level, corner)]
-            lines.append("  %s %s parasitics %s" % (level, corner, spef))
-        lines.append("  %s netlist %s" % (level, chosen[(level, args.corners[0])][1]))
+            lines.append("  %s %s parasitics %s" % (level, corner, inputs[level]["spef"][corner]))
     lines.append("  constraints %s, SIGNOFF_MODE %s" % (args.sdc, " and ".join(args.modes)))
     lines.append("")
     header = "%-6s %-16s %9s %10s %9s %10s %13s %13s %11s" % (
@@ -333,8 +282,7 @@ def write_summary(args, layouts, times, chosen, runs, failures):
             crossing = [worst_crossing(figures, delay) for delay in ("max", "min")]
             lines.append("%-6s %-16s %9.3f %10.3f %9.3f %10.3f %13s %13s %11d" % (
                 mode, corner, figures["setup_wns"], figures["setup_tns"], figures["hold_wns"], figures["hold_tns"],
-                "%.3f" % crossing[0] if crossing[0] is not None else "-",
-                "%.3f" % crossing[1] if crossing[1] is not None else "-", figures["unannotated"]))
+                slack_text(crossing[0]), slack_text(crossing[1]), figures["unannotated"]))
     lines.append("")
     for mode in args.modes:
         for corner in args.corners:
@@ -358,9 +306,12 @@ def write_summary(args, layouts, times, chosen, runs, failures):
     with open(os.path.join(args.out, "summary.txt"), "w") as handle:
         handle.write(text)
     record = {
-        "layouts": layouts,
+        "signoff": {level: inputs[level]["folder"] for level in LEVELS},
+        "layouts": {level: inputs[level]["layout"] for level in LEVELS},
         "layout_times": times,
-        "inputs": {"%s:%s" % key: {"spef": value[0], "netlist": value[1]} for key, value in chosen.items()},
+        "inputs": {"%s:%s" % (level, corner): {"spef": inputs[level]["spef"][corner],
+                                               "netlist": inputs[level]["netlist"]}
+                   for level in LEVELS for corner in args.corners},
         "sdc": args.sdc,
         "runs": {"%s:%s" % key: value for key, value in runs.items()},
         "failures": list(failures),
@@ -372,14 +323,8 @@ def write_summary(args, layouts, times, chosen, runs, failures):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--layout", action="append", metavar="LEVEL=DEF",
-                        help="a level's routed DEF; default: the newest final DEF of the flow or sign-off")
-    parser.add_argument("--netlist", action="append", metavar="LEVEL=FILE",
-                        help="a level's netlist; default: written from its layout with the parasitics")
-    parser.add_argument("--spef", action="append", metavar="LEVEL:CORNER=FILE",
-                        help="a level's parasitics at one corner; default: extracted from its layout")
-    parser.add_argument("--partition-lef", help="the partition's abstract, for the top's extraction")
-    parser.add_argument("--rules", help="extraction rules; default: the platform's")
+    parser.add_argument("--signoff", action="append", metavar="LEVEL=FOLDER",
+                        help="a level's sign-off output folder; default: build/signoff/LEVEL")
     parser.add_argument("--sdc", default=os.path.join(ROOT, "constraints/ornans_rle.sdc"))
     parser.add_argument("--modes", nargs="+", default=MODES)
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=list(CORNERS))
@@ -387,7 +332,6 @@ def main():
     parser.add_argument("--jobs", type=int, default=4, help="sessions at once, one thread each (at most 4)")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for one session")
     parser.add_argument("--sta", default=os.environ.get("STA", "sta"))
-    parser.add_argument("--openroad", default=os.environ.get("OPENROAD", "openroad"))
     parser.add_argument("--reports-only", action="store_true", help="judge the reports of the last run again")
     args = parser.parse_args()
     args.jobs = max(1, min(args.jobs, 4))
@@ -396,33 +340,21 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     failures = Failures()
 
-    given = pairs(args.layout, "=", "--layout")
-    layouts = {level: given.get(level) or default_layout(level) for level in LEVELS}
+    inputs = signoff_inputs(args, failures)
     # The layouts' times are taken before anything reads them, so that a layout rebuilt during the
     # run shows as newer than the run in the checks that read its reports.
-    times = {level: os.path.getmtime(path) if path and os.path.isfile(path) else None
-             for level, path in layouts.items()}
+    times = {level: os.path.getmtime(inputs[level]["layout"]) if os.path.isfile(inputs[level]["layout"]) else None
+             for level in LEVELS}
     if args.reports_only:
         # The reports belong to the inputs of the run that made them.
-        last = json.load(open(os.path.join(args.out, "summary.json")))
-        layouts, times = last["layouts"], last["layout_times"]
-    for level, layout in layouts.items():
-        if not layout or not os.path.isfile(layout):
-            failures.add("no routed layout of %s (%s)" % (level, layout))
-            layouts[level] = layout or None
-    print("layouts: %s" % ", ".join("%s %s" % item for item in layouts.items()))
+        times = json.load(open(os.path.join(args.out, "summary.json")))["layout_times"]
+    print("sign-off outputs: %s" % ", ".join("%s %s" % (level, inputs[level]["folder"]) for level in LEVELS))
 
-    chosen, jobs = extraction_jobs(args, layouts, times, failures)
     tasks = [(mode, corner) for mode in args.modes for corner in args.corners]
     timed = {task: args.reports_only for task in tasks}
     if not args.reports_only and not failures:
         with ThreadPoolExecutor(args.jobs) as pool:
-            for message in pool.map(lambda job: extract(args, job), jobs):
-                if message:
-                    failures.add(message)
-    if not args.reports_only and not failures:
-        with ThreadPoolExecutor(args.jobs) as pool:
-            for task, message in zip(tasks, pool.map(lambda task: session(args, task[0], task[1], chosen), tasks)):
+            for task, message in zip(tasks, pool.map(lambda task: session(args, task[0], task[1], inputs), tasks)):
                 if message:
                     failures.add(message)
                 timed[task] = message is None
@@ -431,7 +363,7 @@ def main():
         if timed[task]:
             runs[task] = read_run(os.path.join(args.out, "%s_%s" % task), failures)
     judge(runs, failures)
-    write_summary(args, layouts, times, chosen, runs, failures)
+    write_summary(args, inputs, times, runs, failures)
     return 1 if failures else 0
 
 

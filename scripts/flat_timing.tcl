@@ -33,10 +33,12 @@ proc read_parasitics {pairs} {
 read_parasitics $::env(FLAT_SPEF)
 
 # Constraints
-# The layout is final, so the budgets count from the propagated tree.
+# The layout is final, so the budgets count from the propagated tree. The analysis is on-chip
+# variation, with the SDC's early and late derates.
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+set_operating_conditions -analysis_type on_chip_variation
 read_parasitics $::env(FLAT_SPEF)
 
 # Annotation and constraint checks

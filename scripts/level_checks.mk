@@ -18,25 +18,29 @@ cross-level-checks: flat-timing bus-plan level-checks current-density
 
 cross-level-checks-bad: flat-timing-bad bus-plan-bad level-checks-bad current-density-bad
 
-# Flat timing in both modes at both corners, with parasitics extracted from each level's final DEF
+# Flat timing in both modes at both corners, on the netlists and parasitics of each level's last
+# sign-off run (build/signoff/LEVEL). FLAT_SIGNOFF names other output folders of a sign-off run,
+# such as LEVEL=build/signoff_runs/NAME of a run with --only and --out.
+FLAT_SIGNOFF ?=
+flat_inputs = $(addprefix --signoff ,$(FLAT_SIGNOFF))
+
 flat-timing:
-	$(PYTHON) scripts/flat_timing.py --out $(FLAT)
+	$(PYTHON) scripts/flat_timing.py --out $(FLAT) $(flat_inputs)
 
-# Two runs that must fail, each on the parasitics and netlists of the last good run: clk's period
-# cut to 4 ns in a copy of the constraints, and the partition's slow parasitics missing
-flat_reuse = $(foreach level,ornans_rle rle_part,--netlist $(level)=$(FLAT)/$(level)/$(level).v \
-	--spef $(level):slow_1p08V_125C=$(FLAT)/$(level)/slow_1p08V_125C.spef)
-
+# Two runs that must fail: clk's period cut to 4 ns in a copy of the constraints, and the
+# partition's sign-off outputs without their slow parasitics
 flat-timing-bad:
-	@rm -rf $(FLAT)/bad && mkdir -p $(FLAT)/bad
+	@rm -rf $(FLAT)/bad && mkdir -p $(FLAT)/bad/partial/parasitics
 	sed 's/-name clk -period 8.695/-name clk -period 4.0/' constraints/ornans_rle.sdc > $(FLAT)/bad/short_period.sdc
 	! grep -q 'period 8.695 \[get_ports clk\]' $(FLAT)/bad/short_period.sdc
 	! $(PYTHON) scripts/flat_timing.py --out $(FLAT)/bad/short_period --sdc $(FLAT)/bad/short_period.sdc \
-	    --modes func --corners slow_1p08V_125C $(flat_reuse) > $(FLAT)/bad/short_period.txt
+	    --modes func --corners slow_1p08V_125C $(flat_inputs) > $(FLAT)/bad/short_period.txt
 	grep -E '^  func slow_1p08V_125C: setup WNS -' $(FLAT)/bad/short_period.txt
-	! $(PYTHON) scripts/flat_timing.py --out $(FLAT)/bad/no_spef --modes func --corners slow_1p08V_125C \
-	    $(flat_reuse) --spef rle_part:slow_1p08V_125C=$(FLAT)/bad/no_such.spef > $(FLAT)/bad/no_spef.txt
-	grep -E 'no file .*no_such.spef' $(FLAT)/bad/no_spef.txt
+	ln -s $(abspath build/signoff/rle_part/layout) $(FLAT)/bad/partial/layout
+	ln -s $(abspath build/signoff/rle_part/parasitics/fast_1p32V_m40C.spef) $(FLAT)/bad/partial/parasitics/
+	! $(PYTHON) scripts/flat_timing.py --out $(FLAT)/bad/no_spef --signoff rle_part=$(FLAT)/bad/partial \
+	    > $(FLAT)/bad/no_spef.txt
+	grep -E '^FAIL: no file .*bad/partial/parasitics/slow_1p08V_125C.spef' $(FLAT)/bad/no_spef.txt
 	@echo "flat-timing-bad: both runs failed as they must"
 
 # The bus plan from the last flat run and the routed top, written into the documents
