@@ -121,7 +121,7 @@ def session(args, mode, corner, inputs):
     part_spef = inputs[PARTITION]["spef"][corner]
     spef_pairs = [".", inputs[TOP]["spef"][corner]] + [item for copy in COPIES for item in (copy, part_spef)]
     environment = dict(os.environ, SIGNOFF_MODE=mode, SIGNOFF_CORNER=corner, SIGNOFF_ROLE=CORNERS[corner]["role"],
-                       FLAT_OUT=out, FLAT_TOP=TOP,
+                       FLAT_OUT=out, FLAT_TOP=TOP, FLAT_COPIES=" ".join(COPIES),
                        FLAT_LIBERTY=" ".join(liberty_files(corner)),
                        FLAT_NETLISTS=" ".join(inputs[level]["netlist"] for level in LEVELS),
                        FLAT_SPEF=" ".join(spef_pairs), FLAT_SDC=args.sdc)
@@ -206,10 +206,83 @@ def read_crossing(path, failures):
     return found
 
 
+PORT_FIELDS = ["copy", "port", "direction", "check", "startpoint", "endpoint", "clock", "period_ns",
+               "clock_pin_ns", "arrival_ns", "required_ns", "slack_ns", "reason"]
+PORT_GROUPS = [("feed", ("feed_", "cfg_")), ("record return", ("record_", "stop")), ("scan", ("scan_",)),
+               ("reset", ("rst_n",)), ("clock", ("clk",))]
+
+
+def port_group(port):
+    for group, prefixes in PORT_GROUPS:
+        if port.startswith(prefixes):
+            return group
+    return "other"
+
+
+def read_boundaries(path, failures):
+    """Worst setup and hold slack of each boundary of the top: {group: {check: (slack, start, end)}}."""
+    found = {}
+    for line in open(path):
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 5 or fields[1] not in ("max", "min"):
+            failures.add("unparsed line in %s: %s" % (path, line.strip()))
+            continue
+        group, delay, slack, start, end = fields
+        check = "setup" if delay == "max" else "hold"
+        try:
+            found.setdefault(group, {})[check] = (None if slack == "-" else float(slack), start, end)
+        except ValueError:
+            failures.add("unparsed slack in %s: %s" % (path, line.strip()))
+    if not found:
+        failures.add("no boundary in %s" % path)
+    return found
+
+
+def read_ports(path, failures):
+    """The records of every partition port, written as the boundary.json contract beside them."""
+    records = []
+    for line in open(path):
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != len(PORT_FIELDS):
+            failures.add("unparsed line in %s: %s" % (path, line.strip()))
+            continue
+        record = {}
+        for key, value in zip(PORT_FIELDS, fields):
+            if value == "-":
+                value = None
+            elif key.endswith("_ns"):
+                value = round(float(value), 4)
+            record[key] = value
+        record["direction"] = {"input": "in", "output": "out"}.get(record["direction"], record["direction"])
+        if record["slack_ns"] is None:
+            if not record["reason"]:
+                failures.add("%s/%s has no %s path and no reason in %s" % (record["copy"], record["port"],
+                                                                          record["check"], path))
+        else:
+            del record["reason"]
+        records.append(record)
+    ports = {(record["copy"], record["port"]) for record in records}
+    if not records or len(records) != 2 * len(ports):
+        failures.add("%s does not hold one setup and one hold record for each port" % path)
+    with open(os.path.join(os.path.dirname(path), "boundary.json"), "w") as handle:
+        json.dump(records, handle, indent=1)
+    groups = {}
+    for record in records:
+        key = (record["copy"], port_group(record["port"]), record["check"])
+        slack = record["slack_ns"]
+        if slack is not None and (groups.get(key) is None or slack < groups[key][0]):
+            groups[key] = (slack, record["port"])
+        else:
+            groups.setdefault(key, None)
+    return {"ports": len(ports), "paths": sum(1 for record in records if record["slack_ns"] is not None),
+            "groups": {"%s:%s:%s" % key: value for key, value in sorted(groups.items())}}
+
+
 def read_run(out, failures):
     figures = {}
     for name in ("totals.rpt", "unannotated.txt", "annotation.rpt", "setup_ends.rpt", "hold_ends.rpt",
-                 "setup_paths.rpt", "hold_paths.rpt", "crossing.rpt", "slacks.txt", "clock_arrival.txt"):
+                 "setup_paths.rpt", "hold_paths.rpt", "crossing.rpt", "slacks.txt", "clock_arrival.txt",
+                 "boundaries.txt", "boundary_ports.txt"):
         if not os.path.isfile(os.path.join(out, name)):
             failures.add("no report %s in %s" % (name, out))
             return None
@@ -234,6 +307,8 @@ def read_run(out, failures):
     lines = [line for line in open(os.path.join(out, "clock_arrival.txt"))]
     if not lines:
         failures.add("clock_arrival.txt in %s is empty" % out)
+    figures["boundaries"] = read_boundaries(os.path.join(out, "boundaries.txt"), failures)
+    figures["partition_ports"] = read_ports(os.path.join(out, "boundary_ports.txt"), failures)
     return figures
 
 
@@ -257,6 +332,40 @@ def worst_crossing(figures, delay):
 
 def slack_text(value):
     return "%.3f" % value if value is not None else "-"
+
+
+def boundary_tables(args, runs):
+    lines = []
+    for mode in args.modes:
+        present = [corner for corner in args.corners if runs.get((mode, corner)) and "boundaries" in runs[(mode, corner)]]
+        if not present:
+            continue
+        columns = ["%s %s" % (corner.split("_")[0], check) for corner in present for check in ("setup", "hold")]
+        header = "%-24s" % ("Boundaries, " + mode) + "".join("%13s" % column for column in columns)
+        lines += [header, "-" * len(header)]
+        groups = list(runs[(mode, present[0])]["boundaries"])
+        for group in groups:
+            cells = []
+            for corner in present:
+                found = runs[(mode, corner)]["boundaries"].get(group, {})
+                cells += [slack_text(found.get(check, (None,))[0]) for check in ("setup", "hold")]
+            lines.append("%-24s" % group + "".join("%13s" % cell for cell in cells))
+        lines.append("")
+        header = "%-24s" % ("Partition ports, " + mode) + "".join("%13s" % column for column in columns)
+        lines += [header, "-" * len(header)]
+        keys = sorted({key.rsplit(":", 1)[0] for corner in present
+                       for key in runs[(mode, corner)]["partition_ports"]["groups"]})
+        for key in keys:
+            cells = []
+            for corner in present:
+                found = runs[(mode, corner)]["partition_ports"]["groups"]
+                for check in ("setup", "hold"):
+                    value = found.get("%s:%s" % (key, check))
+                    cells.append(slack_text(value[0]) if value else "-")
+            if any(cell != "-" for cell in cells):
+                lines.append("%-24s" % key.replace(":", " ") + "".join("%13s" % cell for cell in cells))
+        lines.append("")
+    return lines
 
 
 def write_summary(args, inputs, times, runs, failures):
@@ -284,6 +393,7 @@ def write_summary(args, inputs, times, runs, failures):
                 mode, corner, figures["setup_wns"], figures["setup_tns"], figures["hold_wns"], figures["hold_tns"],
                 slack_text(crossing[0]), slack_text(crossing[1]), figures["unannotated"]))
     lines.append("")
+    lines += boundary_tables(args, runs)
     for mode in args.modes:
         for corner in args.corners:
             figures = runs.get((mode, corner))
