@@ -229,20 +229,21 @@ the pins is given in the interface document, section Clocks and resets.
 
 Each clock reaches its registers through one tree per level. The partition's tree starts at its
 ``clk`` pin, and its timing views give the latency from that pin to its registers as a minimum and
-a maximum clock tree path at each corner (about 1.6 and 1.7 ns at the slow corner, 0.66 and 0.72 ns
-at the fast one). The tree builder of the top takes each partition's ``clk`` pin as a sink with
-the slow view's maximum alone, and it is content once the top's registers lie within its skew
-allowance of that. It also prices the trunks that run from the north strip over a partition to
-the south strip by placement estimates, while the router takes them on TopMetal1 and makes them
-about 0.25 ns faster at the slow corner. Without a correction, the landing registers, the arbiter
-and the FIFO end up about 0.4 ns ahead of the partitions' registers at the slow corner.
+a maximum clock tree path at each corner (1.6 and 1.7 ns at the slow corner, 0.66 and 0.72 ns at
+the fast one, in the views of run p6). The tree builder of the top takes each partition's ``clk``
+pin as a sink with the slow view's maximum alone, and it is content once the top's registers lie
+within its skew allowance of that. It also prices the trunks that run from the north strip over a
+partition to the south strip by placement estimates, while the router takes them on TopMetal1 and
+makes them about 0.25 ns faster at the slow corner. Without a correction, the landing registers,
+the arbiter and the FIFO end up about 0.4 ns ahead of the partitions' registers at the slow
+corner.
 
 So the top's flow balances the tree once it is built (``flow/scripts/clock_balance.tcl``). It
 routes the design globally on trial and takes, at every corner, the arrival at the partitions'
 registers as the ``clk`` pin's arrival plus the middle of the two clock tree paths, read from the
 partition's views at that run. Each leaf of the top's tree whose flops and macros arrive early
-gets delay cells (``sg13g2_dlygate4sd1_1``, about 0.16 ns at the slow corner and 0.06 ns at the
-fast one) ahead of its driver, as many as leave it nearest to that arrival at its worst corner.
+gets delay cells (``sg13g2_dlygate4sd1_1``, 0.16 ns at the slow corner and 0.06 ns at the fast one
+in run t11) ahead of its driver, as many as leave it nearest to that arrival at its worst corner.
 The partitions' ``clk`` pins keep the arrival the builder gave them. A new partition view changes
 the balance at the top's next run, with no setting to follow it by hand.
 

@@ -22,3 +22,7 @@ t8,ornans_rle,RUNS_PER_BAND 3,final,1.25,0.000,0.058,1,0,,top_channels.rst,scan 
 t9,ornans_rle,RUNS_PER_BAND 3,cts,1.383,0.000,0.082,,,,top_channels.rst,routed partition views
 t9,ornans_rle,RUNS_PER_BAND 3,grt,1.300,0.000,0.101,1,,,top_channels.rst,
 t9,ornans_rle,RUNS_PER_BAND 3,final,1.534,0.000,0.066,1,0,197450,top_signoff.rst,regions dropped from the final database; whole sign-off FAIL (gatesim levels record) then PASS; setup +1.249 hold +0.040
+t10,ornans_rle,RUNS_PER_BAND 3,final,1.664,0.000,0.078,,,,top_clock_balance.rst,tree balanced with 297 delay cells counted by the mean over corners; level check PASS (slow -0.238 ns); sign-off slack setup +1.325 hold +0.057; databases rebuilt as t11
+t11,ornans_rle,RUNS_PER_BAND 3,cts,0.696,0.000,-0.022,,,,top_clock_balance.rst,274 delay cells counted by the worst corner; hold on placement estimates is not judged
+t11,ornans_rle,RUNS_PER_BAND 3,grt,1.054,0.000,0.068,1,,,top_clock_balance.rst,
+t11,ornans_rle,RUNS_PER_BAND 3,final,1.045,0.000,0.096,1,0,204280,top_clock_balance.rst,level check PASS (slow +0.175 ns and spread 0.309 ns); flat setup +0.561 hold +0.072; sign-off slack setup +0.561 hold +0.069
