@@ -24,15 +24,15 @@ more in the slow view's maximum moved the partitions' pins 0.28 ns earlier and t
 about 0.8 ns later, while the same change to the slow view's minimum or to either table of the
 fast view moved nothing. The builder then left the top's flops anywhere within its skew allowance
 of that pin. By its own placement estimate the top's flops arrived at 2.45 ns on average (2.37 to
-2.70 ns), and the partitions' registers at about 2.68 ns (pins at 0.94 to 1.02 ns), so the top was
-about 0.2 ns early before any wire was routed.
+2.70 ns), and the partitions' pins at 0.94 to 1.02 ns, which by the views puts their registers at
+2.6 to 2.75 ns. The top was thus about 0.2 ns early before any wire was routed.
 
 The landing registers, the arbiter, the FIFO's write side and both FIFO macros sit in the south
 strip, at the end of trunks that run from the north strip over a partition. The builder priced
 them by placement estimates (on one trunk, 0.151 ns of wire and a 0.35 ns edge at the slow
 corner), and the router took them on TopMetal1 (the same trunk: 8 ps and a 0.16 ns edge). After
-routing, the south strip was clocked at 2.35 ns and the north strip at 2.60 ns, against 2.76 ns
-for the partitions' registers. The FIFO macros, at 2.33 ns, stayed within their own 500 ps.
+routing, the south strip was clocked at 2.35 ns and the north strip at about 2.6 ns, against
+2.76 ns for the partitions' registers. The FIFO macros, at 2.33 ns, stayed within their own 500 ps.
 Giving the estimator a TopMetal1 resistance or the clock nets a layer changed no arrival, so the
 estimate can't be mended by settings.
 
