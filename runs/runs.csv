@@ -30,3 +30,7 @@ p9,rle_part,RUNS_PER_BAND 3,grt,1.095,0.000,0.100,0,,335874,partition_grid.rst,p
 p9,rle_part,RUNS_PER_BAND 3,final,1.103,0.000,0.075,0,0,335874,partition_grid.rst,pitch trial; not signed off
 p10,rle_part,RUNS_PER_BAND 3,grt,0.846,0.000,0.100,0,,334023,partition_grid.rst,pitch trial: row straps every 68.04 um in a copy of the grid script; first routes overflowed by 700 tracks
 p10,rle_part,RUNS_PER_BAND 3,final,0.951,0.000,0.072,0,0,334023,partition_grid.rst,pitch trial; not signed off
+t10,ornans_rle,RUNS_PER_BAND 3,final,1.664,0.000,0.078,,,,top_clock_balance.rst,tree balanced with 297 delay cells counted by the mean over corners; level check PASS (slow -0.238 ns); sign-off slack setup +1.325 hold +0.057; databases rebuilt as t11
+t11,ornans_rle,RUNS_PER_BAND 3,cts,0.696,0.000,-0.022,,,,top_clock_balance.rst,274 delay cells counted by the worst corner; hold on placement estimates is not judged
+t11,ornans_rle,RUNS_PER_BAND 3,grt,1.054,0.000,0.068,1,,,top_clock_balance.rst,
+t11,ornans_rle,RUNS_PER_BAND 3,final,1.045,0.000,0.096,1,0,204280,top_clock_balance.rst,level check PASS (slow +0.175 ns and spread 0.309 ns); flat setup +0.561 hold +0.072; sign-off slack setup +0.561 hold +0.069
