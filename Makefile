@@ -189,7 +189,7 @@ signoff:
 	$(MAKE) final-ornans_rle
 	status=0; \
 	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || status=1; done; \
-	$(MAKE) own-checks cross-level-checks || status=1; \
+	$(MAKE) -k own-checks cross-level-checks || status=1; \
 	exit $$status
 
 # CI: the partition through global placement, its checks, and the DEF for the early sign-off

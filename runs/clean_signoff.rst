@@ -1,0 +1,54 @@
+Clean sign-off runs
+===================
+
+Each run here is ``make signoff FLOW_THREADS=4 SIGNOFF_ARGS=--record`` in a fresh clone at one
+commit, with ``build/`` a link to an empty folder, so that synthesis, both layouts, the partition's
+views, both sign-off runs and the project's own checks are built from committed files alone.
+Sign-off runs with four cores (``-j 4``), and the flow with four threads.
+
+Run c1
+------
+
+Commit eb1ebe8, wall time 5,578 s (93 minutes) while other layout and check runs shared the
+machine. The layouts equal those of runs p6 and t9 by content, so ``--record`` wrote the same rows
+into ``signoff.csv``.
+
+::
+
+    SIGNOFF PASS rle_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ornans_rle: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Own check
+     - Result
+     - Figures
+   * - count-flops
+     - PASS
+     - 2 flops on each of 144 pass-through bits, stop loop 7 flops
+   * - scan-shift
+     - PASS
+     - 12 partition chains, 55 chains flat at the top
+   * - reset-x
+     - PASS
+     - RTL and routed netlists of both levels, control outputs known in 25 of 25 samples
+   * - flat-timing
+     - PASS
+     - func slow +1.079 / +0.157 ns, func fast +3.203 / +0.008 ns (setup / hold, nominal
+       extraction scaled per corner)
+   * - bus-plan
+     - PASS
+     - 12 buses, as written from the layout at that commit
+   * - level-checks
+     - FAIL
+     - top flops 0.484 ns before the mean of 2.731 ns at the slow corner, limit 0.300 ns (listed
+       in ``signoff/pending``)
+   * - current-density
+     - not run
+     - make stopped at the failing level check
+
+Two faults in the target itself came out of this run. The own checks stopped at the first
+failure, so ``make signoff`` now runs them with ``make -k`` and every one reports. The clock
+arrival miss is fixed in the top's clock tree (record Top clock balance).
