@@ -49,6 +49,6 @@ into ``signoff.csv``.
      - not run
      - make stopped at the failing level check
 
-Two faults in the target itself came out of this run. The own checks stopped at the first
-failure, so ``make signoff`` now runs them with ``make -k`` and every one reports. The clock
+The own checks stopped at the first failure, so ``make signoff`` now runs them with ``make -k``
+and every one reports. The clock
 arrival miss is fixed in the top's clock tree (record Top clock balance).
