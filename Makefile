@@ -29,6 +29,7 @@ PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 PLAN_LEFS = $(PLATFORM_LEF)/sg13g2_stdcell.lef $(foreach m,1P_512x32 2P_512x32 2P_512x16 2P_256x32,$(SRAM_LEF)/RM_IHPSG13_$(m)_c2_bm_bist.lef)
 PARTITION_LEF = $(call results,rle_part)/rle_part.lef
+layout_lefs = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLAN_LEFS) $(if $(filter ornans_rle,$(1)),$(PARTITION_LEF))
 
 # The specification, whose section RTL freeze fixes both outlines
 SPEC = $(ROOT)/doc/spec.rst
@@ -64,8 +65,8 @@ FORCE:
 STAGES = place cts grt route final
 REPORTED = place cts grt final
 
-.PHONY: FORCE flow-exe parasitics-rle_part abstract-rle_part ci-place check-floorplan-bad check-outline-bad signoff \
-	$(foreach l,$(LEVELS),inputs-$(l) floorplan-$(l) check-floorplan-$(l) clean-flow-$(l) flow-$(l) \
+.PHONY: FORCE flow-exe abstract-rle_part ci-place check-floorplan-bad check-outline-bad signoff \
+	$(foreach l,$(LEVELS),inputs-$(l) floorplan-$(l) check-floorplan-$(l) clean-flow-$(l) flow-$(l) parasitics-$(l) \
 		image-$(l) $(foreach s,$(STAGES),$(s)-$(l)) $(foreach s,$(REPORTED),report-$(s)-$(l)))
 
 # The copies follow their sources by content, so that pointing a level at another netlist or SDC
@@ -121,7 +122,7 @@ report-final-$(1): final-$(1)
 
 # Layout picture, drawn by OpenROAD from the final DEF and reduced to a few colours
 image-$(1):
-	IMAGE_LEFS="$(PLATFORM_LEF)/sg13g2_tech.lef $(PLAN_LEFS) $(if $(filter ornans_rle,$(1)),$(PARTITION_LEF))" \
+	IMAGE_LEFS="$(call layout_lefs,$(1))" \
 	IMAGE_DEF=$(call results,$(1))/6_final.def IMAGE_PNG=$(call work,$(1))/$(1).png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init -exit $(ROOT)/flow/scripts/image.tcl > $(call work,$(1))/image.log 2>&1 \
 		|| { tail -5 $(call work,$(1))/image.log; exit 1; }
@@ -136,18 +137,35 @@ clean-flow-$(1):
 endef
 $(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
 
-# Corner parasitics of the routed partition, extracted by OpenRCX as sign-off extracts them: the
+# Corner parasitics of each routed level, extracted by OpenRCX as sign-off extracts them: the
 # kit's rules, the technology LEF's via resistances, and one extraction whose capacitance is scaled
-# for the slow corner's maximum and the fast corner's minimum RC, as in sign-off's corner SPEFs
-PARTITION_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-PARTITION_CORNER_CAPACITANCE = slow_1p08V_125C 1.12 typ_1p20V_25C 1 fast_1p32V_m40C 0.88
+# for the slow corner's maximum and the fast corner's minimum RC, as in sign-off's corner SPEFs.
+# The abstracts and the hand-off's SPEF views are all made from these files.
+RCX_PATTERNS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+CORNER_NAMES = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+capacitance_slow_1p08V_125C = 1.12
+capacitance_typ_1p20V_25C = 1
+capacitance_fast_1p32V_m40C = 0.88
 
-parasitics-rle_part: $(call results,rle_part)/6_final.odb
-	EXTRACT_LEFS="$(PLATFORM_LEF)/sg13g2_tech.lef $(PLAN_LEFS)" EXTRACT_DEF=$(call results,rle_part)/6_final.def \
-	RCX_RULES=$(PARTITION_RCX_RULES) CORNER_CAPACITANCE="$(PARTITION_CORNER_CAPACITANCE)" \
-	SPEF_DIR=$(call results,rle_part) DESIGN_NAME=rle_part \
+corner_spefs = $(foreach corner,$(CORNER_NAMES),$(call results,$(1))/6_final_$(corner).spef)
+
+# The SPEFs are written again when the level's final DEF is newer
+define view_rules
+$(call corner_spefs,$(1)) &: $(call results,$(1))/6_final.def $(ROOT)/flow/scripts/extract_corners.tcl
+	rm -f $(call corner_spefs,$(1))
+	EXTRACT_LEFS="$(call layout_lefs,$(1))" EXTRACT_DEF=$(call results,$(1))/6_final.def \
+	EXTRACT_RULES=$(RCX_PATTERNS) SPEF_STEM=$(call results,$(1))/6_final \
+	CORNER_CAPACITANCE="$(foreach corner,$(CORNER_NAMES),$(corner) $(capacitance_$(corner)))" \
 		$(OPENROAD) -no_splash -no_init -threads $(FLOW_THREADS) -exit $(ROOT)/flow/scripts/extract_corners.tcl \
-		> $(call work,rle_part)/extract_corners.log 2>&1 || { tail -5 $(call work,rle_part)/extract_corners.log; exit 1; }
+		> $(call work,$(1))/extract_corners.log 2>&1 || { tail -5 $(call work,$(1))/extract_corners.log; exit 1; }
+	@for spef in $(call corner_spefs,$(1)); do test -s $$$$spef || { echo "parasitics-$(1): no $$$$spef"; exit 1; }; done
+
+parasitics-$(1): $(call corner_spefs,$(1))
+
+$(call results,$(1))/6_final.def:
+	$(MAKE) final-$(1)
+endef
+$(foreach l,$(LEVELS),$(eval $(call view_rules,$(l))))
 
 # Partition abstract for the top: its LEF and a timing model per corner, each corner in a
 # session of its own with its own parasitics, from the routed partition
@@ -157,11 +175,9 @@ abstract-rle_part: parasitics-rle_part
 			RUN_SCRIPT=$(ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
 
-$(PARTITION_LEF): $(call results,rle_part)/6_final.odb
+# The partition's views are remade when its layout, their script or its constraints change
+$(PARTITION_LEF): $(call corner_spefs,rle_part) $(ROOT)/flow/scripts/abstract.tcl $(call sdc,rle_part)
 	$(MAKE) abstract-rle_part
-
-$(call results,rle_part)/6_final.odb:
-	$(MAKE) final-rle_part
 
 inputs-ornans_rle: $(PARTITION_LEF)
 

@@ -3,38 +3,16 @@
 PYTHON ?= python3
 OPENROAD ?= openroad
 HANDOFF := build/handoff
-HANDOFF_CORNERS = slow typ fast
 
 handoff_results = build/flow/$(1)/results/ihp-sg13g2/$(1)/base
-handoff_lefs = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLAN_LEFS) $(if $(filter ornans_rle,$(1)),$(PARTITION_LEF))
 handoff_log = $(HANDOFF)/logs/$(1)
 
-# Corners: the kit's name, then the RC factors for resistance and capacitance
-# Sign-off extracts once with the kit's nominal rules and takes max and min RC as that
-# extraction with its capacitance scaled by 1.12 and 0.88. The views are made the same way, so
-# that they describe the parasitics that were signed off.
-corner_slow = slow_1p08V_125C 1.0 1.12
-corner_typ = typ_1p20V_25C 1.0 1.0
-corner_fast = fast_1p32V_m40C 1.0 0.88
+.PHONY: handoff abstract-ornans_rle handoff-netlist-rle_part handoff-netlist-ornans_rle check-handoff check-handoff-bad
 
-.PHONY: handoff extract-rle_part extract-ornans_rle abstract-ornans_rle handoff-netlist-rle_part \
-	handoff-netlist-ornans_rle check-handoff check-handoff-bad
-
-# Parasitics of each corner and the routed netlists, from the level's final DEF
-extract-rle_part extract-ornans_rle: extract-%:
-	@mkdir -p $(call handoff_log,$*)
-	for corner in $(HANDOFF_CORNERS); do \
-		case $$corner in slow) set -- $(corner_slow);; typ) set -- $(corner_typ);; fast) set -- $(corner_fast);; esac; \
-		EXTRACT_LEFS="$(call handoff_lefs,$*)" EXTRACT_DEF=$(call handoff_results,$*)/6_final.def \
-		EXTRACT_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules EXTRACT_SCALE="$$2 $$3" \
-		EXTRACT_SPEF=$(call handoff_results,$*)/6_final_$$1.spef \
-			$(OPENROAD) -no_init -threads 1 -exit scripts/extract_rc.tcl > $(call handoff_log,$*)/extract_$$1.log 2>&1 \
-			|| { tail -5 $(call handoff_log,$*)/extract_$$1.log; exit 1; }; \
-	done
-
+# The routed netlists, from the level's final DEF
 handoff-netlist-rle_part handoff-netlist-ornans_rle: handoff-netlist-%:
 	@mkdir -p $(call handoff_log,$*)
-	HANDOFF_LEFS="$(call handoff_lefs,$*)" HANDOFF_DEF=$(call handoff_results,$*)/6_final.def \
+	HANDOFF_LEFS="$(call layout_lefs,$*)" HANDOFF_DEF=$(call handoff_results,$*)/6_final.def \
 	HANDOFF_NETLIST=$(call handoff_results,$*)/6_final_routed.v \
 	HANDOFF_PHYSICAL_NETLIST=$(call handoff_results,$*)/6_final_physical.v \
 		$(OPENROAD) -no_init -threads 1 -exit scripts/handoff_netlist.tcl > $(call handoff_log,$*)/netlist.log 2>&1 \
@@ -46,11 +24,11 @@ handoff-netlist-rle_part handoff-netlist-ornans_rle: handoff-netlist-%:
 # The flow's run target ends with a pipe into tee, which hides a failed session, so the views are
 # removed first and must be there after it.
 top_abstract = $(call handoff_results,ornans_rle)/ornans_rle.lef \
-	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_results,ornans_rle)/ornans_rle_$(firstword $(corner_$(corner))).lib)
+	$(foreach corner,$(CORNER_NAMES),$(call handoff_results,ornans_rle)/ornans_rle_$(corner).lib)
 
-abstract-ornans_rle: extract-ornans_rle
+abstract-ornans_rle: parasitics-ornans_rle
 	rm -f $(top_abstract)
-	for corner in $(HANDOFF_CORNERS); do \
+	for corner in slow typ fast; do \
 		PORT_DRIVERS=0 $(call orfs,ornans_rle) run CORNERS=$$corner \
 			RUN_SCRIPT=$(ROOT)/flow/scripts/abstract_top.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
@@ -66,8 +44,7 @@ handoff:
 	$(PYTHON) scripts/handoff.py signed $(if $(HANDOFF_UNSIGNED),--unsigned)
 	rm -rf $(HANDOFF)/rle_part $(HANDOFF)/ornans_rle $(HANDOFF)/manifest.json $(HANDOFF)/check
 	mkdir -p $(HANDOFF)/logs && touch $(HANDOFF)/logs/started
-	$(MAKE) abstract-rle_part
-	$(MAKE) extract-rle_part handoff-netlist-rle_part
+	$(MAKE) abstract-rle_part handoff-netlist-rle_part
 	$(MAKE) abstract-ornans_rle handoff-netlist-ornans_rle
 	$(PYTHON) scripts/handoff.py sdc --out $(HANDOFF)
 	$(PYTHON) scripts/handoff.py collect --out $(HANDOFF) --since $(HANDOFF)/logs/started \

@@ -36,23 +36,25 @@ CORNERS = {
 
 def views(level):
     """A level's views: name in the hand-off folder, the file it is copied from, what it is, and
-    whether the hand-off's own steps write that file. The GDS is the flow's final one."""
+    how it is known to be fresh: "run" for files that the hand-off's own steps write every time,
+    "layout" for the SPEFs, which make extracts again only when the final DEF is newer, and None
+    for the flow's final GDS."""
     results = flow_results(level)
     found = [
-        ("%s.gds" % level, os.path.join(results, "6_final.gds"), "GDS", False),
-        ("%s.lef" % level, os.path.join(results, level + ".lef"), "LEF", True),
-        ("%s.v" % level, os.path.join(results, "6_final_routed.v"), "netlist without physical cells", True),
+        ("%s.gds" % level, os.path.join(results, "6_final.gds"), "GDS", None),
+        ("%s.lef" % level, os.path.join(results, level + ".lef"), "LEF", "run"),
+        ("%s.v" % level, os.path.join(results, "6_final_routed.v"), "netlist without physical cells", "run"),
         ("%s_physical.v" % level, os.path.join(results, "6_final_physical.v"),
-         "netlist with physical cells and supply pins", True),
+         "netlist with physical cells and supply pins", "run"),
     ]
     for corner in CORNERS:
         found.append(("%s_%s.lib" % (level, corner), os.path.join(results, "%s_%s.lib" % (level, corner)),
-                      "Liberty, %s" % corner, True))
+                      "Liberty, %s" % corner, "run"))
     for corner, names in CORNERS.items():
         found.append(("%s_%s_rc.spef" % (level, names["rc"]), os.path.join(results, "6_final_%s.spef" % corner),
-                      "SPEF, %s RC" % names["rc"], True))
+                      "SPEF, %s RC" % names["rc"], "layout"))
     for mode in MODES:
-        found.append(("%s_%s.sdc" % (level, mode), None, "SDC, mode %s" % mode, True))
+        found.append(("%s_%s.sdc" % (level, mode), None, "SDC, mode %s" % mode, "run"))
     return found
 
 
@@ -218,15 +220,21 @@ def command_collect(args):
         }
         out = os.path.join(args.out, level)
         os.makedirs(out, exist_ok=True)
-        for name, source, what, made in views(level):
+        layout = os.path.join(flow_results(level), "6_final.def")
+        for name, source, what, fresh in views(level):
             target = os.path.join(out, name)
             if source is not None:
                 if not os.path.isfile(source):
                     failures.append("%s: no %s (%s)" % (level, what, os.path.relpath(source, ROOT)))
                     continue
-                if made and since is not None and os.path.getmtime(source) < since:
+                if fresh == "run" and since is not None and os.path.getmtime(source) < since:
                     failures.append("%s: %s (%s) was not written by this run"
                                     % (level, what, os.path.relpath(source, ROOT)))
+                    continue
+                if fresh == "layout" and (not os.path.isfile(layout)
+                                          or os.path.getmtime(source) < os.path.getmtime(layout)):
+                    failures.append("%s: %s (%s) is older than the layout %s"
+                                    % (level, what, os.path.relpath(source, ROOT), os.path.relpath(layout, ROOT)))
                     continue
                 shutil.copyfile(source, target)
                 source = os.path.relpath(source, ROOT)

@@ -14,7 +14,7 @@ set corner [lindex $::env(CORNERS) 0]
 set corner_name [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 
 # The corner's own parasitics (make parasitics-rle_part)
-read_spef $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner_name.spef
+read_spef $::env(RESULTS_DIR)/6_final_$corner_name.spef
 
 # The model holds the tree's own latency, not the source's
 set_clock_latency -source 0 [all_clocks]
