@@ -65,8 +65,9 @@ FORCE:
 STAGES = place cts grt route final
 REPORTED = place cts grt final
 
-.PHONY: FORCE flow-exe abstract-rle_part ci-place check-floorplan-bad check-outline-bad signoff \
-	$(foreach l,$(LEVELS),inputs-$(l) floorplan-$(l) check-floorplan-$(l) clean-flow-$(l) flow-$(l) parasitics-$(l) \
+.PHONY: FORCE flow-exe ci-place check-floorplan-bad check-outline-bad signoff \
+	$(foreach l,$(LEVELS),inputs-$(l) floorplan-$(l) check-floorplan-$(l) clean-flow-$(l) flow-$(l) \
+		parasitics-$(l) abstract-$(l) \
 		image-$(l) $(foreach s,$(STAGES),$(s)-$(l)) $(foreach s,$(REPORTED),report-$(s)-$(l)))
 
 # The copies follow their sources by content, so that pointing a level at another netlist or SDC
@@ -148,8 +149,18 @@ capacitance_typ_1p20V_25C = 1
 capacitance_fast_1p32V_m40C = 0.88
 
 corner_spefs = $(foreach corner,$(CORNER_NAMES),$(call results,$(1))/6_final_$(corner).spef)
+abstract_views = $(call results,$(1))/$(1).lef $(foreach corner,$(CORNER_NAMES),$(call results,$(1))/$(1)_$(corner).lib)
 
-# The SPEFs are written again when the level's final DEF is newer
+# The top runs the signals between its strips vertically on TopMetal1 over the partitions, since
+# the channels can't hold them. The partition's only TopMetal1 shapes are its supply straps, which
+# stay in its LEF as pin shapes, so its LEF leaves TopMetal1 unobstructed.
+ABSTRACT_OPEN_LAYERS_rle_part = TopMetal1
+
+# Parasitics and abstract of each level. The SPEFs are extracted again when the final DEF is
+# newer. The abstract is a LEF and a timing model per corner, each corner in a session of its own
+# with its own parasitics, and the top's sessions read the partition's model of the same corner.
+# The flow's run target ends with a pipe into tee, which hides a failed session, so old files are
+# removed first and must be there after it.
 define view_rules
 $(call corner_spefs,$(1)) &: $(call results,$(1))/6_final.def $(ROOT)/flow/scripts/extract_corners.tcl
 	rm -f $(call corner_spefs,$(1))
@@ -162,22 +173,24 @@ $(call corner_spefs,$(1)) &: $(call results,$(1))/6_final.def $(ROOT)/flow/scrip
 
 parasitics-$(1): $(call corner_spefs,$(1))
 
+abstract-$(1): parasitics-$(1)
+	rm -f $(call abstract_views,$(1))
+	for corner in slow typ fast; do \
+		PORT_DRIVERS=0 ABSTRACT_OPEN_LAYERS="$(ABSTRACT_OPEN_LAYERS_$(1))" $(call orfs,$(1)) run CORNERS=$$$$corner \
+			RUN_SCRIPT=$(ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner || exit 1; \
+	done
+	@for view in $(call abstract_views,$(1)); do test -s $$$$view || { echo "abstract-$(1): no $$$$view"; exit 1; }; done
+
 $(call results,$(1))/6_final.def:
 	$(MAKE) final-$(1)
 endef
 $(foreach l,$(LEVELS),$(eval $(call view_rules,$(l))))
 
-# Partition abstract for the top: its LEF and a timing model per corner, each corner in a
-# session of its own with its own parasitics, from the routed partition
-abstract-rle_part: parasitics-rle_part
-	for corner in slow typ fast; do \
-		PORT_DRIVERS=0 $(call orfs,rle_part) run CORNERS=$$corner \
-			RUN_SCRIPT=$(ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
-	done
-
 # The partition's views are remade when its layout, their script or its constraints change
 $(PARTITION_LEF): $(call corner_spefs,rle_part) $(ROOT)/flow/scripts/abstract.tcl $(call sdc,rle_part)
 	$(MAKE) abstract-rle_part
+
+abstract-ornans_rle: $(PARTITION_LEF)
 
 inputs-ornans_rle: $(PARTITION_LEF)
 

@@ -7,7 +7,7 @@ HANDOFF := build/handoff
 handoff_results = build/flow/$(1)/results/ihp-sg13g2/$(1)/base
 handoff_log = $(HANDOFF)/logs/$(1)
 
-.PHONY: handoff abstract-ornans_rle handoff-netlist-rle_part handoff-netlist-ornans_rle check-handoff check-handoff-bad
+.PHONY: handoff handoff-netlist-rle_part handoff-netlist-ornans_rle check-handoff check-handoff-bad
 
 # The routed netlists, from the level's final DEF
 handoff-netlist-rle_part handoff-netlist-ornans_rle: handoff-netlist-%:
@@ -17,22 +17,6 @@ handoff-netlist-rle_part handoff-netlist-ornans_rle: handoff-netlist-%:
 	HANDOFF_PHYSICAL_NETLIST=$(call handoff_results,$*)/6_final_physical.v \
 		$(OPENROAD) -no_init -threads 1 -exit scripts/handoff_netlist.tcl > $(call handoff_log,$*)/netlist.log 2>&1 \
 		|| { tail -5 $(call handoff_log,$*)/netlist.log; exit 1; }
-
-# Top abstract: its LEF and a timing model per corner, each corner in a session of its own,
-# from the routed top, its parasitics at that corner and the partition's views.
-#
-# The flow's run target ends with a pipe into tee, which hides a failed session, so the views are
-# removed first and must be there after it.
-top_abstract = $(call handoff_results,ornans_rle)/ornans_rle.lef \
-	$(foreach corner,$(CORNER_NAMES),$(call handoff_results,ornans_rle)/ornans_rle_$(corner).lib)
-
-abstract-ornans_rle: parasitics-ornans_rle
-	rm -f $(top_abstract)
-	for corner in slow typ fast; do \
-		PORT_DRIVERS=0 $(call orfs,ornans_rle) run CORNERS=$$corner \
-			RUN_SCRIPT=$(ROOT)/flow/scripts/abstract_top.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
-	done
-	@for view in $(top_abstract); do test -s $$view || { echo "abstract-ornans_rle: no $$view"; exit 1; }; done
 
 # Every view from the signed-off layouts, in one folder per level with a manifest. It fails when
 # a level's sign-off report is not PASS or an input that sign-off read has changed since, before
