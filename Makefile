@@ -212,14 +212,18 @@ SIGNOFF ?= signoff
 # Extra options of each level's sign-off run, such as --record or --release
 SIGNOFF_ARGS ?=
 
+# Make runs a line that names $(MAKE) even under -n, so the sign-off runs have a line of their own,
+# which make -n signoff only prints. A failed step is noted in a file until the end.
+SIGNOFF_FAILED = build/signoff.failed
+
 signoff:
 	$(MAKE) final-rle_part
 	$(MAKE) abstract-rle_part
 	$(MAKE) final-ornans_rle
-	status=0; \
-	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || status=1; done; \
-	$(MAKE) own-checks cross-level-checks || status=1; \
-	exit $$status
+	@mkdir -p build && rm -f $(SIGNOFF_FAILED)
+	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED); done
+	$(MAKE) own-checks cross-level-checks || touch $(SIGNOFF_FAILED)
+	@test ! -e $(SIGNOFF_FAILED) || { echo "signoff: a sign-off run or a check of our own failed"; exit 1; }
 
 # CI: the partition through global placement, its checks, and the DEF for the early sign-off
 CI_DEF = $(call work,rle_part)/rle_part.global_place.def
