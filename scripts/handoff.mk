@@ -21,8 +21,10 @@ handoff-netlist-rle_part handoff-netlist-ornans_rle: handoff-netlist-%:
 # Every view from the signed-off layouts, in one folder per level with a manifest. It fails when
 # a level's sign-off report is not PASS or an input that sign-off read has changed since, before
 # the views are written and again once they are. HANDOFF_UNSIGNED=1 goes on, and the manifest
-# then records what changed.
+# then records what changed. Each level's layout run is the last final run of runs/runs.csv,
+# unless HANDOFF_RUNS names it, such as HANDOFF_RUNS="rle_part=p8".
 HANDOFF_UNSIGNED ?=
+HANDOFF_RUNS ?=
 
 handoff:
 	$(PYTHON) scripts/handoff.py signed $(if $(HANDOFF_UNSIGNED),--unsigned)
@@ -32,7 +34,7 @@ handoff:
 	$(MAKE) abstract-ornans_rle handoff-netlist-ornans_rle
 	$(PYTHON) scripts/handoff.py sdc --out $(HANDOFF)
 	$(PYTHON) scripts/handoff.py collect --out $(HANDOFF) --since $(HANDOFF)/logs/started \
-	    $(if $(HANDOFF_UNSIGNED),--unsigned)
+	    $(if $(HANDOFF_UNSIGNED),--unsigned) $(addprefix --run ,$(HANDOFF_RUNS))
 
 # The views read back: files against the manifest, the merged GDS, links, annotation, and each
 # Liberty model against its level's netlist and parasitics within HANDOFF_TOLERANCE (ns)
