@@ -235,8 +235,7 @@ stands for either level.
      - ``LEVEL_slow_1p08V_125C.lib``, ``LEVEL_typ_1p20V_25C.lib``, ``LEVEL_fast_1p32V_m40C.lib``
      - A timing model of one corner, written in a session with only that corner loaded, from that
        corner's parasitics and from constraints without driving cells. The arcs hold the clock
-       tree's latency and no derate, so the user applies its own OCV. The partition's models do
-       not meet this yet (section Checking the views).
+       tree's latency and no derate, so the user applies its own OCV.
    * - netlist
      - ``LEVEL.v``, ``LEVEL_physical.v``
      - The routed netlist, written from the final DEF. ``LEVEL.v`` leaves out the cells without
@@ -260,12 +259,14 @@ stands for either level.
 
 Sign-off extracts each level once, with the kit's nominal rule set for OpenRCX
 (``IHP_rcx_patterns.rules``). It takes max RC as that extraction with its capacitance times 1.12
-and min RC with its capacitance times 0.88, and leaves the resistance as extracted. The SPEF
-views are made the same way from the final DEF, and each Liberty model is written from the SPEF
-of its corner. For runs p6 and t9 the nominal SPEF equals sign-off's apart from its date, and the
-total capacitance at max and min RC equals sign-off's (132.27 and 103.93 pF in the partition,
-394.51 and 309.97 pF in the top). Flat timing scales its own extraction differently (resistance
-times 1.19 and capacitance times 1.09 at max RC), so its parasitics are not those of the views.
+and min RC with its capacitance times 0.88, and leaves the resistance as extracted. ``make
+parasitics-LEVEL`` does the same from the level's final DEF and writes ``6_final_CORNER.spef``
+beside it. These files are the SPEF views, and each Liberty model of either level is written from
+the one of its corner. For runs p8 and t9 (``make handoff`` at commit 19d5de0) every one of them
+equals sign-off's apart from its date line. Their total capacitance at max, nominal and min RC is 133.32, 119.04 and 104.75 pF in the
+partition and 394.51, 352.24 and 309.97 pF in the top. Flat timing (``make flat-timing``) scales
+its own extraction differently, by 1.19 in resistance and 1.09 in capacitance at max RC and by
+0.81 and 0.91 at min RC, so its parasitics are not those of the views.
 
 Rebuilding
 ~~~~~~~~~~
@@ -274,7 +275,9 @@ Rebuilding
 verdict is not PASS or when a file that sign-off read has changed since, and judges this again
 once the views are written, because it writes the partition's models again and the top's
 sign-off read them. With ``HANDOFF_UNSIGNED=1`` it goes on, and the manifest lists the changed
-files. It runs these steps, about two minutes in all, each of which can also be run alone:
+files. The manifest names each level's layout run after the last final run in the table of runs,
+or after ``HANDOFF_RUNS`` (for example ``HANDOFF_RUNS="rle_part=p8 ornans_rle=t9"``). It runs
+these steps, about a minute in all, each of which can also be run alone:
 
 .. list-table::
    :header-rows: 1
@@ -282,21 +285,24 @@ files. It runs these steps, about two minutes in all, each of which can also be 
 
    * - Step
      - Writes
+   * - ``make parasitics-LEVEL``
+     - the level's SPEF at the three RC corners, again only when its final DEF is newer
    * - ``make abstract-rle_part``
-     - the partition's LEF and Liberty
-   * - ``make extract-LEVEL``
-     - the level's SPEF at the three RC corners
+     - the partition's LEF and Liberty, after its parasitics
    * - ``make handoff-netlist-LEVEL``
      - the level's two netlists
    * - ``make abstract-ornans_rle``
-     - the top's LEF and Liberty, each corner with the partition's model of that corner
+     - the top's LEF and Liberty, after its parasitics, each corner with the partition's model of
+       that corner
    * - ``scripts/handoff.py sdc`` and ``collect``
      - the SDC files, the copies in ``build/handoff/`` and the manifest
 
-The top's model is built on the partition's, so both are written again whenever the partition
-changes. The timer leaves path exceptions that use ``-through`` or ``-to`` out of a model. In the
-top's model this concerns only ``scan_en`` and ``test_mode``, which are timed against both
-clocks.
+Both abstracts are written by ``flow/scripts/abstract.tcl``, one session a corner. The script
+removes the constraints' derates before it writes the model, because the timer keeps them in a
+model's setup and hold arcs but leaves them out of its clock-to-output arcs. The top's model is
+built on the partition's, so both are written again whenever the partition changes. The timer
+leaves path exceptions that use ``-through`` or ``-to`` out of a model. In the top's model this
+concerns only ``scan_en`` and ``test_mode``, which are timed against both clocks.
 
 Checking the views
 ~~~~~~~~~~~~~~~~~~
@@ -326,10 +332,10 @@ parasitics as the netlist agreed within 6 ps, the error of interpolating its tab
 ``exp_out[5]`` scaled by 1.2 in the slow model, the net of ``exp_out[5]`` taken out of the max
 RC SPEF and the min RC SPEF deleted, and passes only when the check reports each of the three.
 
-The last run of both targets is recorded in the run record Hand-off views check. The top's
-views pass. The partition's model fails, since ``make abstract-rle_part`` still writes every
-corner from the flow's own nominal extraction and leaves the constraints' 5% derate in the setup
-and hold arcs.
+The last run of both targets, at commit 19d5de0 on the partition of run p8 and the top of run t9,
+is recorded in the run record Hand-off views check. Every view of both levels passed. The top was
+not laid out again for that run, so its models come from the layout of run t9, which was built
+and signed off on the partition's earlier models.
 
 .. list-table::
    :header-rows: 1
@@ -348,10 +354,10 @@ and hold arcs.
      - ±2 ps
      - ±1 ps
    * - partition, clock-to-output
-     - -154 ps
-     - -36 ps
-     - +19 ps
+     - -2 ps
+     - -2 ps
+     - ±1 ps
    * - partition, setup and hold
-     - +175 ps
-     - +96 ps
-     - +58 ps
+     - under 1 ps
+     - under 1 ps
+     - under 1 ps
