@@ -390,26 +390,30 @@ def top_plan(outline, cells, scan, sizes, instances, part_width, part_height, pa
                          REGION_DENSITY)
         placed_regions.append((name, box, specs))
 
-    # The read side on rec_clk, with the write pointer's synchronizer, west of the west FIFO macro
-    # and level with it. Unheld, the placer drew it up the channel between the middle partitions,
-    # whose vertical tracks then overflowed.
+    # The read side on rec_clk, with the write pointer's synchronizer, west of the west FIFO macro,
+    # from the macro's foot up to the rows of the read registers at the macros' pin edge. Unheld,
+    # the placer drew it up the channel between the middle partitions, whose vertical tracks then
+    # overflowed. Level with the macro alone, it drew the read data down over the macro on
+    # TopMetal1, the only vertical layer there.
     read_specs = [("u_record_fifo.u_read",), ("u_record_fifo.u_sync_write_gray",)]
-    read_rows = (snap(core[1] + TOP_HALO_Y, ROW_HEIGHT), snap(core[1] + fifo_height, ROW_HEIGHT))
+    read_rows = (snap(core[1] + TOP_HALO_Y, ROW_HEIGHT), arbiter[0])
     box = region_box(instances, sizes, read_specs, 0.0, read_rows[0], read_rows[1], REGION_DENSITY)
     east = snap(fifo_west - TOP_HALO_X, SITE_WIDTH)
-    placed_regions.append(("fifo_read", (round(east - (box[2] - box[0]), 4), box[1], east, box[3]), read_specs))
+    read_west = round(east - (box[2] - box[0]), 4)
+    placed_regions.append(("fifo_read", (read_west, box[1], east, box[3]), read_specs))
 
     # Pins: fail stream, clock, reset and test mode at the north centre, the pass-through bus on
-    # the north strip's height, link, record clock and reset between the FIFO macros, each
-    # partition's scan ports under its own scan pins, the top's chains and scan enable east of
-    # the FIFO
+    # the north strip's height, the link under the read side and east of partition 0's scan pins,
+    # record clock and reset between the FIFO macros, each partition's scan ports under its own
+    # scan pins, the top's chains and scan enable east of the FIFO
     span = core_width / 8
     pins = [
         ("north", "Metal4", centre - span, centre + span, "clk rst_n test_mode fail_valid fail_tag fail_data"),
         ("west", "Metal3", north[0], north[1], "exp_in"),
         ("east", "Metal3", north[0], north[1], "exp_out"),
-        ("south", "Metal4", fifo_west + fifo_width + TOP_HALO_X, fifo_east - TOP_HALO_X,
-         "rec_clk rec_rst_n link_valid link_ready link_data"),
+        ("south", "Metal4", max(read_west, part_x[0] + part_pins["scan_end_um"] + TOP_HALO_X), east,
+         "link_valid link_ready link_data"),
+        ("south", "Metal4", fifo_west + fifo_width + TOP_HALO_X, fifo_east - TOP_HALO_X, "rec_clk rec_rst_n"),
     ]
     for index in range(4):
         low = PARTITION_CHAINS * index
