@@ -43,15 +43,27 @@ export SCAN_CHAINS = clk 48-52 rec_clk 53-54
 # The tree starts at clk and rec_clk. Clusters stay within the kit's fanout limit of 8, and
 # CTS_TOOL_ARGS bounds the skew. The builder sees only the slow view's latency of each partition,
 # so after the tree the top's leaves get delay cells until they meet the partitions' registers at
-# every corner, and the timing repair follows.
+# every corner, once a tree buffer with a slower edge than CLOCK_DRIVER_EDGE has been made larger.
+# The buses then get their repeaters, and the timing repair follows.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 160
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_balance.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
 export CLOCK_BALANCE_CELL = sg13g2_dlygate4sd1_1
+export CLOCK_DRIVER_EDGE = 0.3
 export HOLD_SLACK_MARGIN = 0.1
+
+# Bus repeaters
+# Every data net is held to a 0.7 ns edge (8% of the period) and 900 um of wire between
+# repeaters, a tenth inside the bus plan's spacing to leave room for the router's detours. Nets
+# ahead of the RESET_PINS keep their buffers. The timing repair may not take repeaters out
+# again, or it trades them for one large driver.
+export MAX_TRANSITION = 0.7
+export MAX_WIRE_LENGTH = 900
+export SKIP_BUFFER_REMOVAL = 1
+export RESET_PINS = RESET_B SET_B rst_n
 
 # Global route
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
@@ -60,6 +72,9 @@ export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 # ingress on its horizontal ones, so the top keeps less in reserve than the partition.
 export ROUTING_RESERVE = Metal2 0.05 Metal3 0.1 Metal4 0.05 Metal5 0.1 TopMetal1 0.15
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/partition_antennas.tcl
+# No signal crosses the FIFO macros on TopMetal1 (set up behind the clock tree, before the
+# trial route of the clock balance)
+export KEEPOUT_MACROS = $(SRAM_MACROS)
 
 # Fill
 # Decap cells break the kit's rule M1.b, so the rows are filled with plain fill cells only.

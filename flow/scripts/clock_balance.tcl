@@ -261,6 +261,66 @@ set_propagated_clock [all_clocks]
 global_route -allow_congestion
 estimate_parasitics -global_routing
 
+# Clock drivers sized for their wires
+# The balance goes by trial routes, and a weak driver on a long clock wire is the delay that moves
+# most from there to the extraction. The builder can leave one (an sg13g2_buf_1 with a 0.6 ns
+# edge on a trunk to the ingress in run t12, which came out 0.5 ns late), so every buffer or
+# inverter of a tree with a slower edge than CLOCK_DRIVER_EDGE gets the next size of its kind,
+# until none has.
+proc clock_balance::larger { master } {
+  if { ![regexp {^(.*_)(\d+)$} $master -> family size] } {
+    return ""
+  }
+  set best ""
+  set best_size 0
+  foreach cell [get_lib_cells -quiet ${family}*] {
+    if { [regexp "^${family}(\\d+)\$" [get_name $cell] -> other] && $other > $size
+         && ($best eq "" || $other < $best_size) } {
+      set best [get_name $cell]
+      set best_size $other
+    }
+  }
+  return $best
+}
+
+set resized 0
+global_route -start_incremental
+for { set round 0 } { $round < 4 } { incr round } {
+  set weak {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || [[$driver getInst] isDoNotTouch] || [[[$driver getInst] getMaster] isBlock] } {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set cell [lindex [get_lib_cells -quiet $master] 0]
+    set bigger [clock_balance::larger $master]
+    if { $cell eq "" || $bigger eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter]) } {
+      continue
+    }
+    set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    if { [get_property $pin slew_max_rise] > $::env(CLOCK_DRIVER_EDGE) } {
+      lappend weak [list [$inst getName] $bigger]
+    }
+  }
+  if { ![llength $weak] } {
+    break
+  }
+  foreach entry $weak {
+    replace_cell {*}$entry
+    incr resized
+  }
+  estimate_parasitics -global_routing
+}
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+puts "clock_balance: $resized clock drivers made larger for an edge of $::env(CLOCK_DRIVER_EDGE) ns"
+
 # Balance each clock that reaches a partition
 # A first cell ahead of the earliest leaf shows how far one cell moves a leaf's pins at every
 # corner. Each leaf then gets the number of cells that leaves it nearest to the target at its
@@ -329,5 +389,3 @@ if { [llength $clock_balance::inserted] } {
   set_dont_touch [get_cells $clock_balance::inserted]
 }
 puts "clock_balance: [llength $clock_balance::inserted] delay cells inserted"
-
-source [file join [file dirname [info script]] cts_repair.tcl]
