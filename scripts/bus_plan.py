@@ -458,6 +458,16 @@ class Tracer:
             repeaters.append(number)
             net = instance.pins[instance.cell.inputs()[0]]
 
+    def root(self, net):
+        """The net driven by the top's own register or gate behind a net's repeaters, or the net itself
+        where a port or a partition drives it. A data bus is followed forward from there, so that a
+        register's loads belong to its bus whether or not a repeater stands between them and the
+        anchor."""
+        driver, root, _, _ = self.source(net)
+        if driver and driver[0] == "cell" and "/" not in self.instances[driver[1]].name:
+            return root
+        return net
+
     def constant(self, net):
         driver = self.source(net)[0]
         return bool(driver) and driver[0] == "cell" and self.instances[driver[1]].cell.kind == "tie"
@@ -604,7 +614,7 @@ class Tracer:
                 if mode != "controls":
                     self.backward(net, trace)
                 if kind != "input":
-                    self.forward(net, trace, mode)
+                    self.forward(self.root(net) if mode == "data" else net, trace, mode)
             if kind == "input":
                 for instance in self.instances:
                     if instance.cell.kind != "flop" or not re.match(pattern, instance.name):
