@@ -308,8 +308,12 @@ three quarters of the die's width. The landing registers sit just south of each 
 record pins. The two FIFO macros stand at the south strip's centre in MX, about 90 um apart, with
 their pins facing north towards the arbiter, the FIFO's write side and the read pointer's
 synchronizer, which sit above them. The read side and the write pointer's synchronizer sit west
-of the west macro, level with it, and the record side's reset synchronizers between the macros.
-The link pins leave between the macros.
+of the west macro, from the macro's foot up to the rows of the read registers at its pin edge,
+and the link pins leave under them. The record side's reset synchronizers sit between the macros,
+where ``rec_clk`` and ``rec_rst_n`` enter. Nothing of the top lies south of the FIFO macros, so
+no signal needs to cross them north to south, and TopMetal1, the only layer that runs that way
+over a macro, is closed to signals there. Each port's buffer stands at its pin, because the top's
+pins carry no diffusion and a long wire from an input pin to its buffer breaks the antenna rule.
 
 .. list-table::
    :header-rows: 1
@@ -325,10 +329,10 @@ The link pins leave between the macros.
    * - east
      - ``exp_out``, level with the north strip
    * - south
-     - ``link_valid``, ``link_data``, ``link_ready``, ``rec_clk`` and ``rec_rst_n`` between the
-       FIFO macros, ``scan_in[12k+11:12k]`` and ``scan_out[12k+11:12k]`` under partition k's
-       scan pins, ``scan_en``, ``scan_in[54:48]`` and ``scan_out[54:48]`` east of the east FIFO
-       macro
+     - ``link_valid``, ``link_data`` and ``link_ready`` under the read side, west of the west FIFO
+       macro, ``rec_clk`` and ``rec_rst_n`` between the FIFO macros, ``scan_in[12k+11:12k]`` and
+       ``scan_out[12k+11:12k]`` under partition k's scan pins, ``scan_en``, ``scan_in[54:48]`` and
+       ``scan_out[54:48]`` east of the east FIFO macro
 
 Partitions route on Metal1 to Metal5 and have their grid on Metal5 and TopMetal1. The top adds
 TopMetal1 for signals and uses TopMetal2 for power only. The partition's abstract leaves
@@ -567,8 +571,12 @@ not counted as routing on that layer, and the check lists the bridges apart.
 On Metal3 to Metal5 the flat run's slow extraction gives about 0.22 fF and 1.1 ohm per um. A
 buffer of drive 2 turns 0.22 pF into a 0.69 ns edge at the slow corner, 8% of the 8.695 ns
 period, and the wire adds about 0.12 ns. A bus within a strip therefore gets a repeater at least
-every 1,000 um. For the pass-through bus this is one repeater in the middle of the 2,000 um
-between its stations, so its repeaters are spread evenly. The channels have no rows, so a bus
+every 1,000 um. The top's layout flow repeats every data net once the clock tree is built, ahead
+of the timing repair, at 900 um of wire at most and to a 0.7 ns edge, a tenth inside these
+figures to leave room for what placement and routing add, and the repair may not take those
+repeaters out again. The pass-through's repeaters are then spread evenly between its stations. In
+run t12 most of its bits have a buffer beside station A and three repeaters on the 2,000 um to
+station B, between 350 and 720 um apart. The channels have no rows, so a bus
 that goes from one strip to the other can only be repeated within the strips, and crosses the
 partitions' height of 1,406 um in one span. Such a bus may run 2,000 um, about the die's height,
 between repeaters, and a driver of drive 4 keeps the 0.44 pF of that span to the same 0.7 ns
@@ -820,7 +828,7 @@ outline of ``u_partk``.
      - ``arbiter``
    * - grants and stop
      - ``u_record_arbiter.*_history_q``
-     - 4
+     - 8
      - ``arbiter``
    * - grants and stop
      - ``u_record_fifo.u_write.stop_q``
