@@ -44,38 +44,64 @@ if {![info exists ::env(PORT_DRIVERS)] || $::env(PORT_DRIVERS)} {
 set_load 0.020 [all_outputs]
 
 # Port budgets
-# Both sides of every port are registered. In functional mode the outside
-# starts with 60% of the period (5.217 ns), to be tightened from flat timing.
-# Shift mode gives it a quarter of 40 ns.
+# Each interface has its own share of the period outside the partition, in
+# percent, and a min delay that lets the top's data change a little before the
+# partition's mean clock arrival. The specification's port budget table gives
+# both and how they were found.
 if {$mode eq "shift"} {
-    set outside 10.0
+    set period 40.0
+    set north_pct 25
+    set reset_pct 25
+    set records_pct 25
+    set grants_pct 25
+    # The top's own scan ports take a quarter of the period already.
+    set scan_in_pct 40
+    set scan_out_pct 40
 } else {
-    set outside 5.217
+    set period 8.695
+    set north_pct 75
+    set reset_pct 60
+    set records_pct 70
+    set grants_pct 75
+    set scan_in_pct 70
+    set scan_out_pct 70
 }
+set north_min 0.0
+set reset_min 0.0
+set records_min 0.0
+set grants_min 0.0
+set scan_in_min -0.05
+set scan_out_min 0.0
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 
-# North edge: reset and feed
+# North edge: feed and configuration
+set north_in [get_ports {feed_* cfg_*}]
+set_input_delay {*}$clk_outside -max [expr {$north_pct * $period / 100}] $north_in
+set_input_delay {*}$clk_outside -min $north_min $north_in
+
+# North edge: reset
 # rst_n comes from the top's reset synchronizer on clk, so it is timed like the
 # feed, with recovery and removal at the clears.
-set north_in [get_ports {rst_n feed_* cfg_*}]
-set_input_delay {*}$clk_outside -max $outside $north_in
-set_input_delay {*}$clk_outside -min 0.0 $north_in
+set reset_in [get_ports rst_n]
+set_input_delay {*}$clk_outside -max [expr {$reset_pct * $period / 100}] $reset_in
+set_input_delay {*}$clk_outside -min $reset_min $reset_in
 
-# South edge: records, grants and stop
-set south_in [get_ports {record_grant record_grant_overflow stop}]
-set_input_delay {*}$clk_outside -max $outside $south_in
-set_input_delay {*}$clk_outside -min 0.0 $south_in
+# South edge: records and queue levels
+set records_out [get_ports {record_valid record_data* record_level* record_overflow}]
+set_output_delay {*}$clk_outside -max [expr {$records_pct * $period / 100}] $records_out
+set_output_delay {*}$clk_outside -min $records_min $records_out
 
-set south_out [get_ports {record_valid record_data* record_level* record_overflow}]
-set_output_delay {*}$clk_outside -max $outside $south_out
-set_output_delay {*}$clk_outside -min 0.0 $south_out
+# South edge: grants and stop
+set grants_in [get_ports {record_grant record_grant_overflow stop}]
+set_input_delay {*}$clk_outside -max [expr {$grants_pct * $period / 100}] $grants_in
+set_input_delay {*}$clk_outside -min $grants_min $grants_in
 
 # Scan
 set scan_in [get_ports {scan_en scan_in*}]
-set_input_delay {*}$clk_outside -max $outside $scan_in
-set_input_delay {*}$clk_outside -min 0.0 $scan_in
+set_input_delay {*}$clk_outside -max [expr {$scan_in_pct * $period / 100}] $scan_in
+set_input_delay {*}$clk_outside -min $scan_in_min $scan_in
 
 set scan_out [get_ports scan_out*]
-set_output_delay {*}$clk_outside -max $outside $scan_out
-set_output_delay {*}$clk_outside -min 0.0 $scan_out
+set_output_delay {*}$clk_outside -max [expr {$scan_out_pct * $period / 100}] $scan_out
+set_output_delay {*}$clk_outside -min $scan_out_min $scan_out

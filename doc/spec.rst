@@ -441,41 +441,119 @@ outputs (170). Its ``clk``, ``rst_n``, ``feed_*`` and ``cfg_*`` pins are on its 
 its ``record_*``, ``record_grant*``, ``stop`` and test pins on its south edge.
 
 Every partition port is registered on both sides, so each crossing is a flop-to-flop path with
-one boundary. The starting budget gives the outside 60% of the period on each side (5.217 ns),
-which leaves the partition 8.695 - 5.217 - 0.261 = 3.22 ns inside. The partition's ``rst_n``
-comes from the top's reset synchronizer and is timed like the feed, with recovery and removal at
-the clears. The budgets are tightened from flat timing.
+one boundary. The partition's ``rst_n`` comes from the top's reset synchronizer and is timed like
+the feed, with recovery and removal at the clears. The partition started with 60% of the period
+outside on every port. Each interface now has its own budget, set from flat timing
+(``make flat-timing`` on runs t11 and p6). The partition keeps its worst delay with at least
+0.75 ns to spare, the outside max is the rest rounded down to 5% of the period, and the top must
+fit into it. No interface goes below the first 60%, which the partition's sign-off configuration
+keeps as the loosest budget of any port.
 
-.. list-table::
+Both sides are counted from the mean clock arrival at the copy's own flops, midway between early
+and late, with macros and clock gates left out. The partition's constraints count their port
+delays from the same point. The copy's ``clk`` pin is reached 1.75 ns earlier at the slow corner
+and 0.71 ns earlier at the fast one (the partition's insertion delay), so a budget counted from
+the pin would give that time to the top. For setup, the top side of an input is its arrival at
+the partition pin, and the partition side is the rest of the flat path up to the period, less
+the setup uncertainty. An output is split the other way round. So the top's share is the outside
+max, and the partition's share is the period less the outside max and the setup uncertainty
+(0.261 ns), as in the partition's own timing.
+
+For hold, the outside min is the time at the pin, from the mean clock arrival, before which an
+input does not change. It is the top's earliest change rounded down to 0.05 ns, and 0 where that
+change comes later than the mean clock arrival. The partition must then hold its inputs from
+that time on, with the hold uncertainty counted on its side. Outputs have an outside min of 0,
+so the partition's outputs must not change before the mean clock arrival plus the hold
+uncertainty, and the top's landing registers must not need them any longer.
+
+.. list-table:: Partition port budgets
    :header-rows: 1
-   :widths: 30 12 18 18 22
+   :widths: 16 20 5 8 9 10 10 10 8 10
 
-   * - Partition ports
-     - Edge
-     - Outside (max)
-     - Inside
-     - Top-side register
-   * - ``rst_n``, ``feed_*``, ``cfg_*``
-     - north
-     - 5.217 ns in
-     - 3.22 ns
-     - reset synchronizer, feed station I2
-   * - ``record_*``
-     - south
-     - 5.217 ns out
-     - 3.22 ns
-     - landing register
-   * - ``record_grant``, ``record_grant_overflow``
-     - south
-     - 5.217 ns in
-     - 3.22 ns
-     - arbiter grant register
-   * - ``stop``
-     - south
-     - 5.217 ns in
-     - 3.22 ns
-     - stop register
+   * - Interface
+     - Ports
+     - Dir
+     - Top side (ns)
+     - Partition side (ns)
+     - Outside max, func
+     - Setup margins (ns)
+     - Outside max, shift
+     - Outside min (ns)
+     - Hold margins (ns)
+   * - north feed and configuration
+     - ``feed_*``, ``cfg_*``
+     - in
+     - 1.326
+     - 1.035
+     - 75% (6.521 ns)
+     - 5.195, 0.877
+     - 25% (10.000 ns)
+     - 0.000
+     - 0.051, 0.089
+   * - reset
+     - ``rst_n``
+     - in
+     - 2.850
+     - 2.046
+     - 60% (5.217 ns)
+     - 2.367, 1.171
+     - 25% (10.000 ns)
+     - 0.000
+     - 0.733, 0.167
+   * - south records and levels
+     - ``record_valid``, ``record_data``, ``record_level``, ``record_overflow``
+     - out
+     - 1.203
+     - 1.211
+     - 70% (6.087 ns)
+     - 4.883, 1.137
+     - 25% (10.000 ns)
+     - 0.000
+     - 0.088, 0.085
+   * - grants and stop
+     - ``record_grant``, ``record_grant_overflow``, ``stop``
+     - in
+     - 2.560
+     - 1.002
+     - 75% (6.521 ns)
+     - 3.962, 0.910
+     - 25% (10.000 ns)
+     - 0.000
+     - 0.170, 0.120
+   * - scan inputs
+     - ``scan_en``, ``scan_in``
+     - in
+     - 4.182
+     - 1.437
+     - 70% (6.087 ns)
+     - 1.905, 0.911
+     - 40% (16.000 ns)
+     - -0.050
+     - 0.048, 0.041
+   * - scan outputs
+     - ``scan_out``
+     - out
+     - 3.920
+     - 1.446
+     - 70% (6.087 ns)
+     - 2.167, 0.902
+     - 40% (16.000 ns)
+     - 0.000
+     - 0.137, 0.143
 
+The sides are the worst over the four copies and both corners in mode func, and the margins
+(top first) are those left to each side against its share. The top side of a scan path holds the
+top's own scan port budget of 3.5 ns outside the die. In mode shift every interface keeps a
+quarter of 40 ns, except the scan pins. There the top's scan ports already take a quarter of the
+period, and the top side reaches 11.72 ns at the partition's scan inputs (``scan_en`` through its
+buffer tree) and 10.42 ns at its scan outputs, so these pins give the outside 40%. Also in mode
+shift, ``rst_n`` comes straight from the top's ``rst_n`` pin through the synchronizer's bypass.
+The top bounds that path with ``set_max_delay`` rather than the clock, so it has no sides to split.
+
+``make port-budgets`` reads the boundary report of the last flat run, which holds the worst setup
+and hold path through every port of each copy in both modes at both corners. It fails where the
+top side or the partition side of a path exceeds its share, and where the partition's
+constraints or its sign-off configuration give an interface another budget than this table.
 
 Pass-through bus
 ----------------

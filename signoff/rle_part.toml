@@ -42,8 +42,81 @@ name = "shift"
 sdc = ["constraints/rle_part.sdc"]
 
 # Port budgets
-# Both sides of every port are registered. Each side starts with 60% of the period outside in
-# functional mode, to be tightened from flat timing, and a quarter of the period in shift mode.
+# Each interface has its own budget from flat timing, as the specification's port budget table gives
+# it. Sign-off binds the first entry that matches a port, so these stand before '*', which keeps
+# the first budget (60% of the period outside in functional mode, a quarter in shift mode) as the
+# loosest any port may have. A negative min lets the top's data change before the partition's mean
+# clock arrival.
+
+# north feed and configuration: the feed station stands just north of the pins, and the partition
+# registers them at once
+[[timing.port]]
+name = ["feed_*", "cfg_*"]
+modes = ["func"]
+input_pct = [0, 75]
+
+[[timing.port]]
+name = ["feed_*", "cfg_*"]
+modes = ["shift"]
+input_pct = [0, 25]
+
+# reset: the wire from the top's reset synchronizer at the north strip's centre takes most of it
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_pct = [0, 60]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_pct = [0, 25]
+
+# south records and levels: the partition's output registers and the top's landing registers
+# stand on either side of the pins
+[[timing.port]]
+name = ["record_valid", "record_data*", "record_level*", "record_overflow"]
+modes = ["func"]
+output_pct = [0, 70]
+
+[[timing.port]]
+name = ["record_valid", "record_data*", "record_level*", "record_overflow"]
+modes = ["shift"]
+output_pct = [0, 25]
+
+# grants and stop: driven from the arbiter at the south strip's centre
+[[timing.port]]
+name = ["record_grant", "record_grant_overflow", "stop"]
+modes = ["func"]
+input_pct = [0, 75]
+
+[[timing.port]]
+name = ["record_grant", "record_grant_overflow", "stop"]
+modes = ["shift"]
+input_pct = [0, 25]
+
+# scan: the top's own scan ports already take their budget outside the die, so the partition's scan
+# pins give the top more, in shift mode too
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["func"]
+input_pct = [-0.575, 70]
+
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["shift"]
+input_pct = [-0.125, 40]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0, 70]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_pct = [0, 40]
+
+# every other port: the first budget
 [[timing.port]]
 name = "*"
 modes = ["func"]
