@@ -12,11 +12,12 @@ level_lefs = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	build/flow/rle_part/results/ihp-sg13g2/rle_part/base/rle_part.lef
 
 .PHONY: flat-timing flat-timing-bad bus-plan bus-plan-bad level-checks level-checks-bad current-density \
-	current-density-case current-density-bad cross-level-checks cross-level-checks-bad
+	current-density-case current-density-bad port-budgets port-budgets-case port-budgets-bad \
+	cross-level-checks cross-level-checks-bad
 
-cross-level-checks: flat-timing bus-plan level-checks current-density
+cross-level-checks: flat-timing bus-plan level-checks current-density port-budgets
 
-cross-level-checks-bad: flat-timing-bad bus-plan-bad level-checks-bad current-density-bad
+cross-level-checks-bad: flat-timing-bad bus-plan-bad level-checks-bad current-density-bad port-budgets-bad
 
 # Flat timing in both modes at both corners, with parasitics extracted from each level's final DEF
 flat-timing:
@@ -114,3 +115,40 @@ current-density-bad:
 	! $(current_density) --def $(DENSITY_CASES)/supply_grid.txt --ir $(DENSITY_CASES)/missing > $(LEVEL_CHECKS)/density_missing.txt
 	grep -E '^FAIL: no segment currents .*VSS.current.csv' $(LEVEL_CHECKS)/density_missing.txt
 	@echo "current-density-bad: both cases failed as they must"
+
+# Port budgets: both sides of every path across the partition boundary in the flat run against the
+# specification's budget table, which the partition's constraints and sign-off configuration must
+# give alike
+port_budgets = $(PYTHON) scripts/port_budgets.py
+BUDGET_CASE := tests/cases/port_budgets
+BUDGETS_BAD := $(LEVEL_CHECKS)/budgets_bad
+
+port-budgets:
+	@mkdir -p $(LEVEL_CHECKS)
+	$(port_budgets) --flat $(FLAT) --out $(LEVEL_CHECKS)/port_budgets.json
+
+# A small boundary report within the budgets: u_part0's records from the flat run on t11 and p6,
+# one bit of each bus, with two of its flops' clock arrivals
+port-budgets-case:
+	$(port_budgets) --flat $(BUDGET_CASE)
+
+# Three inputs that must fail on the last flat run: a copy of the budget table with the north feed
+# at 95% outside, which leaves the partition 0.174 ns; a copy of the constraints with another
+# outside max for the grants; and a copy of the sign-off configuration with another one for the
+# scan outputs
+port-budgets-bad:
+	@rm -rf $(BUDGETS_BAD) && mkdir -p $(BUDGETS_BAD)
+	awk '/^   \* - / { row = $$0 } \
+	    row == "   * - north feed and configuration" && !done && /^     - [0-9]+% \([0-9.]+ ns\)$$/ \
+	    { print "     - 95% (8.260 ns)"; done = 1; next } { print }' doc/spec.rst > $(BUDGETS_BAD)/spec.rst
+	grep -q '^     - 95% (8.260 ns)$$' $(BUDGETS_BAD)/spec.rst
+	! $(port_budgets) --flat $(FLAT) --spec $(BUDGETS_BAD)/spec.rst > $(BUDGETS_BAD)/table.txt
+	grep -E '^FAIL: north feed and configuration: setup at func slow_1p08V_125C, .* partition side [0-9.]+ ns exceeds its share 0.174 ns' $(BUDGETS_BAD)/table.txt
+	sed '0,/set grants_pct [0-9]*/! s/set grants_pct [0-9]*/set grants_pct 99/' constraints/rle_part.sdc > $(BUDGETS_BAD)/rle_part.sdc
+	! $(port_budgets) --flat $(FLAT) --sdc $(BUDGETS_BAD)/rle_part.sdc > $(BUDGETS_BAD)/sdc.txt
+	grep -E "^FAIL: .*rle_part.sdc, mode func: record_grant, record_grant_overflow, stop have input -max 8.6081 ns, but the budget table's row 'grants and stop' gives" $(BUDGETS_BAD)/sdc.txt
+	sed '/^name = "scan_out\*"$$/ { n; /^modes = \["func"\]$$/ { n; s/^output_pct = .*/output_pct = [0, 99]/ } }' \
+	    signoff/rle_part.toml > $(BUDGETS_BAD)/rle_part.toml
+	! $(port_budgets) --flat $(FLAT) --config $(BUDGETS_BAD)/rle_part.toml > $(BUDGETS_BAD)/config.txt
+	grep -E "^FAIL: .*rle_part.toml, mode func: scan_out output budget -max 8.6081 ns, -min 0.0000 ns, but the budget table's row 'scan outputs' gives" $(BUDGETS_BAD)/config.txt
+	@echo "port-budgets-bad: all three inputs failed as they must"
