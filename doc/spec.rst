@@ -464,7 +464,7 @@ input does not change. It is the top's earliest change rounded down to 0.05 ns, 
 change comes later than the mean clock arrival. The partition must then hold its inputs from
 that time on, with the hold uncertainty counted on its side. Outputs have an outside min of 0,
 so the partition's outputs must not change before the mean clock arrival plus the hold
-uncertainty, and the top's landing registers must not need them any longer.
+uncertainty, and the top must not need them for longer than that.
 
 .. list-table:: Partition port budgets
    :header-rows: 1
