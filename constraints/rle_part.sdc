@@ -45,9 +45,8 @@ set_load 0.020 [all_outputs]
 
 # Port budgets
 # Each interface has its own share of the period outside the partition, in
-# percent, and a min delay that lets the top's data change a little before the
-# partition's mean clock arrival. The specification's port budget table gives
-# both and how they were found.
+# percent, and a min delay. The specification's port budget table gives both
+# and how they were found from flat timing.
 if {$mode eq "shift"} {
     set period 40.0
     set north_pct 25
@@ -70,6 +69,7 @@ set north_min 0.0
 set reset_min 0.0
 set records_min 0.0
 set grants_min 0.0
+# The top's scan data may change just before the partition's clock arrives.
 set scan_in_min -0.05
 set scan_out_min 0.0
 source /opt/signoff/sdc.tcl

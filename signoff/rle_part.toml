@@ -45,8 +45,7 @@ sdc = ["constraints/rle_part.sdc"]
 # Each interface has its own budget from flat timing, as the specification's port budget table gives
 # it. Sign-off binds the first entry that matches a port, so these stand before '*', which keeps
 # the first budget (60% of the period outside in functional mode, a quarter in shift mode) as the
-# loosest any port may have. A negative min lets the top's data change before the partition's mean
-# clock arrival.
+# loosest any port may have.
 
 # north feed and configuration: the feed station stands just north of the pins, and the partition
 # registers them at once
@@ -95,7 +94,8 @@ modes = ["shift"]
 input_pct = [0, 25]
 
 # scan: the top's own scan ports already take their budget outside the die, so the partition's scan
-# pins give the top more, in shift mode too
+# pins give the top more, in shift mode too. The top's scan data may change 0.05 ns before the
+# partition's mean clock arrival.
 [[timing.port]]
 name = ["scan_en", "scan_in*"]
 modes = ["func"]
