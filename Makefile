@@ -65,7 +65,7 @@ FORCE:
 STAGES = place cts grt route final
 REPORTED = place cts grt final
 
-.PHONY: FORCE flow-exe ci-place check-floorplan-bad check-outline-bad signoff \
+.PHONY: FORCE flow-exe ci-place check-floorplan-bad check-outline-bad signoff pin-table \
 	$(foreach l,$(LEVELS),inputs-$(l) floorplan-$(l) check-floorplan-$(l) clean-flow-$(l) flow-$(l) \
 		parasitics-$(l) abstract-$(l) \
 		image-$(l) $(foreach s,$(STAGES),$(s)-$(l)) $(foreach s,$(REPORTED),report-$(s)-$(l)))
@@ -193,6 +193,15 @@ $(PARTITION_LEF): $(call corner_spefs,rle_part) $(ROOT)/flow/scripts/abstract.tc
 abstract-ornans_rle: $(PARTITION_LEF)
 
 inputs-ornans_rle: $(PARTITION_LEF)
+
+# Pin and supply tables of the integration notes, from the top's final DEF. They name the top's
+# last final run in runs/runs.csv, unless PIN_TABLE_RUN names the run of that DEF.
+PIN_TABLE_DEF ?= $(call results,ornans_rle)/6_final.def
+PIN_TABLE_RUN ?=
+
+pin-table:
+	$(PYTHON) scripts/pin_table.py --def $(PIN_TABLE_DEF) $(if $(PIN_TABLE_RUN),--run $(PIN_TABLE_RUN)) \
+		--into doc/integration.rst
 
 # Floorplan plans in the fixed outlines
 $(call work,rle_part)/plan/floorplan.mk: $(call netlist,rle_part) $(ROOT)/flow/floorplan.py $(SPEC)

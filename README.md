@@ -77,6 +77,7 @@ Verilator, Yosys, OpenROAD and KLayout. `build/` holds every output and is not c
 | `make flat-timing bus-plan level-checks` | flat timing across both levels, the bus plan, utilization, channels and clock arrival |
 | `signoff run signoff/rle_part.toml`, then `signoff/ornans_rle.toml` | the sign-off of each level |
 | `make handoff`, `make check-handoff` | the views for chip integration of both levels in `build/handoff/`, and their check |
+| `make pin-table` | the pin and supply tables of the integration notes, from the top's final DEF |
 
 ## Documents
 
