@@ -7,6 +7,10 @@ controller on its south edge, and carries the pattern generator's expected-data 
 edge to the pin-electronics formatter on its east edge. Its behaviour at the pins is given in the
 Ornans-RLE interface document and its floorplan and budgets in the Ornans-RLE specification.
 
+Layout figures here come from the top's layout run t11 with the partition of run p6 (table of
+runs, as recorded at commit c7ca6df), unless another run is named with them. ``make pin-table``
+writes the pin and supply tables again from the top's final DEF of any later run.
+
 
 Placement
 ---------
@@ -20,8 +24,8 @@ Placement
      - Pins
    * - north
      - compare block
-     - ``fail_valid``, ``fail_tag[23:0]``, ``fail_data[127:0]``, ``clk``, ``rst_n`` and
-       ``test_mode`` at the centre
+     - ``clk``, ``rst_n``, ``test_mode``, ``fail_valid``, ``fail_tag[23:0]`` and
+       ``fail_data[127:0]``, in the middle quarter of the edge
    * - west
      - pattern generator
      - ``exp_in[143:0]``, level with the north strip
@@ -30,14 +34,321 @@ Placement
      - ``exp_out[143:0]``, level with the north strip
    * - south
      - capture-memory controller
-     - ``link_valid``, ``link_data[63:0]``, ``link_ready``, ``rec_clk`` and ``rec_rst_n`` at the
-       centre, the scan ports (section Scan) along the rest of the edge
+     - ``rec_clk``, ``rec_rst_n``, ``link_valid``, ``link_ready`` and ``link_data[63:0]`` at the
+       centre, the scan ports (section Scan) under each partition and east of the centre
 
-The block is a rectangle of 4,008.00 x 1,867.32 um for the current RTL, placed in R0. The
-outline follows each synthesis until RTL freeze, when it is fixed from the measured partition
-area. Inside the block signals use Metal1 to TopMetal1, and TopMetal2 carries only the block's
-power straps, which are also its supply pins (VDD and VSS). The chip routes no signals over the
-block.
+The block is a rectangle of 4,008.00 x 1,867.32 um, the outline fixed at RTL freeze. It was laid
+out, checked and signed off in R0 only. A mirrored copy has the same timing and parasitics, but
+only two orientations keep the pass-through bus running from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 32 24
+
+   * - Orientation
+     - Pass-through bus
+     - Fail stream and record link
+     - Use
+   * - R0
+     - west to east
+     - north and south edges
+     - as designed
+   * - MX
+     - west to east, bit 0 at the top of each edge
+     - south and north edges
+     - a site whose compare block lies to the south
+   * - MY
+     - east to west
+     - north and south edges
+     - not allowed
+   * - R180
+     - east to west
+     - south and north edges
+     - not allowed
+   * - R90, R270 and their mirrors
+     -
+     -
+     - not allowed
+
+Both mirrorings keep every pin on a layer whose direction crosses its edge (Metal3, horizontal,
+at the west and east edges, Metal4, vertical, at the north and south edges) and keep the
+TopMetal2 supply straps horizontal. A quarter turn would put the pins and straps against their
+layers' directions and make the cell rows vertical.
+
+In MX a pin or strap at height y in R0 lies at 1,867.32 - y, and the north and south pins change
+edges at the same x. The supply straps of section Pins then lie at y = 36.42 + 48k um (VDD) and
+y = 60.42 + 48k um (VSS), k = 0 to 37. On one chip grid the lower edge of an MX copy must
+therefore sit 18.48 um (modulo 48 um) higher than that of an R0 copy.
+
+
+Pins
+----
+
+.. begin pin tables (make pin-table)
+
+These tables are written by ``make pin-table`` (``scripts/pin_table.py``) from the PINS section of
+the top's final DEF of run t11, and are not edited by hand. Positions are pin centres from the
+die's south-west corner, x along the north and south edges and y along the west and east edges,
+with the block in R0.
+
+.. list-table:: North edge (x in um)
+   :header-rows: 1
+   :widths: 34 10 10 14 14 18
+
+   * - Pins, first to last
+     - Direction
+     - Layer
+     - First
+     - Last
+     - Pitch
+   * - ``clk``
+     - input
+     - Metal4
+     - 1,511.04
+     -
+     -
+   * - ``rst_n``
+     - input
+     - Metal4
+     - 1,517.76
+     -
+     -
+   * - ``test_mode``
+     - input
+     - Metal4
+     - 1,524.00
+     -
+     -
+   * - ``fail_valid``
+     - input
+     - Metal4
+     - 1,530.24
+     -
+     -
+   * - ``fail_tag[0]`` to ``[23]``
+     - input
+     - Metal4
+     - 1,536.48
+     - 1,682.88
+     - 6.24 to 6.72 (6.365 mean)
+   * - ``fail_data[0]`` to ``[127]``
+     - input
+     - Metal4
+     - 1,689.12
+     - 2,496.96
+     - 6.24 to 6.72 (6.361 mean)
+
+.. list-table:: West edge (y in um)
+   :header-rows: 1
+   :widths: 34 10 10 14 14 18
+
+   * - Pins, first to last
+     - Direction
+     - Layer
+     - First
+     - Last
+     - Pitch
+   * - ``exp_in[0]`` to ``[143]``
+     - input
+     - Metal3
+     - 1,693.86
+     - 1,844.22
+     - 0.84 to 1.26 (1.051 mean)
+
+.. list-table:: East edge (y in um)
+   :header-rows: 1
+   :widths: 34 10 10 14 14 18
+
+   * - Pins, first to last
+     - Direction
+     - Layer
+     - First
+     - Last
+     - Pitch
+   * - ``exp_out[0]`` to ``[143]``
+     - output
+     - Metal3
+     - 1,693.86
+     - 1,844.22
+     - 0.84 to 1.26 (1.051 mean)
+
+.. list-table:: South edge (x in um)
+   :header-rows: 1
+   :widths: 34 10 10 14 14 18
+
+   * - Pins, first to last
+     - Direction
+     - Layer
+     - First
+     - Last
+     - Pitch
+   * - ``scan_in[0]`` to ``[11]``
+     - input
+     - Metal4
+     - 919.20
+     - 944.64
+     - 1.92 to 2.40 (2.313 mean)
+   * - ``scan_out[0]`` to ``[11]``
+     - output
+     - Metal4
+     - 947.04
+     - 972.48
+     - 1.92 to 2.40 (2.313 mean)
+   * - ``scan_in[12]`` to ``[23]``
+     - input
+     - Metal4
+     - 1,918.56
+     - 1,944.00
+     - 1.92 to 2.40 (2.313 mean)
+   * - ``scan_out[12]`` to ``[23]``
+     - output
+     - Metal4
+     - 1,946.40
+     - 1,971.84
+     - 1.92 to 2.40 (2.313 mean)
+   * - ``rec_clk``
+     - input
+     - Metal4
+     - 1,974.72
+     -
+     -
+   * - ``rec_rst_n``
+     - input
+     - Metal4
+     - 1,975.68
+     -
+     -
+   * - ``link_valid``
+     - output
+     - Metal4
+     - 1,976.64
+     -
+     -
+   * - ``link_ready``
+     - input
+     - Metal4
+     - 1,977.60
+     -
+     -
+   * - ``link_data[0]`` to ``[63]``
+     - output
+     - Metal4
+     - 1,978.08
+     - 2,033.28
+     - 0.48 to 0.96 (0.876 mean)
+   * - ``scan_en``
+     - input
+     - Metal4
+     - 2,815.20
+     -
+     -
+   * - ``scan_in[48]`` to ``[54]``
+     - input
+     - Metal4
+     - 2,819.52
+     - 2,843.52
+     - 3.84 to 4.32 (4.000 mean)
+   * - ``scan_out[48]`` to ``[54]``
+     - output
+     - Metal4
+     - 2,847.36
+     - 2,871.36
+     - 3.84 to 4.32 (4.000 mean)
+   * - ``scan_in[24]`` to ``[35]``
+     - input
+     - Metal4
+     - 2,917.92
+     - 2,943.36
+     - 1.92 to 2.40 (2.313 mean)
+   * - ``scan_out[24]`` to ``[35]``
+     - output
+     - Metal4
+     - 2,945.76
+     - 2,971.20
+     - 1.92 to 2.40 (2.313 mean)
+   * - ``scan_in[36]`` to ``[47]``
+     - input
+     - Metal4
+     - 3,917.28
+     - 3,942.72
+     - 1.92 to 2.40 (2.313 mean)
+   * - ``scan_out[36]`` to ``[47]``
+     - output
+     - Metal4
+     - 3,945.12
+     - 3,970.56
+     - 1.92 to 2.40 (2.313 mean)
+
+Each signal pin is one rectangle at the die edge (width x height: 0.72 x 0.20 um on Metal3, 0.20 x
+0.72 um on Metal4).
+
+.. list-table:: Supply pins
+   :header-rows: 1
+   :widths: 10 12 14 10 14 14 12 14
+
+   * - Net
+     - Layer
+     - Straps
+     - Width
+     - First centre
+     - Last centre
+     - Pitch
+     - End shapes
+   * - ``VDD``
+     - TopMetal2
+     - 38, horizontal, across the die
+     - 6.00 um
+     - y = 54.90
+     - y = 1,830.90
+     - 48.00
+     - 2.00 x 6.00 um at the west and east edges
+   * - ``VSS``
+     - TopMetal2
+     - 38, horizontal, across the die
+     - 6.00 um
+     - y = 30.90
+     - y = 1,806.90
+     - 48.00
+     - 2.00 x 6.00 um at the west and east edges
+
+.. end pin tables
+
+The pins sit on routing tracks, so their pitch alternates between whole numbers of tracks (for
+example, 6.24 and 6.72 um are 13 and 14 tracks of Metal4 at 0.48 um, and 0.84 and 1.26 um are 2
+and 3 tracks of Metal3 at 0.42 um). Bit k of ``exp_in`` and bit k of ``exp_out`` are at the same
+height, so the bus keeps its order and its height from west to east. The scan pins of partition k
+(``scan_in[12k+11:12k]`` and ``scan_out[12k+11:12k]``) lie under that partition's own scan pins,
+and those of the top's chains, with ``scan_en``, east of the east FIFO macro.
+
+
+Supply
+------
+
+``VDD`` and ``VSS`` are the TopMetal2 straps of the supply table above, 6.00 um wide, one of each
+every 48 um, so the two nets alternate every 24 um across the whole height. Each strap runs
+across the full width of the block and is joined at every crossing to the top's TopMetal1 straps
+(3.2 um every 45.6 um over the strips and channels) and to the partitions' TopMetal1 supply
+pins. TopMetal2 is the kit's top routing layer and the block obstructs it between its straps, so
+the chip's grid joins the straps end on, with TopMetal2 straps of its own at the same heights that
+meet them at the west edge, the east edge or both. The 2.00 x 6.00 um end shapes of each pin mark
+these places. Every strap must be joined, because sign-off fed every one of them.
+
+Sign-off's IR check fed each net over the whole length of its TopMetal2 pins, so the block's
+static drop (0.061% in the top and 0.033% in the partition, sign-off of runs t9 and p6) counts
+from the straps. Each level's share is 1.5% of the supply, which together make the 3% that the
+specification allows a rail inside the block. The drop along the straps from the chip's joins,
+and in the chip's own grid, comes on top of that and belongs to the chip's budget.
+
+
+Routing over the block
+----------------------
+
+The chip routes nothing over the block. The block's LEF obstructs every layer from Metal1 to
+TopMetal2 over the whole outline, because the block uses them all: its cells and grid take
+Metal1, its signals run on Metal2 to TopMetal1 (TopMetal1 also across the partitions) and
+TopMetal2 carries only its supply straps. The chip reaches each signal pin from outside the
+outline on the pin's own layer, Metal3 at the west and east edges and Metal4 at the north and
+south edges, and keeps to the antenna data that the LEF gives for each pin.
 
 
 Clocks
@@ -61,7 +372,61 @@ Clocks
 
 Both clocks run at 40 ns (25 MHz) in scan shift, driven from one source, since the shift
 constraints time the two domains together. Neither clock is divided or generated inside the
-block, and each has one pin at the centre of its edge.
+block, and each has one pin.
+
+The chip's clock tree should treat each clock pin as a sink with the block's mean latency below.
+The figures come from flat timing of runs t11 and p6 in mode func (``make flat-timing``, on
+sign-off's netlists and parasitics of both levels), and ``make level-checks`` prints them for each
+level. A register's latency is taken midway between its early and late arrival, which carry the
+5% derate each way, as the port budgets take it.
+
+.. list-table:: Clock latency at the registers of both levels, runs t11 and p6 (ns)
+   :header-rows: 1
+   :widths: 12 20 12 10 10 10 26
+
+   * - Clock
+     - Corner
+     - Flops
+     - Min
+     - Mean
+     - Max
+     - SRAM clock pins
+   * - ``clk``
+     - slow_1p08V_125C
+     - 15,461
+     - 2.628
+     - 2.762
+     - 2.937
+     - 26, 2.637 to 2.887
+   * - ``clk``
+     - fast_1p32V_m40C
+     - 15,461
+     - 1.050
+     - 1.117
+     - 1.179
+     - 26, 1.069 to 1.159
+   * - ``rec_clk``
+     - slow_1p08V_125C
+     - 467
+     - 1.560
+     - 1.784
+     - 1.928
+     - 2, 1.722 to 1.908
+   * - ``rec_clk``
+     - fast_1p32V_m40C
+     - 467
+     - 0.572
+     - 0.669
+     - 0.721
+     - 2, 0.625 to 0.664
+
+The latency counts from the input of the sg13g2_buf_2 that the constraints place at each clock
+pin. At the slow corner that driver and the pin's net take 0.25 to 0.28 ns to the first buffer
+of the ``clk`` tree, with 111 fF on the net, and 0.50 to 0.60 ns to the first buffers of the
+``rec_clk`` tree, with 241 fF, since that pin drives three buffers directly. At the fast corner
+they take 0.10 ns and 0.16 to 0.22 ns. A chip driver of another strength changes these parts of
+the latency. The Liberty models of the hand-off hold the latency of the tree from the pin,
+without the driver.
 
 
 Resets
@@ -94,9 +459,9 @@ scan requires. ``test_mode`` is 0 in functional operation.
 Port budgets
 ------------
 
-Budgets count from the mean clock arrival at the block's registers. The block's ports are
-characterized with an sg13g2_buf_2 driver and a 20 fF load. Every signal port meets a flop just
-inside the block.
+The block assumes the outside delays below, set in its constraints for each mode. Ports are
+characterized with an sg13g2_buf_2 driver and a 20 fF load. Every port other than the clocks,
+the resets, ``scan_en`` and ``test_mode`` meets a flop just inside the block.
 
 .. list-table::
    :header-rows: 1
@@ -133,10 +498,20 @@ inside the block.
    * - every port, scan shift
      - all
      - 40 ns
-     - 25% of the period
+     - 10 ns (25% of the period)
+   * - resets
+     - ``rst_n``, ``rec_rst_n``
+     - none
+     - asynchronous, 8.695 ns at most from the pin to the block's first flops
 
-Minimum outside delays are 0. Hold at the block's inputs is met for a neighbour whose output
-changes no earlier than the clock edge.
+Minimum outside delays are 0, so hold at the block's inputs is met for a neighbour whose output
+changes no earlier than its clock edge. Budgets count from the mean clock arrival at the block's
+registers. Each delay is set against the register whose latency lies nearest that mean at every
+corner, which the hand-off SDC names with ``-reference_pin``. So a neighbour register clocked at
+the block's mean latency (2.762 ns after the ``clk`` edge at the slow corner in run t11) has
+3.5 ns for its clock-to-output and the wire to a ``fail_*`` pin, and an ``exp_out`` load has
+4.35 ns for the wire from the pin and its own setup. The partitions' budgets are internal to the
+block, and the specification gives them in section Port budgets.
 
 
 Fail stream
@@ -175,34 +550,71 @@ Record formats.
 Scan
 ----
 
-The block has 55 scan chains on ``scan_in[54:0]`` and ``scan_out[54:0]``, all with their pins on
-the south edge.
+Every flop of the block is a scan flop, 15,928 in all, on 55 chains with their pins on the south
+edge. Each chain stays within one clock domain and does not invert. The chains are stitched after
+placement, so their order is given with each layout, and the RTL ties ``scan_out`` to 0. The
+lengths below were traced in the routed netlists of runs p6 and t11.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 24 32
+   :widths: 26 12 28 34
 
    * - Bits
      - Clock
      - Chains
-     - Pins
+     - Flops per chain
    * - ``[12k+11:12k]``, k = 0 to 3
      - ``clk``
-     - partition k's 12, about 290 flops each
-     - under partition k
+     - partition k's 12
+     - 292, and 288 on bit 12k+11
    * - ``[52:48]``
      - ``clk``
-     - the top's 5, about 290 flops each
-     - east of the east FIFO macro, with ``scan_en``
+     - the top's 5
+     - 293, and 289 on bit 52
    * - ``[54:53]``
      - ``rec_clk``
-     - the top's 2, about 235 flops each
-     - east of the east FIFO macro
+     - the top's 2
+     - 234 on bit 53, 233 on bit 54
 
-``scan_en`` is the shift enable and also the test enable of every clock gate. Shift runs at
-25 MHz on both clocks, from one source, with ``test_mode`` at 1. The chains are stitched after
-placement, so their order within a chain is given with each layout, and the RTL ties
-``scan_out`` to 0.
+To shift, hold ``test_mode``, ``scan_en``, ``rst_n`` and ``rec_rst_n`` at 1 and run both clocks
+from one source, in phase, at 25 MHz at most. With ``test_mode`` at 1 the reset pins act on the
+flops directly, so a reset pulse during shift clears the chains. The flops shift on the rising
+edge, with the shift budgets of section Port budgets at the pins. A bit on ``scan_in[k]``
+reaches ``scan_out[k]`` after as many rising edges as the chain has flops, so a full load takes
+293 cycles. ``scan_en`` is also the test enable of every clock gate, and capture with
+``scan_en`` at 0 is timed at 25 MHz as well.
+
+
+What was checked
+----------------
+
+These checks were run on the layouts named:
+
+* Sign-off gave SIGNOFF PASS for the partition of run p6 and the top of run t9, with DRC, LVS,
+  antennas, the grid and static IR drop among its checks. Run t11 changed the top's clock tree,
+  and sign-off has timed it (slack, clocks and electrical, PASS with setup +0.561 ns and hold
+  +0.069 ns) but not yet checked it whole.
+* Flat timing of runs t11 and p6 passed in both modes at both corners, with setup +0.561 ns (func,
+  slow) and hold +0.072 ns (func, fast) at worst.
+* The scan shift simulation through all 55 chains, the flop counts of the pass-through bus and
+  the four-state reset simulation passed in the clean run c1, whose layouts (p6 and t9) have the
+  chain lengths above.
+* The hand-off views were read back and compared with each level's netlist and parasitics, as
+  section Hand-off views describes.
+
+These were not checked:
+
+* No DRC, LVS or antenna check was run with the block placed in a chip. Spacing between the
+  block's shapes near its edges (pins, strap ends and wires) and the chip's shapes is unchecked,
+  and so is the MX orientation.
+* No check compares the LEF's pin shapes and obstructions with the GDS. Both are written from the
+  same routed database.
+* The views were read back only with OpenROAD, its timer and KLayout, and by sign-off's open
+  tools. No other vendor's tools have read them.
+* Timing has no crosstalk or noise analysis, and the parasitic corners scale one extraction.
+* The ports are timed against the budgets above, with their model driver and load. Timing with
+  the real neighbours, and the IR drop of the chip's grid, are the chip's to check.
+* The design as a whole is not yet signed off (README, section Open items).
 
 
 Hand-off views
