@@ -439,7 +439,8 @@ must run while a reset is asserted or released.
 At power-up both resets are held low together for at least three cycles of each clock, which
 also empties the FIFO, and they may then be released in either order. The block's outputs mean
 nothing until the resets have acted. The controller must ignore ``link_valid`` until
-``rec_rst_n`` has been low for two ``rec_clk`` edges.
+``rec_rst_n`` has been low for three ``rec_clk`` edges, since a reset edge inside the setup window
+of the synchronizer's first flop is seen one edge late.
 
 Each reset may later be asserted alone, in the middle of traffic. A ``clk`` reset ends the open
 map and drops every record not yet in the FIFO, and the records already in the FIFO are still
