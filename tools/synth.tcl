@@ -77,7 +77,14 @@ if {[llength $gates]} {
 # Rewrites that eqcheck finds hardest to prove are left out. Without this the
 # partition's first netlist was refused by eqcheck, though no simulation found a
 # difference; with it the cell count stayed the same and the proof took seconds.
-synthesize -provable -stages $out/stages -removed $out/removed.tsv
+# The partition is held to the outline fixed at RTL freeze at 52% utilization, with
+# about 180 um2 to spare. At the default effort its tightened port budgets took it 53 um2
+# over; high effort builds it in about 15 s with 0.8% less cell area.
+set effort medium
+if {$top eq "rle_part"} {
+    set effort high
+}
+synthesize -effort $effort -provable -stages $out/stages -removed $out/removed.tsv
 
 # Results
 write_netlist $out/$top.v
