@@ -58,8 +58,8 @@ export HOLD_SLACK_MARGIN = 0.1
 # Bus repeaters
 # Every data net is held to a 0.7 ns edge (8% of the period) and 900 um of wire between
 # repeaters, a tenth inside the bus plan's spacing to leave room for the router's detours. Nets
-# ahead of the RESET_PINS keep their buffers. The timing repair may not take repeaters out
-# again, or it trades them for one large driver.
+# ahead of the RESET_PINS are left to the timing repair. The timing repair may not take
+# repeaters out again, or it trades them for one large driver.
 export MAX_TRANSITION = 0.7
 export MAX_WIRE_LENGTH = 900
 export SKIP_BUFFER_REMOVAL = 1

@@ -137,9 +137,9 @@ puts "bus_repeaters: [dict size $port_buffers] port buffers placed at their pins
 set_max_transition $::env(MAX_TRANSITION) [current_design]
 
 # Reset nets
-# The repair chains the nets ahead of reset pins against crosstalk on its own, and every further
-# pass here lengthened those chains (the test mode's reset bypass to u_part3/rst_n came to 25
-# buffers and missed its budget in run t12), so they keep the buffers they have.
+# The timing repair buffers the nets ahead of reset pins against crosstalk by rules of its own,
+# and the passes here only added to that (seven more buffers on the test mode's reset bypass to
+# u_part3/rst_n in run t12), so these nets are left out of them.
 set reset_nets {}
 foreach inst [$bus_repeaters::block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -160,7 +160,7 @@ foreach inst [$bus_repeaters::block getInsts] {
 foreach net $reset_nets {
   $net setDoNotTouch 1
 }
-puts "bus_repeaters: [llength $reset_nets] reset nets kept as they are"
+puts "bus_repeaters: [llength $reset_nets] reset nets left out"
 
 # Pass-through repeaters
 # Those between the stations are taken out, so that the repair puts in as few as the wire length
