@@ -653,8 +653,9 @@ every 1,000 um. The top's layout flow repeats every data net once the clock tree
 of the timing repair, at 900 um of wire at most and to a 0.7 ns edge, a tenth inside these
 figures to leave room for what placement and routing add, and the repair may not take those
 repeaters out again. The pass-through's repeaters are then spread evenly between its stations. In
-run t12 most of its bits have a buffer beside station A and three repeaters on the 2,000 um to
-station B, between 350 and 720 um apart. The channels have no rows, so a bus
+run t14, 125 of its 144 bits have a buffer about 140 um past station A and three repeaters on the
+2,000 um to station B, 370 to 640 um apart for nine bits in ten and never over 760 um. The
+channels have no rows, so a bus
 that goes from one strip to the other can only be repeated within the strips, and crosses the
 partitions' height of 1,406 um in one span. Such a bus may run 2,000 um, about the die's height,
 between repeaters, and a driver of drive 4 keeps the 0.44 pF of that span to the same 0.7 ns

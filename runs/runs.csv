@@ -34,3 +34,11 @@ t10,ornans_rle,RUNS_PER_BAND 3,final,1.664,0.000,0.078,,,,top_clock_balance.rst,
 t11,ornans_rle,RUNS_PER_BAND 3,cts,0.696,0.000,-0.022,,,,top_clock_balance.rst,274 delay cells counted by the worst corner; hold on placement estimates is not judged
 t11,ornans_rle,RUNS_PER_BAND 3,grt,1.054,0.000,0.068,1,,,top_clock_balance.rst,
 t11,ornans_rle,RUNS_PER_BAND 3,final,1.045,0.000,0.096,1,0,204280,top_clock_balance.rst,level check PASS (slow +0.175 ns and spread 0.309 ns); flat setup +0.561 hold +0.072; sign-off slack setup +0.561 hold +0.069
+t12,ornans_rle,RUNS_PER_BAND 3,grt,-0.565,-0.681,0.100,8,,230296,top_bus_plan.rst,flow's own constraints: the test mode's reset bypass to u_part3/rst_n; func +1.490 and shift +1.769; no TopMetal1 on FIFO read and link routes
+t12,ornans_rle,RUNS_PER_BAND 3,final,-0.610,-0.699,0.076,8,0,230307,top_bus_plan.rst,partition p8 with views without derates; sign-off slack setup +1.180 hold +0.028; flat setup +1.107 hold -0.078 (fail ingress); level check FAIL (+0.524 ns); bus plan 6 findings (that hold)
+p11,rle_part,RUNS_PER_BAND 3,grt,0.447,0.000,0.100,0,,335472,top_bus_plan.rst,the partition of commit aaf94b8 (tightened port budgets and synthesis at high effort) built for the top's runs t13 and t14
+p11,rle_part,RUNS_PER_BAND 3,final,0.494,0.000,0.067,0,0,335472,top_bus_plan.rst,sign-off slack setup +0.531 hold +0.052 (--only slack and clocks and electrical); not signed off whole
+t13,ornans_rle,RUNS_PER_BAND 3,grt,-1.334,-4.098,0.095,39,,233236,top_bus_plan.rst,trial: reset nets kept out of the repair behind the tree too
+t13,ornans_rle,RUNS_PER_BAND 3,final,-1.322,-3.676,0.042,39,0,233257,top_bus_plan.rst,trial; sign-off slack setup +0.768 hold +0.044; flat shift setup -0.275 (rst_n to u_part3); databases rebuilt as t14
+t14,ornans_rle,RUNS_PER_BAND 3,grt,-1.014,-1.915,0.093,4,,232680,top_bus_plan.rst,flow's own constraints: the test mode's reset bypass to u_part3/rst_n; func +1.395 and shift +1.426 hold +0.076
+t14,ornans_rle,RUNS_PER_BAND 3,final,-1.055,-2.035,0.065,4,0,232691,top_bus_plan.rst,partition p11; sign-off slack setup +1.039 hold +0.057; flat setup +0.981 hold +0.057 (shift +0.025 on rst_n to u_part3); level check PASS (slow +0.285 ns); bus plan PASS
