@@ -34,8 +34,9 @@ Placement
      - ``exp_out[143:0]``, level with the north strip
    * - south
      - capture-memory controller
-     - ``rec_clk``, ``rec_rst_n``, ``link_valid``, ``link_ready`` and ``link_data[63:0]`` at the
-       centre, the scan ports (section Scan) under each partition and east of the centre
+     - ``link_valid``, ``link_ready`` and ``link_data[63:0]`` about 1,000 um west of the centre
+       (from run t14), ``rec_clk`` and ``rec_rst_n`` at the centre, the scan ports (section Scan)
+       under each partition and east of the centre
 
 The block is a rectangle of 4,008.00 x 1,867.32 um, the outline fixed at RTL freeze. It was laid
 out, checked and signed off in R0 only. A mirrored copy has the same timing and parasitics, but
@@ -87,7 +88,7 @@ Pins
 .. begin pin tables (make pin-table)
 
 These tables are written by ``make pin-table`` (``scripts/pin_table.py``) from the PINS section of
-the top's final DEF of run t11, and are not edited by hand. Positions are pin centres from the
+the top's final DEF of run t14, and are not edited by hand. Positions are pin centres from the
 die's south-west corner, x along the north and south edges and y along the west and east edges,
 with the block in R0.
 
@@ -194,6 +195,24 @@ with the block in R0.
      - 947.04
      - 972.48
      - 1.92 to 2.40 (2.313 mean)
+   * - ``link_valid``
+     - output
+     - Metal4
+     - 990.72
+     -
+     -
+   * - ``link_ready``
+     - input
+     - Metal4
+     - 994.56
+     -
+     -
+   * - ``link_data[0]`` to ``[63]``
+     - output
+     - Metal4
+     - 998.40
+     - 1,238.88
+     - 3.36 to 3.84 (3.817 mean)
    * - ``scan_in[12]`` to ``[23]``
      - input
      - Metal4
@@ -209,33 +228,15 @@ with the block in R0.
    * - ``rec_clk``
      - input
      - Metal4
-     - 1,974.72
+     - 1,989.12
      -
      -
    * - ``rec_rst_n``
      - input
      - Metal4
-     - 1,975.68
+     - 2,018.88
      -
      -
-   * - ``link_valid``
-     - output
-     - Metal4
-     - 1,976.64
-     -
-     -
-   * - ``link_ready``
-     - input
-     - Metal4
-     - 1,977.60
-     -
-     -
-   * - ``link_data[0]`` to ``[63]``
-     - output
-     - Metal4
-     - 1,978.08
-     - 2,033.28
-     - 0.48 to 0.96 (0.876 mean)
    * - ``scan_en``
      - input
      - Metal4
