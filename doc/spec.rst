@@ -238,9 +238,11 @@ makes them about 0.25 ns faster at the slow corner. Without a correction, the la
 the arbiter and the FIFO end up about 0.4 ns ahead of the partitions' registers at the slow
 corner.
 
-So the top's flow balances the tree once it is built (``flow/scripts/clock_balance.tcl``). It
-routes the design globally on trial and takes, at every corner, the arrival at the partitions'
-registers as the ``clk`` pin's arrival plus the middle of the two clock tree paths, read from the
+So the top's flow balances the tree once it is built and the bus repeaters are placed
+(``flow/scripts/clock_balance.tcl``). It routes the design globally on trial, and first makes
+larger any buffer of the tree whose edge there is slower than 0.3 ns, because such a driver's
+delay moves most between the trial route and the extraction. It then takes, at every corner, the
+arrival at the partitions' registers as the ``clk`` pin's arrival plus the middle of the two clock tree paths, read from the
 partition's views at that run. Each leaf of the top's tree whose flops and macros arrive early
 gets delay cells (``sg13g2_dlygate4sd1_1``, 0.16 ns at the slow corner and 0.06 ns at the fast one
 in run t11) ahead of its driver, as many as leave it nearest to that arrival at its worst corner.
