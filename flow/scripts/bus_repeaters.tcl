@@ -107,7 +107,7 @@ proc bus_repeaters::segments { port_buffers } {
 }
 
 # Port buffers
-# Each port's own buffer stands at its pin. The top's pins are no diffusion, so a long wire from
+# Each port's own buffer stands at its pin. The top's pins carry no diffusion, so a long wire from
 # an input pin to its buffer broke the antenna rule, and the router bridged it on TopMetal1.
 set clock_nets {}
 foreach clock [all_clocks] {
