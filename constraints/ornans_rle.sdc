@@ -135,12 +135,6 @@ if {$mode eq "flow"} {
     # them against its own clock, and the asynchronous pairing is dropped.
     set_false_path -from [get_clocks clk] -through $test_controls -to [get_clocks rec_clk]
     set_false_path -from [get_clocks rec_clk] -through $test_controls -to [get_clocks clk]
-
-    # test_mode is static. Sign-off's modes hold it by case analysis (0 in func,
-    # 1 in shift), so no timed path starts at it there. Left free here, its way
-    # through the reset bypass to the partitions' rst_n would be timed as a clk
-    # path, and repair then strings the reset net into a chain of buffers.
-    set_false_path -from [get_ports test_mode]
 }
 
 # Resets
