@@ -42,3 +42,4 @@ t13,ornans_rle,RUNS_PER_BAND 3,grt,-1.334,-4.098,0.095,39,,233236,top_bus_plan.r
 t13,ornans_rle,RUNS_PER_BAND 3,final,-1.322,-3.676,0.042,39,0,233257,top_bus_plan.rst,trial; sign-off slack setup +0.768 hold +0.044; flat shift setup -0.275 (rst_n to u_part3); databases rebuilt as t14
 t14,ornans_rle,RUNS_PER_BAND 3,grt,-1.014,-1.915,0.093,4,,232680,top_bus_plan.rst,flow's own constraints: the test mode's reset bypass to u_part3/rst_n; func +1.395 and shift +1.426 hold +0.076
 t14,ornans_rle,RUNS_PER_BAND 3,final,-1.055,-2.035,0.065,4,0,232691,top_bus_plan.rst,partition p11; sign-off slack setup +1.039 hold +0.057; flat setup +0.981 hold +0.057 (shift +0.025 on rst_n to u_part3); level check PASS (slow +0.285 ns); bus plan PASS
+t15,ornans_rle,RUNS_PER_BAND 3,final,0.520,0.000,0.068,,0,,top_bus_plan.rst,trial at commit 12cbae0: false path from test_mode in the flow's constraints; sign-off slack setup +0.243 (shift: rst_n to u_part0) hold +0.054 (--only timing); flat shift setup -1.382 and func hold -0.010 at station A; taken back in df6d993

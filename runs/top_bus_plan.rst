@@ -197,6 +197,11 @@ Open and unchecked
   with +0.025 ns against its bound of 8.695 ns: the top's side arrives at 6.20 ns (4.63 ns in
   t11) through about 27 buffers, which the repair lays against crosstalk while it chases the
   bypass, and the partition's side takes 2.07 ns.
+* Run t15 took the timing from ``test_mode`` out of the flow's constraints, to stop the
+  repair from chasing the bypass. The reset net kept its chain of buffers, and it grew: in flat
+  timing, mode shift, ``rst_n`` reached ``u_part0`` at -1.382 ns, and hold at station A fell to
+  -0.010 ns. So the chain is not the bypass's doing alone, and its cause is still open. The change
+  was taken back, and the top is built as in t14.
 * The repeaters add about 2,300 cells (+14% of the top's cell area) and the slowest north
   inputs lost hold margin, since their buffers now stand at the pins (flat +0.136 ns at the slow
   corner, +0.086 ns at the fast one, on ``u_fail_ingress``).
