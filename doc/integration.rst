@@ -7,8 +7,8 @@ controller on its south edge, and carries the pattern generator's expected-data 
 edge to the pin-electronics formatter on its east edge. Its behaviour at the pins is given in the
 Ornans-RLE interface document and its floorplan and budgets in the Ornans-RLE specification.
 
-Layout figures here come from the top's layout run t11 with the partition of run p6 (table of
-runs, as recorded at commit c7ca6df), unless another run is named with them. ``make pin-table``
+Layout figures here come from the top's layout run t14 with the partition of run p11 (table of
+runs, as recorded at commit a502c55), unless another run is named with them. ``make pin-table``
 writes the pin and supply tables again from the top's final DEF of any later run.
 
 
@@ -376,12 +376,12 @@ constraints time the two domains together. Neither clock is divided or generated
 block, and each has one pin.
 
 The chip's clock tree should treat each clock pin as a sink with the block's mean latency below.
-The figures come from flat timing of runs t11 and p6 in mode func (``make flat-timing``, on
+The figures come from flat timing of runs t14 and p11 in mode func (``make flat-timing``, on
 sign-off's netlists and parasitics of both levels), and ``make level-checks`` prints them for each
 level. A register's latency is taken midway between its early and late arrival, which carry the
 5% derate each way, as the port budgets take it.
 
-.. list-table:: Clock latency at the registers of both levels, runs t11 and p6 (ns)
+.. list-table:: Clock latency at the registers of both levels, runs t14 and p11 (ns)
    :header-rows: 1
    :widths: 12 20 12 10 10 10 26
 
@@ -395,37 +395,37 @@ level. A register's latency is taken midway between its early and late arrival, 
    * - ``clk``
      - slow_1p08V_125C
      - 15,461
-     - 2.628
-     - 2.762
-     - 2.937
-     - 26, 2.637 to 2.887
+     - 2.605
+     - 2.706
+     - 2.990
+     - 26, 2.581 to 2.865
    * - ``clk``
      - fast_1p32V_m40C
      - 15,461
-     - 1.050
-     - 1.117
+     - 1.041
+     - 1.105
      - 1.179
-     - 26, 1.069 to 1.159
+     - 26, 1.049 to 1.128
    * - ``rec_clk``
      - slow_1p08V_125C
      - 467
-     - 1.560
-     - 1.784
-     - 1.928
-     - 2, 1.722 to 1.908
+     - 1.521
+     - 1.750
+     - 1.812
+     - 2, 1.768 to 1.778
    * - ``rec_clk``
      - fast_1p32V_m40C
      - 467
-     - 0.572
-     - 0.669
-     - 0.721
-     - 2, 0.625 to 0.664
+     - 0.555
+     - 0.653
+     - 0.681
+     - 2, 0.657 to 0.670
 
 The latency counts from the input of the sg13g2_buf_2 that the constraints place at each clock
-pin. At the slow corner that driver and the pin's net take 0.25 to 0.28 ns to the first buffer
-of the ``clk`` tree, with 111 fF on the net, and 0.50 to 0.60 ns to the first buffers of the
-``rec_clk`` tree, with 241 fF, since that pin drives three buffers directly. At the fast corner
-they take 0.10 ns and 0.16 to 0.22 ns. A chip driver of another strength changes these parts of
+pin. Each pin drives only the first buffer of its tree, and ``rec_clk`` an antenna diode as well.
+At the slow corner that driver takes 0.18 to 0.20 ns at ``clk``, with 77 fF on the pin's net, and
+0.25 to 0.28 ns at ``rec_clk``, with 113 fF. At the fast corner it takes 0.07 ns and 0.09 to
+0.10 ns. A chip driver of another strength changes these parts of
 the latency. The Liberty models of the hand-off hold the latency of the tree from the pin,
 without the driver.
 
@@ -510,7 +510,7 @@ Minimum outside delays are 0, so hold at the block's inputs is met for a neighbo
 changes no earlier than its clock edge. Budgets count from the mean clock arrival at the block's
 registers. Each delay is set against the register whose latency lies nearest that mean at every
 corner, which the hand-off SDC names with ``-reference_pin``. So a neighbour register clocked at
-the block's mean latency (2.762 ns after the ``clk`` edge at the slow corner in run t11) has
+the block's mean latency (2.706 ns after the ``clk`` edge at the slow corner in run t14) has
 3.5 ns for its clock-to-output and the wire to a ``fail_*`` pin, and an ``exp_out`` load has
 4.35 ns for the wire from the pin and its own setup. The partitions' budgets are internal to the
 block, and the specification gives them in section Port budgets.
@@ -555,7 +555,7 @@ Scan
 Every flop of the block is a scan flop, 15,928 in all, on 55 chains with their pins on the south
 edge. Each chain stays within one clock domain and does not invert. The chains are stitched after
 placement, so their order is given with each layout, and the RTL ties ``scan_out`` to 0. The
-lengths below were traced in the routed netlists of runs p6 and t11.
+lengths below were traced in the routed netlists of runs p11 and t14.
 
 .. list-table::
    :header-rows: 1
@@ -590,19 +590,33 @@ reaches ``scan_out[k]`` after as many rising edges as the chain has flops, so a 
 What was checked
 ----------------
 
-These checks were run on the layouts named:
+The clean run c2 at commit df6d993 signed off both levels, the partition of run p11 and the top
+of run t14, with DRC, LVS, antennas, the grid and static IR drop among its checks. It also ran
+the project's own checks on these layouts, among them the scan shift simulation through all 55
+chains, the flop counts of the pass-through bus and the four-state reset simulation.
 
-* Sign-off gave SIGNOFF PASS for the partition of run p6 and the top of run t9, with DRC, LVS,
-  antennas, the grid and static IR drop among its checks. Run t11 changed the top's clock tree,
-  and sign-off has timed it (slack, clocks and electrical, PASS with setup +0.561 ns and hold
-  +0.069 ns) but not yet checked it whole.
-* Flat timing of runs t11 and p6 passed in both modes at both corners, with setup +0.561 ns (func,
-  slow) and hold +0.072 ns (func, fast) at worst.
-* The scan shift simulation through all 55 chains, the flop counts of the pass-through bus and
-  the four-state reset simulation passed in the clean run c1, whose layouts (p6 and t9) have the
-  chain lengths above.
-* The hand-off views were read back and compared with each level's netlist and parasitics, as
-  section Hand-off views describes.
+CLEAN_RUN_RESULT
+
+Flat timing and the level checks were run on the same layouts:
+
+* Flat timing of runs t14 and p11 passed in both modes at both corners, with setup +0.981 ns
+  (func, slow) and hold +0.057 ns (func, fast) at worst. In mode shift the worst setup is
+  +0.025 ns (slow), from ``rst_n`` to the clears in ``u_part3``.
+* ``make port-budgets`` passed.
+* ``make level-checks`` passed. The latest flops of the top arrive 0.285 ns after the mean at the
+  slow corner, where 0.300 ns is allowed.
+* ``make bus-plan`` passed on all 17 buses of the plan.
+
+The hand-off views were last read back and compared with each level's netlist and parasitics for
+runs p8 and t9, as section Hand-off views describes.
+
+The reset net of the partitions is the weak point of these layouts. The flow's own constraints,
+read without a mode, time the test mode's reset bypass (``test_mode`` to ``u_partk/rst_n``) at the
+functional clock, and the repair strings about 27 buffers on the partitions' ``rst_n`` net. In
+mode shift ``rst_n`` therefore reaches the clears in ``u_part3`` with only +0.025 ns to spare
+against its bound of 8.695 ns. Taking the bypass out of the flow's constraints (trial run t15)
+did not shorten the chain, so its cause is still open (run record Top buses against the bus
+plan, section Open and unchecked).
 
 These were not checked:
 
