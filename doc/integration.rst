@@ -335,7 +335,7 @@ meet them at the west edge, the east edge or both. The 2.00 x 6.00 um end shapes
 these places. Every strap must be joined, because sign-off fed every one of them.
 
 Sign-off's IR check fed each net over the whole length of its TopMetal2 pins, so the block's
-static drop (0.061% in the top and 0.033% in the partition, sign-off of runs t9 and p6) counts
+static drop (0.088% in the top and 0.037% in the partition, clean run c2) counts
 from the straps. Each level's share is 1.5% of the supply, which together make the 3% that the
 specification allows a rail inside the block. The drop along the straps from the chip's joins,
 and in the chip's own grid, comes on top of that and belongs to the chip's budget.
@@ -595,7 +595,9 @@ of run t14, with DRC, LVS, antennas, the grid and static IR drop among its check
 the project's own checks on these layouts, among them the scan shift simulation through all 55
 chains, the flop counts of the pass-through bus and the four-state reset simulation.
 
-CLEAN_RUN_RESULT
+Its verdicts were SIGNOFF PASS for ``rle_part`` (29 checks passed) and for ``ornans_rle`` (30 checks
+passed, the check of the hardened level among them), and every check of our own passed
+(``runs/clean_signoff.rst``).
 
 Flat timing and the level checks were run on the same layouts:
 
@@ -607,8 +609,9 @@ Flat timing and the level checks were run on the same layouts:
   slow corner, where 0.300 ns is allowed.
 * ``make bus-plan`` passed on all 17 buses of the plan.
 
-The hand-off views were last read back and compared with each level's netlist and parasitics for
-runs p8 and t9, as section Hand-off views describes.
+The hand-off views of runs p11 and t14 were built and read back in the clean run's checkout and
+compared with each level's netlist and parasitics, as section Hand-off views describes. Every
+Liberty model agreed within 3 ps.
 
 The reset net of the partitions is the weak point of these layouts. The flow's own constraints,
 read without a mode, time the test mode's reset bypass (``test_mode`` to ``u_partk/rst_n``) at the
@@ -630,7 +633,8 @@ These were not checked:
 * Timing has no crosstalk or noise analysis, and the parasitic corners scale one extraction.
 * The ports are timed against the budgets above, with their model driver and load. Timing with
   the real neighbours, and the IR drop of the chip's grid, are the chip's to check.
-* The design as a whole is not yet signed off (README, section Open items).
+* Sign-off's release bars were run at both levels on the layouts of clean run c1 (commit
+  eb1ebe8), and at release 1.0 only as far as the README, section Open items, says.
 
 
 Hand-off views
@@ -692,9 +696,8 @@ parasitics-LEVEL`` does the same from the level's final DEF and writes ``6_final
 beside it. These files are the SPEF views, and each Liberty model of either level is written from
 the one of its corner. For runs p8 and t9 (``make handoff`` at commit 19d5de0) every one of them
 equals sign-off's apart from its date line. Their total capacitance at max, nominal and min RC is 133.32, 119.04 and 104.75 pF in the
-partition and 394.51, 352.24 and 309.97 pF in the top. Flat timing (``make flat-timing``) scales
-its own extraction differently, by 1.19 in resistance and 1.09 in capacitance at max RC and by
-0.81 and 0.91 at min RC, so its parasitics are not those of the views.
+partition and 394.51, 352.24 and 309.97 pF in the top. Flat timing (``make flat-timing``) reads
+sign-off's own SPEF of each level and corner, so it times the parasitics of the views.
 
 Rebuilding
 ~~~~~~~~~~
@@ -760,8 +763,10 @@ parasitics as the netlist agreed within 6 ps, the error of interpolating its tab
 ``exp_out[5]`` scaled by 1.2 in the slow model, the net of ``exp_out[5]`` taken out of the max
 RC SPEF and the min RC SPEF deleted, and passes only when the check reports each of the three.
 
-The last run of both targets, at commit 19d5de0 on the partition of run p8 and the top of run t9,
-is recorded in the run record Hand-off views check. Every view of both levels passed. The top was
+The last run of both targets was made in the checkout of clean run c2 (commit df6d993), on the
+partition of run p11 and the top of run t14, and every view of both levels passed, each model
+within 3 ps (``runs/clean_signoff.rst``). The run before it, at commit 19d5de0 on the partition of
+run p8 and the top of run t9, is recorded in the run record Hand-off views check. Every view of both levels passed. The top was
 not laid out again for that run, so its models come from the layout of run t9, which was built
 and signed off on the partition's earlier models.
 

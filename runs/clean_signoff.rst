@@ -52,3 +52,56 @@ into ``signoff.csv``.
 The own checks stopped at the first failure, so ``make signoff`` now runs them with ``make -k``
 and every one reports. The clock
 arrival miss is fixed in the top's clock tree (record Top clock balance).
+
+Run c2
+------
+
+Commit df6d993 (release 1.0), wall time 4,767 s (79 minutes), in a fresh clone with ``build/``
+linked to an empty folder. It built the partition as run p11 and the top as run t14 again, file
+for file, and ``--record`` wrote the figures now in ``signoff.csv``. The working tree then
+differed from the commit only in ``signoff.csv`` and in ``doc/bus_plan.rst``, which the bus plan
+check writes, so that file names the commit as df6d993-dirty.
+
+::
+
+    SIGNOFF PASS rle_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ornans_rle: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Own check
+     - Result
+     - Figures
+   * - count-flops
+     - PASS
+     - 2 flops on each of 144 pass-through bits; stop loop 7 flops on all 8 grant flops
+   * - scan-shift
+     - PASS
+     - 12 of 12 partition chains and 55 of 55 chains flat at the top shift their pattern
+       through exactly their length
+   * - reset-x
+     - PASS
+     - RTL and routed netlists of both levels, control outputs known in 25 of 25 samples
+   * - flat-timing
+     - PASS
+     - func slow +0.981 / +0.136 ns, func fast +3.336 / +0.057 ns, shift slow +0.025 /
+       +0.136 ns (setup / hold, on sign-off's extraction)
+   * - bus-plan
+     - PASS
+     - 17 buses against the specification's plan
+   * - level-checks
+     - PASS
+     - partition utilization 54.7%, channels 29.76 um; clk at the slow corner: mean 2.706 ns,
+       latest top flop +0.285 ns off the mean (limit 0.300 ns)
+   * - current-density
+     - PASS
+     - worst 32.0% of the LEF limit at the top (Metal1), 15.2% in the partition (Metal4)
+   * - port-budgets
+     - PASS
+     - both sides of every partition boundary path within their shares
+
+``make handoff HANDOFF_RUNS="rle_part=p11 ornans_rle=t14"`` then built the views in the same
+clone in 59 s, and ``make check-handoff`` passed: every Liberty model within 3 ps of its level's
+netlist with the parasitics of its corner, and every loaded net annotated.

@@ -1,30 +1,30 @@
 name,figure,value
 ornans_rle,bench_cycles,8424
 ornans_rle,bench_fail_bits_per_cycle,128
-ornans_rle,cell_area_um2,197454
+ornans_rle,cell_area_um2,232691
 ornans_rle,core_area_um2,7.25895e+06
 ornans_rle,die_area_um2,7.48422e+06
 ornans_rle,excepted_endpoints,752
 ornans_rle,exceptions,8
-ornans_rle,hold_slack_ns,0.039914
+ornans_rle,hold_slack_ns,0.057082
 ornans_rle,max_delays_ns,8.695
 ornans_rle,period_ns,8.695
-ornans_rle,power_mw,146.048
-ornans_rle,setup_slack_ns,1.24913
+ornans_rle,power_mw,149.927
+ornans_rle,setup_slack_ns,1.03875
 ornans_rle,synth_cells,5435
 ornans_rle,timed_endpoints,11723
-ornans_rle,wire_length_um,2.06832e+06
+ornans_rle,wire_length_um,2.05907e+06
 rle_part,bench_cycles,8424
 rle_part,bench_fail_bits_per_cycle,128
-rle_part,cell_area_um2,336519
+rle_part,cell_area_um2,335472
 rle_part,core_area_um2,1.34266e+06
 rle_part,die_area_um2,1.36341e+06
 rle_part,excepted_endpoints,0
 rle_part,exceptions,1
-rle_part,hold_slack_ns,0.064191
+rle_part,hold_slack_ns,0.052099
 rle_part,period_ns,8.695
-rle_part,power_mw,32.3678
-rle_part,setup_slack_ns,1.11606
-rle_part,synth_cells,12056
+rle_part,power_mw,32.8968
+rle_part,setup_slack_ns,0.531477
+rle_part,synth_cells,11605
 rle_part,timed_endpoints,18669
-rle_part,wire_length_um,879911
+rle_part,wire_length_um,901010
