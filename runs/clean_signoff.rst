@@ -105,3 +105,23 @@ check writes, so that file names the commit as df6d993-dirty.
 ``make handoff HANDOFF_RUNS="rle_part=p11 ornans_rle=t14"`` then built the views in the same
 clone in 59 s, and ``make check-handoff`` passed: every Liberty model within 3 ps of its level's
 netlist with the parasitics of its corner, and every loaded net annotated.
+
+Release bars
+------------
+
+``signoff run signoff/LEVEL.toml --release --out build/release/LEVEL`` in the checkout of run c1
+(commit eb1ebe8) gave:
+
+::
+
+    SIGNOFF PASS rle_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ornans_rle: 31 passed; not applicable: frozen, rebuilt, faults
+
+In the checkout of run c2 (commit df6d993, release 1.0), after the hand-off views were built:
+
+::
+
+    SIGNOFF PASS rle_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The top's release run at df6d993 was started after the partition's and had not ended when this
+record was written.

@@ -10,55 +10,85 @@ asynchronous FIFO and sends 64-bit records south over a valid/ready link on the 
 100 MHz clock. The block also carries the pattern generator's 144-bit expected-data bus from its
 west edge to its east edge through exactly two flops per bit.
 
-![Routed top level with its four partitions](runs/layout_ornans_rle.png)
+![Routed top level: north strip with the pass-through bus, four partitions, south strip with the FIFO macros](runs/layout_ornans_rle.png)
 
-Both levels have been taken to GDS and each gives SIGNOFF PASS in a whole sign-off run. The design
-is still **not signed off**: one of the project's own checks (clock arrival across levels) misses
-its limit, and `make signoff` has not yet been run from a clean checkout. The open items are listed
-below and in `signoff/pending`. The RTL is frozen at commit fee58e2, with the outlines of the specification's RTL freeze
-section.
+Release 1.0 is commit df6d993, which the tag v1.0 marks. From a clean clone at that commit,
+`make signoff` rebuilt both levels and gave SIGNOFF PASS at both, and every check of the project's
+own passed (clean run c2, `runs/clean_signoff.rst`), so both levels are signed off. `make handoff`
+then built the views of both levels, and `make check-handoff` passed. Sign-off's release bars at that commit passed for the partition; the top's release run had not
+ended when this README was written (section Open items). The figures
+below come from run c2, and the commits after df6d993 add records and documents only.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, which `runs/runs.csv` lists with a record of
-each. Run p6 is the partition's layout and run t9 the top's. Both were signed off whole on the
-frozen RTL of commit fee58e2, and `runs/signoff.csv` records their figures.
+Run c2 built the partition as layout run p11 and the top as run t14 (`runs/runs.csv`), and
+`runs/signoff.csv` holds the figures that its sign-off recorded.
 
-| Target | Specification | Partition `rle_part` | Top `ornans_rle` | Run |
-|---|---|---|---|---|
-| Setup slack at 8.695 ns, slow corner, 5% OCV, func and shift | 0 ns or more | +1.116 ns | +1.249 ns | sign-off, runs p6 and t9 |
-| Hold slack, every corner and mode | 0 ns or more | +0.064 ns | +0.040 ns | sign-off, runs p6 and t9 |
-| Flat setup and hold across both levels, func | 0 ns or more | | +1.079 ns, +0.008 ns | `make flat-timing` on p6 and t9 |
-| Throughput | 128 fail bits per cycle | | 128.00 | bench run workload |
-| Pass-through flops | exactly 2 per bit | | 2 on each of 144 bits | `make count-flops` on p6 and t9 |
-| Stop loop | 7 flops at most | | 7 | `make count-flops` on p6 and t9 |
-| Static IR drop | 1.5% per level | 0.033% | 0.061% | sign-off, runs p6 and t9 |
-| Current density | DCCURRENTDENSITY of the technology LEF | 28.2% of the limit | 40.2% of the limit | `make current-density` |
-| DRC, LVS, antennas | clean | 0, clean, clean | 0, clean, clean | sign-off, runs p6 and t9 |
-| Partition utilization | 52% when the outline is fixed | 54.7% after the clock tree and repair | | sign-off, run p6 |
-| Outline | about 2:1, channels of 30 um at most | 969.60 x 1,406.16 um | 4,008.00 x 1,867.32 um (2.15), channels 29.76 um | `make level-checks` |
-| Cells | 15,000 per partition and 13,000 at the top, planned | 12,056 synthesized, 15,905 placed | 5,435 synthesized, 9,913 placed; 73,533 placed in all | sign-off, runs p6 and t9 |
-| Coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 29, 18 | 29, 17 | sign-off |
-| Clock arrival across levels | within 300 ps of the mean (the project's own limit) | | **missed**: top flops up to 0.484 ns early at the slow corner | `make level-checks` |
-| Sign-off | SIGNOFF PASS at both levels | PASS (28 checks) | PASS (30 checks, levels included) | sign-off, runs p6 and t9 |
+| Target | Specification | Partition `rle_part` | Top `ornans_rle` |
+|---|---|---|---|
+| Setup slack at 8.695 ns, slow corner, 5% OCV, func and shift | 0 ns or more | +0.531 ns | +1.039 ns |
+| Hold slack, every corner and mode | 0 ns or more | +0.052 ns | +0.057 ns |
+| Flat setup and hold across both levels | 0 ns or more | | func +0.981 / +0.057 ns, shift +0.025 / +0.136 ns |
+| Partition port budgets, both sides | within the specification's shares | | PASS (`make port-budgets`) |
+| Clock arrival across levels | within 300 ps of the mean (flops), 500 ps (macros) | | latest top flop +0.285 ns at the slow corner |
+| Throughput | 128 fail bits per cycle | | 128.00 (bench run workload) |
+| Pass-through flops | exactly 2 per bit | | 2 on each of 144 bits |
+| Stop loop | 7 flops at most | | 7 |
+| Bus plan | every bus as the specification plans it | | 17 buses match (`doc/bus_plan.rst`) |
+| Static IR drop | 1.5% per level | 0.037% | 0.088% |
+| Current density | DCCURRENTDENSITY of the technology LEF | 15.2% of the limit | 32.0% of the limit |
+| DRC, LVS, antennas | clean | 0, clean, clean | 0, clean, clean |
+| Partition utilization | 52% when the outline is fixed | 54.7% after the clock tree and repair | |
+| Outline | fixed at RTL freeze; about 2:1, channels of 30 um at most | 969.60 x 1,406.16 um | 4,008.00 x 1,867.32 um, channels 29.76 um |
+| Cells | 15,000 per partition and 13,000 at the top, planned | 11,605 synthesized, 15,891 placed | 5,435 synthesized, 12,173 placed; 75,737 placed in all |
+| Coverage | 90% of lines and branches | 100%, 100% | 100%, 100% |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 28 of 30, 18 of 20 |
+| Hand-off views against netlist and parasitics | 10 ps | within 3 ps | within 3 ps |
+| Sign-off | SIGNOFF PASS at both levels | PASS (29 checks) | PASS (30 checks, levels included) |
+
+## Closed in this release
+
+- Clock arrival across levels: the top's clock tree is balanced against the partitions' own
+  tree latency, read from their views at build time (`runs/top_clock_balance.rst`). The level
+  check passes, where run t9 had the top's flops 0.484 ns early.
+- Outline: both outlines are fixed in the specification's RTL freeze section, and the floorplan
+  stops with the area needed when a netlist no longer fits them at 52%.
+- Partition port budgets per interface, derived from flat timing, set in the constraints and
+  held on both sides by `make port-budgets` (`doc/spec.rst`, section Port budgets).
+- Partition views per corner from each corner's parasitics, without derates, within 2 ps of the
+  netlist with its parasitics; flat timing on sign-off's own extraction (`runs/handoff_views.rst`).
+- Partition grid on Metal5 and TopMetal1: horizontal Metal5 straps mesh the TopMetal1 straps
+  (`runs/partition_grid.rst`).
+- Bus plan: the specification gives every top-level bus as intent, and `make bus-plan` holds the
+  routed top and flat timing to it (`runs/top_bus_plan.rst`, `doc/bus_plan.rst`).
+- Hand-off views of both levels (`make handoff`, `make check-handoff`) and integration notes.
+- Two mutant survivors are killed by a new bench check (`runs/mutants.rst`).
+- `make signoff` from a clean checkout (`runs/clean_signoff.rst`).
 
 ## Open items
 
-- The project's own level check finds the top's flops clocked up to 0.484 ns before the mean of
-  both levels' registers at the slow corner, against its limit of 300 ps. Flat timing passes in
-  every mode and corner all the same.
-- `make signoff` rebuilds both levels from a clean checkout and runs sign-off and the project's
-  checks. It has not been run end to end yet. The sign-off runs above were made on the layouts
-  that the same make targets built step by step.
-- The partition's timing views fail the hand-off check. They are written from the flow's nominal
-  extraction for every corner and keep the derate in their setup and hold arcs, so they differ
-  from its netlist with each corner's parasitics by up to 175 ps, against 10 ps. The top's agree
-  within 6 ps. `runs/handoff_views.rst` keeps the run.
-- The first whole run of each level failed its gate-level simulation from random and all-ones
-  starts, because register assertions fired before the first reset. Commit fee58e2 held them until
-  a first reset, and changed no synthesized netlist. `runs/partition_route.rst` and
-  `runs/top_signoff.rst` keep both runs.
+- Sign-off's release bars (`signoff run signoff/LEVEL.toml --release`) gave SIGNOFF PASS at
+  both levels on the layouts of clean run c1 (commit eb1ebe8), leaving frozen, rebuilt and faults
+  not applicable (and levels in the partition).
+  At release 1.0 the partition's release run passed (30 checks; not applicable: frozen, rebuilt,
+  levels, faults). The top's was started after it and had not ended when this README was written,
+  so the top's release bars at df6d993 are still to be seen.
+- A new mutant survives at the top in run c2: mutant 29 holds bit 0 of partition 0's gap at 0 in
+  the run finder's reach. No bench run merges two runs in partition 0 at exactly an odd gap, so
+  the bench needs such a case. Five survivors of the earlier draw change nothing at the top's
+  ports, and partition mutant 24 could only be caught by a bench of the partition alone
+  (`runs/mutants.rst`).
+- The top's repair strings about 27 buffers on the partitions' `rst_n` net, so in flat timing,
+  mode shift, `rst_n` reaches the clears of `u_part3` with only +0.025 ns to spare. The flow's own
+  mode-less constraints miss the test mode's reset bypass by 1.06 ns at its final stage, while
+  sign-off's modes pass. Taking `test_mode` out of those constraints made the chain longer (run
+  t15), so its cause is still open (`runs/top_bus_plan.rst`).
+- The latest top flops arrive 0.285 ns after the mean clock arrival, against the 0.300 ns that
+  the level check allows.
+- The repeaters of the bus plan added about 2,300 cells to the top (12,173 placed against 9,913
+  in run t9).
+- Not checked: the block in orientation MX, the LEF's pin shapes against the GDS, and any
+  chip-level DRC (`doc/integration.rst`, section What was checked).
 
 ## Building
 
@@ -69,22 +99,22 @@ Verilator, Yosys, OpenROAD and KLayout. `build/` holds every output and is not c
 
 | Command | What it does |
 |---|---|
+| `make signoff` | both levels from synthesis to GDS, the partition's views, sign-off of each level, then every check of our own (`SIGNOFF_ARGS=--record` records the figures) |
+| `make handoff`, `make check-handoff` | the views for chip integration of both levels in `build/handoff/`, and their check against the netlists and parasitics |
 | `scripts/ci.sh` | the landing checks (the test command that `.ci/run` calls): model tests, the bench with coverage and mutants, the partition through global placement with its checks, equivalence of that netlist, early sign-off of both levels |
 | `make synth-rle_part synth-ornans_rle` | synthesis of each level |
-| `make place-rle_part`, `make final-rle_part` | the partition's layout up to placement, and up to GDS |
-| `make final-ornans_rle` | the top's layout up to GDS, with the partition from its abstract |
+| `make final-rle_part`, `make abstract-rle_part`, `make final-ornans_rle` | the partition's layout to GDS, its LEF and per-corner Liberty views, the top's layout to GDS |
 | `make own-checks` | flop counts on the flat netlist, scan shift through every chain, four-state reset |
-| `make flat-timing bus-plan level-checks` | flat timing across both levels, the bus plan, utilization, channels and clock arrival |
-| `signoff run signoff/rle_part.toml`, then `signoff/ornans_rle.toml` | the sign-off of each level |
-| `make handoff`, `make check-handoff` | the views for chip integration of both levels in `build/handoff/`, and their check |
-| `make pin-table` | the pin and supply tables of the integration notes, from the top's final DEF |
+| `make cross-level-checks` | flat timing across both levels, the bus plan against the specification, utilization, channels and clock arrival, current density, the partition's port budgets |
+| `make cross-level-checks-bad`, `make own-checks-bad` | each own check on inputs it must fail |
+| `make pin-table` | the pin tables of the integration notes, from the top's final DEF |
 
 ## Documents
 
-- `doc/spec.rst`: the specification, with floorplan, clocking and the derivation of sizes and margins
+- `doc/spec.rst`: the specification, with floorplan, clocking, port budgets, bus plan and the derivation of sizes and margins
 - `doc/interface.rst`: ports, registers, record formats and behaviour, as verified
 - `doc/design_review.rst`: faults found in the plan, their fixes and the runs that cover them
 - `doc/integration.rst`: notes for chip integration and the hand-off views
-- `doc/bus_plan.rst`: the top-level buses, generated from the flat timing run
-- `runs/`: the table of runs and a record of each run that decided something
+- `doc/bus_plan.rst`: the routed top and flat timing against the specification's bus plan, generated by `make bus-plan`
+- `runs/`: the table of runs, the clean sign-off runs and a record of each run that decided something
 - `tools/README.rst`: the tools, their versions and which one runs each step
