@@ -102,3 +102,13 @@ reset) counted as a survivor, because its equivalence proof did not finish withi
 a loaded machine. The run of p6 had proved it in 13 s. The bench's twelve runs take 34.3 s
 together in sign-off's bench check of the top, against 40 s allowed, and coverage stays at 100%
 of lines and branches at both levels.
+
+Clean run c2
+------------
+
+The whole sign-off of clean run c2 (commit df6d993) caught 29 of 30 and 19 of 20 in the
+partition, where mutant 106 was proved equivalent again. At the top it caught 28 of 30 and 18 of
+20. Its survivors were 12, 90 and 93 of the table above, and a new one, 29, which holds bit 0 of
+``u_part0.u_transposer.gap`` at 0 where the run finder forms ``{1'b0, gap} + 5'd1`` for its reach.
+No bench run tells this mutant apart, and the case that would has not been written yet: a merge
+in partition 0 that bit 0 of the gap decides.

@@ -15,9 +15,10 @@ west edge to its east edge through exactly two flops per bit.
 Release 1.0 is commit df6d993, which the tag v1.0 marks. From a clean clone at that commit,
 `make signoff` rebuilt both levels and gave SIGNOFF PASS at both, and every check of the project's
 own passed (clean run c2, `runs/clean_signoff.rst`), so both levels are signed off. `make handoff`
-then built the views of both levels, and `make check-handoff` passed. Sign-off's release bars at that commit passed for the partition; the top's release run had not
-ended when this README was written (section Open items). The figures
-below come from run c2, and the commits after df6d993 add records and documents only.
+then built the views of both levels, and `make check-handoff` passed. Sign-off's release bars at
+that commit passed for the partition, and the top's release run had not ended when this README
+was written (section Open items). The figures below come from run c2, and the commits after
+df6d993 add records and documents only.
 
 ## Targets and results
 
@@ -69,13 +70,12 @@ Run c2 built the partition as layout run p11 and the top as run t14 (`runs/runs.
 
 - Sign-off's release bars (`signoff run signoff/LEVEL.toml --release`) gave SIGNOFF PASS at
   both levels on the layouts of clean run c1 (commit eb1ebe8), leaving frozen, rebuilt and faults
-  not applicable (and levels in the partition).
-  At release 1.0 the partition's release run passed (30 checks; not applicable: frozen, rebuilt,
+  not applicable (and levels in the partition). At release 1.0 the partition's release run passed (30 checks; not applicable: frozen, rebuilt,
   levels, faults). The top's was started after it and had not ended when this README was written,
   so the top's release bars at df6d993 are still to be seen.
 - A new mutant survives at the top in run c2: mutant 29 holds bit 0 of partition 0's gap at 0 in
-  the run finder's reach. No bench run merges two runs in partition 0 at exactly an odd gap, so
-  the bench needs such a case. Five survivors of the earlier draw change nothing at the top's
+  the run finder's reach, and no bench run tells it apart yet. The bench needs a case in which
+  that bit decides a merge in partition 0. Five survivors of the earlier draw change nothing at the top's
   ports, and partition mutant 24 could only be caught by a bench of the partition alone
   (`runs/mutants.rst`).
 - The top's repair strings about 27 buffers on the partitions' `rst_n` net, so in flat timing,
