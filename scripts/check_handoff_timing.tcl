@@ -8,6 +8,7 @@ foreach name {CHECK_LIBERTY CHECK_NETLIST CHECK_TOP CHECK_CLOCKS CHECK_PERIOD CH
     }
 }
 set out $::env(CHECK_OUT)
+source [file join [file dirname [info script]] unannotated.tcl]
 file mkdir $out
 
 foreach path $::env(CHECK_LIBERTY) {
@@ -39,28 +40,13 @@ foreach name $clocks {
 }
 
 # Parasitics and their annotation
-# A driver that drives no net or no load needs no parasitics, such as an SRAM's unused read port.
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     read_spef $::env(CHECK_SPEF)
     report_parasitic_annotation -report_unannotated > $out/annotation.rpt
     set unannotated [open $out/unannotated.txt w]
-    set listed [open $out/annotation.rpt]
-    while {[gets $listed line] >= 0} {
-        if {![regexp {^\s+(\S+)$} $line -> name]} continue
-        set pin [sta::find_pin $name]
-        if {$pin eq "NULL"} {
-            puts $unannotated "$name unknown"
-            continue
-        }
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net eq ""} continue
-        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-        set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
-        if {[llength $loads] || [llength $ports]} {
-            puts $unannotated "$name [get_full_name $net]"
-        }
+    foreach driver [unannotated_drivers $out/annotation.rpt] {
+        puts $unannotated "[lindex $driver 0] [lindex $driver 1]"
     }
-    close $listed
     close $unannotated
 }
 

@@ -7,6 +7,7 @@ foreach name {FLAT_LIBERTY FLAT_NETLISTS FLAT_TOP FLAT_COPIES FLAT_SPEF FLAT_SDC
     }
 }
 set out $::env(FLAT_OUT)
+source [file join [file dirname [info script]] unannotated.tcl]
 file mkdir $out
 
 # Cells and netlists
@@ -42,25 +43,17 @@ set_operating_conditions -analysis_type on_chip_variation
 read_parasitics $::env(FLAT_SPEF)
 
 # Annotation and constraint checks
+# Flat timing lists only the drivers whose nets have input pins.
 report_parasitic_annotation -report_unannotated > $out/annotation.rpt
-# A driver without a net or without a load needs no parasitics, such as an SRAM's unused read port.
 set unannotated [open $out/unannotated.txt w]
-set listed [open $out/annotation.rpt]
-while {[gets $listed line] >= 0} {
-    if {![regexp {^\s+(\S+)$} $line -> name]} continue
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL"} {
+foreach driver [unannotated_drivers $out/annotation.rpt] {
+    lassign $driver name net loads
+    if {$net eq "unknown"} {
         puts $unannotated "$name unknown"
-        continue
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
-    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    if {[llength $loads]} {
-        puts $unannotated "$name [llength $loads]"
+    } elseif {$loads} {
+        puts $unannotated "$name $loads"
     }
 }
-close $listed
 close $unannotated
 check_setup -verbose > $out/check_setup.rpt
 

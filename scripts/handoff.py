@@ -12,6 +12,8 @@ import shutil
 import subprocess
 import sys
 
+from flat_timing import MACROS
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPTS = os.path.join(ROOT, "scripts")
 
@@ -20,11 +22,6 @@ PARTITION = "rle_part"
 LEVELS = (PARTITION, TOP)
 MODES = ("func", "shift")
 
-MACROS = {
-    TOP: ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
-    PARTITION: ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist",
-                "RM_IHPSG13_2P_512x16_c2_bm_bist"],
-}
 
 # Corners: the flow's short name, the SRAMs' view, and the RC corner of the parasitics. The SRAMs
 # have no view at -40 C, and their -55 C view stands in at the fast corner.
