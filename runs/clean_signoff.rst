@@ -117,11 +117,27 @@ Release bars
     SIGNOFF PASS rle_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS ornans_rle: 31 passed; not applicable: frozen, rebuilt, faults
 
-In the checkout of run c2 (commit df6d993, release 1.0), after the hand-off views were built:
+In the checkout of run c2 (commit df6d993, release 1.0), after the hand-off views were built,
+the partition's release run and then the top's (``-j 8``, 1,448 s) gave:
 
 ::
 
     SIGNOFF PASS rle_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ornans_rle: 31 passed; not applicable: frozen, rebuilt, faults
 
-The top's release run at df6d993 was started after the partition's and had not ended when this
-record was written.
+What the release bars leave open, from the notes of the top's run:
+
+- frozen, rebuilt and faults are not applicable: the configuration freezes nothing, lists no
+  rebuilt view and no fault.
+- drc and lvs take the partition and the FIFO macros as black boxes, the partition having passed
+  in its own release run. The kit's extra DRC rules were not run on a release of over 10,000
+  cells, and density was not checked.
+- crossings takes the reset inputs as listed with a reason, not verified, and leaves Gray coding,
+  pulse widths and data stability to the bench. Scan paths are not searched (scan_en taken as 0).
+- equiv and rtl compare with scan_en and test_mode at 0, without the scan outputs.
+- The bench runs took 41 s in all, just over the 40 s after which sign-off notes that gatesim and
+  mutants slow down.
+- Power leaves out glitch power and counts each partition with the 32.9 mW of its own run.
+- Mutants: 29 of 30 caught and 18 of 20 in control, with survivors 12 (all), 90 and 93 (control)
+  as in run c2. Mutant 29, which run c2 counted as a survivor because its proof had not ended,
+  was proved equivalent here and replaced by a caught one (``runs/mutants.rst``).

@@ -112,3 +112,11 @@ partition, where mutant 106 was proved equivalent again. At the top it caught 28
 ``u_part0.u_transposer.gap`` at 0 where the run finder forms ``{1'b0, gap} + 5'd1`` for its reach.
 No bench run tells this mutant apart, and the case that would has not been written yet: a merge
 in partition 0 that bit 0 of the gap decides.
+
+Release run at df6d993
+----------------------
+
+The top's release run (``signoff run signoff/ornans_rle.toml --release``, same draw) proved
+mutant 29 equivalent, where run c2 had counted it as a survivor because its proof had not ended,
+and caught the mutant drawn in its place: 29 of 30, and 18 of 20 in control. The survivors are
+12, 90 and 93, as above.

@@ -16,9 +16,10 @@ Release 1.0 is commit df6d993, which the tag v1.0 marks. From a clean clone at t
 `make signoff` rebuilt both levels and gave SIGNOFF PASS at both, and every check of the project's
 own passed (clean run c2, `runs/clean_signoff.rst`), so both levels are signed off. `make handoff`
 then built the views of both levels, and `make check-handoff` passed. Sign-off's release bars at
-that commit passed for the partition, and the top's release run had not ended when this README
-was written (section Open items). The figures below come from run c2, and the commits after
-df6d993 add records and documents only.
+that commit (`signoff run signoff/LEVEL.toml --release`) gave SIGNOFF PASS at both levels, with
+frozen, rebuilt and faults not applicable (`runs/clean_signoff.rst`, section Release bars, which
+lists what they leave open). The figures below come from run c2, and the commits after df6d993
+add records and documents only.
 
 ## Targets and results
 
@@ -43,9 +44,9 @@ Run c2 built the partition as layout run p11 and the top as run t14 (`runs/runs.
 | Outline | fixed at RTL freeze; about 2:1, channels of 30 um at most | 969.60 x 1,406.16 um | 4,008.00 x 1,867.32 um, channels 29.76 um |
 | Cells | 15,000 per partition and 13,000 at the top, planned | 11,605 synthesized, 15,891 placed | 5,435 synthesized, 12,173 placed; 75,737 placed in all |
 | Coverage | 90% of lines and branches | 100%, 100% | 100%, 100% |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 28 of 30, 18 of 20 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 28 of 30, 18 of 20 (29 of 30 in the release run) |
 | Hand-off views against netlist and parasitics | 10 ps | within 3 ps | within 3 ps |
-| Sign-off | SIGNOFF PASS at both levels | PASS (29 checks) | PASS (30 checks, levels included) |
+| Sign-off | SIGNOFF PASS at both levels | PASS (29 checks; 30 with the release bars) | PASS (30 checks, levels included; 31 with the release bars) |
 
 ## Closed in this release
 
@@ -68,16 +69,13 @@ Run c2 built the partition as layout run p11 and the top as run t14 (`runs/runs.
 
 ## Open items
 
-- Sign-off's release bars (`signoff run signoff/LEVEL.toml --release`) gave SIGNOFF PASS at
-  both levels on the layouts of clean run c1 (commit eb1ebe8), leaving frozen, rebuilt and faults
-  not applicable (and levels in the partition). At release 1.0 the partition's release run passed (30 checks; not applicable: frozen, rebuilt,
-  levels, faults). The top's was started after it and had not ended when this README was written,
-  so the top's release bars at df6d993 are still to be seen.
-- A new mutant survives at the top in run c2: mutant 29 holds bit 0 of partition 0's gap at 0 in
-  the run finder's reach, and no bench run tells it apart yet. The bench needs a case in which
-  that bit decides a merge in partition 0. Five survivors of the earlier draw change nothing at the top's
-  ports, and partition mutant 24 could only be caught by a bench of the partition alone
-  (`runs/mutants.rst`).
+- The release bars leave open what sign-off does not run at this size or takes as given: the
+  kit's extra DRC rules and density, the partition and SRAMs as black boxes in the top's DRC and
+  LVS, scan paths in the crossing search, and glitch power (`runs/clean_signoff.rst`).
+- Mutants: the top's release run proved mutant 29 equivalent (run c2 had counted it as a
+  survivor, its proof unfinished) and caught 29 of 30 and 18 of 20. Survivors 12, 90 and 93 change
+  nothing at the top's ports, and partition mutant 24 could only be caught by a bench of the
+  partition alone (`runs/mutants.rst`).
 - The top's repair strings about 27 buffers on the partitions' `rst_n` net, so in flat timing,
   mode shift, `rst_n` reaches the clears of `u_part3` with only +0.025 ns to spare. The flow's own
   mode-less constraints miss the test mode's reset bypass by 1.06 ns at its final stage, while
