@@ -44,26 +44,36 @@ export SCAN_CHAINS = clk 48-52 rec_clk 53-54
 # CTS_TOOL_ARGS bounds the skew. The builder sees only the slow view's latency of each partition,
 # so after the tree the top's leaves get delay cells until they meet the partitions' registers at
 # every corner, once a tree buffer with a slower edge than CLOCK_DRIVER_EDGE has been made larger.
-# The buses then get their repeaters, and the timing repair follows.
+# The buses then get their repeaters, and the timing repair follows. The balance goes by trial
+# routes, and weak trunk drivers read later at extraction than there: at an edge of 0.3 ns a
+# buf_2 trunk driver came out at 0.45 ns and its leaves 0.39 ns late (run t17), at 0.15 ns the
+# latest top flop was 0.21 ns off the mean (run t19).
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 160
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
+CTS_HOOK_SOURCES = $(foreach f,reset_branch fifo_keepout bus_repeaters clock_balance cts_repair,$(FLOW_SCRIPTS)/$(f).tcl)
 export CLOCK_BALANCE_CELL = sg13g2_dlygate4sd1_1
-export CLOCK_DRIVER_EDGE = 0.3
+export CLOCK_DRIVER_EDGE = 0.15
 export HOLD_SLACK_MARGIN = 0.1
+
+# Partitions' reset branch
+# The partitions' rst_n pins leave the placement's reset net for a branch of their own from the
+# reset synchronizer's output, which the bus repeaters then buffer like a bus.
+export RESET_BRANCH_PINS = u_part0/rst_n u_part1/rst_n u_part2/rst_n u_part3/rst_n
+export RESET_BRANCH_CELL = sg13g2_buf_16
 
 # Bus repeaters
 # Every data net is held to a 0.7 ns edge (8% of the period) and 900 um of wire between
 # repeaters, a tenth inside the bus plan's spacing to leave room for the router's detours. Nets
-# ahead of the RESET_PINS are left to the timing repair. The timing repair may not take
+# ahead of the top's own RESET_PINS are left to the timing repair. The timing repair may not take
 # repeaters out again, or it trades them for one large driver.
 export MAX_TRANSITION = 0.7
 export MAX_WIRE_LENGTH = 900
 export SKIP_BUFFER_REMOVAL = 1
-export RESET_PINS = RESET_B SET_B rst_n
+export RESET_PINS = RESET_B SET_B
 
 # Global route
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
