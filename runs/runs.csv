@@ -43,3 +43,7 @@ t13,ornans_rle,RUNS_PER_BAND 3,final,-1.322,-3.676,0.042,39,0,233257,top_bus_pla
 t14,ornans_rle,RUNS_PER_BAND 3,grt,-1.014,-1.915,0.093,4,,232680,top_bus_plan.rst,flow's own constraints: the test mode's reset bypass to u_part3/rst_n; func +1.395 and shift +1.426 hold +0.076
 t14,ornans_rle,RUNS_PER_BAND 3,final,-1.055,-2.035,0.065,4,0,232691,top_bus_plan.rst,partition p11; sign-off slack setup +1.039 hold +0.057; flat setup +0.981 hold +0.057 (shift +0.025 on rst_n to u_part3); level check PASS (slow +0.285 ns); bus plan PASS
 t15,ornans_rle,RUNS_PER_BAND 3,final,0.520,0.000,0.068,,0,,top_bus_plan.rst,trial at commit 12cbae0: false path from test_mode in the flow's constraints; sign-off slack setup +0.243 (shift: rst_n to u_part0) hold +0.054 (--only timing); flat shift setup -1.382 and func hold -0.010 at station A; taken back in df6d993
+t16,ornans_rle,RUNS_PER_BAND 3,final,-0.15,-0.78,,,0,,top_reset_branch.rst,trial: reset net rebuilt after global placement; sign-off slack setup +0.769 hold +0.058 (--only slack); flat shift setup +1.240; level check FAIL (+0.362 ns); port budgets FAIL
+t17,ornans_rle,RUNS_PER_BAND 3,final,0.14,0.00,,,0,,top_reset_branch.rst,trial: partitions' reset branch behind the tree; sign-off slack setup +0.978 hold +0.027 (--only slack); flat shift setup +1.011; level check FAIL (+0.386 ns)
+t18,ornans_rle,RUNS_PER_BAND 3,final,,,,,0,,top_reset_branch.rst,trial: as t17 with clock drivers sized to a 0.2 ns edge; sign-off slack setup +0.861 hold +0.079 (--only slack); level check FAIL (+0.327 ns); port budgets FAIL
+t19,ornans_rle,RUNS_PER_BAND 3,final,-0.01,-0.06,,,0,,top_reset_branch.rst,as t17 with clock drivers sized to a 0.15 ns edge; sign-off slack setup +0.827 hold +0.038 (--only slack); flat func +0.827/+0.042 shift +1.305; level check PASS (+0.214 ns); port budgets and bus plan PASS
