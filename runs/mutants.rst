@@ -110,5 +110,86 @@ The whole sign-off of clean run c2 (commit df6d993) caught 29 of 30 and 19 of 20
 partition, where mutant 106 was proved equivalent again. At the top it caught 28 of 30 and 18 of
 20. Its survivors were 12, 90 and 93 of the table above, and a new one, 29, which holds bit 0 of
 ``u_part0.u_transposer.gap`` at 0 where the run finder forms ``{1'b0, gap} + 5'd1`` for its reach.
-No bench run tells this mutant apart, and the case that would has not been written yet: a merge
-in partition 0 that bit 0 of the gap decides.
+No bench run tells this mutant apart, and the next section shows that none can.
+
+Top mutant 29
+-------------
+
+The run finder builds its reach from sixteen copies of ``{1'b0, gap} + 5'd1``, one per distance
+``k`` in ``gen_reach``, and the mutant sits in one of them. The mutated netlist of the mutants
+check feeds the stuck bit only into the adder of ``reach[3]``. That term is ``3 <= gap + 1``,
+which holds exactly for a gap of 2 or more and so does not depend on bit 0 (gaps 0 and 1 give 0,
+gaps 2 and 3 give 1). Bit 0 of the gap decides a term only where ``k = gap + 1`` is even, so
+mutant 29 changes no output and no case can kill it.
+
+We checked this by simulation in copies of the RTL under the build folder, with the change in
+partition 0 alone (a parameter on ``u_part0``), running the twelve bench runs through sign-off's
+bench check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Bit 0 of the gap held at 0 in
+     - Bench runs
+   * - no term (the copy unchanged)
+     - all twelve pass
+   * - ``reach[3]`` alone (mutant 29)
+     - all twelve pass
+   * - ``reach[2]`` alone
+     - workload, dr1 and dr4 fail
+   * - every term
+     - workload, random 1 to 3, dr1 and dr4 fail
+
+The bench therefore already has cases in which bit 0 of the gap decides a merge in partition 0,
+and we added none. In dr4, column 0 of partition 0 fails at rows 31, 32 and 34, and band 1 runs
+at gap 1. The model gives one run from row 31 to 34, and the copy with ``reach[2]`` changed sends
+two:
+
+.. code-block:: text
+
+   CHECK FAILED at time 73017000: partition 0 sent record 053000000f800100 that the model does not
+   have at or after its place 32
+
+The mutants check proved mutant 29 equivalent in ``signoff run signoff/ornans_rle.toml --only
+bench,coverage,mutants -j 4`` on commit 28a7724, whose RTL, bench and cases are those of
+df6d993, and drew another mutant in its place, which the bench caught. In run c2 the proof had
+not finished within its time, so the mutant counted as a survivor. The partition was run the
+same way afterwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 36
+
+   * - Level
+     - Run
+     - All
+     - Control
+     - Survivors
+   * - ``ornans_rle``
+     - c2 (df6d993)
+     - 28 of 30
+     - 18 of 20
+     - 12, 29, 90, 93
+   * - ``ornans_rle``
+     - 28a7724
+     - 29 of 30
+     - 18 of 20
+     - 12, 90, 93
+   * - ``rle_part``
+     - c2 (df6d993)
+     - 29 of 30
+     - 19 of 20
+     - 24, 109
+   * - ``rle_part``
+     - 28a7724
+     - 29 of 30
+     - 19 of 20
+     - 24, 109
+
+Coverage stayed at 100% of lines and branches at both levels. The bench's twelve runs took
+39.0 s together in the top's bench check and 40.9 s in the partition's, against the 40 s that
+sign-off's bench check allows before it warns that gatesim and mutants slow down. The machine was
+shared with other jobs during these runs (load average 4 to 10), where 34.3 s was measured
+earlier, so the bench has no room left for a longer case. Gatesim and the rest of sign-off were
+not run.
