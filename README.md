@@ -73,11 +73,13 @@ Run c2 built the partition as layout run p11 and the top as run t14 (`runs/runs.
   not applicable (and levels in the partition). At release 1.0 the partition's release run passed (30 checks; not applicable: frozen, rebuilt,
   levels, faults). The top's was started after it and had not ended when this README was written,
   so the top's release bars at df6d993 are still to be seen.
-- A new mutant survives at the top in run c2: mutant 29 holds bit 0 of partition 0's gap at 0 in
-  the run finder's reach, and no bench run tells it apart yet. The bench needs a case in which
-  that bit decides a merge in partition 0. Five survivors of the earlier draw change nothing at the top's
-  ports, and partition mutant 24 could only be caught by a bench of the partition alone
-  (`runs/mutants.rst`).
+- Mutant 29, the top's new survivor in run c2, is not killed but changes no output: it reaches
+  only the run finder's distance-3 term, which bit 0 of the gap never decides. The mutants check
+  at commit 28a7724 proved it equivalent and caught 29 of 30 and 18 of 20 at the top. Five
+  survivors of the earlier draw change nothing at the top's ports, and partition mutant 24 could
+  only be caught by a bench of the partition alone (`runs/mutants.rst`).
+- The bench's twelve runs took 39.0 s (top) and 40.9 s (partition) on a shared machine, against
+  the 40 s beyond which sign-off warns that gatesim and mutants slow down (`runs/mutants.rst`).
 - The top's repair strings about 27 buffers on the partitions' `rst_n` net, so in flat timing,
   mode shift, `rst_n` reaches the clears of `u_part3` with only +0.025 ns to spare. The flow's own
   mode-less constraints miss the test mode's reset bypass by 1.06 ns at its final stage, while
