@@ -72,10 +72,13 @@ Run c2 built the partition as layout run p11 and the top as run t14 (`runs/runs.
 - The release bars leave open what sign-off does not run at this size or takes as given: the
   kit's extra DRC rules and density, the partition and SRAMs as black boxes in the top's DRC and
   LVS, scan paths in the crossing search, and glitch power (`runs/clean_signoff.rst`).
-- Mutants: the top's release run proved mutant 29 equivalent (run c2 had counted it as a
-  survivor, its proof unfinished) and caught 29 of 30 and 18 of 20. Survivors 12, 90 and 93 change
-  nothing at the top's ports, and partition mutant 24 could only be caught by a bench of the
-  partition alone (`runs/mutants.rst`).
+- Mutant 29, the top's new survivor in run c2, changes no output: it reaches only the run
+  finder's distance-3 term, which bit 0 of the gap never decides. The top's release run and a
+  mutants run at commit 28a7724 proved it equivalent and caught 29 of 30 and 18 of 20. Survivors
+  12, 90 and 93 change nothing at the top's ports, and partition mutant 24 could only be caught by
+  a bench of the partition alone (`runs/mutants.rst`).
+- The bench's twelve runs took 39.0 s (top) and 40.9 s (partition) on a shared machine, against
+  the 40 s beyond which sign-off notes that gatesim and mutants slow down (`runs/mutants.rst`).
 - The top's repair strings about 27 buffers on the partitions' `rst_n` net, so in flat timing,
   mode shift, `rst_n` reaches the clears of `u_part3` with only +0.025 ns to spare. The flow's own
   mode-less constraints miss the test mode's reset bypass by 1.06 ns at its final stage, while
