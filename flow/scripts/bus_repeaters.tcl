@@ -10,11 +10,6 @@ namespace eval bus_repeaters {
   variable dbu [[ord::get_db_block] getDbUnitsPerMicron]
 }
 
-proc bus_repeaters::is_repeater { inst } {
-  set cell [lindex [get_lib_cells -quiet [[$inst getMaster] getName]] 0]
-  return [expr { $cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter]) }]
-}
-
 # Lower left corner (um) that puts an instance at a point, held inside the core
 proc bus_repeaters::corner_at { inst x y } {
   variable block
@@ -24,19 +19,6 @@ proc bus_repeaters::corner_at { inst x y } {
   set x [expr { min(max($x, [$core xMin] / double($dbu)), ([$core xMax] - [$master getWidth]) / double($dbu)) }]
   set y [expr { min(max($y, [$core yMin] / double($dbu)), ([$core yMax] - [$master getHeight]) / double($dbu)) }]
   return [list $x $y]
-}
-
-proc bus_repeaters::is_buffer { inst } {
-  set cell [lindex [get_lib_cells -quiet [[$inst getMaster] getName]] 0]
-  return [expr { $cell ne "" && [get_property $cell is_buffer] }]
-}
-
-proc bus_repeaters::input_of { inst } {
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isInputSignal] } {
-      return $iterm
-    }
-  }
 }
 
 proc bus_repeaters::loads { net } {
@@ -61,7 +43,7 @@ proc bus_repeaters::path { net target } {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if { ![$iterm isInputSignal] || ![is_repeater $inst] } {
+    if { ![$iterm isInputSignal] || ![cells::is_repeater $inst] } {
       continue
     }
     set rest [path [[$inst getFirstOutput] getNet] $target]
@@ -95,7 +77,7 @@ proc bus_repeaters::segments { port_buffers } {
     foreach {start net end target} [list \
         $in [[$in getFirstOutput] getNet] $first [$first findITerm D] \
         $first [[$first findITerm Q] getNet] $second [$second findITerm D] \
-        $second [[$second findITerm Q] getNet] $out [input_of $out]] {
+        $second [[$second findITerm Q] getNet] $out [cells::input_of $out]] {
       set repeaters [path $net $target]
       if { $repeaters eq "none" } {
         utl::error FLW 52 "bus_repeaters: no path through repeaters alone from [$start getName] to [$end getName]"
@@ -126,7 +108,7 @@ foreach bterm [$bus_repeaters::block getBTerms] {
     continue
   }
   set inst [[lindex $iterms 0] getInst]
-  if { [bus_repeaters::is_repeater $inst] && ![$inst isDoNotTouch] } {
+  if { [cells::is_repeater $inst] && ![$inst isDoNotTouch] } {
     bus_repeaters::place_at $inst {*}[bus_repeaters::centre $bterm]
     dict set port_buffers [string map {\\ {}} [$bterm getName]] $inst
   }
@@ -150,10 +132,10 @@ foreach inst [$bus_repeaters::block getInsts] {
     while { $net ne "NULL" && $net ni $reset_nets } {
       lappend reset_nets $net
       set driver [$net getFirstOutput]
-      if { $driver eq "NULL" || ![bus_repeaters::is_repeater [$driver getInst]] } {
+      if { $driver eq "NULL" || ![cells::is_repeater [$driver getInst]] } {
         break
       }
-      set net [[bus_repeaters::input_of [$driver getInst]] getNet]
+      set net [[cells::input_of [$driver getInst]] getNet]
     }
   }
 }
@@ -168,7 +150,7 @@ puts "bus_repeaters: [llength $reset_nets] reset nets left out"
 set old {}
 foreach segment [bus_repeaters::segments $port_buffers] {
   foreach inst [lindex $segment 2] {
-    if { [bus_repeaters::is_buffer $inst] } {
+    if { [cells::is_buffer $inst] } {
       lappend old [$inst getName]
     }
   }

@@ -12,28 +12,15 @@ namespace eval reset_branch {
   variable block [ord::get_db_block]
 }
 
-proc reset_branch::is_buffer { inst } {
-  set cell [lindex [get_lib_cells -quiet [[$inst getMaster] getName]] 0]
-  return [expr { $cell ne "" && [get_property $cell is_buffer] }]
-}
-
-proc reset_branch::input_of { inst } {
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isInputSignal] } {
-      return $iterm
-    }
-  }
-}
-
 # First driver ahead of a pin that is not a buffer
 proc reset_branch::root_net { iterm } {
   set net [$iterm getNet]
   while { 1 } {
     set driver [$net getFirstOutput]
-    if { $driver eq "NULL" || ![is_buffer [$driver getInst]] } {
+    if { $driver eq "NULL" || ![cells::is_buffer [$driver getInst]] } {
       return $net
     }
-    set net [[input_of [$driver getInst]] getNet]
+    set net [[cells::input_of [$driver getInst]] getNet]
   }
 }
 
@@ -84,12 +71,12 @@ while { [llength $left] } {
   if { [llength [$output getITerms]] + [llength [$output getBTerms]] > 1 } {
     continue
   }
-  set input [[reset_branch::input_of $inst] getNet]
+  set input [[cells::input_of $inst] getNet]
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
   incr removed
   set upstream [$input getFirstOutput]
-  if { $input ne $root && $upstream ne "NULL" && [reset_branch::is_buffer [$upstream getInst]] } {
+  if { $input ne $root && $upstream ne "NULL" && [cells::is_buffer [$upstream getInst]] } {
     lappend left [[$upstream getInst] getName]
   }
 }
