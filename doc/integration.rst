@@ -7,8 +7,8 @@ controller on its south edge, and carries the pattern generator's expected-data 
 edge to the pin-electronics formatter on its east edge. Its behaviour at the pins is given in the
 Ornans-RLE interface document and its floorplan and budgets in the Ornans-RLE specification.
 
-Layout figures here come from the top's layout run t14 with the partition of run p11 (table of
-runs, as recorded at commit a502c55), unless another run is named with them. ``make pin-table``
+Layout figures here come from the top's layout run t19 with the partition of run p11 (table of
+runs, as recorded at commit 2109574), unless another run is named with them. ``make pin-table``
 writes the pin and supply tables again from the top's final DEF of any later run.
 
 
@@ -35,7 +35,7 @@ Placement
    * - south
      - capture-memory controller
      - ``link_valid``, ``link_ready`` and ``link_data[63:0]`` about 1,000 um west of the centre
-       (from run t14), ``rec_clk`` and ``rec_rst_n`` at the centre, the scan ports (section Scan)
+       (from run t19), ``rec_clk`` and ``rec_rst_n`` at the centre, the scan ports (section Scan)
        under each partition and east of the centre
 
 The block is a rectangle of 4,008.00 x 1,867.32 um, the outline fixed at RTL freeze. It was laid
@@ -88,7 +88,7 @@ Pins
 .. begin pin tables (make pin-table)
 
 These tables are written by ``make pin-table`` (``scripts/pin_table.py``) from the PINS section of
-the top's final DEF of run t14, and are not edited by hand. Positions are pin centres from the
+the top's final DEF of run t19, and are not edited by hand. Positions are pin centres from the
 die's south-west corner, x along the north and south edges and y along the west and east edges,
 with the block in R0.
 
@@ -335,7 +335,7 @@ meet them at the west edge, the east edge or both. The 2.00 x 6.00 um end shapes
 these places. Every strap must be joined, because sign-off fed every one of them.
 
 Sign-off's IR check fed each net over the whole length of its TopMetal2 pins, so the block's
-static drop (0.088% in the top and 0.037% in the partition, clean run c2) counts
+static drop (0.072% in the top and 0.037% in the partition, clean run c3) counts
 from the straps. Each level's share is 1.5% of the supply, which together make the 3% that the
 specification allows a rail inside the block. The drop along the straps from the chip's joins,
 and in the chip's own grid, comes on top of that and belongs to the chip's budget.
@@ -376,12 +376,12 @@ constraints time the two domains together. Neither clock is divided or generated
 block, and each has one pin.
 
 The chip's clock tree should treat each clock pin as a sink with the block's mean latency below.
-The figures come from flat timing of runs t14 and p11 in mode func (``make flat-timing``, on
+The figures come from flat timing of runs t19 and p11 in mode func (``make flat-timing``, on
 sign-off's netlists and parasitics of both levels), and ``make level-checks`` prints them for each
 level. A register's latency is taken midway between its early and late arrival, which carry the
 5% derate each way, as the port budgets take it.
 
-.. list-table:: Clock latency at the registers of both levels, runs t14 and p11 (ns)
+.. list-table:: Clock latency at the registers of both levels, runs t19 and p11 (ns)
    :header-rows: 1
    :widths: 12 20 12 10 10 10 26
 
@@ -395,38 +395,37 @@ level. A register's latency is taken midway between its early and late arrival, 
    * - ``clk``
      - slow_1p08V_125C
      - 15,461
-     - 2.605
-     - 2.706
-     - 2.990
-     - 26, 2.581 to 2.865
+     - 2.492
+     - 2.619
+     - 2.833
+     - 26, 2.510 to 2.739
    * - ``clk``
      - fast_1p32V_m40C
      - 15,461
-     - 1.041
-     - 1.105
-     - 1.179
-     - 26, 1.049 to 1.128
+     - 1.026
+     - 1.099
+     - 1.157
+     - 26, 1.044 to 1.114
    * - ``rec_clk``
      - slow_1p08V_125C
      - 467
-     - 1.521
-     - 1.750
-     - 1.812
-     - 2, 1.768 to 1.778
+     - 1.024
+     - 1.253
+     - 1.363
+     - 2, 1.151 to 1.167
    * - ``rec_clk``
      - fast_1p32V_m40C
      - 467
-     - 0.555
-     - 0.653
-     - 0.681
-     - 2, 0.657 to 0.670
+     - 0.398
+     - 0.506
+     - 0.550
+     - 2, 0.459 to 0.478
 
 The latency counts from the input of the sg13g2_buf_2 that the constraints place at each clock
 pin. Each pin drives only the first buffer of its tree, and ``rec_clk`` an antenna diode as well.
-At the slow corner that driver takes 0.18 to 0.20 ns at ``clk``, with 77 fF on the pin's net, and
-0.25 to 0.28 ns at ``rec_clk``, with 113 fF. At the fast corner it takes 0.07 ns and 0.09 to
-0.10 ns. A chip driver of another strength changes these parts of
-the latency. The Liberty models of the hand-off hold the latency of the tree from the pin,
+At the slow corner that driver takes 0.20 to 0.23 ns at ``clk``, with 89 fF on the pin's net, and
+0.25 to 0.27 ns at ``rec_clk``, with 107 fF. At the fast corner it takes 0.08 to 0.09 ns and 0.09
+to 0.10 ns. A chip driver of another strength changes these parts of the latency. The Liberty models of the hand-off hold the latency of the tree from the pin,
 without the driver.
 
 
@@ -510,7 +509,7 @@ Minimum outside delays are 0, so hold at the block's inputs is met for a neighbo
 changes no earlier than its clock edge. Budgets count from the mean clock arrival at the block's
 registers. Each delay is set against the register whose latency lies nearest that mean at every
 corner, which the hand-off SDC names with ``-reference_pin``. So a neighbour register clocked at
-the block's mean latency (2.706 ns after the ``clk`` edge at the slow corner in run t14) has
+the block's mean latency (2.619 ns after the ``clk`` edge at the slow corner in run t19) has
 3.5 ns for its clock-to-output and the wire to a ``fail_*`` pin, and an ``exp_out`` load has
 4.35 ns for the wire from the pin and its own setup. The partitions' budgets are internal to the
 block, and the specification gives them in section Port budgets.
@@ -555,7 +554,7 @@ Scan
 Every flop of the block is a scan flop, 15,928 in all, on 55 chains with their pins on the south
 edge. Each chain stays within one clock domain and does not invert. The chains are stitched after
 placement, so their order is given with each layout, and the RTL ties ``scan_out`` to 0. The
-lengths below were traced in the routed netlists of runs p11 and t14.
+lengths below were traced in the routed netlists of runs p11 and t19.
 
 .. list-table::
    :header-rows: 1
@@ -590,8 +589,8 @@ reaches ``scan_out[k]`` after as many rising edges as the chain has flops, so a 
 What was checked
 ----------------
 
-The clean run c2 at commit df6d993 signed off both levels, the partition of run p11 and the top
-of run t14, with DRC, LVS, antennas, the grid and static IR drop among its checks. It also ran
+The clean run c3 at commit beff50f signed off both levels, the partition of run p11 and the top
+of run t19, with DRC, LVS, antennas, the grid and static IR drop among its checks. It also ran
 the project's own checks on these layouts, among them the scan shift simulation through all 55
 chains, the flop counts of the pass-through bus and the four-state reset simulation.
 
@@ -601,25 +600,23 @@ passed, the check of the hardened level among them), and every check of our own 
 
 Flat timing and the level checks were run on the same layouts:
 
-* Flat timing of runs t14 and p11 passed in both modes at both corners, with setup +0.981 ns
-  (func, slow) and hold +0.057 ns (func, fast) at worst. In mode shift the worst setup is
-  +0.025 ns (slow), from ``rst_n`` to the clears in ``u_part3``.
+* Flat timing of runs t19 and p11 passed in both modes at both corners, with setup +0.827 ns
+  (func, slow) and hold +0.042 ns (func, fast) at worst. In mode shift the worst setup is
+  +1.305 ns (slow).
 * ``make port-budgets`` passed.
-* ``make level-checks`` passed. The latest flops of the top arrive 0.285 ns after the mean at the
+* ``make level-checks`` passed. The latest flops of the top arrive 0.214 ns after the mean at the
   slow corner, where 0.300 ns is allowed.
 * ``make bus-plan`` passed on all 17 buses of the plan.
 
-The hand-off views of runs p11 and t14 were built and read back in the clean run's checkout and
+The hand-off views of runs p11 and t19 were built and read back in the clean run's checkout and
 compared with each level's netlist and parasitics, as section Hand-off views describes. Every
-Liberty model agreed within 3 ps.
+Liberty model agreed within 4 ps.
 
-The reset net of the partitions is the weak point of these layouts. The flow's own constraints,
-read without a mode, time the test mode's reset bypass (``test_mode`` to ``u_partk/rst_n``) at the
-functional clock, and the repair strings about 27 buffers on the partitions' ``rst_n`` net. In
-mode shift ``rst_n`` therefore reaches the clears in ``u_part3`` with only +0.025 ns to spare
-against its bound of 8.695 ns. Taking the bypass out of the flow's constraints (trial run t15)
-did not shorten the chain, so its cause is still open (run record Top buses against the bus
-plan, section Open and unchecked).
+The partitions' ``rst_n`` pins have a reset branch of their own from the reset synchronizer's
+bypass mux, built behind the clock tree. In run t14, before it, they hung at the far end of a
+chain of 24 buffers that also served the top's own reset pins, and ``rst_n`` reached the clears
+in ``u_part3`` with only +0.025 ns to spare in mode shift (run record Top level: the partitions'
+reset branch). The top's own reset pins keep that chain.
 
 These were not checked:
 
@@ -763,12 +760,13 @@ parasitics as the netlist agreed within 6 ps, the error of interpolating its tab
 ``exp_out[5]`` scaled by 1.2 in the slow model, the net of ``exp_out[5]`` taken out of the max
 RC SPEF and the min RC SPEF deleted, and passes only when the check reports each of the three.
 
-The last run of both targets was made in the checkout of clean run c2 (commit df6d993), on the
-partition of run p11 and the top of run t14, and every view of both levels passed, each model
-within 3 ps (``runs/clean_signoff.rst``). The run before it, at commit 19d5de0 on the partition of
-run p8 and the top of run t9, is recorded in the run record Hand-off views check. Every view of both levels passed. The top was
-not laid out again for that run, so its models come from the layout of run t9, which was built
-and signed off on the partition's earlier models.
+The last run of both targets was made in the checkout of clean run c3 (commit beff50f), on the
+partition of run p11 and the top of run t19, and every view of both levels passed, each model
+within 4 ps (``runs/clean_signoff.rst``). Clean run c2 (commit df6d993), on the top of run t14,
+passed within 3 ps. An earlier run at commit 19d5de0, on the partition of run p8 and the top of
+run t9, passed with the differences below (run record Hand-off views check). The top was not laid
+out again for that run, so its models come from the layout of run t9, which was built and signed
+off on the partition's earlier models.
 
 .. list-table::
    :header-rows: 1

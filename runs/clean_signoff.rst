@@ -106,6 +106,66 @@ check writes, so that file names the commit as df6d993-dirty.
 clone in 59 s, and ``make check-handoff`` passed: every Liberty model within 3 ps of its level's
 netlist with the parasitics of its corner, and every loaded net annotated.
 
+Run c3
+------
+
+Commit beff50f (release 1.1), wall time 5,847 s (97 minutes) while the top's release run of
+release 1.0 and a mutants run shared the machine. It built the partition as run p11 and the top
+as run t19 again: both final DEFs equal those runs' to the byte. The top differs from run t14 in
+the partitions' reset branch and the clock drivers sized before the balance (run record Top level:
+the partitions' reset branch).
+
+::
+
+    SIGNOFF PASS rle_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ornans_rle: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Own check
+     - Result
+     - Figures
+   * - count-flops
+     - PASS
+     - 2 flops on each of 144 pass-through bits; stop loop 7 flops on all 8 grant flops
+   * - scan-shift
+     - PASS
+     - 12 of 12 partition chains and 55 of 55 chains flat at the top shift their pattern
+       through exactly their length
+   * - reset-x
+     - PASS
+     - RTL and routed netlists of both levels, control outputs known in 25 of 25 samples
+   * - flat-timing
+     - PASS
+     - func slow +0.827 / +0.147 ns, func fast +3.189 / +0.042 ns, shift slow +1.305 /
+       +0.147 ns (setup / hold, on sign-off's extraction)
+   * - bus-plan
+     - PASS
+     - 17 buses against the specification's plan
+   * - level-checks
+     - PASS
+     - partition utilization 54.7%, channels 29.76 um; clk at the slow corner: mean 2.619 ns,
+       latest top flop +0.214 ns off the mean (limit 0.300 ns)
+   * - current-density
+     - PASS
+     - worst 50.0% of the LEF limit at the top (a Metal1 rail of VSS in the north strip), 15.2%
+       in the partition (Metal4)
+   * - port-budgets
+     - PASS
+     - both sides of every partition boundary path within their shares
+
+Against run c2, the top's sign-off setup slack fell from +1.039 to +0.827 ns and its hold slack
+from +0.057 to +0.038 ns, and the worst current density at the top rose from 32.0% to 50.0% of
+the limit. The mutants check counted top mutant 29 as a survivor again (28 of 30), its proof not
+ended under the load, and partition mutant 106 too (control 18 of 20), which run c2 had proved
+equivalent.
+
+``make handoff HANDOFF_RUNS="rle_part=p11 ornans_rle=t19"`` then built the views in the same
+clone in 62 s, and ``make check-handoff`` passed: every Liberty model within 4 ps of its level's
+netlist with the parasitics of its corner, and every loaded net annotated.
+
 Release bars
 ------------
 

@@ -1,19 +1,19 @@
 name,figure,value
 ornans_rle,bench_cycles,8424
 ornans_rle,bench_fail_bits_per_cycle,128
-ornans_rle,cell_area_um2,232691
+ornans_rle,cell_area_um2,236511
 ornans_rle,core_area_um2,7.25895e+06
 ornans_rle,die_area_um2,7.48422e+06
 ornans_rle,excepted_endpoints,752
 ornans_rle,exceptions,8
-ornans_rle,hold_slack_ns,0.057082
+ornans_rle,hold_slack_ns,0.037888
 ornans_rle,max_delays_ns,8.695
 ornans_rle,period_ns,8.695
-ornans_rle,power_mw,149.927
-ornans_rle,setup_slack_ns,1.03875
+ornans_rle,power_mw,150.603
+ornans_rle,setup_slack_ns,0.8274
 ornans_rle,synth_cells,5435
 ornans_rle,timed_endpoints,11723
-ornans_rle,wire_length_um,2.05907e+06
+ornans_rle,wire_length_um,2.07986e+06
 rle_part,bench_cycles,8424
 rle_part,bench_fail_bits_per_cycle,128
 rle_part,cell_area_um2,335472

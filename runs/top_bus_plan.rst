@@ -201,7 +201,9 @@ Open and unchecked
   repair from chasing the bypass. The reset net kept its chain of buffers, and it grew: in flat
   timing, mode shift, ``rst_n`` reached ``u_part0`` at -1.382 ns, and hold at station A fell to
   -0.010 ns. So the chain is not the bypass's doing alone, and its cause is still open. The change
-  was taken back, and the top is built as in t14.
+  was taken back, and the top is built as in t14. The chain was later traced to the
+  placement's own repair and taken off the partitions' pins in run t19 (run record Top level:
+  the partitions' reset branch).
 * The repeaters add about 2,300 cells (+14% of the top's cell area) and the slowest north
   inputs lost hold margin, since their buffers now stand at the pins (flat +0.136 ns at the slow
   corner, +0.086 ns at the fast one, on ``u_fail_ingress``).
