@@ -201,3 +201,16 @@ What the release bars leave open, from the notes of the top's run:
 - Mutants: 29 of 30 caught and 18 of 20 in control, with survivors 12 (all), 90 and 93 (control)
   as in run c2. Mutant 29, which run c2 counted as a survivor because its proof had not ended,
   was proved equivalent here and replaced by a caught one (``runs/mutants.rst``).
+
+In the checkout of run c3 (commit beff50f, release 1.1), after the hand-off views were built, the
+partition's release run and then the top's (``-j 8``) gave:
+
+::
+
+    SIGNOFF PASS rle_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ornans_rle: 31 passed; not applicable: frozen, rebuilt, faults
+
+They leave open what the runs at df6d993 left open, listed above, but for the bench time: neither
+run noted its bench runs as over 40 s. The top's mutants check caught 28 of 30 and 18 of 20, with
+mutant 29 counted as a survivor again beside 12, 90 and 93, and the partition's 29 of 30 and 18
+of 20 in control, with survivors 24, 106 and 109.

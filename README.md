@@ -12,40 +12,46 @@ west edge to its east edge through exactly two flops per bit.
 
 ![Routed top level: north strip with the pass-through bus, four partitions, south strip with the FIFO macros](runs/layout_ornans_rle.png)
 
-Release 1.0 is commit df6d993, which the tag v1.0 marks. From a clean clone at that commit,
+Release 1.1 is commit beff50f, which the tag v1.1 marks. From a clean clone at that commit,
 `make signoff` rebuilt both levels and gave SIGNOFF PASS at both, and every check of the project's
-own passed (clean run c2, `runs/clean_signoff.rst`), so both levels are signed off. `make handoff`
+own passed (clean run c3, `runs/clean_signoff.rst`), so both levels are signed off. `make handoff`
 then built the views of both levels, and `make check-handoff` passed. Sign-off's release bars at
 that commit (`signoff run signoff/LEVEL.toml --release`) gave SIGNOFF PASS at both levels, with
 frozen, rebuilt and faults not applicable (`runs/clean_signoff.rst`, section Release bars, which
-lists what they leave open). The figures below come from run c2, and the commits after df6d993
-add records and documents only.
+lists what they leave open). The figures below come from run c3. The commits after beff50f add
+records and documents, and move the cell tests that two of the top's layout scripts had each
+written into a file of their own, after which the top's final DEF is the same to the byte.
+
+Release 1.1 gives the partitions' `rst_n` pins a reset branch of their own behind the top's clock
+tree, where release 1.0 (commit df6d993, tag v1.0, clean run c2) had them at the end of a chain of
+24 buffers, with +0.025 ns of flat setup in scan shift (`runs/top_reset_branch.rst`). The tags are
+annotated tags of this repository.
 
 ## Targets and results
 
-Run c2 built the partition as layout run p11 and the top as run t14 (`runs/runs.csv`), and
+Run c3 built the partition as layout run p11 and the top as run t19 (`runs/runs.csv`), and
 `runs/signoff.csv` holds the figures that its sign-off recorded.
 
 | Target | Specification | Partition `rle_part` | Top `ornans_rle` |
 |---|---|---|---|
-| Setup slack at 8.695 ns, slow corner, 5% OCV, func and shift | 0 ns or more | +0.531 ns | +1.039 ns |
-| Hold slack, every corner and mode | 0 ns or more | +0.052 ns | +0.057 ns |
-| Flat setup and hold across both levels | 0 ns or more | | func +0.981 / +0.057 ns, shift +0.025 / +0.136 ns |
+| Setup slack at 8.695 ns, slow corner, 5% OCV, func and shift | 0 ns or more | +0.531 ns | +0.827 ns |
+| Hold slack, every corner and mode | 0 ns or more | +0.052 ns | +0.038 ns |
+| Flat setup and hold across both levels | 0 ns or more | | func +0.827 / +0.042 ns, shift +1.305 / +0.147 ns |
 | Partition port budgets, both sides | within the specification's shares | | PASS (`make port-budgets`) |
-| Clock arrival across levels | within 300 ps of the mean (flops), 500 ps (macros) | | latest top flop +0.285 ns at the slow corner |
+| Clock arrival across levels | within 300 ps of the mean (flops), 500 ps (macros) | | latest top flop +0.214 ns at the slow corner |
 | Throughput | 128 fail bits per cycle | | 128.00 (bench run workload) |
 | Pass-through flops | exactly 2 per bit | | 2 on each of 144 bits |
 | Stop loop | 7 flops at most | | 7 |
 | Bus plan | every bus as the specification plans it | | 17 buses match (`doc/bus_plan.rst`) |
-| Static IR drop | 1.5% per level | 0.037% | 0.088% |
-| Current density | DCCURRENTDENSITY of the technology LEF | 15.2% of the limit | 32.0% of the limit |
+| Static IR drop | 1.5% per level | 0.037% | 0.072% |
+| Current density | DCCURRENTDENSITY of the technology LEF | 15.2% of the limit | 50.0% of the limit |
 | DRC, LVS, antennas | clean | 0, clean, clean | 0, clean, clean |
 | Partition utilization | 52% when the outline is fixed | 54.7% after the clock tree and repair | |
 | Outline | fixed at RTL freeze; about 2:1, channels of 30 um at most | 969.60 x 1,406.16 um | 4,008.00 x 1,867.32 um, channels 29.76 um |
-| Cells | 15,000 per partition and 13,000 at the top, planned | 11,605 synthesized, 15,891 placed | 5,435 synthesized, 12,173 placed; 75,737 placed in all |
+| Cells | 15,000 per partition and 13,000 at the top, planned | 11,605 synthesized, 15,891 placed | 5,435 synthesized, 12,609 placed; 76,173 placed in all |
 | Coverage | 90% of lines and branches | 100%, 100% | 100%, 100% |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 28 of 30, 18 of 20 (29 of 30 in the release run) |
-| Hand-off views against netlist and parasitics | 10 ps | within 3 ps | within 3 ps |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | 28 of 30, 18 of 20 |
+| Hand-off views against netlist and parasitics | 10 ps | within 4 ps | within 4 ps |
 | Sign-off | SIGNOFF PASS at both levels | PASS (29 checks; 30 with the release bars) | PASS (30 checks, levels included; 31 with the release bars) |
 
 ## Closed in this release
@@ -66,28 +72,37 @@ Run c2 built the partition as layout run p11 and the top as run t14 (`runs/runs.
 - Hand-off views of both levels (`make handoff`, `make check-handoff`) and integration notes.
 - Two mutant survivors are killed by a new bench check (`runs/mutants.rst`).
 - `make signoff` from a clean checkout (`runs/clean_signoff.rst`).
+- The partitions' reset branch (release 1.1): the chain of buffers on the partitions' `rst_n`
+  net was traced to the placement's own repair, and behind the clock tree the four pins now get a
+  branch of their own from the reset synchronizer's bypass mux. Flat setup in scan shift went from
+  +0.025 to +1.305 ns, and the flow's own mode-less constraints end at -0.01 ns instead of
+  -1.06 ns. The tree's drivers are made larger down to a 0.15 ns edge before the clock balance, so
+  that its trial routes foretell extraction better: the latest top flop is 0.214 ns off the mean
+  (0.285 ns in release 1.0) (`runs/top_reset_branch.rst`).
 
 ## Open items
 
 - The release bars leave open what sign-off does not run at this size or takes as given: the
   kit's extra DRC rules and density, the partition and SRAMs as black boxes in the top's DRC and
   LVS, scan paths in the crossing search, and glitch power (`runs/clean_signoff.rst`).
-- Mutant 29, the top's new survivor in run c2, changes no output: it reaches only the run
-  finder's distance-3 term, which bit 0 of the gap never decides. The top's release run and a
-  mutants run at commit 28a7724 proved it equivalent and caught 29 of 30 and 18 of 20. Survivors
-  12, 90 and 93 change nothing at the top's ports, and partition mutant 24 could only be caught by
-  a bench of the partition alone (`runs/mutants.rst`).
+- Mutant 29 of the top changes no output: it reaches only the run finder's distance-3 term,
+  which bit 0 of the gap never decides. Its proof ends within its time only on a quiet machine:
+  the release run of 1.0 and a mutants run at commit 28a7724 proved it equivalent (29 of 30),
+  while clean runs c2 and c3 counted it as a survivor (28 of 30). Partition mutant 106 likewise
+  was proved equivalent in c2 and counted as a survivor in c3. Survivors 12, 90 and 93 change
+  nothing at the top's ports, and partition mutant 24 could only be caught by a bench of the
+  partition alone (`runs/mutants.rst`).
 - The bench's twelve runs took 39.0 s (top) and 40.9 s (partition) on a shared machine, against
   the 40 s beyond which sign-off notes that gatesim and mutants slow down (`runs/mutants.rst`).
-- The top's repair strings about 27 buffers on the partitions' `rst_n` net, so in flat timing,
-  mode shift, `rst_n` reaches the clears of `u_part3` with only +0.025 ns to spare. The flow's own
-  mode-less constraints miss the test mode's reset bypass by 1.06 ns at its final stage, while
-  sign-off's modes pass. Taking `test_mode` out of those constraints made the chain longer (run
-  t15), so its cause is still open (`runs/top_bus_plan.rst`).
-- The latest top flops arrive 0.285 ns after the mean clock arrival, against the 0.300 ns that
-  the level check allows.
-- The repeaters of the bus plan added about 2,300 cells to the top (12,173 placed against 9,913
-  in run t9).
+- The top's own reset pins keep the placement's chain of buffers behind the reset synchronizer.
+  Their paths meet timing, but the flow's mode-less constraints time the test mode's bypass into
+  them at the functional clock, which is where the flow's last -0.01 ns stands.
+- Release 1.1 costs the top margin elsewhere: sign-off setup +0.827 ns against +1.039 ns in
+  release 1.0, hold +0.038 ns against +0.057 ns, and the worst current density 50.0% of the limit
+  against 32.0%, on a Metal1 rail of VSS in the north strip. The cause of the higher density was
+  not traced.
+- The repeaters of the bus plan added about 2,300 cells to the top, and the larger clock drivers
+  and balance cells about 440 more (12,609 placed against 9,913 in run t9).
 - Not checked: the block in orientation MX, the LEF's pin shapes against the GDS, and any
   chip-level DRC (`doc/integration.rst`, section What was checked).
 
