@@ -1,6 +1,6 @@
 # Hook scripts as prerequisites of their stages, read after the flow's own Makefile, so that
-# a changed script reruns its stage and those after it. CTS_HOOK_SOURCES lists the scripts that a
-# level's POST_CTS_TCL sources.
+# a changed script reruns its stage and those after it. CTS_HOOK_SOURCES lists, in order, the scripts
+# that a level's POST_CTS_TCL sources.
 $(RESULTS_DIR)/2_1_floorplan.odb: $(FLOORPLAN_PLAN) $(POST_FLOORPLAN_TCL) $(MAKE_TRACKS) $(FASTROUTE_TCL)
 $(RESULTS_DIR)/2_3_floorplan_tapcell.odb: $(FLOORPLAN_PLAN)
 $(RESULTS_DIR)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL)

@@ -54,7 +54,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
-CTS_HOOK_SOURCES = $(foreach f,cells reset_branch fifo_keepout bus_repeaters clock_balance cts_repair,$(FLOW_SCRIPTS)/$(f).tcl)
+export CTS_HOOK_SOURCES = $(foreach f,cells reset_branch fifo_keepout bus_repeaters clock_balance cts_repair,$(FLOW_SCRIPTS)/$(f).tcl)
 export CLOCK_BALANCE_CELL = sg13g2_dlygate4sd1_1
 export CLOCK_DRIVER_EDGE = 0.15
 export HOLD_SLACK_MARGIN = 0.1
