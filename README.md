@@ -19,8 +19,9 @@ then built the views of both levels, and `make check-handoff` passed. Sign-off's
 that commit (`signoff run signoff/LEVEL.toml --release`) gave SIGNOFF PASS at both levels, with
 frozen, rebuilt and faults not applicable (`runs/clean_signoff.rst`, section Release bars, which
 lists what they leave open). The figures below come from run c3. The commits after beff50f add
-records and documents, and move the cell tests that two of the top's layout scripts had each
-written into a file of their own, after which the top's final DEF is the same to the byte.
+records and documents, move the cell tests that two of the top's layout scripts had each
+written into a file of their own, and source the top's post-tree scripts from one list. After
+each of the last two the top's final DEF was the same to the byte.
 
 Release 1.1 gives the partitions' `rst_n` pins a reset branch of their own behind the top's clock
 tree, where release 1.0 (commit df6d993, tag v1.0, clean run c2) had them at the end of a chain of
