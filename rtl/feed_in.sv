@@ -6,6 +6,7 @@
 module feed_in (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     // partition pins
     input  logic        feed_valid,
@@ -56,7 +57,17 @@ module feed_in (
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic input_clock;
+
+    clock_gate u_input_gate (
+        .clk(clk),
+        .enable(feed_valid | feed_flush),
+        .test_enable(scan_en),
+        .gated_clk(input_clock)
+    );
+
+    // Between beats these hold, since nothing reads them until the next beat or flush.
+    always_ff @(posedge input_clock) begin
         row_q <= feed_row;
         beat_q <= feed_beat;
         data_q <= feed_data;
@@ -100,31 +111,74 @@ module feed_in (
         if (!rst_n) begin
             map_open <= 1'b0;
             band_open <= 1'b0;
-            band <= 15'd0;
-            bank <= 1'b0;
-            band_gap <= 4'd0;
-            band_map <= 8'd0;
-            band_first_of_map <= 1'b0;
-            row_valid <= 32'd0;
         end else if (new_band) begin
             map_open <= map_open | first_q;
             band_open <= 1'b1;
-            band <= row_q[19:5];
-            bank <= ~bank;
-            band_gap <= gap_q;
-            band_map <= map_q;
-            band_first_of_map <= first_q;
-            row_valid <= row_bit;
         end else if (valid_q) begin
-            row_valid <= row_valid | row_bit;
             band_open <= ~band_end;
         end else if (flush) begin
             map_open <= 1'b0;
             band_open <= 1'b0;
-            if (empty_band) begin
-                band <= band + 15'd1;
-                bank <= ~bank;
-            end
+        end
+    end
+
+    // band number and bank
+    logic band_clock;
+
+    clock_gate u_band_gate (
+        .clk(clk),
+        .enable(new_band | empty_band),
+        .test_enable(scan_en),
+        .gated_clk(band_clock)
+    );
+
+    always_ff @(posedge band_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            band <= 15'd0;
+            bank <= 1'b0;
+        end else begin
+            band <= new_band ? row_q[19:5] : band + 15'd1;
+            bank <= ~bank;
+        end
+    end
+
+    // band configuration
+    logic descriptor_clock;
+
+    clock_gate u_descriptor_gate (
+        .clk(clk),
+        .enable(new_band),
+        .test_enable(scan_en),
+        .gated_clk(descriptor_clock)
+    );
+
+    always_ff @(posedge descriptor_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            band_gap <= 4'd0;
+            band_map <= 8'd0;
+            band_first_of_map <= 1'b0;
+        end else begin
+            band_gap <= gap_q;
+            band_map <= map_q;
+            band_first_of_map <= first_q;
+        end
+    end
+
+    // The mask changes only at a band's first beat and at each row's last beat.
+    logic row_valid_clock;
+
+    clock_gate u_row_valid_gate (
+        .clk(clk),
+        .enable(new_band | (valid_q & row_end)),
+        .test_enable(scan_en),
+        .gated_clk(row_valid_clock)
+    );
+
+    always_ff @(posedge row_valid_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            row_valid <= 32'd0;
+        end else begin
+            row_valid <= new_band ? row_bit : row_valid | row_bit;
         end
     end
 

@@ -154,21 +154,53 @@ module record_queue #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            band_dropped <= 11'd0;
             band_stopped <= 1'b0;
-            band_lowest <= 15'd0;
             band_done <= 1'b0;
-            done_band <= 15'd0;
-            done_map <= 8'd0;
         end else begin
             band_done <= in_valid & (in_column == 9'd511);
             if (in_valid) begin
-                band_dropped <= (band_first ? 11'd0 : band_dropped) + 11'(dropped);
                 band_stopped <= (~band_first & band_stopped) | stop_q;
-                band_lowest <= (first_dropped && in_start_band < lowest_base) ? in_start_band : lowest_base;
-                done_band <= in_band;
-                done_map <= in_map;
             end
+        end
+    end
+
+    // Drops and the lowest start change only at a band's first column or when a record is dropped.
+    logic loss_clock;
+
+    clock_gate u_loss_gate (
+        .clk(clk),
+        .enable(in_valid & (band_first | (dropped != 2'd0))),
+        .test_enable(scan_en),
+        .gated_clk(loss_clock)
+    );
+
+    always_ff @(posedge loss_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            band_dropped <= 11'd0;
+            band_lowest <= 15'd0;
+        end else begin
+            band_dropped <= (band_first ? 11'd0 : band_dropped) + 11'(dropped);
+            band_lowest <= (first_dropped && in_start_band < lowest_base) ? in_start_band : lowest_base;
+        end
+    end
+
+    // band of the last column
+    logic column_clock;
+
+    clock_gate u_column_gate (
+        .clk(clk),
+        .enable(in_valid),
+        .test_enable(scan_en),
+        .gated_clk(column_clock)
+    );
+
+    always_ff @(posedge column_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            done_band <= 15'd0;
+            done_map <= 8'd0;
+        end else begin
+            done_band <= in_band;
+            done_map <= in_map;
         end
     end
 
@@ -195,13 +227,30 @@ module record_queue #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             overflow_valid <= 1'b0;
+        end else if (band_overflow) begin
+            overflow_valid <= 1'b1;
+        end else if (grant_overflow_q) begin
+            overflow_valid <= 1'b0;
+        end
+    end
+
+    logic overflow_clock;
+
+    clock_gate u_overflow_gate (
+        .clk(clk),
+        .enable(band_overflow),
+        .test_enable(scan_en),
+        .gated_clk(overflow_clock)
+    );
+
+    always_ff @(posedge overflow_clock or negedge rst_n) begin
+        if (!rst_n) begin
             first_map <= 8'd0;
             first_band <= 15'd0;
             last_map <= 8'd0;
             last_band <= 15'd0;
             lost <= 14'd0;
-        end else if (band_overflow) begin
-            overflow_valid <= 1'b1;
+        end else begin
             last_map <= done_map;
             last_band <= done_band;
             if (fresh) begin
@@ -214,8 +263,6 @@ module record_queue #(
                     first_band <= band_lowest;
                 end
             end
-        end else if (grant_overflow_q) begin
-            overflow_valid <= 1'b0;
         end
     end
 

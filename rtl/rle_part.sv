@@ -57,6 +57,7 @@ module rle_part #(
     feed_in u_feed_in (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .feed_valid(feed_valid),
         .feed_first(feed_first),
         .feed_flush(feed_flush),
