@@ -527,13 +527,17 @@ floorplan check fails a chain of more than 330 flops.
 The top passes ``scan_in[12k+11:12k]`` and ``scan_out[12k+11:12k]`` to partition k. The chain
 lengths are those stitched by ``make place-rle_part`` and ``make place-ornans_rle``.
 
-Every register group with an enable is clock gated through ``clock_gate``, whose test enable is
-``scan_en``. A partition has 63 gates: one per transposer row and two more for its output and
-descriptor, two for each engine stage from E1 to E5, one per queue entry and one for the queue's
-output, and two in the bank store. The top has 9: the group map, the error register's fields,
-its count and its output, the four entries of the link buffer and the link register. The I0
-registers, feed stations, landing registers and pass-through stations load every cycle and are
-not gated.
+Register groups that hold their value for many cycles are clock gated through ``clock_gate``,
+whose test enable is ``scan_en``. A partition has 70 gates: one per transposer row and two more for
+its output and descriptor, two for each engine stage from E1 to E5, four in the feed (its input
+registers, the band number, the band's configuration and the row mask), one per queue entry, three
+for the queue's loss sums, last-column band and overflow record, one for the queue's output, and two
+in the bank store. The feed's input registers load only with a beat or a flush, since nothing reads
+them in between. The top has 17: the group map, the gap count, the error register's fields, its
+count and its output, the landing registers of the four partitions' records and of the error
+record, the FIFO's write and committed pointers, the four entries of the link buffer and the link
+register. The I0 registers, feed stations, landed levels and flags and pass-through stations load
+in most or all cycles and are not gated, and single flags keep a hold multiplexer.
 
 
 Spare cells

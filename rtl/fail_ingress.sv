@@ -135,13 +135,20 @@ module fail_ingress (
 
     // The count starts at MIN_GAP - 1 in the cycle after the flush was sampled, so it reaches zero
     // exactly when the sample edges of the flush and of a new beat 0 are MIN_GAP apart.
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic gap_count_clk;
+
+    clock_gate u_gate_gap_count (
+        .clk(clk),
+        .enable(end_map | ~gap_done),
+        .test_enable(scan_en),
+        .gated_clk(gap_count_clk)
+    );
+
+    always_ff @(posedge gap_count_clk or negedge rst_n) begin
         if (!rst_n) begin
             gap_count_q <= 11'd0;
-        end else if (end_map) begin
-            gap_count_q <= MIN_GAP - 11'd1;
-        end else if (!gap_done) begin
-            gap_count_q <= gap_count_q - 11'd1;
+        end else begin
+            gap_count_q <= end_map ? MIN_GAP - 11'd1 : gap_count_q - 11'd1;
         end
     end
 

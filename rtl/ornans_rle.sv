@@ -327,6 +327,7 @@ module ornans_rle (
     record_arbiter u_record_arbiter (
         .clk(clk),
         .rst_n(main_rst_n),
+        .scan_en(scan_en),
         .record_valid(record_valid),
         .record_data(record_data),
         .record_level(record_level),

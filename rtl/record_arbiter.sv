@@ -9,6 +9,7 @@
 module record_arbiter (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             scan_en,
 
     input  logic [3:0]       record_valid,
     input  logic [3:0][61:0] record_data,
@@ -67,8 +68,32 @@ module record_arbiter (
         end
     end
 
-    always_ff @(posedge clk) begin
-        landing_data_q <= record_data;
+    // Each landed record loads only with its valid, since the FIFO path reads it only then.
+    for (genvar k = 0; k < 4; k++) begin : gen_landing
+        logic landing_clock;
+
+        clock_gate u_landing_gate (
+            .clk(clk),
+            .enable(record_valid[k]),
+            .test_enable(scan_en),
+            .gated_clk(landing_clock)
+        );
+
+        always_ff @(posedge landing_clock) begin
+            landing_data_q[k] <= record_data[k];
+        end
+    end
+
+    logic landing_error_clock;
+
+    clock_gate u_landing_error_gate (
+        .clk(clk),
+        .enable(error_valid),
+        .test_enable(scan_en),
+        .gated_clk(landing_error_clock)
+    );
+
+    always_ff @(posedge landing_error_clock) begin
         landing_error_data_q <= error_record;
     end
 

@@ -38,6 +38,7 @@ module record_fifo (
         .clk(clk),
         .rst_n(rst_n),
         .pointer_rst_n(por_n),
+        .scan_en(scan_en),
         .write_valid(write_valid),
         .read_gray_sync(read_gray_sync),
         .write_gray(write_gray),

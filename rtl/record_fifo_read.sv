@@ -49,11 +49,20 @@ module record_fifo_read (
 
     assign commit_pointer_next = commit_pointer_q + 9'd1;
 
-    always_ff @(posedge rec_clk or negedge pointer_rst_n) begin
+    logic commit_clk;
+
+    clock_gate u_gate_commit (
+        .clk(rec_clk),
+        .enable(take),
+        .test_enable(scan_en),
+        .gated_clk(commit_clk)
+    );
+
+    always_ff @(posedge commit_clk or negedge pointer_rst_n) begin
         if (!pointer_rst_n) begin
             commit_pointer_q <= 9'd0;
             commit_gray_q <= 9'd0;
-        end else if (take) begin
+        end else begin
             commit_pointer_q <= commit_pointer_next;
             commit_gray_q <= commit_pointer_next ^ (commit_pointer_next >> 1);
         end

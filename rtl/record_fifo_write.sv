@@ -4,6 +4,7 @@ module record_fifo_write (
     input  logic       clk,
     input  logic       rst_n,
     input  logic       pointer_rst_n,
+    input  logic       scan_en,
 
     input  logic       write_valid,
     input  logic [8:0] read_gray_sync,
@@ -34,11 +35,20 @@ module record_fifo_write (
 
     assign write_pointer_next = write_pointer_q + 9'd1;
 
-    always_ff @(posedge clk or negedge pointer_rst_n) begin
+    logic pointer_clk;
+
+    clock_gate u_gate_pointer (
+        .clk(clk),
+        .enable(write_valid),
+        .test_enable(scan_en),
+        .gated_clk(pointer_clk)
+    );
+
+    always_ff @(posedge pointer_clk or negedge pointer_rst_n) begin
         if (!pointer_rst_n) begin
             write_pointer_q <= 9'd0;
             write_gray_q <= 9'd0;
-        end else if (write_valid) begin
+        end else begin
             write_pointer_q <= write_pointer_next;
             write_gray_q <= write_pointer_next ^ (write_pointer_next >> 1);
         end
