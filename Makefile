@@ -2,15 +2,11 @@
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
-# The release that sign-off and the hand-off are made of: 1.2, or 1.3 with the error mask ECO on 1.2's top
-RELEASE ?= 1.3
-
 # Synthesis targets (synth-LEVEL) and the executables of the flow
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/scripts/checks.mk
 include $(ROOT)/scripts/level_checks.mk
 include $(ROOT)/scripts/handoff.mk
-include $(ROOT)/scripts/eco.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
@@ -27,8 +23,7 @@ export TMPDIR = /tmp
 netlist = $(or $(NETLIST_$(1)),build/synth/$(1)/$(1).v)
 sdc = $(or $(SDC_$(1)),constraints/$(1).sdc)
 work = $(ROOT)/build/flow/$(1)
-# A level's flow variant is base, unless VARIANT_LEVEL names another, such as error_mask for the
-# hand-off's views of the ECO'd top.
+# A level's flow variant is base, unless VARIANT_LEVEL names another
 variant = $(or $(VARIANT_$(1)),base)
 results = $(call work,$(1))/results/ihp-sg13g2/$(1)/$(call variant,$(1))
 
@@ -229,21 +224,6 @@ SIGNOFF ?= signoff
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(FLOW_THREADS)
 
-# Release 1.3 is release 1.2's layouts with the error mask made in metal on the routed top
-# (scripts/eco.mk): make builds release 1.2's top, then the ECO stage, and signs off the partition
-# and the ECO'd top. RELEASE=1.2 builds and signs off release 1.2 as it was released.
-ifeq ($(filter $(RELEASE),1.2 1.3),)
-$(error RELEASE is 1.2 or 1.3, not '$(RELEASE)')
-endif
-
-signoff_configs_1.2 = rle_part ornans_rle
-signoff_configs_1.3 = rle_part ornans_rle_eco
-
-signoff_checks_1.2 = own-checks cross-level-checks
-signoff_checks_1.3 = scan-shift-rle_part reset-x-rle_part check-spares eco-error-mask-own-checks \
-	eco-error-mask-check-spares eco-error-mask-cross-level-checks eco-error-mask-current-density
-signoff_vars_1.3 = ECO_ERROR_MASK_SIGNOFF=build/signoff/ornans_rle_eco ECO_ERROR_MASK_IR=build/signoff/ornans_rle_eco
-
 # Make runs a line that names $(MAKE) even under -n, so the sign-off runs have a line of their own,
 # which make -n signoff only prints. A failed step is noted in a file until the end.
 SIGNOFF_FAILED = build/signoff.failed
@@ -252,12 +232,10 @@ signoff:
 	$(MAKE) final-rle_part
 	$(MAKE) abstract-rle_part
 	$(MAKE) final-ornans_rle
-	$(if $(filter 1.3,$(RELEASE)),$(MAKE) eco-error-mask-synth)
-	$(if $(filter 1.3,$(RELEASE)),$(MAKE) eco-error-mask-layout)
 	@mkdir -p build && rm -f $(SIGNOFF_FAILED)
-	for config in $(signoff_configs_$(RELEASE)); do \
+	for config in rle_part ornans_rle; do \
 		$(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED); done
-	$(MAKE) -k $(signoff_checks_$(RELEASE)) $(signoff_vars_$(RELEASE)) || touch $(SIGNOFF_FAILED)
+	$(MAKE) -k own-checks cross-level-checks || touch $(SIGNOFF_FAILED)
 	@test ! -e $(SIGNOFF_FAILED) || { echo "signoff: a sign-off run or a check of our own failed"; exit 1; }
 
 # CI: the partition through global placement, its checks, and the DEF for the early sign-off

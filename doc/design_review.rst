@@ -299,8 +299,8 @@ and the ECO's sign-off configuration plants six faults of the mask that the run 
        event's own gates that arrives early, copies the code gates for the code register and
        gives code 5 one multiplexer, in 23 spares of the three clusters near the ingress. The
        mask flops hold through their own scan multiplexer.
-     - the layout ECO's sign-off (frozen base layers, equivalence with the patched RTL's
-       synthesis, timing) and own checks, and for the first mapping's 18 cells alone
-       ``make eco-error-mask-gates-equiv``
+     - the layout ECO's sign-off in release 1.3 (frozen base layers, equivalence with the
+       patched RTL's synthesis, timing) and own checks. From release 1.4 the mask is in the RTL
+       and the whole top's sign-off covers it.
      - passes in run m4 (commit 3665872, +0.956 ns) with DRC, LVS, gate simulation and IR drop
        not yet run, after the first mapping missed setup (-0.200 ns in run m1)

@@ -789,21 +789,9 @@ unchanged. The taken spare is renamed after its new function (a name is not draw
 spare name goes into the Taken column of its cluster in the specification's plan, so that
 ``make check-spares`` holds the spares that are left.
 
-Release 1.3's error mask is made so, in metal only on release 1.2's routed top. It takes 23
-spares of the ingress, configuration and error record clusters: five flops for the mask register,
-a buffer for their reset and 17 gates. The gates put each mask bit into an input of the error
-event's own gates that arrives early, take the select 4 packet out of code 5, and copy the gates
-whose output is also a code bit, so that the code register takes the same code as before. The
-late signals of the event keep their gates of release 1.2, and only code 5's group passes one
-spare multiplexer, so the holding register's clock gate keeps +0.956 ns of setup at the slow
-corner in run m4, against +1.310 ns in run t36. The change alters Metal1 to Metal5 and Via1 to
-Via4 only: the script holds the neighbouring wires while the router runs, so that TopVia1 and
-above stay as taped out. The cells, pins and pin shapes of the block are those of release 1.2,
-so its LEF, its pin table and the section Scan above stay as they are. The five mask flops hold
-their value through their own scan multiplexer and are on no chain, so the chains keep their
-lengths and the mask register can't be loaded or read by scan. ``make eco-error-mask-layout``
-writes the ECO'd top into the flow's variant ``error_mask``, and the run record Error mask ECO in
-layout gives its figures.
+Release 1.3's error mask was made so, in metal only on release 1.2's routed top, with 23 spares
+of the ingress, configuration and error record clusters. From release 1.4 the mask is part of the
+RTL, the top is placed and routed afresh, and every spare of the plan is in place again.
 
 
 What was checked
@@ -979,15 +967,9 @@ of which can also be run alone:
    * - ``scripts/handoff.py sdc`` and ``collect``
      - the SDC files, the copies in ``build/handoff/`` and the manifest
 
-``RELEASE`` selects the top that is handed over, 1.3 unless set. Release 1.3's top is the error
-mask ECO on release 1.2's routed top, the flow variant ``error_mask`` that ``make
-eco-error-mask-layout`` writes, and its sign-off report is the ECO configuration's
-(``build/signoff/ornans_rle_eco/report.json``). The top's parasitics, abstract and netlists are
-then made in that variant's folder. ``RELEASE=1.2`` hands over release 1.2's top, the ``base``
-variant with ``build/signoff/ornans_rle/report.json``. The partition's views are the same in both
-releases. ``HANDOFF_VARIANT`` and ``HANDOFF_SIGNOFF`` set the top's variant and sign-off folder
-directly. The report of a sign-off run with ``--only`` is partial, so the top then counts as not
-signed off.
+``HANDOFF_VARIANT`` and ``HANDOFF_SIGNOFF`` set the top's flow variant and sign-off folder,
+``base`` and ``build/signoff/ornans_rle`` unless set. The report of a sign-off run with ``--only``
+is partial, so the top then counts as not signed off.
 
 Both abstracts are written by ``flow/scripts/abstract.tcl``, one session a corner. The script
 removes the constraints' derates before it writes the model, because the timer keeps them in a

@@ -13,8 +13,9 @@ a valid/ready link on the controller's clock. The block also carries the pattern
 The design is implemented in IHP SG13G2 at 115 MHz with 18 SRAM macros. What is seen at the
 ports (formats, sequence rules, latencies, record order and the outcome wherever requests meet)
 is fixed in the Ornans-RLE interface document, and this specification does not repeat it. The
-RTL is frozen, and both outlines with it (section RTL freeze). Release 1.3 adds an error mask to
-the top as a change in metal only on release 1.2 (section Error mask ECO).
+RTL is frozen, and both outlines with it (section RTL freeze). The error mask of the top
+(section Error mask) came as a change in metal only in release 1.3 and is part of the RTL from
+release 1.4.
 
 
 Levels and names
@@ -1831,133 +1832,24 @@ From here on an RTL change needs a reason from a report, a review or a failing t
 outline changes only with the RTL.
 
 
-Error mask ECO
---------------
+Error mask
+----------
 
-Release 1.3 lets the tester keep chosen error codes out of the error records. Packet select 4
-writes a 5-bit error mask, and bit k - 1 masks code k. A masked beat or packet is dropped as
-before and moves the ingress exactly as before, but makes no record and adds nothing to the count
-of a waiting one. The interface document gives the behaviour in sections Configuration packets
-and Error records. The base layers are taken as taped out at release 1.2, so the change is made in
-metal only on release 1.2's routed top, with its spare cells. The partitions, the link format and
-all other behaviour stay as they are.
+The tester can keep chosen error codes out of the error records. Packet select 4 writes a 5-bit
+error mask, and bit k - 1 masks code k. A masked beat or packet is dropped as before and moves the
+ingress exactly as before, but makes no record and adds nothing to the count of a waiting one. The
+interface document gives the behaviour in sections Configuration packets and Error records.
 
-The release's RTL, bench, model, cases and scripts stay as they are, so that make still rebuilds
-release 1.2's database. The change lives in ``eco/error_mask/`` as two patches against the
-release's files:
+In ``fail_ingress.sv`` the five events are exclusive, so each is masked before they are ORed into
+the error event, and the code that the holding register takes is unchanged. The mask register
+(``error_mask_q``) has its own clock gate, enabled by the select 4 decode, and is cleared by the
+main reset. Its five flops are on the scan chains like every other register of the top.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - Patch
-     - Content
-   * - ``rtl.patch``
-     - ``fail_ingress.sv``: the select 4 decode, the mask register and the masked error event
-   * - ``tests.patch``
-     - the model (the mask register and masked errors), its unit tests, the generator's new
-       cases in bench run review, and a ``+cases`` plusarg that points the bench at a folder
-       of cases
-
-``make eco-error-mask-src`` copies the release's sources to ``build/eco/error_mask/src`` and
-applies both patches there (``ECO_ERROR_MASK_PATCHES=tests`` applies the bench's patch alone, to
-run the new cases on the release's RTL). ``make eco-error-mask-model`` runs the copy's model tests
-and checks that its cases are what its generator writes. ``make eco-error-mask-synth`` synthesizes
-the copy's top with the release's synthesis script and settings into
-``build/eco/error_mask/synth/ornans_rle.v``. The ECO has its own sign-off configuration,
-``signoff/ornans_rle_eco.toml`` with ``designs/ornans_rle_eco.json``, which reads the copy,
-includes the same locked limits and freezes release 1.2's routed top.
-
-In the RTL the five events are exclusive, so each is masked before they are ORed into the error
-event, and the code that the holding register takes is unchanged. The mask register holds its
-value through a multiplexer, as the gap length does, rather than through a clock gate, because a
-change in metal finds multiplexers among the spare cells more easily than a gate with its own
-clock net.
-
-In the synthesized top of release 1.1, whose RTL release 1.2 keeps, the error event is a NAND3
-of three groups, each low while one of its codes fires: an AOI for codes 1 to 3, a NAND2 for code
-4 (select 2 inside a map) and a NAND3B for code 5 (a packet with tag bit 3 or 2 set). Codes 2 and 3
-come from a second AOI of the gap count's end, beat 0 and the idle qualifier, which is a NAND2 of
-the state's low bit and an idle beat. The second AOI's output is also code bit 1 and the first
-AOI's output code bit 2, and code bit 0 is an OAI of beat 0, the idle qualifier and the code 4
-NAND2. One buffer carries the event to its three loads, among them the enable of the count's
-clock gate (``u_fail_ingress.u_gate_hold_count``) and the logic in front of the hold fields' clock
-gate (``u_fail_ingress.u_gate_hold_fields``).
-
-The metal-only change masks each code at an input of these gates that arrives early: the
-sequence qualifier (in a map, a beat) for code 1, the idle qualifier for codes 2 and 3 and the
-in-map input of the code 4 NAND2. The late signals (the gap count's end, the compare of the
-expected tag and the row's packet decode) therefore pass exactly the gates that they passed in
-release 1.2. Code 5 is the exception. The select 4 decode for the mask register needs the code 5
-group as it was, so the group keeps its NAND3B. A multiplexer behind it, whose select comes from
-the tag and mask bit 4 alone, passes the group while the tag is not select 4 and the bit is clear,
-and a high level (no error) otherwise. Masking the early inputs changes the outputs of both AOIs
-and of the code 4 NAND2, which are also code bits. Copies of those three gates on the old inputs
-feed the code register instead, which takes the code of every error, masked or not, as in release
-1.2. The change takes these spare cells:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 50 32
-
-   * - Function
-     - Logic
-     - Spares
-   * - mask register
-     - 5 flops cleared by the main reset, each holding through its own scan multiplexer (``D``
-       takes ``sample_data_q[k]``, ``SCD`` the flop's own output and ``SCE`` the complement of
-       the select 4 decode)
-     - 5 ``sdfrbpq_1``, a ``buf_2`` for their reset
-   * - select 4 decode
-     - the code 5 group with tag bit 3 clear and tag bits 1 and 0 clear
-     - 2 ``nor2_1``, a ``nand2_1``
-   * - code 5
-     - the group's NAND3B output, or high where tag bits 3, 1 and 0 are all clear (select 4) or
-       mask bit 4 is set
-     - 2 ``inv_1`` and an ``a21oi_1`` for the select, a ``mux2_1`` into the event's NAND3
-   * - codes 2 and 3
-     - the idle qualifier with the state's low bit less mask bit 1, or less mask bit 2 with beat 0
-     - a ``mux2_1``, an ``inv_1``, a ``nor2_1`` and a ``nand2_1`` into the second AOI
-   * - code 1
-     - the sequence qualifier less mask bit 0
-     - an ``inv_1`` and a ``nor2_1`` into the first AOI
-   * - code 4
-     - in a map less mask bit 3
-     - a ``nor2_1`` into the code 4 NAND2
-   * - code bits 2, 1 and 0
-     - both AOIs and the code 4 NAND2 on their old inputs, into ``hold_code_q[2]``,
-       ``hold_code_q[1]`` and code bit 0's OAI
-     - 2 ``a21oi_1``, a ``nand2_1``
-
-That is 23 spares: 5 flops, a buffer and 17 gates (four ``inv_1``, three ``nand2_1``, five
-``nor2_1``, three ``a21oi_1`` and two ``mux2_1``). Fourteen come from the configuration cluster,
-five from the error records' cluster and four from the ingress'. Seven pins of release 1.2's cells
-move to the change's nets: the NAND3's code 5 input, one input of each AOI and of the code 4
-NAND2, the ``D`` pins of ``hold_code_q[1]`` and ``hold_code_q[2]``, and code bit 0's code 4 input.
-
-The clusters in reach hold only three MUX2, fewer than the register's five hold multiplexers, so
-each mask flop holds through its own scan multiplexer and is left off the scan chains. Scan can
-neither load nor read the mask, and the chains keep their lengths. The data bits go to ``D``
-rather than ``SCD`` because they are links of a chain, whose trace would fork at the mask flops.
-
-``flow/scripts/eco_error_mask.tcl`` makes the change on release 1.2's routed top
-(``make eco-error-mask-layout``). It takes the spares, cuts their ties, moves the pins and routes
-again only the nets whose pins changed. Every untouched net with a TopVia1 or TopMetal1 shape near
-the change is held while the router runs and put back as it was, so that those layers stay as
-taped out. In run m4 (commit 3665872) the hold fields' clock gate, the path's worst end, keeps
-+0.956 ns of setup at the slow corner against +1.310 ns in release 1.2's run t36, and the run
-record Error mask ECO in layout gives the other figures and the checks not yet run.
-
-The first mapping (runs e1 to e6 and m1) gated the event net behind its NAND3 and chose the mask
-bit with the three code bits, which come from the same late decode as the event. Code bit 0's
-``o21ai_1`` drove the multiplexers' selects 200 um away with a 1.35 ns edge, and the mask logic
-and a buffer followed it on the way to the hold fields' clock gate. That gate takes its clock
-1.25 ns ahead of the flops that launch the path, and release 1.2's +1.310 ns there could not pay
-for the new stages, so m1 (commit 59e08e1) ended at -0.200 ns.
-
-``eco/error_mask/gate_change.py`` (``make eco-error-mask-gates``) still models the first mapping,
-not the layout's. It adds that mapping's 5 flops and 13 gates (a NOR3, an AND4, nine MUX2, a NOR2
-and an AND2) around the event net of the release's synthesized top. The ECO's bench runs on that
-netlist, and ``make eco-error-mask-gates-equiv`` proves it equal to the patched RTL. The layout
-itself is proved equal to the synthesis of the patched RTL by sign-off's equivalence check on the
-ECO's configuration.
+Release 1.3 made this change in metal only, on release 1.2's routed top, from two patches that
+``releases/1.3/`` keeps as that release's record. Those five flops held through their scan
+multiplexers and were left off the chains, because the spare cells in reach had too few
+multiplexers. Release 1.4 folds the patches into the RTL, model and cases, so the flops are now
+scanned and gated, and the layout is built afresh from the RTL. The ECO's stage, its sign-off
+configuration and ``make eco-error-mask-gates`` (a netlist model of the ECO's first mapping, not of
+its layout) are removed. Release 1.3 is built from its own commit (section Releases of the README
+gives the commands).

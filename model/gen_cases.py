@@ -9,8 +9,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from rle_model import (  # noqa: E402
-    COLUMNS_PER_PARTITION, IDENTITY_MAP, MIN_GAP, PARTITIONS, SELECT_FLUSH, SELECT_GAP,
-    SELECT_GROUP_MAP, SELECT_MAP_START, Model, Stimulus, beat_tag, pack_group_map)
+    COLUMNS_PER_PARTITION, IDENTITY_MAP, MIN_GAP, PARTITIONS, SELECT_ERROR_MASK, SELECT_FLUSH,
+    SELECT_GAP, SELECT_GROUP_MAP, SELECT_MAP_START, Model, Stimulus, beat_tag, pack_group_map)
 
 COMMAND = "python3 model/gen_cases.py"
 MAX_RECORDS = 32768
@@ -76,6 +76,25 @@ class Case:
     def flush(self):
         self.s.packet(SELECT_FLUSH)
         self.flush_edge = self.edge
+
+    def error_mask(self, mask):
+        self.s.packet(SELECT_ERROR_MASK, mask)
+
+    # One error of each code. Dropped beats carry fails, so that a beat taken by mistake shows.
+    def sequence_error(self, row):
+        self.s.beat(row + 7, 5, ALL_ONES)
+
+    def start_in_map(self):
+        self.s.packet(SELECT_MAP_START, 0x55)
+
+    def unknown_select(self, select):
+        self.s.packet(select, ALL_ONES)
+
+    def outside_map(self, row):
+        self.s.beat(row, 9, ALL_ONES)
+
+    def early_start(self, row):
+        self.s.beat(row, 0, ALL_ONES)
 
     def wait_gap(self, extra=0):
         self.idle_until(self.flush_edge + MIN_GAP + extra)
@@ -539,7 +558,130 @@ def case_review(folder):
     c.rows(42, 47)
     c.flush()
     c.wait_gap()
+    error_mask_cases(c)
     return c.finish(folder)
+
+
+def error_mask_cases(c):
+    """Release 1.3: each code masked alone and unmasked alone, masked errors that move the ingress
+    as unmasked ones do, the mask cleared by a main reset, and a waiting record through mask
+    changes."""
+    masks = [0x00] + [1 << k for k in range(5)] + [0x1F ^ (1 << k) for k in range(5)] + [0x1F]
+
+    # codes 1, 4 and 5 in a map, a row between masks
+    c.map_number(0xA0)
+    c.gap(0)
+    last = len(masks)
+    fails = merge(c.sparse_fails(0, last, 120), {40: list(range(0, last + 1))})
+    c.rows(0, 0, fails)
+    for index, mask in enumerate(masks):
+        c.error_mask(mask)
+        c.sequence_error(index)
+        c.start_in_map()
+        c.unknown_select(5 + index % 11)
+        c.rows(index + 1, index + 1, fails)
+    c.flush()
+
+    # codes 2 and 3 between maps
+    for index, mask in enumerate(masks):
+        c.error_mask(mask)
+        c.outside_map(900 + index)
+        c.early_start(900 + index)
+
+    # Masked, a whole early row is dropped and the map starts at exactly MIN_GAP. Masked
+    # sequence errors in mid-row leave the expected tag alone.
+    c.rows(950, 950, {column: [950] for column in range(ALL_COLUMNS)})
+    c.idle_until(c.flush_edge + MIN_GAP - 1)
+    c.early_start(951)
+    fails = merge(c.sparse_fails(960, 1000, 150), {41: list(range(960, 1001))})
+    c.rows(960, 962, fails, last_beat=6)
+    c.s.beat(962, 9, ALL_ONES)
+    c.s.beat(962, 6, ALL_ONES)
+    c.s.beat(963, 0, ALL_ONES)
+    c.rows(962, 1000, fails, first_beat=7)
+    c.start_in_map()
+    c.flush()
+    c.wait_gap()
+
+    # A main reset in a masked map clears the mask. Mask packets in the two edges after the
+    # release are ignored, so the next map's errors are reported.
+    c.map_number(0xB0)
+    c.error_mask(0x1F)
+    fails = c.sparse_fails(0, 70, 100)
+    c.rows(0, 50, fails)
+    c.sequence_error(50)
+    c.unknown_select(12)
+    c.rows(51, 70, fails, last_beat=3)
+    c.s.main_reset(0)
+    c.idle(3)
+    c.s.main_reset(1)
+    c.error_mask(0x1F)
+    c.error_mask(0x1F)
+    fails = c.sparse_fails(300, 340, 100)
+    c.rows(300, 310, fails)
+    c.sequence_error(310)
+    c.unknown_select(11)
+    c.start_in_map()
+    c.rows(311, 340, fails, last_beat=3)
+
+    # a mask packet at the first edge after a reset is taken
+    c.s.main_reset(0)
+    c.idle(3)
+    c.s.main_reset(1)
+    c.idle(2)
+    c.error_mask(0x0E)
+    c.map_number(0xB8)
+    fails = c.sparse_fails(400, 430, 100)
+    c.rows(400, 410, fails)
+    c.sequence_error(410)
+    c.start_in_map()
+    c.unknown_select(14)
+    c.rows(411, 430, fails)
+    c.flush()
+    c.outside_map(500)
+    c.early_start(500)
+    c.error_mask(0x00)
+    c.outside_map(501)
+    c.wait_gap()
+
+    # With the FIFO full the error record waits. Masked errors between unmasked ones add
+    # nothing to its count, and a mask that takes in the record's own code leaves it as it is.
+    # At the mask's edges the errors alternate with the packets in consecutive cycles. The
+    # overflow records take the FIFO's last entry at the end of band 0's engine pass, about
+    # row 67, so the errors come after row 79.
+    c.map_number(0xC0)
+    c.link(0)
+    c.rows(0, 79, {column: [10] for column in range(ALL_COLUMNS)})
+    for _ in range(3):
+        c.sequence_error(80)
+    c.error_mask(0x01)
+    for _ in range(3):
+        c.sequence_error(80)
+    c.unknown_select(6)
+    c.start_in_map()
+    c.error_mask(0x19)
+    c.sequence_error(80)
+    c.start_in_map()
+    c.unknown_select(13)
+    c.error_mask(0x00)
+    c.sequence_error(80)
+    c.error_mask(0x01)
+    c.sequence_error(80)
+    c.error_mask(0x00)
+    c.sequence_error(80)
+    c.rows(80, 95, {column: [90] for column in range(0, ALL_COLUMNS, 32)})
+    c.flush()
+    c.error_mask(0x06)
+    c.outside_map(500)
+    c.early_start(500)
+    c.error_mask(0x02)
+    c.outside_map(501)
+    c.early_start(501)
+    c.error_mask(0x1F)
+    c.outside_map(502)
+    c.idle(600)
+    c.link(100)
+    c.wait_gap()
 
 
 CASES = {

@@ -27,6 +27,7 @@ SELECT_GROUP_MAP = 0
 SELECT_GAP = 1
 SELECT_MAP_START = 2
 SELECT_FLUSH = 3
+SELECT_ERROR_MASK = 4
 
 # Errors this close before a main reset may still sit in the holding register
 # when the reset clears it, so the bench accepts their loss.
@@ -463,6 +464,7 @@ class Model:
         self.state = self.SYNC
         self.group_map = IDENTITY_MAP
         self.gap = 0
+        self.error_mask = 0
         self.next_map = 0
         self.flush_edge = None
         self.open_map = None
@@ -474,6 +476,8 @@ class Model:
         return 0 in self.rst_history
 
     def _error(self, code, row, beat):
+        if self.error_mask >> (code - 1) & 1:
+            return
         number = self.open_map.number if self.state == self.MAP else self.next_map
         self.errors.append(ErrorEvent(code, row, beat, number, self.edge))
 
@@ -521,6 +525,8 @@ class Model:
         elif select == SELECT_FLUSH:
             if self.state == self.MAP:
                 self._flush()
+        elif select == SELECT_ERROR_MASK:
+            self.error_mask = data & 0x1F
         else:
             self._error(ERROR_SELECT, PACKET_ROW, select)
 

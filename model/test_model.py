@@ -6,8 +6,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from rle_model import (  # noqa: E402
     ERROR_EARLY_START, ERROR_OUTSIDE_MAP, ERROR_SELECT, ERROR_SEQUENCE, ERROR_START_IN_MAP,
     KIND_DENSE, KIND_ERROR, KIND_OVERFLOW, KIND_RUN, MIN_GAP, PACKET_ROW, SELECT_FLUSH,
-    SELECT_GAP, SELECT_GROUP_MAP, SELECT_MAP_START, Model, Record, Stimulus, decode,
-    explain_errors, pack_group_map)
+    SELECT_ERROR_MASK, SELECT_GAP, SELECT_GROUP_MAP, SELECT_MAP_START, Model, Record, Stimulus,
+    decode, explain_errors, pack_group_map)
 
 
 def start():
@@ -250,6 +250,106 @@ def test_error_records_merge_consecutive_errors():
     assert explain_errors(m.errors, [error(2, 1, 16)]) == "record 0 does not start with error 0"
     assert explain_errors(m.errors, [error(3, 0, 2), error(2, 3, 14)]) == "record 1 does not start with error 2"
     assert explain_errors(m.errors, [error(3, 0, 17)]) == "record 0 counts 17 errors, 16 are left"
+
+
+# error mask
+
+def one_of_each_error(s, row):
+    """Errors 1, 4 and 5 in the open map, then a flush and errors 2 and 3."""
+    s.beat(row + 7, 5)
+    s.packet(SELECT_MAP_START, 0x55)
+    s.packet(9)
+    s.packet(SELECT_FLUSH)
+    s.beat(row + 8, 3)
+    s.beat(row + 8, 0)
+
+
+def test_error_mask_bit_per_code():
+    for mask in range(32):
+        s = start()
+        s.packet(SELECT_ERROR_MASK, mask)
+        s.rows(0, 0)
+        one_of_each_error(s, 0)
+        m = Model().run(s)
+        codes = [e.code for e in m.errors]
+        assert codes == [c for c in (1, 4, 5, 2, 3) if not mask >> (c - 1) & 1], mask
+
+
+def test_select_four_is_no_error():
+    s = start()
+    s.packet(SELECT_ERROR_MASK, 0)
+    s.rows(0, 0)
+    s.packet(SELECT_ERROR_MASK, 0x20)
+    s.packet(4, 0xFFFFFFE0)
+    s.packet(5)
+    s.packet(15)
+    m = Model().run(s)
+    # bits above 4 are ignored, so selects 5 and 15 are still reported
+    assert [(e.code, e.beat) for e in m.errors] == [(ERROR_SELECT, 5), (ERROR_SELECT, 15)]
+
+
+def test_masked_errors_move_state_as_unmasked():
+    def run(mask):
+        s = start()
+        s.packet(SELECT_ERROR_MASK, mask)
+        s.rows(0, 0, {3: [0]}, last_beat=4)
+        s.beat(0, 9, 1 << 3)
+        s.beat(1, 0, 1 << 3)
+        s.rows(0, 1, {227: [0, 1]}, first_beat=5)
+        s.packet(SELECT_MAP_START, 0x30)
+        s.packet(SELECT_FLUSH)
+        s.idle(MIN_GAP - 3)
+        s.beat(40, 0, 1)
+        s.beat(40, 1, 1)
+        s.rows(41, 41, {0: [41]})
+        s.packet(SELECT_FLUSH)
+        return Model().run(s)
+
+    plain, masked = run(0), run(0x1F)
+    assert len(plain.errors) == 5 and masked.errors == []
+    assert [(x.number, x.start_row) for x in masked.maps] == [(0, 0), (1, 41)]
+    assert masked.records == plain.records
+    assert runs(masked, 0) == [(3, 0, 0), (227, 0, 1), (0, 41, 41)]
+
+
+def test_mask_applies_to_later_edges_and_waiting_record():
+    s = start()
+    s.rows(0, 0)
+    s.beat(9, 1)
+    s.packet(SELECT_ERROR_MASK, 1)
+    s.beat(9, 2)
+    s.packet(SELECT_ERROR_MASK, 0)
+    s.beat(9, 3)
+    s.packet(6)
+    m = Model().run(s)
+    assert [(e.code, e.beat) for e in m.errors] == [(1, 1), (1, 3), (5, 6)]
+
+    # a record that waited through the mask keeps its fields and counts only unmasked errors
+    def error(count):
+        return Record(kind=KIND_ERROR, code=1, row=9, beat=1, map_number=0, count=count)
+
+    assert explain_errors(m.errors, [error(3)]) is None
+    assert explain_errors(m.errors, [error(4)]) == "record 0 counts 4 errors, 3 are left"
+
+
+def test_main_reset_clears_the_mask():
+    s = start()
+    s.packet(SELECT_ERROR_MASK, 0x1F)
+    s.rows(0, 0)
+    s.beat(5, 5)
+    s.main_reset(0)
+    s.idle(3)
+    s.main_reset(1)
+    s.packet(SELECT_ERROR_MASK, 0x1F)
+    s.packet(SELECT_ERROR_MASK, 0x1F)
+    s.packet(SELECT_ERROR_MASK, 0x0E)
+    s.rows(20, 20)
+    s.beat(5, 5)
+    s.packet(11)
+    s.packet(SELECT_MAP_START, 0x55)
+    m = Model().run(s)
+    # the packets sampled in the two cycles after the release are lost, the next one is taken
+    assert [(e.code, e.row, e.beat) for e in m.errors] == [(ERROR_SEQUENCE, 5, 5), (ERROR_SELECT, PACKET_ROW, 11)]
 
 
 # record words

@@ -42,11 +42,6 @@ step function-top signoff_step build/ci/function_top.log signoff/ornans_rle.toml
 step function-partition signoff_step build/ci/function_part.log signoff/rle_part.toml \
     --only lock,design,bench,coverage,mutants --out build/ci/function_part -j 8
 
-# The same on the error mask ECO's patched copy of the top
-step eco-source make eco-error-mask-src
-step function-eco signoff_step build/ci/function_eco.log signoff/ornans_rle_eco.toml \
-    --only lock,design,bench,coverage,mutants --out build/ci/function_eco -j 8
-
 # Partition through global placement, its checks, and the floorplan checks on bad copies
 step place-partition make ci-place
 step floorplan-check-fails-on-bad-input make check-floorplan-bad

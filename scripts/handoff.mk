@@ -4,15 +4,10 @@ PYTHON ?= python3
 OPENROAD ?= openroad
 HANDOFF := build/handoff
 
-# The top's flow variant and sign-off folder of each release. The partition is release 1.2's in
-# both. HANDOFF_SIGNOFF can name another folder of the top's sign-off, such as a run with --only,
-# whose report then counts as partial.
-handoff_variant_1.2 = base
-handoff_variant_1.3 = error_mask
-handoff_signoff_1.2 = build/signoff/ornans_rle
-handoff_signoff_1.3 = build/signoff/ornans_rle_eco
-HANDOFF_VARIANT ?= $(handoff_variant_$(RELEASE))
-HANDOFF_SIGNOFF ?= $(handoff_signoff_$(RELEASE))
+# The top's flow variant and sign-off folder. HANDOFF_SIGNOFF can name another folder of the
+# top's sign-off, such as a run with --only, whose report then counts as partial.
+HANDOFF_VARIANT ?= base
+HANDOFF_SIGNOFF ?= build/signoff/ornans_rle
 handoff_top = --top-variant $(HANDOFF_VARIANT) --top-signoff $(HANDOFF_SIGNOFF)
 
 handoff_results = build/flow/$(1)/results/ihp-sg13g2/$(1)/$(call variant,$(1))

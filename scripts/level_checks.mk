@@ -125,7 +125,7 @@ level-checks-bad:
 current_density = $(PYTHON) scripts/current_density.py --tech-lef $(TECH_LEF)
 DENSITY_CASES := tests/cases/current_density
 
-# Each level's last sign-off run, unless DENSITY_SIGNOFF_LEVEL names another, such as the ECO'd top's
+# Each level's last sign-off run, unless DENSITY_SIGNOFF_LEVEL names another, such as a run with --only
 density_signoff = $(or $(DENSITY_SIGNOFF_$(1)),build/signoff/$(1))
 
 current-density:

@@ -85,3 +85,34 @@ reason = "in test mode each reset pin passes its synchronizer and clears its dom
 module = "fail_ingress"
 text = ["end else if (hold_total_q != 16'hFFFF) begin"]
 reason = "the count saturates only after 65,535 errors merge into one waiting record, over 65,000 cycles of stalled link, far beyond the bench's time budget"
+
+# Faults of the error mask, each planted in rtl/fail_ingress.sv, that the bench's run review must catch
+[[fault]]
+name = "count_ignores_mask"
+build = "patch -p1 -i tests/cases/faults/count_ignores_mask.patch"
+fails = "bench:run/test=review"
+
+[[fault]]
+name = "mask_kept_by_reset"
+build = "patch -p1 -i tests/cases/faults/mask_kept_by_reset.patch"
+fails = "bench:run/test=review"
+
+[[fault]]
+name = "mask_one_edge_late"
+build = "patch -p1 -i tests/cases/faults/mask_one_edge_late.patch"
+fails = "bench:run/test=review"
+
+[[fault]]
+name = "masked_early_start_starts_map"
+build = "patch -p1 -i tests/cases/faults/masked_early_start_starts_map.patch"
+fails = "bench:run/test=review"
+
+[[fault]]
+name = "mask_bits_swapped"
+build = "patch -p1 -i tests/cases/faults/mask_bits_swapped.patch"
+fails = "bench:run/test=review"
+
+[[fault]]
+name = "select_4_still_error"
+build = "patch -p1 -i tests/cases/faults/select_4_still_error.patch"
+fails = "bench:run/test=review"

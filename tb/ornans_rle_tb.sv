@@ -56,6 +56,7 @@ module ornans_rle_tb;
     string test_name = "workload";
     int    seed = 1;
     bit    trace = 0;
+    string cases = "tests/cases";
     string stim_path;
     string exp_path;
 
@@ -580,6 +581,8 @@ module ornans_rle_tb;
                 error_records++;
                 count = word[15:0];
                 key = {word[63:16], 16'd1};
+                $display("error record %h: map %0d, code %0d, row %0h, beat %0d, count %0d",
+                         word, word[59:52], word[51:48], word[47:28], word[27:24], count);
                 if (word[61:60] != 2'b00 || word[23:16] != 8'd0 || count == 0)
                     fail($sformatf("malformed error record %h", word));
                 j = next_error;
@@ -780,14 +783,15 @@ module ornans_rle_tb;
         if (main_random == 0) main_random = 1;
         if (rec_random == 0) rec_random = 1;
 
-        stim_path = $sformatf("tests/cases/%s_%0d.stim", test_name, seed);
-        exp_path = $sformatf("tests/cases/%s_%0d.exp", test_name, seed);
+        void'($value$plusargs("cases=%s", cases));
+        stim_path = $sformatf("%s/%s_%0d.stim", cases, test_name, seed);
+        exp_path = $sformatf("%s/%s_%0d.exp", cases, test_name, seed);
         begin
             int probe;
             probe = $fopen(stim_path, "r");
             if (probe == 0) begin
-                stim_path = {"tests/cases/", test_name, ".stim"};
-                exp_path = {"tests/cases/", test_name, ".exp"};
+                stim_path = {cases, "/", test_name, ".stim"};
+                exp_path = {cases, "/", test_name, ".exp"};
             end else
                 $fclose(probe);
         end

@@ -1,160 +1,0 @@
-# Ornans-RLE top level, release 1.3 error mask as an ECO on release 1.2
-include = "signoff/ornans_rle.limits.toml"
-design = "designs/ornans_rle_eco.json"
-
-# The layout's flow variant: error_mask, the ECO'd top, or base, release 1.2's top for figures
-# such as power and drop before the change (-D layout=base with --only)
-[vars]
-layout = "error_mask"
-
-# The patched copy's synthesized netlist (make eco-error-mask-synth), against which equivalence
-# proves the ECO'd top, and the ECO'd top itself (make eco-error-mask-layout)
-[files]
-synth = "build/eco/error_mask/synth/ornans_rle.v"
-def = "build/flow/ornans_rle/results/ihp-sg13g2/ornans_rle/$layout/6_final.def"
-gds = "build/flow/ornans_rle/results/ihp-sg13g2/ornans_rle/$layout/6_final.gds"
-
-# The change is made in metal on release 1.2's routed top, whose database make rebuilds from the
-# frozen RTL and scripts, with its spare cells. The base layers, the placement and the pins are
-# held, and so are TopVia1 to TopMetal2. Metal1 to Metal5 and Via1 to Via4 may change: the router
-# draws the touched nets again on Metal2 to Metal5 and moves some neighbours' wires, with vias
-# and their Metal1 shapes at the pins. The 23 spares that the change takes are renamed after their
-# new function, which the placement check counts as removed; base_layers holds each in its place.
-[frozen]
-start = "build/flow/ornans_rle/results/ihp-sg13g2/ornans_rle/base/6_final.def"
-keep = ["base_layers", "placement", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = [
-  "spare_configuration_a21oi_1_0",
-  "spare_configuration_buf_2_0",
-  "spare_configuration_inv_1_0",
-  "spare_configuration_inv_1_1",
-  "spare_configuration_mux2_1_0",
-  "spare_configuration_nand2_1_0",
-  "spare_configuration_nand2_1_1",
-  "spare_configuration_nor2_1_0",
-  "spare_configuration_nor2_1_1",
-  "spare_configuration_sdfrbpq_1_0",
-  "spare_configuration_sdfrbpq_1_1",
-  "spare_configuration_sdfrbpq_1_2",
-  "spare_configuration_sdfrbpq_1_3",
-  "spare_configuration_sdfrbpq_1_4",
-  "spare_error_records_a21oi_1_0",
-  "spare_error_records_mux2_1_0",
-  "spare_error_records_nand2_1_0",
-  "spare_error_records_nor2_1_0",
-  "spare_error_records_nor2_1_1",
-  "spare_ingress_a21oi_1_0",
-  "spare_ingress_inv_1_0",
-  "spare_ingress_inv_1_1",
-  "spare_ingress_nor2_1_1",
-]
-reason = "release 1.3 is a metal-only change: the base layers, placement and pins are taken as taped out at release 1.2, and the taken spares keep their places under new names"
-
-# Scan is stitched by the flow after placement. In functional mode the test pins stay at 0.
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched by the flow after placement, and scan_en and test_mode are 0 in functional mode"
-
-# record FIFO
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# partition banks and run records
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
-
-# hardened partition, placed four times
-[[macro]]
-name = "rle_part"
-lef = "build/flow/rle_part/results/ihp-sg13g2/rle_part/base/rle_part.lef"
-gds = "build/flow/rle_part/results/ihp-sg13g2/rle_part/base/6_final.gds"
-lib = { slow = "build/flow/rle_part/results/ihp-sg13g2/rle_part/base/rle_part_slow_1p08V_125C.lib", typical = "build/flow/rle_part/results/ihp-sg13g2/rle_part/base/rle_part_typ_1p20V_25C.lib", fast = "build/flow/rle_part/results/ihp-sg13g2/rle_part/base/rle_part_fast_1p32V_m40C.lib" }
-
-# Modes
-# constraints/ornans_rle.sdc takes the mode from SIGNOFF_MODE: functional first, then scan shift at 25 MHz.
-[[mode]]
-name = "func"
-sdc = ["constraints/ornans_rle.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ornans_rle.sdc"]
-
-# Crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_record_fifo.u_write.write_gray_q", "u_record_fifo.u_read.commit_gray_q"]
-reason = "the FIFO's write and committed read pointers cross in Gray code, each into a two-flop synchronizer on the other clock"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_reset_main.stage1_q"]
-modes = ["func"]
-reason = "rst_n enters the clk domain only through its two-flop reset synchronizer, which takes both edges"
-
-[[crossing]]
-scheme = "reset"
-from = ["rec_rst_n"]
-to = ["u_reset_record.stage1_q"]
-modes = ["func"]
-reason = "rec_rst_n enters the rec_clk domain only through its two-flop reset synchronizer, which takes both edges"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "rec_rst_n"]
-to = ["u_reset_main_por.stage1_q", "u_reset_main_por.stage2_q", "u_reset_record_por.stage1_q", "u_reset_record_por.stage2_q"]
-modes = ["func"]
-reason = "por_n = rst_n | rec_rst_n clears each domain's power-on synchronizer at once, and the release passes its two flops"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "rec_rst_n"]
-modes = ["shift"]
-reason = "in test mode each reset pin passes its synchronizer and clears its domain directly, so that scan controls the resets, and the tester holds them steady around the clock pulses"
-
-# coverage
-[[coverage.exclude]]
-module = "fail_ingress"
-text = ["end else if (hold_total_q != 16'hFFFF) begin"]
-reason = "the count saturates only after 65,535 errors merge into one waiting record, over 65,000 cycles of stalled link, far beyond the bench's time budget"
-
-# Faults of the mask, each planted in the patched copy, that the bench's run review must catch
-[[fault]]
-name = "count_ignores_mask"
-build = "patch -p1 -i eco/error_mask/faults/count_ignores_mask.patch"
-fails = "bench:run/test=review,cases=cases"
-
-[[fault]]
-name = "mask_kept_by_reset"
-build = "patch -p1 -i eco/error_mask/faults/mask_kept_by_reset.patch"
-fails = "bench:run/test=review,cases=cases"
-
-[[fault]]
-name = "mask_one_edge_late"
-build = "patch -p1 -i eco/error_mask/faults/mask_one_edge_late.patch"
-fails = "bench:run/test=review,cases=cases"
-
-[[fault]]
-name = "masked_early_start_starts_map"
-build = "patch -p1 -i eco/error_mask/faults/masked_early_start_starts_map.patch"
-fails = "bench:run/test=review,cases=cases"
-
-[[fault]]
-name = "mask_bits_swapped"
-build = "patch -p1 -i eco/error_mask/faults/mask_bits_swapped.patch"
-fails = "bench:run/test=review,cases=cases"
-
-[[fault]]
-name = "select_4_still_error"
-build = "patch -p1 -i eco/error_mask/faults/select_4_still_error.patch"
-fails = "bench:run/test=review,cases=cases"

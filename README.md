@@ -12,27 +12,23 @@ west edge to its east edge through exactly two flops per bit.
 
 ![Routed top level: north strip with the pass-through bus, four partitions, south strip with the FIFO macros](runs/layout_ornans_rle.png)
 
+Main is working toward release 1.4, which folds release 1.3's error mask into the RTL and
+recovers power on the bench's workload. It is not signed off yet. The error mask is now in
+`rtl/fail_ingress.sv`, the model and the cases, and its five flops are scanned and clock gated
+like every other register. `make signoff` on main builds both levels afresh from the RTL.
+
 Release 1.3 is commit c92d4a9. It adds an error mask to the top: a configuration packet with
 select 4 now writes `fail_data[4:0]` into a mask register, bit k-1 masks error code k, and a
 masked error makes no error record and adds nothing to a waiting record's count, while the beat
 or packet is still dropped as before (`doc/interface.rst`, sections Configuration packets and
-Error records). Select 4 is no longer error 5. The partitions and every other behaviour are as
-in release 1.2.
+Error records). Select 4 is no longer error 5. It was a metal-only ECO on release 1.2's routed
+top, with 23 of the top's 126 spare cells, and its two patches stay in `releases/1.3/` as its
+record. From a clean clone at c92d4a9, `make signoff` gave SIGNOFF PASS for the partition and for
+the ECO'd top, and every check of the project's own passed (clean run c5,
+`runs/clean_signoff.rst`). The release bars were not run for release 1.3. To build it again:
 
-The change is a metal-only ECO on release 1.2's routed top, as it would be after tape-out. The RTL
-and test changes are patches in `eco/error_mask/`, applied to a copy. `make signoff` builds
-release 1.2's top from its committed files, then runs the ECO stage, which takes 23 of the
-top's 126 spare cells (5 flops, a buffer and 17 gates) and routes the touched nets again on
-Metal1 to Metal5. No cell is added, moved, resized or removed. Sign-off's frozen check found the
-base layers, the placement, the pins, the outline and TopVia1 to TopMetal2 unchanged, with 448
-nets rerouted (`runs/eco_error_mask_layout.rst`). From a clean clone at c92d4a9, `make signoff`
-gave SIGNOFF PASS for the partition and for the ECO'd top, and every check of the project's own
-passed (clean run c5, `runs/clean_signoff.rst`). The top's setup slack went from +1.002 ns to
-+0.956 ns, now at the holding register's clock gate, and its hold slack from +0.083 to
-+0.082 ns. Static IR drop went from 0.059% to 0.060%, and the worst current density stayed at
-40.9% of the limit. `make handoff` then built the views with the ECO'd top, and `make check-handoff` passed,
-every model within 5 ps. The release bars were not run for release 1.3. `make signoff
-RELEASE=1.2` builds and signs off release 1.2 as released.
+    git checkout c92d4a9 && make signoff FLOW_THREADS=4   # release 1.3
+    git checkout c92d4a9 && make signoff RELEASE=1.2      # release 1.2 as released
 
 Release 1.2 is commit ca26977. From a clean clone at that commit, `make signoff` rebuilt both
 levels and gave SIGNOFF PASS at both, and every check of the project's own passed (clean run c4,
@@ -118,11 +114,10 @@ plan, the hand-off views and `make signoff` from a clean checkout.
 
 ## Open items
 
-- Release 1.3: the five mask flops are on no scan chain, because their scan multiplexer holds
-  the register (the spares in reach had too few multiplexers), so scan can neither load nor
-  observe the mask. The four-state reset check runs the top's RTL from the release's `rtl/`, not
-  the patched copy, and `make eco-error-mask-gates` models the change's first mapping, not the
-  layout's. The release bars were not run for release 1.3.
+- Release 1.3: the five mask flops were on no scan chain, the four-state reset check ran the
+  top's RTL without the mask, and the release bars were not run. Release 1.4 folds the mask into
+  the RTL, which removes the first two, and `make eco-error-mask-gates`, which modelled the ECO's
+  first mapping rather than its layout, is removed with the ECO's stage.
 - The release bars leave open what sign-off does not run at this size or takes as given: the
   kit's extra DRC rules and density, the partition and SRAMs as black boxes in the top's DRC and
   LVS, scan paths in the crossing search, and glitch power (`runs/clean_signoff.rst`).
@@ -157,7 +152,7 @@ Verilator, Yosys, OpenROAD and KLayout. `build/` holds every output and is not c
 | Command | What it does |
 |---|---|
 | `make signoff` | both levels from synthesis to GDS, the partition's views, sign-off of each level, then every check of our own (`SIGNOFF_ARGS=--record` records the figures) |
-| `make handoff`, `make check-handoff` | the views for chip integration of both levels in `build/handoff/`, and their check against the netlists, parasitics and GDS; `RELEASE=1.2` hands over release 1.2's top instead of release 1.3's ECO'd top |
+| `make handoff`, `make check-handoff` | the views for chip integration of both levels in `build/handoff/`, and their check against the netlists, parasitics and GDS |
 | `scripts/ci.sh` | the landing checks (the test command that `.ci/run` calls): model tests, the bench with coverage and mutants, the partition through global placement with its checks, equivalence of that netlist, early sign-off of both levels |
 | `make synth-rle_part synth-ornans_rle` | synthesis of each level |
 | `make final-rle_part`, `make abstract-rle_part`, `make final-ornans_rle` | the partition's layout to GDS, its LEF and per-corner Liberty views, the top's layout to GDS |
