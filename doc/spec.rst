@@ -1561,6 +1561,277 @@ The nine runs take about 5 s of simulation together in sign-off's bench check. T
 and mutant figures are recorded in ``runs/mutants.rst``.
 
 
+Power
+-----
+
+Release 1.3 signs off at 137.75 mW on the bench's workload: 19.88 mW in the top's own cells and
+29.47 mW in each of the four partitions (clean run c5 at c92d4a9, typical corner, 115 MHz). The
+tables below split those figures by level with ``scripts/power_breakdown.py``, which reads
+sign-off's per-instance power table with the routed netlist and the activity of the same run.
+
+Clock network cells are found by tracing from the clock ports through buffers, inverters, delay
+cells and clock gates to the register and macro clock pins. A register belongs to the unit of its
+instance name. A combinational cell has a flat name, so it is split over the units as its loads
+are: a register or SRAM input counts for its own unit, a combinational load passes on its own
+split, and an output port counts as "ports". Fill, decap, tie and antenna cells take 0.02 mW per
+level and are left out of the tables.
+
+Partition
+~~~~~~~~~
+
+.. list-table:: rle_part, run c5 at c92d4a9 (mW)
+   :header-rows: 1
+   :widths: 40 12 12 12
+
+   * - Part
+     - Flops
+     - Registers
+     - Combinational
+   * - ``u_transposer``
+     - 1,139
+     - 4.411
+     - 0.043
+   * - ``u_run_engine``
+     - 800
+     - 2.770
+     - 0.023
+   * - ``u_band_store``
+     - 308
+     - 0.934
+     - 0.022
+   * - ``u_record_queue``
+     - 1,119
+     - 0.809
+     - 0.065
+   * - ``u_feed_in``
+     - 134
+     - 0.705
+     - 0.035
+   * - ports and spare cells
+     -
+     -
+     - 0.166
+   * - clock tree buffers and inverters
+     -
+     - 5.094
+     -
+   * - clock gates (63)
+     -
+     - 0.201
+     -
+   * - SRAM macros
+     -
+     - 14.168
+     -
+
+Register power is almost all clock-pin energy, since the workload's data hardly toggles. Of the
+3,500 flops, 2,905 sit behind a clock gate and take 6.64 mW, most of it in the transposer, whose
+row gates are open whenever words stream. The other 595 flops run free and take 2.99 mW.
+
+.. list-table:: SRAM macros of the partition, run c5 at c92d4a9
+   :header-rows: 1
+   :widths: 34 12 16 16 22
+
+   * - Instance
+     - Sign-off (mW)
+     - Port use per cycle
+     - Energy per edge (pJ)
+     - Estimate as driven (mW)
+   * - ``u_run_engine.u_record_low``
+     - 6.008
+     - A read 0.815, B write 0.815
+     - 36.01 read, 42.32 write
+     - 3.38 + 3.97
+   * - ``u_run_engine.u_record_high``
+     - 3.308
+     - A read 0.815, B write 0.815
+     - 19.57 read, 23.47 write
+     - 1.84 + 2.20
+   * - ``u_band_store.gen_bank[0].u_bank``
+     - 2.302
+     - read 0.384, write 0.384
+     - 36.01 read, 42.32 write
+     - 1.59 + 1.87
+   * - ``u_band_store.gen_bank[1].u_bank``
+     - 2.550
+     - read 0.432, write 0.384
+     - 36.01 read, 42.32 write
+     - 1.79 + 1.87
+
+The energies are the typical SRAM Liberty's clock-edge values, so the last column is an estimate.
+With the memory enable high, an edge costs 36.0 pJ for a read, 42.3 pJ for a write and 47.6 pJ
+for both (512 x 32 words), against 0.32 to 1.22 pJ with the enable low and read or write enable
+high, and nothing with all three low. The bit mask and data pins cost only 0.05 to 0.12 pJ per
+toggle of the pin, and no clock-edge entry depends on them, so in this model neither the mask
+nor the data values change the energy of a write.
+
+The sign-off power run weighs each clock-edge entry with the product of the enable pins' own
+probabilities, as if they were independent. The wrappers drive them together (the record ports
+tie MEN to REN or WEN, and a bank's MEN is its REN or WEN, never both), so the sign-off figures
+count an enabled edge at about 0.815 x 0.815 instead of 0.815. Weighed as driven, the four
+macros take about 18.5 mW (estimate) where sign-off has 14.2 mW, and the top's two FIFO macros
+about 2.1 mW where sign-off has 0.43 mW. The savings below are given on sign-off's basis, and
+they grow by about a third on the as-driven basis.
+
+The port use agrees with the RTL. The run engine reads both record macros on port A for every
+column that enters E0 and writes them on port B for every column at E5, so both ports are
+enabled in exactly the cycles with ``column_valid``, 81.5% of the workload's cycles. A bank is
+enabled in a cycle with a write of its band or a read-out of it, never both, and the 512 writes
+and 512 reads of each band give each bank a read or write in about 38% of cycles apiece.
+
+Top
+~~~
+
+.. list-table:: ornans_rle without the partitions, run c5 at c92d4a9 (mW)
+   :header-rows: 1
+   :widths: 40 12 12 12
+
+   * - Part
+     - Flops
+     - Registers
+     - Combinational
+   * - ``u_exp_station_a``, ``u_exp_station_b``
+     - 288
+     - 2.337
+     - 4.114
+   * - ``u_record_arbiter``
+     - 378
+     - 1.771
+     - 0.029
+   * - ``u_record_fifo``
+     - 591
+     - 1.262
+     - 0.152
+   * - ``u_fail_ingress``
+     - 384
+     - 1.073
+     - 0.068
+   * - ``u_feed_station0`` to ``u_feed_station3``
+     - 284
+     - 1.393
+     - 0.210
+   * - reset synchronizers
+     - 8
+     - 0.038
+     - 0.001
+   * - ports, spare and other cells
+     -
+     -
+     - 1.210
+   * - clock tree buffers and inverters
+     -
+     - 3.633
+     -
+   * - clock balance delay cells
+     -
+     - 2.125
+     -
+   * - clock gates
+     -
+     - 0.016
+     -
+   * - SRAM macros (``u_record_fifo``)
+     -
+     - 0.425
+     -
+
+At the top, 486 of the 1,933 flops are gated. The expected-data bus costs 6.45 mW in its two
+stations and the 1,863 slew buffers of its long wires (counted as combinational power of the
+station they feed, and as ports for the last stretch).
+
+Workload
+~~~~~~~~
+
+``model/workload_stats.py`` runs a stimulus file through the reference model and counts what the
+run engine and the banks see. A (column, band) pair is one column of one partition in one band.
+
+.. list-table:: Workload statistics
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Share
+     - ``part_workload``
+     - ``workload`` (four partitions)
+   * - pairs with a fail in the column's tile
+     - 4.53% (394 of 8,704)
+     - 4.33% (1,508 of 34,816)
+   * - pairs with an open run carried in
+     - 0.46%
+     - 0.34%
+   * - of them with the last fail on the band's last row
+     - 0.20%
+     - 0.14%
+   * - of them in their gap, still able to merge
+     - 0.26%
+     - 0.20%
+   * - pairs with an open run carried out
+     - 0.46%
+     - 0.34%
+   * - dense pairs
+     - 0
+     - 0
+   * - pairs that need their record (any of the above)
+     - 4.87%
+     - 4.64%
+   * - zero bank words
+     - 92.1% (7,548 of 8,192)
+     - 94.6% (31,012 of 32,768)
+   * - all-zero 32 x 32 tiles
+     - 25.0% (68 of 272)
+     - 26.4% (287 of 1,088)
+
+Neither stimulus raises ``stop``, so no band overflows. A column needs to read its record only
+when a run is carried in, and to write it only when one is carried out, which is under 0.5% of
+pairs, while release 1.3 reads and writes the record for every column.
+
+Candidate measures
+~~~~~~~~~~~~~~~~~~
+
+A per-column flag costs one scan flop (``sg13g2_sdfrbpq_1``, 63.50 um2), so 512 flags take
+32,514 um2 of cells and, at 52% utilization, 62,527 um2 of core. The floorplan check reports a
+needed core of 1,338,896 um2 in the 1,342,656 um2 core, which leaves 3,760 um2 of core (about
+1,955 um2 of cells, 30 scan flops). Per-column flags therefore do not fit the fixed outline as
+flops, and neither do 512 zero flags per bank (65,028 um2 of cells for both banks). Flags per
+32 x 32 tile (16 per bank or per record) take 1,016 um2 of cells for 16 and 2,032 um2 for 32.
+
+.. list-table:: Expected savings per partition, on sign-off's basis (run c5 at c92d4a9)
+   :header-rows: 1
+   :widths: 26 14 44 16
+
+   * - Measure
+     - Saving
+     - Reasoning
+     - Cost
+   * - (a) record access only for columns that need their record
+     - up to 9.2 mW (36.8 mW for four)
+     - The record macros take 9.32 mW, nearly all clock-edge energy of reads and writes for
+       every column. Under 0.5% of pairs need a read or a write, so almost all of it goes.
+       Knowing which columns need it takes 512 bits of state (see above). Flags per tile
+       would only skip tiles without a fail and without an open run, about a quarter.
+     - to be filled from the implementation runs
+   * - (b) no bank access for words known to be zero
+     - 4.5 mW with word flags, 1.2 mW with tile flags
+     - The banks take 4.85 mW. 92% of the words written are zero, but skipping them needs a
+       zero flag per word, and 25% of tiles are all zero, which 16 flags per bank can skip on
+       both write and read-out. A cheaper access (bit mask, data) saves nothing in the model.
+     - to be filled from the implementation runs
+   * - (c) clock gating of registers that hold their value
+     - at most 3.0 mW
+     - The 595 free-running flops take 2.99 mW, almost all clock-pin energy, and gating them
+       can save only the cycles in which they hold. The gated 2,905 flops are mostly the
+       transposer's, whose gates open whenever words stream, so gating all-zero tiles there
+       would save up to a quarter of its 4.35 mW. At the top, 1,447 flops run free and take
+       about 7.8 mW, 2.3 mW of it in the expected-data stations, which pass data every cycle.
+     - to be filled from the implementation runs
+   * - (d) downsizing where slack allows
+     - under 0.3 mW in the partition, up to about 2 mW at the top
+     - Combinational cells take only 0.35 mW per partition. At the top the slew buffers of the
+       expected-data bus (4.1 mW) and the clock balance delay cells (2.1 mW) are the candidates,
+       and the clock tree (5.1 mW per partition, 3.6 mW at the top) is a matter for clock tree
+       synthesis.
+     - to be filled from the implementation runs
+
+
 Sizes and margins
 -----------------
 
