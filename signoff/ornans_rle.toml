@@ -9,6 +9,11 @@ synth = "build/flow/ornans_rle/results/ihp-sg13g2/ornans_rle/base/1_2_yosys.v"
 def = "build/flow/ornans_rle/results/ihp-sg13g2/ornans_rle/base/6_final.def"
 gds = "build/flow/ornans_rle/results/ihp-sg13g2/ornans_rle/base/6_final.gds"
 
+# Power on the bench's workload over the whole run, the four partitions included
+[[goal]]
+figure = "power_mw"
+max = 110.0
+
 # Scan is stitched by the flow after placement. In functional mode the test pins stay at 0.
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -9,6 +9,11 @@ synth = "build/flow/rle_part/results/ihp-sg13g2/rle_part/base/1_2_yosys.v"
 def = "build/flow/rle_part/results/ihp-sg13g2/rle_part/base/6_final.def"
 gds = "build/flow/rle_part/results/ihp-sg13g2/rle_part/base/6_final.gds"
 
+# Power on the bench's workload over the whole run
+[[goal]]
+figure = "power_mw"
+max = 22.0
+
 # Scan is stitched by the flow after placement. In functional mode scan_en stays at 0.
 [[inserted]]
 hold = { scan_en = 0 }
