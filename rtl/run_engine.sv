@@ -3,6 +3,8 @@
 // the column gives on its own. E3 joins the carried run, which either merges with the first fail
 // group or closes by itself, and counts the closed runs. E4 picks the run records or one dense
 // record and the record to keep, and E5 writes it back and hands the records to the queue.
+// The macros are read only for the tiles that held an open run after the band before, from one
+// flag per 32-column tile, and written only where the record changes.
 
 module run_engine #(
     parameter int RUNS_PER_BAND = 3
@@ -316,6 +318,25 @@ module run_engine #(
     end
 
     // ------------------------------------------------------------------
+    // Tile flags
+    // ------------------------------------------------------------------
+
+    // Bit i of tile_open is set when tile k + 1 + i (mod 16) held an open run after the band
+    // before, k being the last tile that E4 finished. E4 shifts in its tile's flag at the tile's
+    // last column. E0 and E3 are at most one tile ahead of E4, so their tile's flag is bit 0 once
+    // E4 has finished the tile before and bit 1 until then.
+    logic [15:0] tile_open;
+    logic        e4_valid;
+    logic [8:0]  e4_column;
+    logic        e4_tile_done;
+    logic        e0_tile_open;
+    logic        e3_tile_open;
+
+    assign e4_tile_done = ~e4_valid & (e4_column[4:0] == 5'd31);
+    assign e0_tile_open = ((e4_column[8:5] == column_index[8:5]) | e4_tile_done) ? tile_open[0] : tile_open[1];
+    assign e3_tile_open = ((e4_column[8:5] == e3_column[8:5]) | e4_tile_done) ? tile_open[0] : tile_open[1];
+
+    // ------------------------------------------------------------------
     // E3: join the carried run and count the closed runs
     // ------------------------------------------------------------------
 
@@ -325,6 +346,7 @@ module run_engine #(
     logic        carried_open;
     logic [19:0] carried_start;
     logic [19:0] carried_last;
+    logic        record_held;
     logic        open_in;
     logic        near;
     logic        merge_near;
@@ -340,8 +362,10 @@ module run_engine #(
     assign carried_start = {record_high[7:0], record_low[31:20]};
     assign carried_last = record_low[19:0];
 
-    // a first-of-map band ignores what the macros hold
-    assign open_in = carried_open & ~e3_first_of_map;
+    // A first-of-map band ignores what the macros hold, and a column whose tile held no open run
+    // was not read, so its read register still holds an earlier column's record.
+    assign record_held = ~e3_first_of_map & e3_tile_open;
+    assign open_in = carried_open & record_held;
 
     assign near = (carried_last[19:5] == e3_band_previous) & (carried_last[4:0] >= e3_near_floor);
     assign merge_near = e3_any_fail & (e3_merge_floor <= {1'b0, carried_last[4:0]});
@@ -357,9 +381,7 @@ module run_engine #(
     assign dense = (closed > 3'(RUNS));
 
     // E4 registers
-    logic                 e4_valid;
     logic                 e4_band_first;
-    logic [8:0]           e4_column;
     logic [RUNS-1:0][4:0] e4_start_position;
     logic                 e4_single_start;
     logic [RUNS-1:0][4:0] e4_end_position;
@@ -377,6 +399,7 @@ module run_engine #(
     logic [19:0]          e4_carried_last;
     logic [14:0]          e4_band;
     logic [7:0]           e4_map;
+    logic                 e4_first_of_map;
     logic                 e4_last_of_map;
     logic                 e4_clock;
     logic                 e4_band_clock;
@@ -426,6 +449,7 @@ module run_engine #(
     always_ff @(posedge e4_band_clock) begin
         e4_band <= e3_band;
         e4_map <= e3_map;
+        e4_first_of_map <= e3_first_of_map;
         e4_last_of_map <= e3_last_of_map;
     end
 
@@ -487,8 +511,15 @@ module run_engine #(
     assign keep_open = e4_open_at_end & ~e4_last_of_map;
     assign keep_start = (e4_any_fail & ~(e4_merge & e4_single_start)) ? {e4_band, e4_last_start} : e4_carried_start;
 
+    // A record is written when it is or was open. In a map's first band every column writes its
+    // open bit, to clear what an earlier map or the power-up state left in the macros.
+    logic record_write;
+
+    assign record_write = e4_valid & (keep_open | e4_open_in | e4_first_of_map);
+
     // E5 registers
     logic                  e5_valid;
+    logic                  e5_record_write;
     logic [8:0]            e5_column;
     logic                  e5_dense;
     logic [1:0]            e5_count;
@@ -519,12 +550,14 @@ module run_engine #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             e5_valid <= 1'b0;
+            e5_record_write <= 1'b0;
         end else begin
             e5_valid <= e4_valid;
+            e5_record_write <= record_write;
         end
     end
 
-    // a closed record is written back as all zeros
+    // a closed record leaves zeros in the write data
     always_ff @(posedge e5_clock) begin
         e5_column <= e4_column;
         e5_dense <= e4_dense;
@@ -541,22 +574,57 @@ module run_engine #(
         e5_map <= e4_map;
     end
 
+    // tile flags of this band
+    logic tile_open_before;
+    logic tile_open_so_far;
+    logic tile_end;
+    logic tile_clock;
+
+    assign tile_open_so_far = ((e4_column[4:0] != 5'd0) & tile_open_before) | keep_open;
+    assign tile_end = e4_valid & (e4_column[4:0] == 5'd31);
+
+    always_ff @(posedge e5_clock) begin
+        tile_open_before <= tile_open_so_far;
+    end
+
+    clock_gate u_tile_gate (
+        .clk(clk),
+        .enable(tile_end),
+        .test_enable(scan_en),
+        .gated_clk(tile_clock)
+    );
+
+    always_ff @(posedge tile_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            tile_open <= 16'd0;
+        end else begin
+            tile_open <= {tile_open_so_far, tile_open[15:1]};
+        end
+    end
+
     // ------------------------------------------------------------------
     // E5: write back and hand over
     // ------------------------------------------------------------------
 
     logic [47:0] keep_record;
+    logic        record_read;
+    logic        record_low_write;
 
     assign keep_record = {7'd0, e5_keep_open, e5_keep_start, e5_keep_last};
+
+    // A record whose open bit is clear counts as all zeros, so only an open record needs its low
+    // half written.
+    assign record_read = column_valid & ~first_of_map & e0_tile_open;
+    assign record_low_write = e5_record_write & e5_keep_open;
 
     // record macros, read at E0 on port A and written at E5 on port B
     sram_2p_512x32 u_record_low (
         .clk(clk),
         .rst_n(rst_n),
-        .read(column_valid),
+        .read(record_read),
         .read_address(column_index),
         .read_data(record_low),
-        .write(e5_valid),
+        .write(record_low_write),
         .write_address(e5_column),
         .write_data(keep_record[31:0])
     );
@@ -564,13 +632,25 @@ module run_engine #(
     sram_2p_512x16 u_record_high (
         .clk(clk),
         .rst_n(rst_n),
-        .read(column_valid),
+        .read(record_read),
         .read_address(column_index),
         .read_data(record_high),
-        .write(e5_valid),
+        .write(e5_record_write),
         .write_address(e5_column),
         .write_data(keep_record[47:32])
     );
+
+    // A power-up state can break this invariant before the first reset, so it waits for one.
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    // the flag found at E3 is the one that issued the read at E0
+    read_flag_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) e3_valid |-> (record_held == $past(record_read, 3)));
 
     assign record_column_valid = e5_valid;
     assign record_column = e5_column;
