@@ -324,7 +324,8 @@ module run_engine #(
     // Bit i of tile_open is set when tile k + 1 + i (mod 16) held an open run after the band
     // before, k being the last tile that E4 finished. E4 shifts in its tile's flag at the tile's
     // last column. E0 and E3 are at most one tile ahead of E4, so their tile's flag is bit 0 once
-    // E4 has finished the tile before and bit 1 until then.
+    // E4 has finished the tile before and bit 1 until then. Two neighbouring tiles differ in the
+    // lowest bit of their number, which is therefore all that is compared.
     logic [15:0] tile_open;
     logic        e4_valid;
     logic [8:0]  e4_column;
@@ -333,8 +334,8 @@ module run_engine #(
     logic        e3_tile_open;
 
     assign e4_tile_done = ~e4_valid & (e4_column[4:0] == 5'd31);
-    assign e0_tile_open = ((e4_column[8:5] == column_index[8:5]) | e4_tile_done) ? tile_open[0] : tile_open[1];
-    assign e3_tile_open = ((e4_column[8:5] == e3_column[8:5]) | e4_tile_done) ? tile_open[0] : tile_open[1];
+    assign e0_tile_open = ((e4_column[5] == column_index[5]) | e4_tile_done) ? tile_open[0] : tile_open[1];
+    assign e3_tile_open = ((e4_column[5] == e3_column[5]) | e4_tile_done) ? tile_open[0] : tile_open[1];
 
     // ------------------------------------------------------------------
     // E3: join the carried run and count the closed runs
@@ -557,7 +558,6 @@ module run_engine #(
         end
     end
 
-    // a closed record leaves zeros in the write data
     always_ff @(posedge e5_clock) begin
         e5_column <= e4_column;
         e5_dense <= e4_dense;
@@ -565,8 +565,21 @@ module run_engine #(
         e5_body <= body;
         e5_start_band <= start_band;
         e5_keep_open <= keep_open;
-        e5_keep_start <= keep_open ? keep_start : 20'd0;
-        e5_keep_last <= keep_open ? final_last : 20'd0;
+    end
+
+    // start and last of a closed record are never read, so they keep their last values
+    logic e5_keep_clock;
+
+    clock_gate u_e5_keep_gate (
+        .clk(clk),
+        .enable(e4_valid & keep_open),
+        .test_enable(scan_en),
+        .gated_clk(e5_keep_clock)
+    );
+
+    always_ff @(posedge e5_keep_clock) begin
+        e5_keep_start <= keep_start;
+        e5_keep_last <= final_last;
     end
 
     always_ff @(posedge e5_band_clock) begin
