@@ -566,8 +566,8 @@ A run therefore bridges up to g passing rows. Within a band x - last grows by on
 closes g + 1 rows after its last fail unless a fail comes first. The case x - last > g + 1 arises
 only at a band's first row, when the gap was lowered after the run's last fail. The carried run
 can then no longer be extended, so it closes at the band's first row and counts among the runs
-closed in this band, whatever that row holds. The updated record is written back after every band, as
-all zeros when no run is open.
+closed in this band, whatever that row holds. The updated record is kept for the next band while
+its run stays open.
 
 The runs closed by one column in one band are counted (n). If n is at most ``RUNS_PER_BAND``,
 each closed run gives a run record, in closing order. If n is larger, the column gives one dense

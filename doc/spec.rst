@@ -177,8 +177,47 @@ The banks alternate by band. The read-out of a band starts in the cycle after it
 right after the previous read-out ends, and takes 512 cycles. Every band except the first and
 last of a map has 512 beats, so a single-port bank is never read and written in one cycle. Each
 column is visited once per band, so the engine's read-modify-write of a record from E0 to E5 has
-no hazard. In a map's first band the engine ignores what it reads, so neither reset nor map start
-needs a clearing sweep. A column with no open run writes back all zeros.
+no hazard.
+
+Record macro access
+~~~~~~~~~~~~~~~~~~~
+
+In a sparse map most columns neither carry an open run into a band nor leave one behind, so the
+engine reads and writes the record macros only where a record can matter. A record whose open bit
+(bit 8 of the 512 x 16 word) is clear is used as if it were all zeros, whatever its other bits
+hold. A column that fails without a carried run therefore needs no read, and a closing run needs
+only its open bit written.
+
+One flag per tile of 32 columns says whether any column of the tile kept an open run after the
+band before. E4 shifts each tile's flag into a 16-bit register at the tile's last column. E0 and
+E3 are never more than one tile ahead of E4, so they find their tile's flag in bit 0 of that
+register once E4 has finished the tile before, and in bit 1 until then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Access
+     - When
+   * - read of both macros at E0
+     - the column's tile kept an open run, and the band is not a map's first
+   * - write of the 512 x 16 macro at E5
+     - the record stays open, the record read at E0 was open, or the band is a map's first
+   * - write of the 512 x 32 macro at E5
+     - the record stays open
+
+E3 takes the open bit as clear for a column that was not read, because the macro's read register
+still holds an earlier column's record. In a map's first band the engine ignores what the macros
+hold and writes every column's open bit, which clears what a reset or the power-up state left
+behind. A run that stays open through a band always takes a fail in it, so every kept record
+differs from the one stored, and outside a map's first band the writes above are exactly the
+records that change.
+
+We first looked at reading the 512 x 16 macro for every column and the 512 x 32 macro only behind
+an open bit. The record is needed at E3, and E0 is the first stage that knows the column, so the
+second read would add three stages to the engine and move every record. A flag per column would
+cost 512 flops, about 33,000 um2 with scan, which the fixed outline cannot take. The tile flags,
+their selection and the write enables add 19 flops and two clock gates.
 
 
 Clocks, modes and resets
@@ -528,9 +567,10 @@ The top passes ``scan_in[12k+11:12k]`` and ``scan_out[12k+11:12k]`` to partition
 lengths are those stitched by ``make place-rle_part`` and ``make place-ornans_rle``.
 
 Every register group with an enable is clock gated through ``clock_gate``, whose test enable is
-``scan_en``. A partition has 63 gates: one per transposer row and two more for its output and
-descriptor, two for each engine stage from E1 to E5, one per queue entry and one for the queue's
-output, and two in the bank store. The top has 9: the group map, the error register's fields,
+``scan_en``. A partition has 65 gates: one per transposer row and two more for its output and
+descriptor, two for each engine stage from E1 to E5, one for the engine's tile flags and one for
+the start and last of a kept record, one per queue entry and one for the queue's output, and two
+in the bank store. The top has 9: the group map, the error register's fields,
 its count and its output, the four entries of the link buffer and the link register. The I0
 registers, feed stations, landing registers and pass-through stations load every cycle and are
 not gated.
@@ -1650,6 +1690,10 @@ core of 960.00 x 1,398.60 um (1,342,656 um2, so the netlist of the RTL freeze fi
 969.60 x 1,406.16 um, the partition outline fixed at RTL freeze. The banks side by side
 take 833.28 um of the 960 um width, and the macros stacked at the west end take 220 + 113 + 220
 um of the height, which leaves the middle of the partition to the transposer and the engine.
+
+The record macro gating (see Record macro access) came after the freeze and adds 19 flops and two
+clock gates. Its netlist has 247,960 um2 of cells and 51,079 um2 of scan twins, so the core needs
+1,341,558 um2 of the 1,342,656 um2 that the outline gives.
 
 Die outline
 ~~~~~~~~~~~
