@@ -55,10 +55,13 @@ module sram_2p_256x32 (
         read_address_q <= read_address;
     end
 
+    // Each port's memory enable alone starts its access, with its write or read enable tied high,
+    // so that power analysis, which weighs the macro's clock-edge energy by the product of the
+    // enable pins' activities, charges each access at its real rate.
     RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
         .A_CLK(write_clk),
         .A_MEN(write_enable_q),
-        .A_WEN(write_enable_q),
+        .A_WEN(1'b1),
         .A_REN(1'b0),
         .A_ADDR(write_address_q),
         .A_DIN(write_data_q),
@@ -76,7 +79,7 @@ module sram_2p_256x32 (
         .B_CLK(read_clk),
         .B_MEN(read_enable_q),
         .B_WEN(1'b0),
-        .B_REN(read_enable_q),
+        .B_REN(1'b1),
         .B_ADDR(read_address_q),
         .B_DIN(32'd0),
         .B_DLY(1'b1),

@@ -37,12 +37,15 @@ module sram_2p_512x32 (
         data_q <= write_data;
     end
 
-    // A_DLY and B_DLY are tied high and both BIST ports are held off
+    // A_DLY and B_DLY are tied high and both BIST ports are held off. Each port's memory enable
+    // alone starts its access, with its read or write enable tied high, so that power analysis,
+    // which weighs the macro's clock-edge energy by the product of the enable pins' activities,
+    // charges each access at its real rate.
     RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
         .A_CLK(clk),
         .A_MEN(read_q),
         .A_WEN(1'b0),
-        .A_REN(read_q),
+        .A_REN(1'b1),
         .A_ADDR(read_address_q),
         .A_DIN(32'd0),
         .A_DLY(1'b1),
@@ -58,7 +61,7 @@ module sram_2p_512x32 (
         .A_BIST_BM(32'd0),
         .B_CLK(clk),
         .B_MEN(write_q),
-        .B_WEN(write_q),
+        .B_WEN(1'b1),
         .B_REN(1'b0),
         .B_ADDR(write_address_q),
         .B_DIN(data_q),
