@@ -13,8 +13,9 @@ a valid/ready link on the controller's clock. The block also carries the pattern
 The design is implemented in IHP SG13G2 at 115 MHz with 18 SRAM macros. What is seen at the
 ports (formats, sequence rules, latencies, record order and the outcome wherever requests meet)
 is fixed in the Ornans-RLE interface document, and this specification does not repeat it. The
-RTL is frozen, and both outlines with it (section RTL freeze). Release 1.3 adds an error mask to
-the top as a change in metal only on release 1.2 (section Error mask ECO).
+RTL is frozen, and both outlines with it (section RTL freeze). The error mask of the top
+(section Error mask) came as a change in metal only in release 1.3 and is part of the RTL from
+release 1.4.
 
 
 Levels and names
@@ -177,8 +178,47 @@ The banks alternate by band. The read-out of a band starts in the cycle after it
 right after the previous read-out ends, and takes 512 cycles. Every band except the first and
 last of a map has 512 beats, so a single-port bank is never read and written in one cycle. Each
 column is visited once per band, so the engine's read-modify-write of a record from E0 to E5 has
-no hazard. In a map's first band the engine ignores what it reads, so neither reset nor map start
-needs a clearing sweep. A column with no open run writes back all zeros.
+no hazard.
+
+Record macro access
+~~~~~~~~~~~~~~~~~~~
+
+In a sparse map most columns neither carry an open run into a band nor leave one behind, so the
+engine reads and writes the record macros only where a record can matter. A record whose open bit
+(bit 8 of the 512 x 16 word) is clear is used as if it were all zeros, whatever its other bits
+hold. A column that fails without a carried run therefore needs no read, and a closing run needs
+only its open bit written.
+
+One flag per tile of 32 columns says whether any column of the tile kept an open run after the
+band before. E4 shifts each tile's flag into a 16-bit register at the tile's last column. E0 and
+E3 are never more than one tile ahead of E4, so they find their tile's flag in bit 0 of that
+register once E4 has finished the tile before, and in bit 1 until then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Access
+     - When
+   * - read of both macros at E0
+     - the column's tile kept an open run, and the band is not a map's first
+   * - write of the 512 x 16 macro at E5
+     - the record stays open, the record read at E0 was open, or the band is a map's first
+   * - write of the 512 x 32 macro at E5
+     - the record stays open
+
+E3 takes the open bit as clear for a column that was not read, because the macro's read register
+still holds an earlier column's record. In a map's first band the engine ignores what the macros
+hold and writes every column's open bit, which clears what a reset or the power-up state left
+behind. A run that stays open through a band always takes a fail in it, so every kept record
+differs from the one stored, and outside a map's first band the writes above are exactly the
+records that change.
+
+We first looked at reading the 512 x 16 macro for every column and the 512 x 32 macro only behind
+an open bit. The record is needed at E3, and E0 is the first stage that knows the column, so the
+second read would add three stages to the engine and move every record. A flag per column would
+cost 512 flops, about 33,000 um2 with scan, which the fixed outline cannot take. The tile flags,
+their selection and the write enables add 19 flops and two clock gates.
 
 
 Clocks, modes and resets
@@ -528,12 +568,13 @@ The top passes ``scan_in[12k+11:12k]`` and ``scan_out[12k+11:12k]`` to partition
 lengths are those stitched by ``make place-rle_part`` and ``make place-ornans_rle``.
 
 Register groups that hold their value for many cycles are clock gated through ``clock_gate``,
-whose test enable is ``scan_en``. A partition has 70 gates: one per transposer row and two more for
-its output and descriptor, two for each engine stage from E1 to E5, four in the feed (its input
-registers, the band number, the band's configuration and the row mask), one per queue entry, three
-for the queue's loss sums, last-column band and overflow record, one for the queue's output, and two
-in the bank store. The feed's input registers load only with a beat or a flush, since nothing reads
-them in between. The top has 17: the group map, the gap count, the error register's fields, its
+whose test enable is ``scan_en``. A partition has 72 gates: one per transposer row and two more for
+its output and descriptor, two for each engine stage from E1 to E5, one for the engine's tile flags
+and one for the start and last of a kept record, four in the feed (its input registers, the band
+number, the band's configuration and the row mask), one per queue entry, three for the queue's loss
+sums, last-column band and overflow record, one for the queue's output, and two in the bank store.
+The feed's input registers load only with a beat or a flush, since nothing reads them in between.
+The top has 18: the group map, the error mask, the gap count, the error register's fields, its
 count and its output, the landing registers of the four partitions' records and of the error
 record, the FIFO's write and committed pointers, the four entries of the link buffer and the link
 register. The I0 registers, feed stations, landed levels and flags and pass-through stations load
@@ -1565,6 +1606,277 @@ The nine runs take about 5 s of simulation together in sign-off's bench check. T
 and mutant figures are recorded in ``runs/mutants.rst``.
 
 
+Power
+-----
+
+Release 1.3 signs off at 137.75 mW on the bench's workload: 19.88 mW in the top's own cells and
+29.47 mW in each of the four partitions (clean run c5 at c92d4a9, typical corner, 115 MHz). The
+tables below split those figures by level with ``scripts/power_breakdown.py``, which reads
+sign-off's per-instance power table with the routed netlist and the activity of the same run.
+
+Clock network cells are found by tracing from the clock ports through buffers, inverters, delay
+cells and clock gates to the register and macro clock pins. A register belongs to the unit of its
+instance name. A combinational cell has a flat name, so it is split over the units as its loads
+are: a register or SRAM input counts for its own unit, a combinational load passes on its own
+split, and an output port counts as "ports". Fill, decap, tie and antenna cells take 0.02 mW per
+level and are left out of the tables.
+
+Partition
+~~~~~~~~~
+
+.. list-table:: rle_part, run c5 at c92d4a9 (mW)
+   :header-rows: 1
+   :widths: 40 12 12 12
+
+   * - Part
+     - Flops
+     - Registers
+     - Combinational
+   * - ``u_transposer``
+     - 1,139
+     - 4.411
+     - 0.043
+   * - ``u_run_engine``
+     - 800
+     - 2.770
+     - 0.023
+   * - ``u_band_store``
+     - 308
+     - 0.934
+     - 0.022
+   * - ``u_record_queue``
+     - 1,119
+     - 0.809
+     - 0.065
+   * - ``u_feed_in``
+     - 134
+     - 0.705
+     - 0.035
+   * - ports and spare cells
+     -
+     -
+     - 0.166
+   * - clock tree buffers and inverters
+     -
+     - 5.094
+     -
+   * - clock gates (63)
+     -
+     - 0.201
+     -
+   * - SRAM macros
+     -
+     - 14.168
+     -
+
+Register power is almost all clock-pin energy, since the workload's data hardly toggles. Of the
+3,500 flops, 2,905 sit behind a clock gate and take 6.64 mW, most of it in the transposer, whose
+row gates are open whenever words stream. The other 595 flops run free and take 2.99 mW.
+
+.. list-table:: SRAM macros of the partition, run c5 at c92d4a9
+   :header-rows: 1
+   :widths: 34 12 16 16 22
+
+   * - Instance
+     - Sign-off (mW)
+     - Port use per cycle
+     - Energy per edge (pJ)
+     - Estimate as driven (mW)
+   * - ``u_run_engine.u_record_low``
+     - 6.008
+     - A read 0.815, B write 0.815
+     - 36.01 read, 42.32 write
+     - 3.38 + 3.97
+   * - ``u_run_engine.u_record_high``
+     - 3.308
+     - A read 0.815, B write 0.815
+     - 19.57 read, 23.47 write
+     - 1.84 + 2.20
+   * - ``u_band_store.gen_bank[0].u_bank``
+     - 2.302
+     - read 0.384, write 0.384
+     - 36.01 read, 42.32 write
+     - 1.59 + 1.87
+   * - ``u_band_store.gen_bank[1].u_bank``
+     - 2.550
+     - read 0.432, write 0.384
+     - 36.01 read, 42.32 write
+     - 1.79 + 1.87
+
+The energies are the typical SRAM Liberty's clock-edge values, so the last column is an estimate.
+With the memory enable high, an edge costs 36.0 pJ for a read, 42.3 pJ for a write and 47.6 pJ
+for both (512 x 32 words), against 0.32 to 1.22 pJ with the enable low and read or write enable
+high, and nothing with all three low. The bit mask and data pins cost only 0.05 to 0.12 pJ per
+toggle of the pin, and no clock-edge entry depends on them, so in this model neither the mask
+nor the data values change the energy of a write.
+
+The sign-off power run weighs each clock-edge entry with the product of the enable pins' own
+probabilities, as if they were independent. The wrappers drive them together (the record ports
+tie MEN to REN or WEN, and a bank's MEN is its REN or WEN, never both), so the sign-off figures
+count an enabled edge at about 0.815 x 0.815 instead of 0.815. Weighed as driven, the four
+macros take about 18.5 mW (estimate) where sign-off has 14.2 mW, and the top's two FIFO macros
+about 2.1 mW where sign-off has 0.43 mW. The savings below are given on sign-off's basis, and
+they grow by about a third on the as-driven basis.
+
+The port use agrees with the RTL. The run engine reads both record macros on port A for every
+column that enters E0 and writes them on port B for every column at E5, so both ports are
+enabled in exactly the cycles with ``column_valid``, 81.5% of the workload's cycles. A bank is
+enabled in a cycle with a write of its band or a read-out of it, never both, and the 512 writes
+and 512 reads of each band give each bank a read or write in about 38% of cycles apiece.
+
+Top
+~~~
+
+.. list-table:: ornans_rle without the partitions, run c5 at c92d4a9 (mW)
+   :header-rows: 1
+   :widths: 40 12 12 12
+
+   * - Part
+     - Flops
+     - Registers
+     - Combinational
+   * - ``u_exp_station_a``, ``u_exp_station_b``
+     - 288
+     - 2.337
+     - 4.114
+   * - ``u_record_arbiter``
+     - 378
+     - 1.771
+     - 0.029
+   * - ``u_record_fifo``
+     - 591
+     - 1.262
+     - 0.152
+   * - ``u_fail_ingress``
+     - 384
+     - 1.073
+     - 0.068
+   * - ``u_feed_station0`` to ``u_feed_station3``
+     - 284
+     - 1.393
+     - 0.210
+   * - reset synchronizers
+     - 8
+     - 0.038
+     - 0.001
+   * - ports, spare and other cells
+     -
+     -
+     - 1.210
+   * - clock tree buffers and inverters
+     -
+     - 3.633
+     -
+   * - clock balance delay cells
+     -
+     - 2.125
+     -
+   * - clock gates
+     -
+     - 0.016
+     -
+   * - SRAM macros (``u_record_fifo``)
+     -
+     - 0.425
+     -
+
+At the top, 486 of the 1,933 flops are gated. The expected-data bus costs 6.45 mW in its two
+stations and the 1,863 slew buffers of its long wires (counted as combinational power of the
+station they feed, and as ports for the last stretch).
+
+Workload
+~~~~~~~~
+
+``model/workload_stats.py`` runs a stimulus file through the reference model and counts what the
+run engine and the banks see. A (column, band) pair is one column of one partition in one band.
+
+.. list-table:: Workload statistics
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Share
+     - ``part_workload``
+     - ``workload`` (four partitions)
+   * - pairs with a fail in the column's tile
+     - 4.53% (394 of 8,704)
+     - 4.33% (1,508 of 34,816)
+   * - pairs with an open run carried in
+     - 0.46%
+     - 0.34%
+   * - of them with the last fail on the band's last row
+     - 0.20%
+     - 0.14%
+   * - of them in their gap, still able to merge
+     - 0.26%
+     - 0.20%
+   * - pairs with an open run carried out
+     - 0.46%
+     - 0.34%
+   * - dense pairs
+     - 0
+     - 0
+   * - pairs that need their record (any of the above)
+     - 4.87%
+     - 4.64%
+   * - zero bank words
+     - 92.1% (7,548 of 8,192)
+     - 94.6% (31,012 of 32,768)
+   * - all-zero 32 x 32 tiles
+     - 25.0% (68 of 272)
+     - 26.4% (287 of 1,088)
+
+Neither stimulus raises ``stop``, so no band overflows. A column needs to read its record only
+when a run is carried in, and to write it only when one is carried out, which is under 0.5% of
+pairs, while release 1.3 reads and writes the record for every column.
+
+Candidate measures
+~~~~~~~~~~~~~~~~~~
+
+A per-column flag costs one scan flop (``sg13g2_sdfrbpq_1``, 63.50 um2), so 512 flags take
+32,514 um2 of cells and, at 52% utilization, 62,527 um2 of core. The floorplan check reports a
+needed core of 1,338,896 um2 in the 1,342,656 um2 core, which leaves 3,760 um2 of core (about
+1,955 um2 of cells, 30 scan flops). Per-column flags therefore do not fit the fixed outline as
+flops, and neither do 512 zero flags per bank (65,028 um2 of cells for both banks). Flags per
+32 x 32 tile (16 per bank or per record) take 1,016 um2 of cells for 16 and 2,032 um2 for 32.
+
+.. list-table:: Expected savings per partition, on sign-off's basis (run c5 at c92d4a9)
+   :header-rows: 1
+   :widths: 26 14 44 16
+
+   * - Measure
+     - Saving
+     - Reasoning
+     - Cost
+   * - (a) record access only for columns that need their record
+     - up to 9.2 mW (36.8 mW for four)
+     - The record macros take 9.32 mW, nearly all clock-edge energy of reads and writes for
+       every column. Under 0.5% of pairs need a read or a write, so almost all of it goes.
+       Knowing which columns need it takes 512 bits of state (see above). Flags per tile
+       would only skip tiles without a fail and without an open run, about a quarter.
+     - to be filled from the implementation runs
+   * - (b) no bank access for words known to be zero
+     - 4.5 mW with word flags, 1.2 mW with tile flags
+     - The banks take 4.85 mW. 92% of the words written are zero, but skipping them needs a
+       zero flag per word, and 25% of tiles are all zero, which 16 flags per bank can skip on
+       both write and read-out. A cheaper access (bit mask, data) saves nothing in the model.
+     - to be filled from the implementation runs
+   * - (c) clock gating of registers that hold their value
+     - at most 3.0 mW
+     - The 595 free-running flops take 2.99 mW, almost all clock-pin energy, and gating them
+       can save only the cycles in which they hold. The gated 2,905 flops are mostly the
+       transposer's, whose gates open whenever words stream, so gating all-zero tiles there
+       would save up to a quarter of its 4.35 mW. At the top, 1,447 flops run free and take
+       about 7.8 mW, 2.3 mW of it in the expected-data stations, which pass data every cycle.
+     - to be filled from the implementation runs
+   * - (d) downsizing where slack allows
+     - under 0.3 mW in the partition, up to about 2 mW at the top
+     - Combinational cells take only 0.35 mW per partition. At the top the slew buffers of the
+       expected-data bus (4.1 mW) and the clock balance delay cells (2.1 mW) are the candidates,
+       and the clock tree (5.1 mW per partition, 3.6 mW at the top) is a matter for clock tree
+       synthesis.
+     - to be filled from the implementation runs
+
+
 Sizes and margins
 -----------------
 
@@ -1654,6 +1966,10 @@ core of 960.00 x 1,398.60 um (1,342,656 um2, so the netlist of the RTL freeze fi
 969.60 x 1,406.16 um, the partition outline fixed at RTL freeze. The banks side by side
 take 833.28 um of the 960 um width, and the macros stacked at the west end take 220 + 113 + 220
 um of the height, which leaves the middle of the partition to the transposer and the engine.
+
+The record macro gating (see Record macro access) came after the freeze and adds 19 flops and two
+clock gates. Its netlist has 247,960 um2 of cells and 51,079 um2 of scan twins, so the core needs
+1,341,558 um2 of the 1,342,656 um2 that the outline gives.
 
 Die outline
 ~~~~~~~~~~~
@@ -1835,133 +2151,24 @@ From here on an RTL change needs a reason from a report, a review or a failing t
 outline changes only with the RTL.
 
 
-Error mask ECO
---------------
+Error mask
+----------
 
-Release 1.3 lets the tester keep chosen error codes out of the error records. Packet select 4
-writes a 5-bit error mask, and bit k - 1 masks code k. A masked beat or packet is dropped as
-before and moves the ingress exactly as before, but makes no record and adds nothing to the count
-of a waiting one. The interface document gives the behaviour in sections Configuration packets
-and Error records. The base layers are taken as taped out at release 1.2, so the change is made in
-metal only on release 1.2's routed top, with its spare cells. The partitions, the link format and
-all other behaviour stay as they are.
+The tester can keep chosen error codes out of the error records. Packet select 4 writes a 5-bit
+error mask, and bit k - 1 masks code k. A masked beat or packet is dropped as before and moves the
+ingress exactly as before, but makes no record and adds nothing to the count of a waiting one. The
+interface document gives the behaviour in sections Configuration packets and Error records.
 
-The release's RTL, bench, model, cases and scripts stay as they are, so that make still rebuilds
-release 1.2's database. The change lives in ``eco/error_mask/`` as two patches against the
-release's files:
+In ``fail_ingress.sv`` the five events are exclusive, so each is masked before they are ORed into
+the error event, and the code that the holding register takes is unchanged. The mask register
+(``error_mask_q``) has its own clock gate, enabled by the select 4 decode, and is cleared by the
+main reset. Its five flops are on the scan chains like every other register of the top.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - Patch
-     - Content
-   * - ``rtl.patch``
-     - ``fail_ingress.sv``: the select 4 decode, the mask register and the masked error event
-   * - ``tests.patch``
-     - the model (the mask register and masked errors), its unit tests, the generator's new
-       cases in bench run review, and a ``+cases`` plusarg that points the bench at a folder
-       of cases
-
-``make eco-error-mask-src`` copies the release's sources to ``build/eco/error_mask/src`` and
-applies both patches there (``ECO_ERROR_MASK_PATCHES=tests`` applies the bench's patch alone, to
-run the new cases on the release's RTL). ``make eco-error-mask-model`` runs the copy's model tests
-and checks that its cases are what its generator writes. ``make eco-error-mask-synth`` synthesizes
-the copy's top with the release's synthesis script and settings into
-``build/eco/error_mask/synth/ornans_rle.v``. The ECO has its own sign-off configuration,
-``signoff/ornans_rle_eco.toml`` with ``designs/ornans_rle_eco.json``, which reads the copy,
-includes the same locked limits and freezes release 1.2's routed top.
-
-In the RTL the five events are exclusive, so each is masked before they are ORed into the error
-event, and the code that the holding register takes is unchanged. The mask register holds its
-value through a multiplexer, as the gap length does, rather than through a clock gate, because a
-change in metal finds multiplexers among the spare cells more easily than a gate with its own
-clock net.
-
-In the synthesized top of release 1.1, whose RTL release 1.2 keeps, the error event is a NAND3
-of three groups, each low while one of its codes fires: an AOI for codes 1 to 3, a NAND2 for code
-4 (select 2 inside a map) and a NAND3B for code 5 (a packet with tag bit 3 or 2 set). Codes 2 and 3
-come from a second AOI of the gap count's end, beat 0 and the idle qualifier, which is a NAND2 of
-the state's low bit and an idle beat. The second AOI's output is also code bit 1 and the first
-AOI's output code bit 2, and code bit 0 is an OAI of beat 0, the idle qualifier and the code 4
-NAND2. One buffer carries the event to its three loads, among them the enable of the count's
-clock gate (``u_fail_ingress.u_gate_hold_count``) and the logic in front of the hold fields' clock
-gate (``u_fail_ingress.u_gate_hold_fields``).
-
-The metal-only change masks each code at an input of these gates that arrives early: the
-sequence qualifier (in a map, a beat) for code 1, the idle qualifier for codes 2 and 3 and the
-in-map input of the code 4 NAND2. The late signals (the gap count's end, the compare of the
-expected tag and the row's packet decode) therefore pass exactly the gates that they passed in
-release 1.2. Code 5 is the exception. The select 4 decode for the mask register needs the code 5
-group as it was, so the group keeps its NAND3B. A multiplexer behind it, whose select comes from
-the tag and mask bit 4 alone, passes the group while the tag is not select 4 and the bit is clear,
-and a high level (no error) otherwise. Masking the early inputs changes the outputs of both AOIs
-and of the code 4 NAND2, which are also code bits. Copies of those three gates on the old inputs
-feed the code register instead, which takes the code of every error, masked or not, as in release
-1.2. The change takes these spare cells:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 50 32
-
-   * - Function
-     - Logic
-     - Spares
-   * - mask register
-     - 5 flops cleared by the main reset, each holding through its own scan multiplexer (``D``
-       takes ``sample_data_q[k]``, ``SCD`` the flop's own output and ``SCE`` the complement of
-       the select 4 decode)
-     - 5 ``sdfrbpq_1``, a ``buf_2`` for their reset
-   * - select 4 decode
-     - the code 5 group with tag bit 3 clear and tag bits 1 and 0 clear
-     - 2 ``nor2_1``, a ``nand2_1``
-   * - code 5
-     - the group's NAND3B output, or high where tag bits 3, 1 and 0 are all clear (select 4) or
-       mask bit 4 is set
-     - 2 ``inv_1`` and an ``a21oi_1`` for the select, a ``mux2_1`` into the event's NAND3
-   * - codes 2 and 3
-     - the idle qualifier with the state's low bit less mask bit 1, or less mask bit 2 with beat 0
-     - a ``mux2_1``, an ``inv_1``, a ``nor2_1`` and a ``nand2_1`` into the second AOI
-   * - code 1
-     - the sequence qualifier less mask bit 0
-     - an ``inv_1`` and a ``nor2_1`` into the first AOI
-   * - code 4
-     - in a map less mask bit 3
-     - a ``nor2_1`` into the code 4 NAND2
-   * - code bits 2, 1 and 0
-     - both AOIs and the code 4 NAND2 on their old inputs, into ``hold_code_q[2]``,
-       ``hold_code_q[1]`` and code bit 0's OAI
-     - 2 ``a21oi_1``, a ``nand2_1``
-
-That is 23 spares: 5 flops, a buffer and 17 gates (four ``inv_1``, three ``nand2_1``, five
-``nor2_1``, three ``a21oi_1`` and two ``mux2_1``). Fourteen come from the configuration cluster,
-five from the error records' cluster and four from the ingress'. Seven pins of release 1.2's cells
-move to the change's nets: the NAND3's code 5 input, one input of each AOI and of the code 4
-NAND2, the ``D`` pins of ``hold_code_q[1]`` and ``hold_code_q[2]``, and code bit 0's code 4 input.
-
-The clusters in reach hold only three MUX2, fewer than the register's five hold multiplexers, so
-each mask flop holds through its own scan multiplexer and is left off the scan chains. Scan can
-neither load nor read the mask, and the chains keep their lengths. The data bits go to ``D``
-rather than ``SCD`` because they are links of a chain, whose trace would fork at the mask flops.
-
-``flow/scripts/eco_error_mask.tcl`` makes the change on release 1.2's routed top
-(``make eco-error-mask-layout``). It takes the spares, cuts their ties, moves the pins and routes
-again only the nets whose pins changed. Every untouched net with a TopVia1 or TopMetal1 shape near
-the change is held while the router runs and put back as it was, so that those layers stay as
-taped out. In run m4 (commit 3665872) the hold fields' clock gate, the path's worst end, keeps
-+0.956 ns of setup at the slow corner against +1.310 ns in release 1.2's run t36, and the run
-record Error mask ECO in layout gives the other figures and the checks not yet run.
-
-The first mapping (runs e1 to e6 and m1) gated the event net behind its NAND3 and chose the mask
-bit with the three code bits, which come from the same late decode as the event. Code bit 0's
-``o21ai_1`` drove the multiplexers' selects 200 um away with a 1.35 ns edge, and the mask logic
-and a buffer followed it on the way to the hold fields' clock gate. That gate takes its clock
-1.25 ns ahead of the flops that launch the path, and release 1.2's +1.310 ns there could not pay
-for the new stages, so m1 (commit 59e08e1) ended at -0.200 ns.
-
-``eco/error_mask/gate_change.py`` (``make eco-error-mask-gates``) still models the first mapping,
-not the layout's. It adds that mapping's 5 flops and 13 gates (a NOR3, an AND4, nine MUX2, a NOR2
-and an AND2) around the event net of the release's synthesized top. The ECO's bench runs on that
-netlist, and ``make eco-error-mask-gates-equiv`` proves it equal to the patched RTL. The layout
-itself is proved equal to the synthesis of the patched RTL by sign-off's equivalence check on the
-ECO's configuration.
+Release 1.3 made this change in metal only, on release 1.2's routed top, from two patches that
+``releases/1.3/`` keeps as that release's record. Those five flops held through their scan
+multiplexers and were left off the chains, because the spare cells in reach had too few
+multiplexers. Release 1.4 folds the patches into the RTL, model and cases, so the flops are now
+scanned and gated, and the layout is built afresh from the RTL. The ECO's stage, its sign-off
+configuration and ``make eco-error-mask-gates`` (a netlist model of the ECO's first mapping, not of
+its layout) are removed. Release 1.3 is built from its own commit (section Releases of the README
+gives the commands).
