@@ -47,7 +47,10 @@
       "+test=part_overflow",
       "+test=part_stop",
       "+test=part_reset",
-      "+test=part_patterns"
+      "+test=part_patterns",
+      "+test=part_map_edges",
+      "+test=part_band_edges",
+      "+test=part_stop_records"
     ]
   },
   "spec": "doc/spec.rst",

@@ -844,6 +844,215 @@ def case_patterns(folder):
     return c.finish(folder)
 
 
+# Cases for gated record and bank accesses. A partition that reads and writes a column's record
+# only when the column fails in the band or still needs its record, and that skips zero words in
+# its banks, must give the same records as one that touches every column and word. Each section
+# below sets up one situation in which a wrong access condition changes a record.
+
+def reset_in_band(c):
+    """rst_n falls while the engine is in the middle of a band with open runs and gap tails, so
+    the record macros keep open records of two bands. The next map starts in the first cycle
+    out of reset without a fail in those columns, and its second band fails at row 0 in some of
+    them, which must not join the old records."""
+    c.start_map(0xA0)
+    c.set_gap(4)
+    fails = {}
+    for column in range(0, 512, 4):
+        fails[column] = [29, 30, 31]
+        fails[column + 1] = [27]
+        fails[column + 2] = [10]
+    for column in range(0, 512, 8):
+        fails[column] += [32, 33, 61, 62, 63]
+        fails[column + 1] += [32]
+    c.rows(0, 63, fails)
+
+    # the reset comes when band 1 is written back up to about column 210
+    c.rows(64, 79, {column: [70] for column in range(3, 512, 16)})
+    c.s.reset(0)
+    c.idle(2)
+    c.s.reset(1)
+
+    c.start_map(0xA1)
+    fails = {column: [5, 6] for column in range(3, 512, 4)}
+    for column in range(0, 512, 16):
+        for offset in (0, 1, 4, 5):
+            fails[column + offset] = [32]
+    for column in range(2, 512, 8):
+        fails[column] = [61, 62, 63]
+        fails[column + 4] = [59]
+    c.rows(0, 63, fails)
+    c.flush()
+    c.wait_gap()
+
+
+def map_start_after_open_runs(c):
+    """The map before ended with runs open and gap tails pending in its last full band, which
+    the empty last band closed. This map starts in mid-band without a fail in those columns,
+    and its second band fails them at row 0, where an old record would still be near, and at
+    row 6, where it would not."""
+    c.start_map(0xA2)
+    c.set_gap(4)
+    c.rows(40, 63, {column: [45] for column in range(3, 512, 4)})
+    fails = {}
+    for column in range(2, 512, 16):
+        fails[column] = [64]
+        fails[column + 4] = [64]
+        fails[column + 8] = [70]
+    c.rows(64, 79, fails)
+    c.flush()
+    c.wait_gap()
+
+
+def gap_change_between_maps(c):
+    """The same columns at gap 15 after a map at gap 4, then at gap 0. A column fails d rows
+    before the band edge, alone or with a fail 16 or 17 rows later, so whether its run is still
+    open at the edge and joins the next fail depends on the gap alone."""
+    fails = {}
+    for d in range(16):
+        fails[16 * d] = [31 - d]
+        fails[16 * d + 1] = [31 - d, 47 - d]
+        fails[16 * d + 2] = [31 - d, 48 - d]
+    for number, gap in [(0xA3, 15), (0xA4, 0)]:
+        c.start_map(number)
+        c.set_gap(gap)
+        c.rows(16, 48, fails)
+        c.flush()
+        c.wait_gap()
+
+
+def row_31_endings(c):
+    """Runs that end in row 31 and in rows 31 - gap to 30 at gap 3, each followed by a band
+    without a fail in its column, a fail at row 0 or 1, or fails that end at that band's row 31
+    again. Runs ending at row 27 close inside their band, and one run goes on from row 0 to the
+    next band's row 31."""
+    c.start_map(0xB0)
+    c.set_gap(3)
+    fails = {}
+    column = 0
+    for end in (31, 30, 29, 28, 27):
+        for follow in range(5):
+            rows = [end] if follow < 4 else [end - 2, end - 1, end]
+            if follow == 1:
+                rows += [32]
+            elif follow == 2:
+                rows += [32, 33, 34, 45, 48, 63]
+            elif follow == 3:
+                rows += [33]
+            fails[column] = rows
+            column += 7
+    fails[300] = list(range(0, 32))
+    fails[301] = list(range(0, 32)) + [32]
+    fails[302] = list(range(0, 64, 3))
+    c.rows(0, 70, fails)
+    c.flush()
+    c.wait_gap()
+
+
+def dense_columns(c):
+    """Dense columns at gap 0: with and without a carried run, followed by bands without a fail
+    or with a fail at the next band's row 0, with the last run open at the band end, dense in
+    two bands in a row, and dense in the last band by its closing run."""
+    c.start_map(0xB1)
+    c.set_gap(0)
+    fails = {
+        10: [30, 31, 32, 36, 40, 44],
+        20: [30, 31, 32, 36, 40, 44, 64],
+        30: [34, 38, 42, 46, 62, 63],
+        40: [30, 31, 32, 36, 40, 44, 62, 63, 64],
+        50: [34, 38, 42, 46, 62, 63, 64, 68, 72, 76],
+        60: [66, 70, 74, 84, 85],
+        70: [2, 4, 6, 8, 10],
+        71: [2, 4, 6, 8, 10, 64],
+        80: [2, 4, 6, 8, 30, 31],
+        90: [2, 4, 6, 8, 30, 31, 32, 33],
+    }
+    c.rows(0, 85, fails)
+    c.flush()
+    c.wait_gap()
+
+
+def sparse_words(c):
+    """Bank words that go from nonzero to zero: tiles 8 to 15 never fail, band 2 has no fail at
+    all, tile 4 holds one nonzero word in one band, and words are nonzero in one band and zero
+    in the same bank two bands later, or zero in the other bank while the first is still read."""
+    c.start_map(0xB2)
+    c.set_gap(0)
+    fails = {column: [5] for column in range(32, 64)}
+    fails.update({column: [20, 21] for column in range(96, 104)})
+    fails[137] = [49]
+    fails[71] = [32]
+    fails[227] = [1, 33]
+    fails[2] = [0, 31, 32, 63]
+    c.rows(0, 95, fails)
+    c.flush()
+
+
+def stop_across_bands(c):
+    """stop held over two bands and released while the third is processed. The queue fills, so
+    columns that close carried runs or open new ones lose their records while other runs stay
+    open. One run lasts from band 0 to after the release. Columns that lose every record in band
+    2 and keep a run open close it in band 3, after the release, where their records arrive. A
+    second episode holds stop over a map's empty last band and the next map's first band."""
+    c.start_map(0xC0)
+    c.set_gap(2)
+    c.s.grants(100, 50, 0)
+    fails = {}
+    for column in range(200, 400, 8):
+        fails[column] = [30, 31]
+        fails[column + 1] = [29, 32]
+        fails[column + 2] = [30, 31, 32, 36, 40, 44, 50]
+    for column in range(400, 512, 4):
+        fails[column] = [62, 63, 64, 80, 94, 95]
+        fails[column + 1] = [60, 61, 64, 65, 66, 90]
+    for column in range(0, 48):
+        fails.setdefault(column, []).append(40)
+        fails[column] += [72]
+    fails[199] = list(range(10, 150, 3))
+    c.rows(0, 39, fails)
+    c.s.stop(1)
+    c.rows(40, 95, fails)
+    c.idle(STOP_CERTAIN - 500)
+    c.rows(96, 127, fails)
+    c.s.stop(0)
+    c.rows(128, 159, merge(fails, {column: [150, 158, 159] for column in range(3, 512, 32)}))
+    c.s.stop(1)
+    c.flush()
+    c.wait_gap()
+
+    c.start_map(0xC1)
+    c.rows(0, 31, {column: [5] for column in range(0, 64)})
+    c.idle(700)
+    c.s.stop(0)
+    c.rows(32, 47, {column: [32] for column in range(3, 512, 32)})
+    c.flush()
+
+
+def case_map_edges(folder):
+    """Map starts over records that the map before left open, by a reset in mid-band or by the
+    map's own end, and gap changes between maps."""
+    c = PartCase("part_map_edges", seed=41, light=True)
+    reset_in_band(c)
+    map_start_after_open_runs(c)
+    gap_change_between_maps(c)
+    return c.finish(folder)
+
+
+def case_band_edges(folder):
+    """Runs ending at a band's last rows, dense columns and sparse bank words."""
+    c = PartCase("part_band_edges", seed=42, light=True)
+    row_31_endings(c)
+    dense_columns(c)
+    sparse_words(c)
+    return c.finish(folder)
+
+
+def case_stop_records(folder):
+    """Records kept through bands that stop makes overflow bands."""
+    c = PartCase("part_stop_records", seed=43)
+    stop_across_bands(c)
+    return c.finish(folder)
+
+
 CASES = {
     "part_workload": case_workload,
     "part_random_1": lambda folder: random_case(folder, "part_random_1", 1, density=0.002,
@@ -857,6 +1066,9 @@ CASES = {
     "part_stop": case_stop,
     "part_reset": case_reset,
     "part_patterns": case_patterns,
+    "part_map_edges": case_map_edges,
+    "part_band_edges": case_band_edges,
+    "part_stop_records": case_stop_records,
 }
 
 
