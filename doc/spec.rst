@@ -1556,8 +1556,28 @@ records with those of the whole model and holds the committed cases to the gener
    * - ``part_patterns``
      - 16 bands of random columns closing one to six runs each at every gap, in a third of the
        columns so that nothing is lost
+   * - ``part_map_edges``
+     - a reset while the engine is half through a band whose columns hold open runs and gap
+       tails, the next map in the first cycle after the release with no fail in those columns
+       until the next band's row 0, a map starting in mid-band after a map whose empty last band
+       closed open runs, and one edge pattern in consecutive maps at gaps 4, 15 and 0
+   * - ``part_band_edges``
+     - runs ending in row 31 and in rows 31 - gap to 30, followed by a band without a fail, a fail
+       at row 0, or a run to the next band's row 31. Dense columns with and without a carried
+       run, with their last run open, in two bands in a row and in the last band. Bank words that
+       turn zero in the same bank two bands later or in the other bank during the read-out, tiles
+       that never fail and a band without a fail.
+   * - ``part_stop_records``
+     - ``stop`` over two bands with the queue full, so that columns closing carried runs, opening
+       runs and keeping them open lose their records, then released in the third band, where
+       the columns that lost every record close their open runs. Then ``stop`` over a map's
+       empty last band and the next map's first band.
 
-The nine runs take about 5 s of simulation together in sign-off's bench check. Their coverage
+The last three runs hold the cases in which a column's record or a bank word could matter
+although the column has no fail in the band or the word is zero. They are written so that a
+partition that skips record or bank accesses it still needs gives a wrong or missing record.
+
+The twelve runs take about 6 s of simulation together in sign-off's bench check. Their coverage
 and mutant figures are recorded in ``runs/mutants.rst``.
 
 
