@@ -987,6 +987,39 @@ def sparse_words(c):
     c.flush()
 
 
+def tile_flag_edges(c):
+    """Carried runs in columns 0, 1, 3, 4 and 31 of a tile, alone or together, in every second
+    tile, so that both neighbours of each such tile hold no open run. E0 and E3 find the flag of
+    columns 0 to 3 in bit 1 of the flag register while E4 is still in the tile before, and the
+    others in bit 0, so a wrong bit reads an empty neighbour's flag and drops the carried run.
+    Bands follow back to back or after pauses of 1 to 5 cycles, which move the point at which E4
+    has finished tile 15 against E0 and E3 in tile 0. Half of the carried runs take another fail
+    at the band's row 0 and half close by themselves."""
+    c.wait_gap()
+    c.start_map(0xB3)
+    c.set_gap(0)
+    subsets = [(0, 1, 3, 4, 31), (0,), (1,), (3,), (4,), (31,), (0, 31), (3, 4)]
+    pauses = [0, 1, 2, 3, 4, 5, 0]
+    carried = {}
+    for band in range(1, len(pauses) + 1):
+        parity = 1 if band == len(pauses) else 0
+        for j in range(8):
+            tile = 2 * j + parity
+            for offset in subsets[(j + band) % 8]:
+                carried.setdefault(band, []).append(32 * tile + offset)
+    for band in range(len(pauses) + 1):
+        fails = {}
+        for column in carried.get(band + 1, []):
+            fails.setdefault(column, []).append(32 * band + 31)
+        for column in carried.get(band, []):
+            if (column + band) % 2:
+                fails.setdefault(column, []).append(32 * band)
+        if band > 0:
+            c.idle(pauses[band - 1])
+        c.rows(32 * band, 32 * band + 31, fails)
+    c.flush()
+
+
 def stop_across_bands(c):
     """stop held over two bands and released while the third is processed. The queue fills, so
     columns that close carried runs or open new ones lose their records while other runs stay
@@ -1027,6 +1060,31 @@ def stop_across_bands(c):
     c.flush()
 
 
+def stale_open_bit(c, end_by_reset):
+    """A map at gap 0 leaves columns 5 and 7 open from rows 30 and 31 of its band 0, and ends by
+    a reset while its band 1 is written, or by a flush that closes them in its empty last band.
+    The next map starts at row 0, in the first cycle after the release where there is one.
+    Columns 5 and 7 pass through its band 0 while column 6 fails at row 31 and sets tile 0's flag,
+    so band 1 reads all three. A stale open bit would send a false run for column 5, and join
+    column 7's fail at row 32 to the old run."""
+    first, second = (0xA5, 0xA6) if end_by_reset else (0xA7, 0xA8)
+    c.start_map(first)
+    c.set_gap(0)
+    c.rows(0, 31, {5: [30, 31], 7: [30, 31], 300: [12]})
+    if end_by_reset:
+        c.rows(32, 40, {300: [33]})
+        c.s.reset(0)
+        c.idle(2)
+        c.s.reset(1)
+    else:
+        c.flush()
+        c.wait_gap()
+
+    c.start_map(second)
+    c.rows(0, 32, {6: [31], 7: [32], 300: [20]})
+    c.flush()
+
+
 def case_map_edges(folder):
     """Map starts over records that the map before left open, by a reset in mid-band or by the
     map's own end, and gap changes between maps."""
@@ -1034,6 +1092,9 @@ def case_map_edges(folder):
     reset_in_band(c)
     map_start_after_open_runs(c)
     gap_change_between_maps(c)
+    stale_open_bit(c, end_by_reset=True)
+    c.wait_gap()
+    stale_open_bit(c, end_by_reset=False)
     return c.finish(folder)
 
 
@@ -1043,6 +1104,7 @@ def case_band_edges(folder):
     row_31_endings(c)
     dense_columns(c)
     sparse_words(c)
+    tile_flag_edges(c)
     return c.finish(folder)
 
 
