@@ -1601,13 +1601,17 @@ records with those of the whole model and holds the committed cases to the gener
      - a reset while the engine is half through a band whose columns hold open runs and gap
        tails, the next map in the first cycle after the release with no fail in those columns
        until the next band's row 0, a map starting in mid-band after a map whose empty last band
-       closed open runs, and one edge pattern in consecutive maps at gaps 4, 15 and 0
+       closed open runs, and one edge pattern in consecutive maps at gaps 4, 15 and 0. Then a
+       map that leaves runs open at band 0's row 31 and ends by a reset or a flush, followed by
+       a map at row 0 in which those columns pass band 0 while a neighbour in the tile keeps a
+       run open, so that band 1 reads them.
    * - ``part_band_edges``
      - runs ending in row 31 and in rows 31 - gap to 30, followed by a band without a fail, a fail
        at row 0, or a run to the next band's row 31. Dense columns with and without a carried
        run, with their last run open, in two bands in a row and in the last band. Bank words that
        turn zero in the same bank two bands later or in the other bank during the read-out, tiles
-       that never fail and a band without a fail.
+       that never fail and a band without a fail. Carried runs in columns 0, 1, 3, 4 and 31 of
+       every second tile, with bands back to back and 1 to 5 cycles apart.
    * - ``part_stop_records``
      - ``stop`` over two bands with the queue full, so that columns closing carried runs, opening
        runs and keeping them open lose their records, then released in the third band, where
