@@ -14,9 +14,10 @@ Partition k owns physical columns 512k to 512k + 511. The partition parameter
 so the defaults are the design, and every figure below is for them unless it says otherwise.
 Edges are rising edges of ``clk`` unless ``rec_clk`` is named.
 
-The document describes release 1.3. It adds the error mask (packet select 4) to release 1.2 as
-a change made in metal only, and nothing else at the ports differs. Release 1.2's netlist lacks
-the mask, and sections Configuration packets and Error records say what it does instead.
+The document describes release 1.4, whose ports behave as release 1.3's. Release 1.3 added the
+error mask (packet select 4) to release 1.2, and nothing else at the ports differs. Release 1.2's
+netlist lacks the mask, and sections Configuration packets and Error records say what it does
+instead.
 
 
 Top-level ports
@@ -121,6 +122,9 @@ Partition ports
 ---------------
 
 The partition sees only its own share of each beat, already checked for sequence by the top.
+It therefore takes ``feed_first`` only as the first beat after a reset or at least MIN_GAP after
+a flush, and its behaviour is defined only for such feeds. The run engine relies on this, since
+a map's first band is where it clears the open bits that its record macros hold.
 Every partition port is registered inside the partition (inputs into a flop, outputs from a flop)
 and again in the top. The top's feed station I2 drives ``feed_*`` and ``cfg_*``, its landing
 registers take ``record_*``, the arbiter's grant register drives ``record_grant*``, and a

@@ -122,11 +122,11 @@ export KEEPOUT_MACROS = $(SRAM_MACROS)
 # takes the rest of the rows. The kit's rule M1.b held with decap placed so (runs p13 and t21) and
 # with decap as fill after routing (trial run p14). DECAP_CELLS gives each cell's capacitance in
 # pF, and DECAP_TARGETS the kind, instance pattern, capacitance (pF) and reach (um) of each group,
-# in order of priority. The macro group names the FIFO's SRAMs alone, since the partitions are
-# blocks too.
+# in order of priority, with the needs of the specification's decap table. The macro group names
+# the FIFO's SRAMs alone, since the partitions are blocks too.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/decap.tcl
 export DECAP_CELLS = sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179
-export DECAP_TARGETS = clock * 623 20 macro *u_macro 51 60 register u_exp_station_* 282 20 register * 665 20
+export DECAP_TARGETS = clock * 459 20 macro *u_macro 281 60 register u_exp_station_* 283 20 register * 494 20
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # Final

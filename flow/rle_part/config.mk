@@ -68,8 +68,8 @@ export ROUTING_RESERVE = 0.3
 # takes the rest of the rows. The kit's rule M1.b held with decap placed so (run p13) and with
 # decap as fill after routing (trial run p14). DECAP_CELLS gives each cell's capacitance in pF,
 # and DECAP_TARGETS the kind, instance pattern, capacitance (pF) and reach (um) of each group, in
-# order of priority.
+# order of priority. The capacitances are the needs of the specification's decap table.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/decap.tcl
 export DECAP_CELLS = sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179
-export DECAP_TARGETS = clock * 698 20 macro * 2020 60 register * 1227 20
+export DECAP_TARGETS = clock * 576 20 macro * 706 60 register * 1042 20
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
