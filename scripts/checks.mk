@@ -36,8 +36,9 @@ count-flops:
 	@mkdir -p $(CHECKS)
 	@$(call keep,$(PYTHON) scripts/count_flops.py $(flat_netlists),$(CHECKS)/count_flops.txt)
 
-# Two copies that must fail: station B's flop of bit 5 turned into a buffer, and an extra flop in
-# front of partition 1's grant input
+# Three copies that must fail: station B's flop of bit 5 turned into a buffer, an extra flop in
+# front of partition 1's grant input, and the FIFO write pointer's clock gate with its enable cut,
+# through which the loop now passes
 count-flops-bad:
 	@rm -rf $(CHECKS)/count_flops_bad && mkdir -p $(CHECKS)/count_flops_bad
 	$(PYTHON) scripts/netlist_fault.py $(call check_netlist,ornans_rle) $(CHECKS)/count_flops_bad/buffer.v \
@@ -51,7 +52,12 @@ count-flops-bad:
 	    > $(CHECKS)/count_flops_bad/delay.txt
 	grep -E 'record_grant_q\[1\] +8 +arbiter grant to partition grant input passes 1 other flops' \
 	    $(CHECKS)/count_flops_bad/delay.txt
-	@echo "count-flops-bad: both copies failed as they must"
+	$(PYTHON) scripts/netlist_fault.py $(call check_netlist,ornans_rle) $(CHECKS)/count_flops_bad/gate.v \
+	    --cut u_record_fifo.u_write.u_gate_pointer.u_cell GATE
+	! $(PYTHON) scripts/count_flops.py $(CHECKS)/count_flops_bad/gate.v $(call check_netlist,rle_part) \
+	    > $(CHECKS)/count_flops_bad/gate.txt
+	grep -E 'record_grant_q\[1\] +- +no data path from FIFO write to level' $(CHECKS)/count_flops_bad/gate.txt
+	@echo "count-flops-bad: the three copies failed as they must"
 
 # Scan shift through every chain: trace and stimulus, simulation, verdict
 # scan_shift LEVEL, FOLDER, NETLISTS, CHAIN REPORTS

@@ -174,7 +174,9 @@ def check_pass_through(design):
 # Stop loop
 
 class FlopGraph:
-    """Flop to flop edges through logic, into data pins only."""
+    """Flop to flop edges through logic into data pins, and through a clock gate's enable into the
+    clock pins of the flops behind the gate, since the enable decides whether they load in the
+    next edge as a hold multiplexer would."""
 
     def __init__(self, design):
         self.design = design
@@ -186,26 +188,27 @@ class FlopGraph:
         design = self.design
         instance = design.instances[flop]
         found = set()
-        stack = [instance.pins[pin] for pin in instance.cell.outputs() if pin in instance.pins]
+        stack = [(instance.pins[pin], False) for pin in instance.cell.outputs() if pin in instance.pins]
         seen = set(stack)
         while stack:
-            net = stack.pop()
+            net, gated = stack.pop()
             for number, pin in design.loads.get(net, []):
                 if number is None:
                     continue
                 load = design.instances[number]
                 cell = load.cell
                 if cell.kind == "flop":
-                    if pin in cell.data_pins:
+                    if pin in cell.data_pins or (gated and pin in cell.clock_pins):
                         found.add(number)
                     continue
                 if cell.kind in ("macro", "sink"):
                     continue
                 for output in cell.outputs():
                     next_net = load.pins.get(output)
-                    if next_net is not None and next_net not in seen:
-                        seen.add(next_net)
-                        stack.append(next_net)
+                    step = (next_net, gated or cell.kind == "latch")
+                    if next_net is not None and step not in seen:
+                        seen.add(step)
+                        stack.append(step)
         self.cache[flop] = found
         return found
 
