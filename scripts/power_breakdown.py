@@ -232,7 +232,7 @@ def clock_network(instances, aliases, pins, sequential, roots):
 def sram_ports(inst, cell, energy, activity, clock_hz):
     """Per port: probability of MEN, WEN, REN, and power under independent pins (as the sign-off
     power run evaluates the when conditions) and under the wrappers' own drive (MEN = REN | WEN,
-    never both on one port), both at the typical corner."""
+    never both on one port, or MEN alone with REN or WEN tied high), both at the typical corner."""
     out = []
     for clk_pin, table in sorted(energy.items()):
         port = clk_pin[0]
@@ -258,9 +258,21 @@ def sram_ports(inst, cell, energy, activity, clock_hz):
         for when, e in table:
             bits = tuple(not t.strip().startswith("!") for t in when.split("&"))
             energy_of[bits] = e
-        overlap = max(0.0, p["REN"] + p["WEN"] - p["MEN"])
-        read = p["REN"] - overlap
-        write = p["WEN"] - overlap
+        # A port whose read or write enable is tied high accesses in every cycle with MEN
+        tied = [signal for signal in ("REN", "WEN") if p[signal] > 0.999]
+        if len(tied) == 2:
+            fail("%s port %s: REN and WEN both tied high" % (inst, port))
+        if tied and p["WEN" if tied == ["REN"] else "REN"] > 0.001:
+            fail("%s port %s: %s tied high beside an active %s" % (inst, port, tied[0],
+                 "WEN" if tied == ["REN"] else "REN"))
+        if tied:
+            overlap = 0.0
+            read = p["MEN"] if tied == ["REN"] else 0.0
+            write = p["MEN"] if tied == ["WEN"] else 0.0
+        else:
+            overlap = max(0.0, p["REN"] + p["WEN"] - p["MEN"])
+            read = p["REN"] - overlap
+            write = p["WEN"] - overlap
         if read < -0.01 or write < -0.01:
             fail("%s port %s: REN or WEN high beyond MEN" % (inst, port))
         read_pj = energy_of[(True, False, True)]
