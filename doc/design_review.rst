@@ -9,8 +9,8 @@ and interface documents.
 
 A bench run is a run of the top-level testbench selected with ``+test=NAME``. The runs are
 workload, random (with ``+seed=1`` to ``3``), dr1, dr2, dr3, dr4, dr5, dr6, dr11 and review.
-The error mask ECO of release 1.3 has the same twelve runs from its patched copy, in which run
-review also holds the mask's cases (section Error mask, release 1.3).
+Run review also holds the error mask's cases (section Error mask, release 1.3). A partition run
+is a run of the partition's testbench, named after its case (``part_NAME``).
 Every run checks the pass-through delay, the link protocol through resets, each partition's
 records as an in-order subsequence of the model's, the coverage of every lost record by overflow
 records with their lost counts, the order of each partition's overflow records (each ends at a
@@ -224,8 +224,9 @@ Error mask, release 1.3
 The error mask was reviewed as a change to the architecture before the model and the RTL were
 changed, by working concrete cases through the change's description and release 1.2's interface.
 Unlike the reviews above, this review was made with the change and not by reviewers who had no
-part in it. The cases below are in the ECO's bench run review unless the table says otherwise,
-and the ECO's sign-off configuration plants six faults of the mask that the run must catch.
+part in it. The cases below are in the bench run review unless the table says otherwise, and the top's
+sign-off configuration plants six faults of the mask that the run must catch (the ECO's own
+configuration did so in release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -304,3 +305,111 @@ and the ECO's sign-off configuration plants six faults of the mask that the run 
        and the whole top's sign-off covers it.
      - passes in run m4 (commit 3665872, +0.956 ns) with DRC, LVS, gate simulation and IR drop
        not yet run, after the first mapping missed setup (-0.200 ns in run m1)
+
+
+Power recovery, release 1.4
+---------------------------
+
+Release 1.4 reads and writes the run engine's record macros only where a record can matter
+(specification, section Record macro access) and gates the clocks of registers that hold their
+value. A skipped access must never change an output, so each case below names the partition run
+that exercises it. The partition's bench is the release's own, unchanged, and the three runs
+``part_map_edges``, ``part_band_edges`` and ``part_stop_records`` were written for these rows from
+the specification. Each was seen to fail on copies of the engine with a planted gating fault
+(a carried record ignored for columns without a fail, a missing map-start write, a wrong tile
+flag bit, a dense column not written back, among others). A review that had no part in the change
+then worked these cases and others through the specification and the interface document alone.
+It found no functional fault, one gap in the tests (RP-8) and three stale passages of the
+specification, which are corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 22 22 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - RP-1
+     - A map start with records left open by the map before: a column that takes no fail in the
+       new map's first band must not continue the old run.
+     - serious
+     - A map's first band reads no record and writes every column's open bit.
+     - ``part_map_edges`` map 0xA2, after 0xA1 left runs open at row 63 and gap tails at row 59,
+       with the old columns failing again at rows 64 and 70
+     - passes
+   * - RP-2
+     - A reset in mid band leaves open bits in the macros while the tile flags are cleared.
+     - serious
+     - The first band after a reset is a map's first (interface, section Partition ports), and
+       its write clears every open bit.
+     - ``part_map_edges`` maps 0xA0 and 0xA1: the reset falls while band 1 is written back to
+       about column 210, and map 0xA1's first beat comes in the first cycle after release
+     - passes
+   * - RP-3
+     - Stop and overflow: records dropped while stop holds must not change the kept record.
+     - serious
+     - The record's state follows the run, whether or not its records were queued.
+     - ``part_stop_records`` maps 0xC0 and 0xC1, stop held over two bands with the queue full and
+       released in mid band, and over a map's empty last band and the next map's first band
+     - passes
+   * - RP-4
+     - A dense column keeps its carried run, and a dense column's last run may stay open.
+     - serious
+     - Dense state is not stored in the macros, and the open run is written like any other.
+     - ``part_band_edges`` map 0xB1 at gap 0, dense with and without a carried run, dense with
+       the last run open at the band's end, dense in two bands in a row and in the last band
+     - passes
+   * - RP-5
+     - A gap change between maps moves the rows from which a run can still merge across the
+       band edge, and with it the tile flag.
+     - serious
+     - The kept state and the flags come from the band's own gap.
+     - ``part_map_edges`` maps 0xA2 (gap 4), 0xA3 (gap 15) and 0xA4 (gap 0), with fails 0 to
+       15 rows before the band edge, alone or with a fail 16 or 17 rows later
+     - passes
+   * - RP-6
+     - A run that ends in a band's last row, or within the gap of it, must be read in the next
+       band.
+     - serious
+     - Such a run stays open and sets its tile's flag.
+     - ``part_band_edges`` map 0xB0 at gap 3, runs ending in rows 27 to 31 followed by no fail,
+       a fail at row 0 or 1, or fails up to the next band's row 31
+     - passes
+   * - RP-7
+     - Sparse words: all-zero tiles, a tile with one nonzero word, and a word nonzero in one band
+       and zero in the same bank two bands later.
+     - minor
+     - The banks are written and read as before (no zero-word measure in this release).
+     - ``part_band_edges`` map 0xB2
+     - passes
+   * - RP-8
+     - Found by the review: map A at gap 0 leaves column 5 open at rows 30 and 31; a reset comes
+       before band 1 reaches column 5; in map B column 5 passes, and column 6 keeps tile 0's
+       flag, so band 1 reads column 5. Without the map-start write its stale open bit would send
+       a false run record.
+     - serious (test gap)
+     - The map-start write of RP-2; a run written for the case.
+     - ``part_map_edges`` maps 0xA5 and 0xA6 (reset) and 0xA7 and 0xA8 (the same after a flush).
+       With the map-start term dropped from a copy of the engine, the reset section fails.
+     - passes
+   * - RP-9
+     - A tile flag looked up while E4 is at a tile boundary, with carried runs only in columns
+       32t, 32t + 1, 32t + 3, 32t + 4 and 32t + 31 and both neighbouring tiles empty.
+     - serious
+     - E0 and E3 take bit 1 of the flags until E4 has finished the tile before, then bit 0. The
+       engine's assertion ``read_flag_kept`` checks at E3 the flag that issued the read at E0.
+     - ``part_band_edges`` map 0xB3, bands back to back and with pauses of 1 to 5 cycles. It
+       loses carried runs on a copy whose lookup ignores E4's progress, where every older run
+       passes once the assertion is removed.
+     - passes
+   * - RP-10
+     - A partition that takes ``feed_first`` while a map is still open, without a flush, would
+       start a band that is not cleared and could write a bank still being read.
+     - minor
+     - The top never sends it (MIN_GAP after a flush, or the first beat after a reset), and the
+       interface now states it as the partition's rule.
+     - the top's bench runs, whose ingress enforces MIN_GAP (dr1, review)
+     - passes

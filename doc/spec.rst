@@ -449,15 +449,17 @@ The capacitance of a group is the charge it draws per cycle over the droop we al
 The slow corner times the cells at 1.08 V, 10% under the 1.2 V supply. The static drop may take 3%
 of that (section IR drop), and we allow the clock edge a droop of 5% (60 mV), which leaves 2% to
 the supply outside the block. The charge per cycle is Q = P x 8.695 ns / 1.2 V, where P is the
-group's power in sign-off run c3 at commit beff50f (typical corner, the bench's workload). A clock
+group's power in layout runs p21 and t38 at commit b57089f, which have release 1.4's RTL (typical
+corner, the bench's workload). A clock
 driver is a cell that drives a clock net, clock gates included, and a register is any other
 sequential cell, so the groups' powers are sign-off's clock, sequential and macro figures. In the
 top the sequential figure is split by instance between the pass-through stations and the other
 registers, and the macro figure is taken for the FIFO's SRAMs alone. We count the whole cycle's
 charge as drawn at the edge, which overstates it for the registers' data outputs but not for the
 clock tree or the SRAMs. The table gives each group's need and what the script placed for it in
-release 1.2 (runs p18 and t36, built again by clean run c4 at commit ca26977), where the objects
-are counted as the script found them (estimates, since the power rests on the Liberty tables).
+release 1.4 (clean run c6 at commit 3ac225c), where the objects are counted as the script found
+them (estimates, since the power rests on the Liberty tables). Release 1.3's needs, from run c3,
+were 698, 2,020 and 1,227 pF in the partition and 623, 51, 282 and 665 pF in the top.
 
 .. list-table::
    :header-rows: 1
@@ -472,64 +474,63 @@ are counted as the script found them (estimates, since the power rests on the Li
      - Placed (pF)
    * - partition
      - clock drivers
-     - 1,113
-     - 5.78
-     - 41.9
-     - 698
-     - 698.0
+     - 1,118
+     - 4.77
+     - 34.6
+     - 576
+     - 576.0
    * - partition
      - SRAMs
      - 4
-     - 16.73
-     - 121.2
-     - 2,020
-     - 134.2
+     - 5.85
+     - 42.4
+     - 706
+     - 170.4
    * - partition
      - registers
-     - 3,520
-     - 10.16
-     - 73.6
-     - 1,227
-     - 135.1
+     - 3,539
+     - 8.63
+     - 62.5
+     - 1,042
+     - 248.0
    * - top
      - clock drivers
-     - 1,087
-     - 5.16
-     - 37.4
-     - 623
-     - 468.6
+     - 656
+     - 3.80
+     - 27.5
+     - 459
+     - 457.3
    * - top
      - FIFO SRAMs
      - 2
-     - 0.43
-     - 3.1
-     - 51
-     - 51.0
+     - 2.33
+     - 16.9
+     - 281
+     - 135.2
    * - top
      - pass-through stations
      - 288
      - 2.34
-     - 16.9
-     - 282
-     - 23.2
+     - 17.0
+     - 283
+     - 24.0
    * - top
      - other registers
-     - 1,952
-     - 5.51
-     - 39.9
-     - 665
-     - 368.7
+     - 1,957
+     - 4.09
+     - 29.6
+     - 494
+     - 309.4
 
-The partition's clock drivers and the top's FIFO SRAMs get their whole need, and the top's clock
-drivers three quarters of it. Elsewhere the rows within reach hold far less than the need, because the clock
-drivers' decap already fills most of the free sites beside the same cells. Around the pass-through
-stations the rows within 20 um were nearly full, and within 60 um they had room for about 136 pF in
-all. A partition carries 967.3 pF, and its rows would take 1.52 nF with decap on every free site,
-against 3.95 nF needed. The top carries 911.4 pF of its own, so the die carries 4.78 nF. The charge
-that the decap doesn't hold comes through the grid within the cycle and from the cells' own
-capacitance, which we don't count. Sign-off checks the static drop alone, so the droop at the edge
-is not measured.
-
+The partition's clock drivers get their whole need and the top's nearly all of it. The record
+macros' power fell to a tenth, so the SRAMs' need fell from 2,020 to 706 pF, and the FIFO's rose
+from 51 to 281 pF, since its accesses are now counted at their rate. Elsewhere the rows within
+reach hold far less than the need, because the clock drivers' decap already fills most of the
+free sites beside the same cells. Around the pass-through stations the rows within 20 um are
+nearly full. A partition carries 994.4 pF in 29,543 cells against 2.32 nF needed, and the top
+carries 925.9 pF of its own in 26,807 cells, so the die carries 4.90 nF. The charge that the decap
+doesn't hold comes through the grid within the cycle and from the cells' own capacitance, which
+we don't count. Sign-off checks the static drop alone, so the droop at the edge is not measured.
 
 Scan and clock gating
 ---------------------
@@ -552,12 +553,12 @@ floorplan check fails a chain of more than 330 flops.
      - ``scan_in[11:0]``, ``scan_out[11:0]``
      - ``clk``
      - 12
-     - 288 to 292 (3,500 flops)
+     - 285 to 294 (3,519 flops)
    * - top
      - ``scan_in[52:48]``, ``scan_out[52:48]``
      - ``clk``
      - 5
-     - 289 to 293
+     - 290 to 294
    * - top
      - ``scan_in[54:53]``, ``scan_out[54:53]``
      - ``rec_clk``
@@ -565,7 +566,8 @@ floorplan check fails a chain of more than 330 flops.
      - 233 and 234
 
 The top passes ``scan_in[12k+11:12k]`` and ``scan_out[12k+11:12k]`` to partition k. The chain
-lengths are those stitched by ``make place-rle_part`` and ``make place-ornans_rle``.
+lengths are those stitched by ``make place-rle_part`` and ``make place-ornans_rle`` in clean run
+c6.
 
 Register groups that hold their value for many cycles are clock gated through ``clock_gate``,
 whose test enable is ``scan_en``. A partition has 72 gates: one per transposer row and two more for
@@ -1633,9 +1635,16 @@ and mutant figures are recorded in ``runs/mutants.rst``.
 Power
 -----
 
-Release 1.3 signs off at 137.75 mW on the bench's workload: 19.88 mW in the top's own cells and
-29.47 mW in each of the four partitions (clean run c5 at c92d4a9, typical corner, 115 MHz). The
-tables below split those figures by level with ``scripts/power_breakdown.py``, which reads
+Release 1.3 signed off at 137.75 mW on the bench's workload: 19.88 mW in the top's own cells and
+29.47 mW in each of the four partitions (clean run c5 at c92d4a9, typical corner, 115 MHz).
+Release 1.4 reads the run engine's record macros only where a record can matter, gates the clocks
+of registers that hold their value, and drives the two-port macros so that power analysis counts
+their accesses as they are. Sign-off gives it 96.28 mW, 19.52 mW per partition and 18.19 mW in
+the top's own cells (clean run c6, commit 3ac225c), against the specification's goals of 22.0 mW
+per partition and 110 mW for the top with its partitions. This section first breaks down release
+1.3, then gives each measure with its cost and what it saved.
+
+The tables split sign-off's figures by level with ``scripts/power_breakdown.py``, which reads
 sign-off's per-instance power table with the routed netlist and the activity of the same run.
 
 Clock network cells are found by tracing from the clock ports through buffers, inverters, delay
@@ -1645,8 +1654,8 @@ are: a register or SRAM input counts for its own unit, a combinational load pass
 split, and an output port counts as "ports". Fill, decap, tie and antenna cells take 0.02 mW per
 level and are left out of the tables.
 
-Partition
-~~~~~~~~~
+Partition in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table:: rle_part, run c5 at c92d4a9 (mW)
    :header-rows: 1
@@ -1739,17 +1748,19 @@ probabilities, as if they were independent. The wrappers drive them together (th
 tie MEN to REN or WEN, and a bank's MEN is its REN or WEN, never both), so the sign-off figures
 count an enabled edge at about 0.815 x 0.815 instead of 0.815. Weighed as driven, the four
 macros take about 18.5 mW (estimate) where sign-off has 14.2 mW, and the top's two FIFO macros
-about 2.1 mW where sign-off has 0.43 mW. The savings below are given on sign-off's basis, and
-they grow by about a third on the as-driven basis.
+about 2.1 mW where sign-off has 0.43 mW. Release 1.4 therefore ties each two-port macro's read
+enable (port A) and write enable (port B) high, so that the memory enable alone starts an access
+and the product becomes the access rate itself. That raises sign-off's figure of an idle port
+slightly, since an edge with the memory enable low and the other enable high costs 0.3 to 1.2 pJ.
 
-The port use agrees with the RTL. The run engine reads both record macros on port A for every
+In release 1.3's RTL the run engine reads both record macros on port A for every
 column that enters E0 and writes them on port B for every column at E5, so both ports are
 enabled in exactly the cycles with ``column_valid``, 81.5% of the workload's cycles. A bank is
 enabled in a cycle with a write of its band or a read-out of it, never both, and the 512 writes
 and 512 reads of each band give each bank a read or write in about 38% of cycles apiece.
 
-Top
-~~~
+Top in release 1.3
+~~~~~~~~~~~~~~~~~~
 
 .. list-table:: ornans_rle without the partitions, run c5 at c92d4a9 (mW)
    :header-rows: 1
@@ -1853,53 +1864,109 @@ Neither stimulus raises ``stop``, so no band overflows. A column needs to read i
 when a run is carried in, and to write it only when one is carried out, which is under 0.5% of
 pairs, while release 1.3 reads and writes the record for every column.
 
-Candidate measures
-~~~~~~~~~~~~~~~~~~
+Measures
+~~~~~~~~
 
 A per-column flag costs one scan flop (``sg13g2_sdfrbpq_1``, 63.50 um2), so 512 flags take
-32,514 um2 of cells and, at 52% utilization, 62,527 um2 of core. The floorplan check reports a
-needed core of 1,338,896 um2 in the 1,342,656 um2 core, which leaves 3,760 um2 of core (about
-1,955 um2 of cells, 30 scan flops). Per-column flags therefore do not fit the fixed outline as
-flops, and neither do 512 zero flags per bank (65,028 um2 of cells for both banks). Flags per
-32 x 32 tile (16 per bank or per record) take 1,016 um2 of cells for 16 and 2,032 um2 for 32.
+32,514 um2 of cells and, at 52% utilization, 62,527 um2 of core. Release 1.3's netlist left 3,760
+um2 of the fixed core (about 1,955 um2 of cells, 30 scan flops), so per-column flags do not fit,
+and neither do 512 zero flags per bank. The measures below are what the fixed outline allows.
+Savings are sign-off's figures for one partition unless a row says otherwise. Runs p19 to p21
+and t38 are the layout runs between the releases (``runs/runs.csv``), and c6 is the clean run of
+release 1.4.
 
-.. list-table:: Expected savings per partition, on sign-off's basis (run c5 at c92d4a9)
+.. list-table:: Measures of release 1.4
    :header-rows: 1
-   :widths: 26 14 44 16
+   :widths: 20 30 26 24
 
    * - Measure
+     - What was done
      - Saving
-     - Reasoning
      - Cost
-   * - (a) record access only for columns that need their record
-     - up to 9.2 mW (36.8 mW for four)
-     - The record macros take 9.32 mW, nearly all clock-edge energy of reads and writes for
-       every column. Under 0.5% of pairs need a read or a write, so almost all of it goes.
-       Knowing which columns need it takes 512 bits of state (see above). Flags per tile
-       would only skip tiles without a fail and without an open run, about a quarter.
-     - to be filled from the implementation runs
+   * - (a) record access only where a record can matter
+     - 16 tile flags select the reads and the kept records select the writes (section Record
+       macro access). Reads fall from 81.5% of cycles to 11.1% and writes to 5.5% (512 x 16)
+       and 0.4% (512 x 32).
+     - record macros 9.32 to 0.10 mW with the enables counted as in release 1.3, so the
+       partition 29.47 to 19.71 mW (run p19), and 1.07 mW as driven (run c6)
+     - 19 flops and 2 clock gates, 1,113 um2 of synthesized cells. The flow's setup slack was
+       +0.54 ns (p19), and sign-off's is +0.425 ns with (c) (p21) against +0.408 ns in release
+       1.3.
+   * - two-port enables tied high
+     - each two-port port's read or write enable is tied high, the memory enable alone starts
+       the access
+     - none: the figures count each access at its rate, 1.12 mW more per partition (p19 to p20)
+       and 1.9 mW more for the FIFO
+     - no cells
    * - (b) no bank access for words known to be zero
-     - 4.5 mW with word flags, 1.2 mW with tile flags
-     - The banks take 4.85 mW. 92% of the words written are zero, but skipping them needs a
-       zero flag per word, and 25% of tiles are all zero, which 16 flags per bank can skip on
-       both write and read-out. A cheaper access (bit mask, data) saves nothing in the model.
-     - to be filled from the implementation runs
+     - not done
+     - about 1.2 mW expected with a zero flag per tile and bank, 4.5 mW with one per word
+     - The tile flags take 2,032 um2 of cells, nearly all of the 2,138 um2 left after (a) and
+       (c), for a saving that the goal does not need. Word flags do not fit.
    * - (c) clock gating of registers that hold their value
-     - at most 3.0 mW
-     - The 595 free-running flops take 2.99 mW, almost all clock-pin energy, and gating them
-       can save only the cycles in which they hold. The gated 2,905 flops are mostly the
-       transposer's, whose gates open whenever words stream, so gating all-zero tiles there
-       would save up to a quarter of its 4.35 mW. At the top, 1,447 flops run free and take
-       about 7.8 mW, 2.3 mW of it in the expected-data stations, which pass data every cycle.
-     - to be filled from the implementation runs
+     - 7 more gates in the partition (the feed's input, band and row registers, the queue's
+       loss and overflow records, 238 flops), 8 more at the top (the landing registers of the
+       records and of the error record, the gap count and the FIFO's pointers, 357 flops)
+     - 20.83 to 19.52 mW per partition (p20 to p21), the top's registers 7.88 to 6.34 mW
+       (c5 to c6)
+     - Gates replace about 150 hold multiplexers, so the partition has 550 um2 less and the top
+       453 um2 less. The flow's setup slack went from +0.25 to +0.40 ns (p20 to p21).
    * - (d) downsizing where slack allows
-     - under 0.3 mW in the partition, up to about 2 mW at the top
-     - Combinational cells take only 0.35 mW per partition. At the top the slew buffers of the
-       expected-data bus (4.1 mW) and the clock balance delay cells (2.1 mW) are the candidates,
-       and the clock tree (5.1 mW per partition, 3.6 mW at the top) is a matter for clock tree
-       synthesis.
-     - to be filled from the implementation runs
+     - not done
+     - under 0.3 mW per partition, whose combinational cells take 0.33 mW
+     - the top's candidates are the expected-data bus's slew buffers and the clock balance
+       cells, which the repairs size for slew and for the clock arrival across levels
 
+The goals are met with (a) and (c), so (b) and (d) are left for a later release. The transposer
+(4.41 mW) shifts every flop in every cycle with a word, and the clock tree's buffers take
+4.55 mW, which now lead the partition's power.
+
+Release 1.4
+~~~~~~~~~~~
+
+.. list-table:: Power per level and group, run c5 (release 1.3) against run c6 (release 1.4), mW
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Group
+     - Partition 1.3
+     - Partition 1.4
+     - Top 1.3
+     - Top 1.4
+   * - SRAM macros
+     - 14.17
+     - 5.85
+     - 0.43
+     - 2.33
+   * - clock network
+     - 5.30
+     - 4.77
+     - 5.77
+     - 3.80
+   * - registers
+     - 9.63
+     - 8.55
+     - 7.88
+     - 6.34
+   * - combinational
+     - 0.35
+     - 0.33
+     - 5.78
+     - 5.73
+   * - level's own cells
+     - 29.47
+     - 19.52
+     - 19.88
+     - 18.19
+   * - with the four partitions
+     -
+     -
+     - 137.75
+     - 96.28
+
+In the partition the record macros take 0.49 mW (512 x 16) and 0.58 mW (512 x 32), the banks
+2.27 and 2.52 mW as before, and the registers of the transposer 4.41 mW, the run engine 2.59 mW,
+the bank store 0.87 mW, the record queue 0.37 mW and the feed 0.31 mW.
 
 Sizes and margins
 -----------------

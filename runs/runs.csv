@@ -79,3 +79,8 @@ m1,ornans_rle,RUNS_PER_BAND 3 + error mask ECO,eco,-0.200,-0.200,0.083,,,,eco_er
 m2,ornans_rle,RUNS_PER_BAND 3 + error mask ECO,eco,-0.021,-0.021,0.083,,,,eco_error_mask_layout.rst,commit 980cc26: each code masked at an early input of the release's gates with copies of the code gates for the code register; 21 spares and 7 release pins moved; equiv rtl structure antenna parasitics electrical clocks PASS; slack FAIL (code 5 through three spares); frozen FAIL (TopVia1 of net3986); routing not finished; machine shared
 m3,ornans_rle,RUNS_PER_BAND 3 + error mask ECO,eco,0.969,0.000,0.084,,0,,eco_error_mask_layout.rst,commit 5421146: code 5 through one spare multiplexer; 23 spares; the ten sign-off checks PASS but frozen (TopVia1 and TopMetal1 of net3986 and net8169); own check-spares count-flops scan-shift reset-x PASS; machine shared
 m4,ornans_rle,RUNS_PER_BAND 3 + error mask ECO,eco,0.956,0.000,0.082,,0,,eco_error_mask_layout.rst,commit 3665872: m3 with the 27 neighbours near the change held while the router runs; the ten sign-off checks PASS (frozen holds TopVia1 to TopMetal2); own check-spares count-flops scan-shift reset-x flat timing level checks (+0.224) port budgets bus plan PASS; flat func +0.956/+0.048 shift +0.899; the other sign-off checks PASS but levels (no whole partition run in this build folder) with faults and record unfinished (machine held); drc lvs gatesim mutants coverage power ir not run; machine shared
+t37,ornans_rle,RUNS_PER_BAND 3 + error mask in the RTL,final,0.220,0.000,,,,,power_release_1_4.rst,commit 3f92d4a: release 1.3's error mask folded into the RTL with its own clock gate; the flow's final report only; sign-off not run
+p19,rle_part,RUNS_PER_BAND 3 + record tile flags,final,0.540,0.000,,,,,power_release_1_4.rst,commit b862784: record macros read and written only behind the tile flags; sign-off power 19.709 mW with the macros' enables counted as squares (record macros 0.104 mW)
+p20,rle_part,RUNS_PER_BAND 3 + record tile flags,final,0.247,0.000,,,,,power_release_1_4.rst,commit af3e737: p19 with each two-port port's read or write enable tied high; sign-off power 20.833 mW
+p21,rle_part,RUNS_PER_BAND 3 + record tile flags + clock gating,final,0.400,0.000,,,,339627,power_release_1_4.rst,commit b57089f: p20 with 7 more clock gates in feed_in and record_queue; sign-off power 19.521 mW; slack setup +0.425 hold +0.076 (--only); structure equiv crossings electrical clocks PASS
+t38,ornans_rle,RUNS_PER_BAND 3 + record tile flags + clock gating,final,0.800,0.000,,,,241001,power_release_1_4.rst,commit b57089f: 8 more clock gates at the top on p21's views; sign-off power of the top's own cells 18.194 mW; slack setup +1.461 hold +0.076 (--only); structure crossings electrical clocks PASS
