@@ -84,3 +84,5 @@ p19,rle_part,RUNS_PER_BAND 3 + record tile flags,final,0.540,0.000,,,,,power_rel
 p20,rle_part,RUNS_PER_BAND 3 + record tile flags,final,0.247,0.000,,,,,power_release_1_4.rst,commit af3e737: p19 with each two-port port's read or write enable tied high; sign-off power 20.833 mW
 p21,rle_part,RUNS_PER_BAND 3 + record tile flags + clock gating,final,0.400,0.000,,,,339627,power_release_1_4.rst,commit b57089f: p20 with 7 more clock gates in feed_in and record_queue; sign-off power 19.521 mW; slack setup +0.425 hold +0.076 (--only); structure equiv crossings electrical clocks PASS
 t38,ornans_rle,RUNS_PER_BAND 3 + record tile flags + clock gating,final,0.800,0.000,,,,241001,power_release_1_4.rst,commit b57089f: 8 more clock gates at the top on p21's views; sign-off power of the top's own cells 18.194 mW; slack setup +1.461 hold +0.076 (--only); structure crossings electrical clocks PASS
+p22,rle_part,RUNS_PER_BAND 3 + record tile flags + clock gating,final,0.400,0.000,,,0,339627,power_release_1_4.rst,commit 3ac225c: p21 with the decap targets of release 1.4's powers (576/706/1042 pF; placed 576.0/170.4/248.0 pF); built by clean run c6: SIGNOFF PASS 29 checks; setup +0.425 hold +0.076; power 19.521 mW; IR 0.030%
+t39,ornans_rle,RUNS_PER_BAND 3 + record tile flags + clock gating,final,0.800,0.000,,,0,241001,power_release_1_4.rst,commit 3ac225c: t38 with the decap targets of release 1.4's powers (459/281/283/494 pF; placed 457.3/135.2/24.0/309.4 pF) on p22's views; built by clean run c6: SIGNOFF PASS 31 checks; setup +1.461 hold +0.076; power 96.28 mW with the partitions; IR 0.062%; own checks count-flops and bus-plan FAIL (stop loop not traced through the FIFO pointer's clock gate)
