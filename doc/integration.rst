@@ -7,10 +7,18 @@ controller on its south edge, and carries the pattern generator's expected-data 
 edge to the pin-electronics formatter on its east edge. Its behaviour at the pins is given in the
 Ornans-RLE interface document and its floorplan and budgets in the Ornans-RLE specification.
 
-Layout figures here come from clean run c4 at commit ca26977 (release 1.2), which built the
-partition as run p18 and the top as run t36 (table of runs), unless another run is named with
+Layout figures here come from clean run c6 at commit 3ac225c (release 1.4), which built the
+partition as run p22 and the top as run t39 (table of runs), unless another run is named with
 them. ``make pin-table`` writes the pin and supply tables again from the top's final DEF of any
 later run.
+
+Release 1.4 has the pins of release 1.3 at the same places, and they behave as before. Inside the
+block the error mask is now part of the RTL, the partition reads and writes its record macros
+only where a record can matter (specification, section Record macro access), and 15 more clock
+gates were added, 7 in the partition and 8 at the top. The two-port SRAM wrappers tie their read
+and write enables high, so the memory enable alone starts an access, and decap is placed to new
+targets. Both levels were placed and routed again, so the clock latencies, timing figures and
+spare cell positions below changed.
 
 
 Placement
@@ -36,7 +44,7 @@ Placement
    * - south
      - capture-memory controller
      - ``link_valid``, ``link_ready`` and ``link_data[63:0]`` about 1,000 um west of the centre
-       (from run t36), ``rec_clk`` and ``rec_rst_n`` at the centre, the scan ports (section Scan)
+       (from run t39), ``rec_clk`` and ``rec_rst_n`` at the centre, the scan ports (section Scan)
        under each partition and east of the centre
 
 The block is a rectangle of 4,008.00 x 1,867.32 um, the outline fixed at RTL freeze. It was laid
@@ -89,7 +97,7 @@ Pins
 .. begin pin tables (make pin-table)
 
 These tables are written by ``make pin-table`` (``scripts/pin_table.py``) from the PINS section of
-the top's final DEF of run t36, and are not edited by hand. Positions are pin centres from the
+the top's final DEF of run t39, and are not edited by hand. Positions are pin centres from the
 die's south-west corner, x along the north and south edges and y along the west and east edges,
 with the block in R0.
 
@@ -336,7 +344,7 @@ meet them at the west edge, the east edge or both. The 2.00 x 6.00 um end shapes
 these places. Every strap must be joined, because sign-off fed every one of them.
 
 Sign-off's IR check fed each net over the whole length of its TopMetal2 pins, so the block's static
-drop (0.059% in the top and 0.030% in the partition, clean run c4) counts from the straps. Each
+drop (0.062% in the top and 0.030% in the partition, clean run c6) counts from the straps. Each
 level's share is 1.5% of the supply, which together make the 3% that the specification allows a
 rail inside the block. The drop along the straps from the chip's joins, and in the chip's own grid,
 comes on top of that and belongs to the chip's budget.
@@ -377,13 +385,13 @@ constraints time the two domains together. Neither clock is divided or generated
 block, and each has one pin.
 
 The chip's clock tree should treat each clock pin as a sink with the block's mean latency below.
-The figures come from flat timing of runs t36 and p18 in mode func (``make flat-timing``, on
-sign-off's netlists and parasitics of both levels, in clean run c4), and ``make level-checks``
+The figures come from flat timing of runs t39 and p22 in mode func (``make flat-timing``, on
+sign-off's netlists and parasitics of both levels, in clean run c6), and ``make level-checks``
 prints them for each level. A register's latency is taken midway between its early and late
 arrival, which carry the 5% derate each way, as the port budgets take it. The flop counts include
 the spare flops of section Spare cells, which hang on the trees like every other sink.
 
-.. list-table:: Clock latency at the registers of both levels, runs t36 and p18 (ns)
+.. list-table:: Clock latency at the registers of both levels, runs t39 and p22 (ns)
    :header-rows: 1
    :widths: 12 20 12 10 10 10 26
 
@@ -396,40 +404,40 @@ the spare flops of section Spare cells, which hang on the trees like every other
      - SRAM clock pins
    * - ``clk``
      - slow_1p08V_125C
-     - 15,541
-     - 2.945
-     - 3.077
-     - 3.299
-     - 26, 2.959 to 3.213
+     - 15,622
+     - 2.034
+     - 2.151
+     - 2.311
+     - 26, 1.982 to 2.231
    * - ``clk``
      - fast_1p32V_m40C
-     - 15,541
-     - 1.131
-     - 1.211
-     - 1.324
-     - 26, 1.130 to 1.284
+     - 15,622
+     - 0.850
+     - 0.921
+     - 0.995
+     - 26, 0.833 to 0.952
    * - ``rec_clk``
      - slow_1p08V_125C
      - 469
-     - 1.541
-     - 1.718
-     - 1.845
-     - 2, 1.523 to 1.617
+     - 1.201
+     - 1.422
+     - 1.527
+     - 2, 1.284 to 1.303
    * - ``rec_clk``
      - fast_1p32V_m40C
      - 469
-     - 0.555
-     - 0.656
-     - 0.709
-     - 2, 0.547 to 0.602
+     - 0.449
+     - 0.552
+     - 0.596
+     - 2, 0.458 to 0.495
 
 The latency counts from the input of the sg13g2_buf_2 that the constraints place at each clock pin.
-In run t36 each pin drives the four buffers at the root of its tree, and ``clk`` an antenna diode
-as well. In run t19 (release 1.1) the ``clk`` pin drove a single buffer, on 89 fF. At the slow
-corner the driver takes 0.67 to 0.83 ns at ``clk``, with 333 fF on the pin's net, and 0.57 to 0.67
-ns at ``rec_clk``, with 272 fF. At the fast corner it takes 0.23 to 0.32 ns (285 fF) and 0.22 to
-0.25 ns (228 fF). These are the driver's delays on the paths that flat timing reports in clean run
-c4. A chip driver of another strength changes this part of the latency. The Liberty models of the
+In run t39 the ``clk`` pin drives a single sg13g2_buf_16 at the root of its tree, and the
+``rec_clk`` pin drives three buffers of its tree (two sg13g2_buf_16 and an sg13g2_buf_8). At the
+slow corner the driver takes 0.09 to 0.10 ns at ``clk``, with 40 fF on the pin's net, and 0.48 to
+0.57 ns at ``rec_clk``, with 231 fF. At the fast corner it takes 0.04 ns (37 fF) and 0.16 to 0.22
+ns (196 fF). These are the driver's delays on the paths that flat timing reports in clean run
+c6. A chip driver of another strength changes this part of the latency. The Liberty models of the
 hand-off hold the latency of the tree from the pin, without the driver.
 
 
@@ -513,7 +521,7 @@ Minimum outside delays are 0, so hold at the block's inputs is met for a neighbo
 changes no earlier than its clock edge. Budgets count from the mean clock arrival at the block's
 registers. Each delay is set against the register whose latency lies nearest that mean at every
 corner, which the hand-off SDC names with ``-reference_pin``. So a neighbour register clocked at
-the block's mean latency (3.077 ns after the ``clk`` edge at the slow corner in run t36) has
+the block's mean latency (2.151 ns after the ``clk`` edge at the slow corner in run t39) has
 3.5 ns for its clock-to-output and the wire to a ``fail_*`` pin, and an ``exp_out`` load has
 4.35 ns for the wire from the pin and its own setup. The partitions' budgets are internal to the
 block, and the specification gives them in section Port budgets.
@@ -555,10 +563,10 @@ Record formats.
 Scan
 ----
 
-Every flop of the block is a scan flop, 15,928 in all, on 55 chains with their pins on the south
+Every flop of the block is a scan flop, 16,009 in all, on 55 chains with their pins on the south
 edge. Each chain stays within one clock domain and does not invert. The chains are stitched after
 placement, so their order is given with each layout, and the RTL ties ``scan_out`` to 0. The
-lengths below were traced in the routed netlists of runs p18 and t36.
+lengths below were traced in the routed netlists of runs p22 and t39.
 
 .. list-table::
    :header-rows: 1
@@ -571,11 +579,11 @@ lengths below were traced in the routed netlists of runs p18 and t36.
    * - ``[12k+11:12k]``, k = 0 to 3
      - ``clk``
      - partition k's 12
-     - 292, and 288 on bit 12k+11
+     - 294, and 285 on bit 12k+11
    * - ``[52:48]``
      - ``clk``
      - the top's 5
-     - 293, and 289 on bit 52
+     - 294, and 290 on bit 52
    * - ``[54:53]``
      - ``rec_clk``
      - the top's 2
@@ -586,7 +594,7 @@ from one source, in phase, at 25 MHz at most. With ``test_mode`` at 1 the reset 
 flops directly, so a reset pulse during shift clears the chains. The flops shift on the rising
 edge, with the shift budgets of section Port budgets at the pins. A bit on ``scan_in[k]``
 reaches ``scan_out[k]`` after as many rising edges as the chain has flops, so a full load takes
-293 cycles. ``scan_en`` is also the test enable of every clock gate, and capture with
+294 cycles. ``scan_en`` is also the test enable of every clock gate, and capture with
 ``scan_en`` at 0 is timed at 25 MHz as well.
 
 
@@ -594,13 +602,13 @@ Spare cells
 -----------
 
 Both levels carry spare cells for a change in the metal layers alone: 160 in each partition and
-126 at the top, about 1% of each level's placed cells (15,997 in run p18 and 13,527 in run t36),
+126 at the top, about 1% of each level's placed cells (16,389 in run p22 and 12,939 in run t39),
 in clusters on a regular grid and beside the units where a change is most likely. The
 specification's section Spare cells gives the plan and its counts, and ``make check-spares``
-holds each final DEF to it. The positions below are the clusters' centres in run p18 (partition,
-in the partition's own coordinates, so in every copy) and run t36 (top), as ``make check-spares``
-reported them in clean run c4. A grid cluster's centre is its grid point and a unit cluster's the
-median of its spares. Every spare lies within 44 um of its cluster's centre in x and in y.
+holds each final DEF to it. The positions below are the clusters' centres in run p22 (partition,
+in the partition's own coordinates, so in every copy) and run t39 (top), as ``make check-spares``
+reported them in clean run c6. A grid cluster's centre is its grid point and a unit cluster's the
+median of its spares. Every spare lies within 38 um of its cluster's centre in x and in y.
 
 A spare is named ``spare_CLUSTER_CELL_N``, such as ``spare_configuration_sdfrbpq_1_5``. Its inputs
 are held by tie cells of its own beside it (``spare_CLUSTER_hold_lo_N`` and ``_hold_hi_N``), and
@@ -621,12 +629,12 @@ Partition (``u_part0`` to ``u_part3``):
      - Kit
    * - ``feed``
      - the feed input
-     - 520, 1208
+     - 525, 1211
      - ``clk``
      - 14: as grid, with 2 flops and a free tie of each level
    * - ``queue``
      - the record queue
-     - 814, 416
+     - 811, 421
      - ``clk``
      - 14: as grid, with 2 flops and a free tie of each level
    * - ``grid_1_1``
@@ -703,37 +711,37 @@ Top:
      - Kit
    * - ``ingress``
      - the ingress sample registers
-     - 2023, 1807
+     - 2018, 1814
      - ``clk``
      - 14: 2 INV, BUF, 2 NAND2, 2 NOR2, AOI21, OAI21, MUX2, 2 flops, a free tie of each level
    * - ``configuration``
      - the gap and group map registers
-     - 1974, 1741
+     - 2074, 1750
      - ``clk``
      - 18: as unit, with 6 flops
    * - ``error_records``
      - the error register in the ingress
-     - 2008, 1709
+     - 1999, 1703
      - ``clk``
      - 14: 2 INV, BUF, 2 NAND2, 2 NOR2, AOI21, OAI21, MUX2, 2 flops, a free tie of each level
    * - ``error_landing``
      - the error landing register
-     - 2038, 210
+     - 2048, 210
      - ``clk``
      - 14: 2 INV, BUF, 2 NAND2, 2 NOR2, AOI21, OAI21, MUX2, 2 flops, a free tie of each level
    * - ``arbiter``
      - the arbiter grant logic
-     - 1899, 208
+     - 1914, 206
      - ``clk``
      - 14: 2 INV, BUF, 2 NAND2, 2 NOR2, AOI21, OAI21, MUX2, 2 flops, a free tie of each level
    * - ``fifo_write``
      - the FIFO write control
-     - 1419, 206
+     - 1425, 208
      - ``clk``
      - 14: 2 INV, BUF, 2 NAND2, 2 NOR2, AOI21, OAI21, MUX2, 2 flops, a free tie of each level
    * - ``fifo_read``
      - the FIFO read control
-     - 1068, 134
+     - 1060, 127
      - ``rec_clk``
      - 14: 2 INV, BUF, 2 NAND2, 2 NOR2, AOI21, OAI21, MUX2, 2 flops, a free tie of each level
    * - ``grid_1_1``
@@ -777,87 +785,102 @@ Top:
      - ``clk``
      - 3: INV, NAND2, NOR2
 
-A change takes a spare of the right kind from the nearest cluster, which for the expected
-configuration register and mask on the error records is the configuration cluster (six flops)
-and the error record clusters at each end of the error path. In the routed database, each input
-that the change needs is taken off its tie net, which cuts the tie, and joined in metal to its
-new driver. The spare's output gets a net to its loads, and the loads leave their old nets. A
-flop keeps its clock. Its ``RESET_B`` moves from the tie to the domain's reset net where the new
-register needs a reset, and a flop that must be scanned is stitched into a chain through ``SCD``
-and ``SCE``. Only the touched nets are routed again, with the base layers and every other net
-unchanged. The taken spare is renamed after its new function (a name is not drawn), and its
-spare name goes into the Taken column of its cluster in the specification's plan, so that
-``make check-spares`` holds the spares that are left.
+A change takes a spare of the right kind from the nearest cluster, which for a change on the error
+records is the configuration cluster (six flops) and the error record clusters at each end of the
+error path. In the routed database, each input that the change needs is taken off its tie net,
+which cuts the tie, and joined in metal to its new driver. The spare's output gets a net to its
+loads, and the loads leave their old nets. A flop keeps its clock. Its ``RESET_B`` moves from the
+tie to the domain's reset net where the new register needs a reset, and a flop that must be scanned
+is stitched into a chain through ``SCD`` and ``SCE``. Only the touched nets are routed again, with
+the base layers and every other net unchanged. The taken spare is renamed after its new function (a
+name is not drawn), and its spare name goes into the Taken column of its cluster in the
+specification's plan, so that ``make check-spares`` holds the spares that are left.
 
 Release 1.3's error mask was made so, in metal only on release 1.2's routed top, with 23 spares
-of the ingress, configuration and error record clusters. From release 1.4 the mask is part of the
-RTL, the top is placed and routed afresh, and every spare of the plan is in place again.
+of the ingress, configuration and error record clusters. In release 1.4 the mask is part of the
+RTL, with its flops scanned and clock gated, the top of run t39 is placed and routed afresh, and
+every spare of the plan is in place again.
 
 
 What was checked
 ----------------
 
-Clean run c4 at commit ca26977 (release 1.2) signed off both levels, the partition of run p18
-and the top of run t36, with DRC, LVS, antennas, the grid and static IR drop among its checks. It
+Clean run c6 at commit 3ac225c (release 1.4) signed off both levels, the partition of run p22
+and the top of run t39, with DRC, LVS, antennas, the grid and static IR drop among its checks. It
 also ran the project's own checks on these layouts, among them the scan shift simulation through
-all 55 chains, the flop counts of the pass-through bus, the four-state reset simulation and the
-spare cell check.
+all 55 chains, the flop counts of the pass-through bus and the stop loop, the four-state reset
+simulation and the spare cell check.
 
-Its verdicts were SIGNOFF PASS for ``rle_part`` (29 checks passed) and for ``ornans_rle`` (30 checks
-passed, the check of the hardened level among them), and every check of our own passed. The
-table gives the main figures of each level.
+Its verdicts were SIGNOFF PASS for ``rle_part`` (29 checks passed) and for ``ornans_rle`` (31 checks
+passed, the check of the hardened level and the fault check among them). Of our own checks,
+``make count-flops`` and ``make bus-plan`` failed and every other one passed. Both failures came
+from the trace of the stop loop, which did not yet follow a clock gate's enable. Release 1.4 loads
+the FIFO's write pointer through a clock gate, so the trace found no data path from the FIFO
+write to the level register and reported no loop. The pass-through bits were counted correctly,
+144 of 144 with two flops each. Commit 5adc03f makes the trace follow the enable into the clock
+pins of the gated flops. We ran ``scripts/count_flops.py`` and ``scripts/bus_plan.py`` of commit
+b3ed455 again on c6's netlists, layouts and flat timing run, and both passed: the stop loop is 7
+flops through each of the 8 grants, and all 17 buses match the plan. The table gives the main
+figures of each level.
 
-.. list-table:: Figures of clean run c4
+.. list-table:: Figures of clean run c6
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - ``rle_part``, run p18
-     - ``ornans_rle``, run t36
+     - ``rle_part``, run p22
+     - ``ornans_rle``, run t39
    * - Setup slack, worst
-     - +0.408 ns (func, slow)
-     - +1.002 ns (shift, slow)
+     - +0.425 ns (func, slow)
+     - +1.461 ns (func, slow)
    * - Setup slack, func at the slow corner
-     - +0.408 ns
-     - +1.310 ns
+     - +0.425 ns
+     - +1.461 ns
    * - Hold slack, worst
-     - +0.069 ns (fast)
-     - +0.083 ns (fast)
+     - +0.076 ns (fast)
+     - +0.076 ns (fast)
    * - Static IR drop
      - 0.030%
-     - 0.059%
+     - 0.062%
    * - Placed cells
-     - 15,997
-     - 13,527
+     - 16,389
+     - 12,939
    * - Current density, worst share of the LEF limit (``make current-density``)
-     - 23.6% (``VSS``, Metal4)
-     - 40.9% (``VSS``, Metal1)
+     - 17.6% (``VSS``, Metal1)
+     - 34.3% (``VDD``, Metal1)
    * - Spare cells (``make check-spares``)
      - 160 of 160, 14 clusters
      - 126 of 126, 15 clusters
 
 Flat timing and the level checks were run on the same layouts:
 
-* Flat timing of runs t36 and p18 passed in both modes at both corners. In mode func the worst
-  setup is +1.002 ns and the worst hold +0.175 ns at the slow corner, and the worst hold at the
-  fast corner is +0.049 ns. In mode shift the worst setup is +0.902 ns (slow).
+* Flat timing of runs t39 and p22 passed in both modes at both corners. In mode func the worst
+  setup is +0.987 ns (at a read data register of the partitions' record macros) and the worst hold
+  +0.199 ns at the slow corner, and the worst hold at the fast corner is +0.076 ns. In mode shift
+  the worst setup is +1.964 ns (slow).
 * ``make port-budgets`` passed.
-* ``make level-checks`` passed. The latest flops of the top arrive 0.223 ns after the mean of
-  3.077 ns at the slow corner, where 0.300 ns is allowed.
-* ``make bus-plan`` passed on all 17 buses of the plan.
+* ``make level-checks`` passed. The flops furthest from their clock's mean are the top's earliest
+  ``rec_clk`` flops, 0.221 ns ahead of the mean of 1.422 ns at the slow corner, where 0.300 ns is
+  allowed. The latest ``clk`` flops, at the top, arrive 0.160 ns after the mean of 2.151 ns.
+* ``make bus-plan`` failed in c6 on the stop loop alone, as described above, and found every
+  bus of the plan as planned.
 
-The hand-off views of runs p18 and t36 were built in the clean run's checkout (``make handoff
-HANDOFF_RUNS="rle_part=p18 ornans_rle=t36"``) and read back by ``make check-handoff``, which
-compared them with each level's netlist and parasitics, as section Hand-off views describes. Every
-Liberty model agreed within 5 ps, and each LEF matched its GDS.
+The hand-off views of runs p22 and t39 were built in the clean run's checkout (``make handoff``)
+and read back by ``make check-handoff``, which compared them with each level's netlist and
+parasitics, as section Hand-off views describes. Every Liberty model agreed within 3 ps, and each
+LEF matched its GDS. ``HANDOFF_RUNS`` was not set, and the table of runs at commit 3ac225c did
+not yet list runs p22 and t39, so its manifest names the layouts p18 and t36. It also gives the
+commit as 3ac225c with changes, because the checkout was not clean when the views were written.
+The views are those of c6's layouts all the same, and each GDS has the checksum of c6's final GDS
+of its level.
 
 The partitions' ``rst_n`` pins have a reset branch of their own from the reset synchronizer's
 bypass mux, built behind the clock tree. In run t14, before it, they hung at the far end of a
 chain of 24 buffers that also served the top's own reset pins, and ``rst_n`` reached the clears
 in ``u_part3`` with only +0.025 ns to spare in mode shift (run record Top level: the partitions'
-reset branch). The top's own reset pins keep that chain. In run t36 the path through the branch
-is still the worst of mode shift, with +0.902 ns at the reset pins of ``u_part3``'s record queue
-pointers.
+reset branch). The top's own reset pins keep that chain. In run t39 the branch reaches the
+clears in ``u_part3`` with +2.573 ns in mode shift, and the worst path of that mode runs from
+``rst_n`` to the clears of the FIFO's write pointer synchronizer, with +1.964 ns.
 
 These were not checked:
 
@@ -871,8 +894,7 @@ These were not checked:
 * Timing has no crosstalk or noise analysis, and the parasitic corners scale one extraction.
 * The ports are timed against the budgets above, with their model driver and load. Timing with
   the real neighbours, and the IR drop of the chip's grid, are the chip's to check.
-* Sign-off's release bars were run at both levels on the layouts of clean run c1 (commit
-  eb1ebe8), and at release 1.0 only as far as the README, section Open items, says.
+* Sign-off's release bars were not run on the layouts of clean run c6.
 
 
 Hand-off views
@@ -1021,10 +1043,10 @@ and 30/25). It fails on any of these:
 
 The last item holds the partition to its open TopMetal1. The top's signals cross the partitions on
 that layer, so the partition may have nothing on it but its supply straps. On the views of clean
-run c4 (runs p18 and t36) all of this passed at both levels within ``make check-handoff``: every
+run c6 (runs p22 and t39) all of this passed at both levels within ``make check-handoff``: every
 LEF pin shape lay on a GDS pin shape of its pin (296 in the partition, 851 in the top), every pin
 had its label, and no routing shape lay outside the obstructions and pins. It had passed on the
-views of clean run c3 as well (run record LEF against GDS).
+views of clean run c3 (run record LEF against GDS) and of clean run c4 as well.
 
 ``make check-handoff-bad`` runs the check on a copy of the top's views with the arc of
 ``exp_out[5]`` scaled by 1.2 in the slow model, the net of ``exp_out[5]`` taken out of the max
@@ -1033,18 +1055,19 @@ It then compares two damaged LEFs with their GDS: the top's with the shape of ``
 moved up by one Metal3 track (0.42 um), which must be reported off its GDS pin shape, and the
 partition's without its Metal5 obstruction, which must leave Metal5 shapes uncovered.
 
-``make check-handoff`` last ran in the checkout of clean run c4 (commit ca26977), on the partition
-of run p18 and the top of run t36, and every view of both levels passed, each model within 5 ps of
+``make check-handoff`` last ran in the checkout of clean run c6 (commit 3ac225c), on the partition
+of run p22 and the top of run t39, and every view of both levels passed, each model within 3 ps of
 its netlist, with the differences below. ``make check-handoff-bad`` was not run there, and the run
-records Hand-off views check and LEF against GDS give its earlier runs. In clean run c3 (commit
-beff50f), on the views of runs p11 and t19, every model agreed within 4 ps, and in clean run c2
-(commit df6d993), on the top of run t14, within 3 ps. An earlier run at commit 19d5de0, on the
+records Hand-off views check and LEF against GDS give its earlier runs. In clean run c4 (commit
+ca26977), on the views of runs p18 and t36, every model agreed within 5 ps, in clean run c3
+(commit beff50f), on the views of runs p11 and t19, within 4 ps, and in clean run c2 (commit
+df6d993), on the top of run t14, within 3 ps. An earlier run at commit 19d5de0, on the
 partition of run p8 and the top of run t9, passed with up to +6 ps at the top's clock-to-output in
 the slow model (run record Hand-off views check). The top was not laid out again for that run, so
 its models came from the layout of run t9, which was built and signed off on the partition's
 earlier models.
 
-.. list-table:: Largest difference between model and netlist, clean run c4
+.. list-table:: Largest difference between model and netlist, clean run c6
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -1053,16 +1076,16 @@ earlier models.
      - typical
      - fast
    * - top, clock-to-output
-     - -5 ps
+     - -3 ps
      - ±2 ps
-     - +2 ps
+     - ±2 ps
    * - top, setup and hold
      - ±1 ps
      - -1 ps
      - under 1 ps
    * - partition, clock-to-output
      - ±2 ps
-     - ±1 ps
+     - -2 ps
      - ±1 ps
    * - partition, setup and hold
      - under 1 ps
