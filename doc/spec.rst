@@ -591,9 +591,10 @@ metal layers alone. The spares stand in clusters, each built from a kit of cells
 buffers, NAND2, NOR2, AOI and OAI gates, MUX2 and scan flops of the one kind the design uses
 (``sg13g2_sdfrbpq_1``), with free tie cells in the larger kits. Clusters stand on a regular grid
 over each level's free area, and the top adds clusters beside the units where a change is most
-likely. A later change at the top is expected to add a 5-bit configuration register and mask
-logic on the error records, so the configuration cluster holds six flops, and the error records
-get a cluster at each end of their path.
+likely. The configuration cluster holds six flops, and the error records get a cluster at each
+end of their path, because such a change there was expected. Release 1.3 made one, the error
+mask, with 23 of these spares (section Error mask), and release 1.4, which has the mask in the
+RTL, has every spare of the plan in place again.
 
 The spares are created right after the scan chains are stitched behind global placement. Each
 spare's inputs are held by tie cells of its own (``spare_CLUSTER_hold_lo_N`` and

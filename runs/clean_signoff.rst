@@ -368,6 +368,42 @@ passed in 93 s: every Liberty model within 5 ps of its level's netlist with the 
 corner, every loaded net annotated, and the LEF of both levels against their GDS. The release
 bars were not run for release 1.3.
 
+Run c6
+------
+
+Commit 3ac225c, ``make signoff FLOW_THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record``, wall time
+6,128 s (102 minutes), on an otherwise idle machine but for sign-off checks with ``--only`` on
+runs p21 and t38 in another checkout during the partition's layout. ``make signoff`` now builds
+release 1.4 from the RTL at both levels: the error mask is in the RTL and the ECO stage is gone.
+
+::
+
+    SIGNOFF PASS rle_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ornans_rle: 31 passed; not applicable: frozen, rebuilt, record
+
+Both levels passed their power goals (19.52 mW against 22.0, 96.28 mW against 110) and the
+top's faults check caught the error mask's six planted faults. Two of the project's own checks
+failed, with the same cause::
+
+    loop through grant                           flops  registers on the loop
+    u_record_arbiter.record_grant_q[0]           -      no data path from FIFO write to level
+    count_flops: FAIL (0 pass-through bits, 9 stop-loop misses)
+    FAIL: grants and stop: no stop loop found
+
+The FIFO's write pointer now loads through a clock gate enabled by ``write_valid``, where it had
+a hold multiplexer. The stop-loop trace followed data pins only, so the landing registers'
+valid no longer reached the pointer, and the bus plan, which uses the same trace, found no loop.
+The trace now also follows a clock gate's enable into the clock pins of the flops behind the
+gate (commit 5adc03f), since the enable decides whether they load at the next edge, as the
+multiplexer's select did. On c6's netlists the loop is again 7 flops through each of the 8 grant
+registers, and the bus plan passes. A third bad copy for ``make count-flops-bad`` cuts the
+pointer gate's enable and must fail with no data path. Every other own check passed. The
+``pass-through`` count in the summary line is the number of missed bits (0 of 144).
+
+``make handoff`` and ``make check-handoff`` then passed in the same clone. The manifest named
+runs p18 and t36, the last final runs in ``runs/runs.csv`` at that commit. Runs p22 and t39,
+added after, name c6's layouts, so that the hand-off of the next clean run names them.
+
 Release bars
 ------------
 
