@@ -339,7 +339,7 @@ specification, which are corrected.
      - A map's first band reads no record and writes every column's open bit.
      - ``part_map_edges`` map 0xA2, after 0xA1 left runs open at row 63 and gap tails at row 59,
        with the old columns failing again at rows 64 and 70
-     - passes
+     - passes in clean run c7
    * - RP-2
      - A reset in mid band leaves open bits in the macros while the tile flags are cleared.
      - serious
@@ -347,21 +347,21 @@ specification, which are corrected.
        its write clears every open bit.
      - ``part_map_edges`` maps 0xA0 and 0xA1: the reset falls while band 1 is written back to
        about column 210, and map 0xA1's first beat comes in the first cycle after release
-     - passes
+     - passes in clean run c7
    * - RP-3
      - Stop and overflow: records dropped while stop holds must not change the kept record.
      - serious
      - The record's state follows the run, whether or not its records were queued.
      - ``part_stop_records`` maps 0xC0 and 0xC1, stop held over two bands with the queue full and
        released in mid band, and over a map's empty last band and the next map's first band
-     - passes
+     - passes in clean run c7
    * - RP-4
      - A dense column keeps its carried run, and a dense column's last run may stay open.
      - serious
      - Dense state is not stored in the macros, and the open run is written like any other.
      - ``part_band_edges`` map 0xB1 at gap 0, dense with and without a carried run, dense with
        the last run open at the band's end, dense in two bands in a row and in the last band
-     - passes
+     - passes in clean run c7
    * - RP-5
      - A gap change between maps moves the rows from which a run can still merge across the
        band edge, and with it the tile flag.
@@ -369,7 +369,7 @@ specification, which are corrected.
      - The kept state and the flags come from the band's own gap.
      - ``part_map_edges`` maps 0xA2 (gap 4), 0xA3 (gap 15) and 0xA4 (gap 0), with fails 0 to
        15 rows before the band edge, alone or with a fail 16 or 17 rows later
-     - passes
+     - passes in clean run c7
    * - RP-6
      - A run that ends in a band's last row, or within the gap of it, must be read in the next
        band.
@@ -377,14 +377,14 @@ specification, which are corrected.
      - Such a run stays open and sets its tile's flag.
      - ``part_band_edges`` map 0xB0 at gap 3, runs ending in rows 27 to 31 followed by no fail,
        a fail at row 0 or 1, or fails up to the next band's row 31
-     - passes
+     - passes in clean run c7
    * - RP-7
      - Sparse words: all-zero tiles, a tile with one nonzero word, and a word nonzero in one band
        and zero in the same bank two bands later.
      - minor
      - The banks are written and read as before (no zero-word measure in this release).
      - ``part_band_edges`` map 0xB2
-     - passes
+     - passes in clean run c7
    * - RP-8
      - Found by the review: map A at gap 0 leaves column 5 open at rows 30 and 31; a reset comes
        before band 1 reaches column 5; in map B column 5 passes, and column 6 keeps tile 0's
@@ -394,7 +394,7 @@ specification, which are corrected.
      - The map-start write of RP-2; a run written for the case.
      - ``part_map_edges`` maps 0xA5 and 0xA6 (reset) and 0xA7 and 0xA8 (the same after a flush).
        With the map-start term dropped from a copy of the engine, the reset section fails.
-     - passes
+     - passes in clean run c7
    * - RP-9
      - A tile flag looked up while E4 is at a tile boundary, with carried runs only in columns
        32t, 32t + 1, 32t + 3, 32t + 4 and 32t + 31 and both neighbouring tiles empty.
@@ -404,7 +404,7 @@ specification, which are corrected.
      - ``part_band_edges`` map 0xB3, bands back to back and with pauses of 1 to 5 cycles. It
        loses carried runs on a copy whose lookup ignores E4's progress, where every older run
        passes once the assertion is removed.
-     - passes
+     - passes in clean run c7
    * - RP-10
      - A partition that takes ``feed_first`` while a map is still open, without a flush, would
        start a band that is not cleared and could write a bank still being read.
@@ -412,4 +412,4 @@ specification, which are corrected.
      - The top never sends it (MIN_GAP after a flush, or the first beat after a reset), and the
        interface now states it as the partition's rule.
      - the top's bench runs, whose ingress enforces MIN_GAP (dr1, review)
-     - passes
+     - passes in clean run c7

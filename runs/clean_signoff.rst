@@ -404,6 +404,74 @@ pointer gate's enable and must fail with no data path. Every other own check pas
 runs p18 and t36, the last final runs in ``runs/runs.csv`` at that commit. Runs p22 and t39,
 added after, name c6's layouts, so that the hand-off of the next clean run names them.
 
+Run c7
+------
+
+Commit b3ed455 (release 1.4), ``make signoff FLOW_THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record``,
+wall time 6,943 s (116 minutes). The CI run of the same commit (560 s) shared the machine from
+22:02 to 22:12, during the partition's layout. Both final DEFs are the same, byte for byte, as
+run c6's (runs p22 and t39), and every figure of both sign-off reports is c6's but for the bench
+times.
+
+::
+
+    SIGNOFF PASS rle_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ornans_rle: 31 passed; not applicable: frozen, rebuilt, record
+
+The goals check passed at both levels: 19.52 mW per partition (goal 22.0) and 96.28 mW for the
+top with its four partitions (goal 110). The top's faults check caught the error mask's six
+planted faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Own check
+     - Result
+     - Figures
+   * - count-flops
+     - PASS
+     - 2 flops on each of 144 pass-through bits, stop loop 7 flops through each of the 8 grant
+       registers, now traced through the FIFO pointer's clock gate
+   * - scan-shift
+     - PASS
+     - 12 of 12 partition chains, and 55 of 55 chains flat on the top, the error mask's five
+       flops among them
+   * - reset-x
+     - PASS
+     - RTL and netlist of both levels, the top's RTL with the error mask
+   * - check-spares
+     - PASS
+     - 160 of 160 in the partition, 126 of 126 at the top
+   * - flat-timing
+     - PASS
+     - func slow +0.987 / +0.199 ns, func fast hold +0.076 ns, shift slow setup +1.964 ns
+   * - bus-plan
+     - PASS
+     - 17 buses
+   * - level-checks
+     - PASS
+     - the top's earliest ``rec_clk`` flops 0.221 ns before the mean (limit 0.300 ns)
+   * - current-density
+     - PASS
+     - 34.3% (VDD) and 31.3% (VSS) of the LEF limit at the top, 17.6% in the partition
+   * - port-budgets
+     - PASS
+     - both sides of every partition boundary path within their shares
+
+Against release 1.3 (run c5), the partition's setup slack went from +0.408 to +0.425 ns and its
+hold slack from +0.069 to +0.076 ns, and the top's from +0.956 to +1.461 ns and from +0.082 to
++0.076 ns. The top's worst setup path in release 1.3 ran through the ECO's gates to the hold
+fields' clock gate, which the RTL now maps afresh. Static IR drop stayed at 0.030% in the
+partition and went from 0.060% to 0.062% at the top. The partition has 16,389 placed cells
+(15,997) and 339,627 um2 of cells (339,525), and the top 12,939 (13,527) and 241,001 um2
+(247,188). The power figures are in the specification's section Power.
+
+The mutants check caught 30 of 30 and 18 of 20 in the partition, with survivors 106 and 108, and
+27 of 30 and 19 of 20 at the top, with survivors 8, 12, 29 and 90 (``runs/mutants.rst``). The
+top's bench ran 44.6 s of simulation and the partition's 6.3 s; sign-off notes the top's as over
+40 s.
+
 Release bars
 ------------
 

@@ -335,6 +335,22 @@ runs together (figure ``rtl_simulation_s``), against its 40 s.
      - 100%, 100%
      - 12, 29, 90, 93
      - 41.5 s
+   * - ``rle_part``
+     - c7, b3ed455 (release 1.4)
+     - own, 12 runs
+     - 30 of 30
+     - 18 of 20
+     - 100%, 100%
+     - 106, 108
+     - 6.3 s
+   * - ``ornans_rle``
+     - c7, b3ed455 (release 1.4)
+     - top's, 12 runs
+     - 27 of 30
+     - 19 of 20
+     - 100%, 100%
+     - 8, 12, 29, 90
+     - 44.6 s
 
 The top's figures are those of release 1.1, whose RTL, bench and cases it keeps, so the draw is
 the same. Only the proof of mutant 29 went either way. It was proved equivalent at 036e126, as in
@@ -437,3 +453,55 @@ machine.
 The release bars at the same commit, on an idle machine, drew the same mutants. The partition's
 check proved mutant 106 equivalent and caught 30 of 30 and 19 of 20, with 109 the one survivor.
 The top's caught 28 of 30 and 18 of 20, with the survivors of the clean run.
+
+
+Clean run c7
+------------
+
+Release 1.4 changed the RTL of both levels, so sign-off drew new mutants, and the numbers below
+are those of run c7 (commit b3ed455), not the ones of the table at the head of this record.
+Clean run c6, one commit earlier with the same RTL, drew and scored the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 34 50
+
+   * - Level
+     - Mutant
+     - Change
+     - Why no output changes
+   * - partition
+     - 106
+     - ``column_valid & ~first_of_map`` stuck at 1 in the record read enable
+     - The engine reads the record macros in more cycles, but takes the open bit at E3 only
+       behind the same terms, so every extra read is dropped. Only power changes.
+   * - partition
+     - 108
+     - ``feed_valid`` stuck at 1 in the enable of the feed's input clock gate
+     - The input registers load in every cycle instead of in cycles with a beat or a flush, and
+       nothing reads them in the other cycles. Only power changes.
+   * - top
+     - 8
+     - ``done_band[8]`` of partition 3's record queue stuck at 0
+     - No top run sends partition 3 a band of number 256 or more while its queue loses records,
+       so no overflow record carries that bit. Both benches have the twelve runs that sign-off
+       allows, and every top case is a locked file, so no run was added.
+   * - top
+     - 12
+     - the 512 x 32 record macro's write enable register stuck at 1 in partition 2
+     - The macro is written in every cycle, and the words of columns whose record is not kept
+       take stale start and last fields. A record whose open bit (in the 512 x 16 macro) is clear
+       is read as all zeros, so those fields are never used. Only power changes.
+   * - top
+     - 29
+     - ``gap[0]`` stuck at 0 in the run finder's reach of partition 0
+     - As before: proved equivalent in earlier runs, undecided within 20 s of processor time
+       here.
+   * - top
+     - 90
+     - ``~bank`` stuck at 0 in the bank store's ``done_bank`` of partition 2
+     - As before (table at the head of this record).
+
+Mutants 106, 108 and 12 come from the power measures, and a bench that checks outputs cannot
+catch a change that moves only power. They are listed, not mended: the design is not changed to
+remove them.

@@ -41,7 +41,7 @@ crossings, electrical and clocks passing at both levels and equivalence in the p
      - p19
      - p20
      - p21
-     - c6 (1.4)
+     - c6, c7 (1.4)
    * - record macros
      - 9.32
      - 0.10
@@ -73,8 +73,9 @@ crossings, electrical and clocks passing at both levels and equivalence in the p
      - 19.52
      - 19.52
 
-Clean run c6 rebuilt both levels from the release commit with the decap targets of the new
-powers and gave the same partition figure. Its breakdown (``scripts/power_breakdown.py`` on the
+Clean run c6 (commit 3ac225c) rebuilt both levels with the decap targets of the new powers and
+gave the same partition figure, and clean run c7 at the release commit (b3ed455) built the same
+DEFs, byte for byte, with the same power figures. Its breakdown (``scripts/power_breakdown.py`` on the
 run's power table, routed netlist and activity, as in ``runs/power_release_1_3.rst``)::
 
     u_run_engine.u_record_high.u_macro                  0.490 mW

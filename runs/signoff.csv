@@ -1,19 +1,19 @@
 name,figure,value
 ornans_rle,bench_cycles,8424
 ornans_rle,bench_fail_bits_per_cycle,128
-ornans_rle,cell_area_um2,247188
+ornans_rle,cell_area_um2,241001
 ornans_rle,core_area_um2,7.25895e+06
 ornans_rle,die_area_um2,7.48422e+06
-ornans_rle,excepted_endpoints,752
+ornans_rle,excepted_endpoints,762
 ornans_rle,exceptions,8
-ornans_rle,hold_slack_ns,0.083069
+ornans_rle,hold_slack_ns,0.076109
 ornans_rle,max_delays_ns,8.695
 ornans_rle,period_ns,8.695
-ornans_rle,power_mw,137.733
-ornans_rle,setup_slack_ns,1.00176
-ornans_rle,synth_cells,5435
-ornans_rle,timed_endpoints,11723
-ornans_rle,wire_length_um,2.09128e+06
+ornans_rle,power_mw,96.2785
+ornans_rle,setup_slack_ns,1.46089
+ornans_rle,synth_cells,5396
+ornans_rle,timed_endpoints,11777
+ornans_rle,wire_length_um,2.08579e+06
 ornans_rle_eco,bench_cycles,8424
 ornans_rle_eco,bench_fail_bits_per_cycle,128
 ornans_rle_eco,cell_area_um2,247188
@@ -31,15 +31,15 @@ ornans_rle_eco,timed_endpoints,11763
 ornans_rle_eco,wire_length_um,2.09724e+06
 rle_part,bench_cycles,10674
 rle_part,bench_fail_bits_per_cycle,32
-rle_part,cell_area_um2,339525
+rle_part,cell_area_um2,339627
 rle_part,core_area_um2,1.34266e+06
 rle_part,die_area_um2,1.36341e+06
 rle_part,excepted_endpoints,0
 rle_part,exceptions,1
-rle_part,hold_slack_ns,0.06893
+rle_part,hold_slack_ns,0.076234
 rle_part,period_ns,8.695
-rle_part,power_mw,29.4679
-rle_part,setup_slack_ns,0.408042
-rle_part,synth_cells,11605
-rle_part,timed_endpoints,18669
-rle_part,wire_length_um,902832
+rle_part,power_mw,19.521
+rle_part,setup_slack_ns,0.42527
+rle_part,synth_cells,11886
+rle_part,timed_endpoints,18817
+rle_part,wire_length_um,900006
