@@ -541,3 +541,21 @@ figures with ``runs/signoff.csv``: that file had been set back to the commit's v
 holds release 1.1's figures, to write ``doc/bus_plan.rst`` from an unchanged checkout. With the
 file as run c4 recorded it (the version committed after the release commit), both runs passed.
 
+
+In the checkout of run c7 (commit b3ed455, release 1.4), after the hand-off views were built
+(``make handoff`` and ``make check-handoff`` passed, every model within 3 ps of its netlist, the
+manifest naming runs p22 and t39), the partition's release run (990 s) and then the top's
+(1,903 s), both with ``-j 8`` on an otherwise idle machine, gave:
+
+::
+
+    SIGNOFF PASS rle_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ornans_rle: 32 passed; not applicable: frozen, rebuilt
+
+The top's faults check caught the error mask's six planted faults, and both levels passed their
+power goals. The mutants were those of the clean run: 30 of 30 and 18 of 20 in the partition
+(survivors 106 and 108), 27 of 30 and 19 of 20 at the top (survivors 8, 12, 29 and 90). They
+leave open what the earlier release bars left open, listed above: the kit's extra DRC rules
+(not run on a release of over 10,000 cells) and density, the partition and SRAMs as black boxes
+in the top's DRC and LVS, scan paths in the crossing search, and glitch power. The top's bench
+runs took 45 s, over the 40 s that sign-off notes.

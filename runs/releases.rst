@@ -39,6 +39,12 @@ repository, so a clone may not have them: the commit is the name that always hol
      - p18, t36, m4
      - SIGNOFF PASS at both levels (29 and 32 checks passed, the ECO'd top's frozen and faults
        among them), every own check PASS; release bars not run
+   * - 1.4
+     - b3ed455
+     - c7
+     - p22, t39
+     - SIGNOFF PASS at both levels (29 and 31 checks passed, the power goals and the top's
+       faults among them), every own check PASS; release bars SIGNOFF PASS at both levels (30 and 32 passed)
 
 Release 1.1 changed the top alone: the partitions' reset branch behind the clock tree and the tree
 drivers sized to a 0.15 ns edge (``runs/top_reset_branch.rst``). The partition's layout is the
@@ -49,4 +55,9 @@ over the grid's via stacks, its tree from buffers and a hold margin on the pass-
 the flow's mode. It added the partition's own bench and the check of the LEF against the GDS.
 
 Release 1.3 keeps release 1.2's layouts and adds the error mask as a metal-only ECO on the top
-(run m4). ``make signoff RELEASE=1.2`` still builds and signs off release 1.2.
+(run m4). At its commit, ``make signoff RELEASE=1.2`` builds and signs off release 1.2.
+
+Release 1.4 recovers power on the workload, 137.75 to 96.28 mW at the top and 29.47 to 19.52 mW
+per partition: the record macros are read and written only where a record can matter, 16 more
+register groups are clock gated, and the two-port macros count each access at its rate. It folds
+release 1.3's error mask into the RTL and builds both levels afresh (``runs/power_release_1_4.rst``).

@@ -12,10 +12,62 @@ west edge to its east edge through exactly two flops per bit.
 
 ![Routed top level: north strip with the pass-through bus, four partitions, south strip with the FIFO macros](runs/layout_ornans_rle.png)
 
-Main is working toward release 1.4, which folds release 1.3's error mask into the RTL and
-recovers power on the bench's workload. It is not signed off yet. The error mask is now in
-`rtl/fail_ingress.sv`, the model and the cases, and its five flops are scanned and clock gated
-like every other register. `make signoff` on main builds both levels afresh from the RTL.
+Release 1.4 is commit b3ed455. It recovers power on the bench's workload and folds release 1.3's
+error mask into the RTL, and the ports behave as in release 1.3. From a clean clone at that
+commit, `make signoff` rebuilt both levels and gave SIGNOFF PASS at both, with the power goals,
+and every check of the project's own passed (clean run c7, `runs/clean_signoff.rst`), so both
+levels are signed off. `make handoff` and `make check-handoff` passed in the same clone, and
+sign-off's release bars, run after the hand-off on an otherwise idle machine, gave SIGNOFF PASS
+at both levels (30 and 32 checks). Sign-off's power on the workload fell from 137.75 to 96.28 mW
+(goal 110 mW), and from 29.47 to 19.52 mW per partition (goal 22.0 mW).
+
+- The run engine reads and writes its record macros only where a record can matter: reads
+  behind a flag per 32-column tile that some column kept an open run, writes only for kept
+  records and in a map's first band (specification, section Record macro access). The record
+  macros fell from 9.32 to 1.07 mW per partition, for 19 flops and 2 clock gates.
+- Sixteen more clock gates hold registers that keep their value: seven in the partition's feed
+  and record queue, eight at the top on the landing registers, the gap count and the FIFO's
+  pointers, and one on the error mask.
+- Each two-port SRAM port starts its access with its memory enable alone, its read or write
+  enable tied high, so that sign-off's power counts each access at its rate. Release 1.3's figures
+  counted them at the square of it.
+- The error mask is in `rtl/fail_ingress.sv`, the model and the cases, and its five flops are
+  scanned and clock gated like every other register. Its six planted faults are in the top's
+  sign-off configuration. Release 1.3's patches stay in `releases/1.3/` as its record.
+- Decap targets follow the new powers. The partition's bench has three more runs for the cases
+  where a skipped access could change an output (`doc/design_review.rst`, section Power recovery).
+- The stop-loop count follows a clock gate's enable into the flops behind it, which the FIFO's
+  gated pointer needs (clean run c6 failed count-flops and bus-plan without it).
+
+Power per level and group, sign-off's figures in mW (specification, section Power):
+
+| Group (clean runs c5 and c7) | Partition 1.3 | Partition 1.4 | Top 1.3 | Top 1.4 |
+|---|---|---|---|---|
+| SRAM macros | 14.17 | 5.85 | 0.43 | 2.33 |
+| Clock network | 5.30 | 4.77 | 5.77 | 3.80 |
+| Registers | 9.63 | 8.55 | 7.88 | 6.34 |
+| Combinational | 0.35 | 0.33 | 5.78 | 5.73 |
+| Level's own cells | 29.47 | 19.52 | 19.88 | 18.19 |
+| With the four partitions | | | 137.75 | 96.28 |
+
+| Figure (clean runs c5 and c7) | Partition 1.3 | Partition 1.4 | Top 1.3 | Top 1.4 |
+|---|---|---|---|---|
+| Sign-off setup slack | +0.408 ns | +0.425 ns | +0.956 ns | +1.461 ns |
+| Sign-off hold slack | +0.069 ns | +0.076 ns | +0.082 ns | +0.076 ns |
+| Flat timing, func slow setup / fast hold | | | +0.956 / +0.048 ns | +0.987 / +0.076 ns |
+| Static IR drop | 0.030% | 0.030% | 0.060% | 0.062% |
+| Worst current density, share of the limit | 23.6% | 17.6% | 40.9% | 34.3% |
+| Placed cells, without fill and decap | 15,997 | 16,389 | 13,527 | 12,939 |
+| Cell area | 339,525 um2 | 339,627 um2 | 247,188 um2 | 241,001 um2 |
+| Utilization | 55.0% | 55.0% | | |
+| Decap | 28,805 cells, 967.3 pF | 29,543 cells, 994.4 pF | 26,452 cells, 911.4 pF | 26,807 cells, 925.9 pF |
+
+Release 1.3's top was release 1.2's placement with the ECO in metal, so its cells and area are
+release 1.2's. The SRAMs' power at the top rose because the FIFO's accesses are now counted at
+their rate. To build an earlier release, check out its commit and run `make signoff` there:
+
+    git checkout c92d4a9 && make signoff FLOW_THREADS=4   # release 1.3
+    git checkout c92d4a9 && make signoff RELEASE=1.2      # release 1.2 as released
 
 Release 1.3 is commit c92d4a9. It adds an error mask to the top: a configuration packet with
 select 4 now writes `fail_data[4:0]` into a mask register, bit k-1 masks error code k, and a
@@ -25,10 +77,7 @@ Error records). Select 4 is no longer error 5. It was a metal-only ECO on releas
 top, with 23 of the top's 126 spare cells, and its two patches stay in `releases/1.3/` as its
 record. From a clean clone at c92d4a9, `make signoff` gave SIGNOFF PASS for the partition and for
 the ECO'd top, and every check of the project's own passed (clean run c5,
-`runs/clean_signoff.rst`). The release bars were not run for release 1.3. To build it again:
-
-    git checkout c92d4a9 && make signoff FLOW_THREADS=4   # release 1.3
-    git checkout c92d4a9 && make signoff RELEASE=1.2      # release 1.2 as released
+`runs/clean_signoff.rst`). The release bars were not run for release 1.3.
 
 Release 1.2 is commit ca26977. From a clean clone at that commit, `make signoff` rebuilt both
 levels and gave SIGNOFF PASS at both, and every check of the project's own passed (clean run c4,
@@ -74,35 +123,35 @@ Release 1.2 changes the layout of both levels against release 1.1 and adds to th
 
 ## Targets and results
 
-The figures are those of release 1.3 (clean run c5, commit c92d4a9), which built the partition
-from the files of layout run p18 and the top from those of run t36 with the ECO of run m4
-(`runs/runs.csv`); `runs/signoff.csv` holds the figures that its sign-off recorded. The
-partition's are the same as in release 1.2.
+The figures are those of release 1.4 (clean run c7, commit b3ed455), which built the partition
+from the files of layout run p22 and the top from those of run t39 (`runs/runs.csv`);
+`runs/signoff.csv` holds the figures that its sign-off recorded.
 
 | Target | Specification | Partition `rle_part` | Top `ornans_rle` |
 |---|---|---|---|
-| Setup slack at 8.695 ns, slow corner, 5% OCV, func and shift | 0 ns or more | +0.408 ns | +0.956 ns |
-| Hold slack, every corner and mode | 0 ns or more | +0.069 ns | +0.082 ns |
-| Flat setup and hold across both levels | 0 ns or more | | func +0.956 / +0.048 ns, shift +0.899 / +0.175 ns |
+| Setup slack at 8.695 ns, slow corner, 5% OCV, func and shift | 0 ns or more | +0.425 ns | +1.461 ns |
+| Hold slack, every corner and mode | 0 ns or more | +0.076 ns | +0.076 ns |
+| Flat setup and hold across both levels | 0 ns or more | | func +0.987 / +0.076 ns, shift +1.964 / +0.076 ns |
+| Power on the bench's workload | 22.0 mW per partition, 110 mW for the top with its partitions | 19.52 mW | 96.28 mW (18.19 mW in its own cells) |
 | Partition port budgets, both sides | within the specification's shares | | PASS (`make port-budgets`) |
-| Clock arrival across levels | within 300 ps of the mean (flops), 500 ps (macros) | | latest top flop +0.224 ns at the slow corner |
+| Clock arrival across levels | within 300 ps of the mean (flops), 500 ps (macros) | | latest top flop +0.160 ns at the slow corner |
 | Throughput | 128 fail bits per cycle | 32 per partition (own bench) | 128.00 (bench run workload) |
 | Pass-through flops | exactly 2 per bit | | 2 on each of 144 bits |
 | Stop loop | 7 flops at most | | 7 |
 | Bus plan | every bus as the specification plans it | | 17 buses match (`doc/bus_plan.rst`) |
-| Static IR drop | 1.5% per level | 0.030% | 0.060% |
-| Current density | DCCURRENTDENSITY of the technology LEF | 23.6% of the limit | 40.9% of the limit |
+| Static IR drop | 1.5% per level | 0.030% | 0.062% |
+| Current density | DCCURRENTDENSITY of the technology LEF | 17.6% of the limit | 34.3% of the limit |
 | DRC, LVS, antennas | clean | 0, clean, clean | 0, clean, clean |
-| Decoupling capacitance | the specification's plan | 967.3 pF | 911.4 pF |
-| Spare cells | about 1% of placed cells, 16 flops or more at the top | 160 | 126, 18 of them flops, 23 taken by the ECO |
+| Decoupling capacitance | the specification's plan | 994.4 pF | 925.9 pF |
+| Spare cells | about 1% of placed cells, 16 flops or more at the top | 160 | 126, 18 of them flops |
 | Partition utilization | 52% when the outline is fixed | 55.0% after the clock tree and repair | |
 | Outline | fixed at RTL freeze; about 2:1, channels of 30 um at most | 969.60 x 1,406.16 um | 4,008.00 x 1,867.32 um, channels 29.76 um |
-| Cells | 15,000 per partition and 13,000 at the top, planned | 11,605 synthesized, 15,997 placed | 5,465 synthesized (the ECO's RTL), 13,527 placed; 77,515 placed in all |
+| Cells | 15,000 per partition and 13,000 at the top, planned | 11,886 synthesized, 16,389 placed | 5,396 synthesized, 12,939 placed; 78,495 placed in all |
 | Coverage | 90% of lines and branches | 100%, 100% | 100%, 100% |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | 28 of 30, 18 of 20 |
-| Hand-off views against netlist and parasitics | 10 ps | within 5 ps | within 5 ps |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | 27 of 30, 19 of 20 |
+| Hand-off views against netlist and parasitics | 10 ps | within 3 ps | within 3 ps |
 | LEF against GDS | every pin on its shapes, every other shape under an obstruction | PASS | PASS |
-| Sign-off | SIGNOFF PASS at both levels | PASS (29 checks; 30 with release 1.2's bars) | PASS (32 checks, levels, frozen and faults included; release bars not run) |
+| Sign-off | SIGNOFF PASS at both levels | PASS (29 checks; 30 with the release bars) | PASS (31 checks, levels, goals and faults included; 32 with the release bars) |
 
 ## Earlier releases
 
@@ -114,31 +163,34 @@ plan, the hand-off views and `make signoff` from a clean checkout.
 
 ## Open items
 
-- Release 1.3: the five mask flops were on no scan chain, the four-state reset check ran the
-  top's RTL without the mask, and the release bars were not run. Release 1.4 folds the mask into
-  the RTL, which removes the first two, and `make eco-error-mask-gates`, which modelled the ECO's
-  first mapping rather than its layout, is removed with the ECO's stage.
+- Mutant survivors (clean run c7): in the partition 106 and 108, at the top 8, 12, 29 and 90. Partition mutants 106 and 108 and top mutant 12 only
+  open a gate or an SRAM port more often, which changes power and no output, so no output check
+  can catch them. Top mutant 8 needs partition 3 to lose records in a band numbered 256 or more,
+  which no top run does. Mutant 29 has been proved equivalent in earlier runs but not within
+  sign-off's 20 s of processor time in most, and 90 is as in earlier releases
+  (`runs/mutants.rst`).
+- Both benches now have the twelve runs that sign-off allows, so a new case must join an
+  existing run of the project's own cases.
+- The power of the banks (4.78 mW per partition) and the transposer's registers (4.41 mW) is
+  untouched. A zero flag per tile and bank would save about 1.2 mW per partition, but it needs
+  2,032 um2 of the 2,138 um2 of cells that the fixed outline has left (specification, section
+  Power).
+- Sign-off weighs an SRAM's clock-edge energy by the product of its enable pins' activities. The
+  two-port macros now count their accesses at their rate, but a bank's MEN is its REN or WEN, so
+  the banks' figures stay below the as-driven estimate (3.46 and 3.66 mW against 2.27 and 2.52).
 - The release bars leave open what sign-off does not run at this size or takes as given: the
   kit's extra DRC rules and density, the partition and SRAMs as black boxes in the top's DRC and
   LVS, scan paths in the crossing search, and glitch power (`runs/clean_signoff.rst`).
-- Mutant survivors: at the top 12, 29, 90 and 93, in the partition 106 and 109. Mutant 29 changes
-  no output, and its proof ends without a verdict within the 20 s of processor time that sign-off
-  gives it in runs c3 and c4, where other runs proved it. The others change nothing at the ports
-  (`runs/mutants.rst`).
-- The top's bench runs took 41.5 s of simulation in run c4, over the 40 s beyond which sign-off
-  notes that gatesim and mutants slow down.
+- The top's bench runs took 44.6 s of simulation, over the 40 s beyond which sign-off notes
+  that gatesim and mutants slow down.
 - The decap placed is short of what the specification's charge estimate asks beside the SRAMs and
-  registers: a partition carries 967.3 pF against 3.95 nF, because its rows have no more room near
+  registers: a partition carries 994.4 pF against 2.32 nF, because its rows have no more room near
   them. The droop at the clock edge is not measured, since sign-off checks static drop only.
-- The top's worst current density, 40.9% of the limit, is again a 0.16 um link between two cells'
-  VSS fingers on the same followpin, here between a leaf clock buffer and a balance cell, which
-  are not among the cells centred over a via stack. It was not traced further
-  (`runs/clean_signoff.rst`, run c4).
+- The top's worst current density, 34.3% of the limit, is a 0.16 um Metal1 link on the VDD
+  followpin under the north strip, at (1790.5, 1692.8). It was not traced further.
 - The top's own reset pins keep the placement's chain of buffers behind the reset synchronizer.
   Their paths meet timing, but the flow's mode-less constraints time the test mode's bypass into
   them at the functional clock.
-- The repeaters of the bus plan added about 2,300 cells to the top, the larger clock drivers and
-  balance cells about 440, and the tree from buffers about 700 more than the inverter tree.
 - Not checked: the block in orientation MX, and any chip-level DRC (`doc/integration.rst`,
   section What was checked).
 
