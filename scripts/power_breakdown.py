@@ -262,13 +262,13 @@ def sram_ports(inst, cell, energy, activity, clock_hz):
         tied = [signal for signal in ("REN", "WEN") if p[signal] > 0.999]
         if len(tied) == 2:
             fail("%s port %s: REN and WEN both tied high" % (inst, port))
-        if tied and p["WEN" if tied == ["REN"] else "REN"] > 0.001:
-            fail("%s port %s: %s tied high beside an active %s" % (inst, port, tied[0],
-                 "WEN" if tied == ["REN"] else "REN"))
         if tied:
+            other = "WEN" if tied[0] == "REN" else "REN"
+            if p[other] > 0.001:
+                fail("%s port %s: %s tied high beside an active %s" % (inst, port, tied[0], other))
             overlap = 0.0
-            read = p["MEN"] if tied == ["REN"] else 0.0
-            write = p["MEN"] if tied == ["WEN"] else 0.0
+            read = p["MEN"] if tied[0] == "REN" else 0.0
+            write = p["MEN"] if tied[0] == "WEN" else 0.0
         else:
             overlap = max(0.0, p["REN"] + p["WEN"] - p["MEN"])
             read = p["REN"] - overlap
