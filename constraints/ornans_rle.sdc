@@ -13,6 +13,15 @@ if {$mode ni {flow func shift}} {
     error "ornans_rle.sdc: unknown mode $mode"
 }
 
+# Main clock period
+# The 125 MHz grade is the default. Sign-off's 115 MHz configuration sets
+# MAIN_PERIOD_NS to 8.695 for the same layouts.
+if {[info exists ::env(MAIN_PERIOD_NS)]} {
+    set main_period $::env(MAIN_PERIOD_NS)
+} else {
+    set main_period 8.000
+}
+
 # Clocks
 # In shift mode the tester runs both clocks at 25 MHz from one source, so the
 # two are timed together there. Elsewhere they are asynchronous, and only the
@@ -22,7 +31,7 @@ if {$mode eq "shift"} {
     create_clock -name rec_clk -period 40.0 [get_ports rec_clk]
     set_clock_uncertainty -setup 1.2 [get_clocks {clk rec_clk}]
 } else {
-    create_clock -name clk -period 8.695 [get_ports clk]
+    create_clock -name clk -period $main_period [get_ports clk]
     create_clock -name rec_clk -period 10.0 [get_ports rec_clk]
     set_clock_uncertainty -setup 0.261 [get_clocks clk]
     set_clock_uncertainty -setup 0.300 [get_clocks rec_clk]
@@ -154,7 +163,7 @@ if {$mode eq "flow"} {
 set_input_delay {*}$clk_outside 0.0 [get_ports rst_n]
 set_input_delay {*}$rec_outside 0.0 [get_ports rec_rst_n]
 set resets [get_ports {rst_n rec_rst_n}]
-set_max_delay -ignore_clock_latency 8.695 -from $resets
+set_max_delay -ignore_clock_latency $main_period -from $resets
 set_false_path -hold -from $resets
 
 # FIFO pointer crossings
@@ -164,11 +173,11 @@ set_false_path -hold -from $resets
 # is dropped between the asynchronous clocks.
 set write_gray [get_cells u_record_fifo.u_write.write_gray_q*]
 set write_gray_sync [get_cells u_record_fifo.u_sync_write_gray.stage1_q*]
-set_max_delay -ignore_clock_latency 8.695 -from $write_gray -to $write_gray_sync
+set_max_delay -ignore_clock_latency $main_period -from $write_gray -to $write_gray_sync
 set_false_path -hold -from $write_gray -to $write_gray_sync
 
 set read_gray [get_cells u_record_fifo.u_read.commit_gray_q*]
 set read_gray_sync [get_cells u_record_fifo.u_sync_read_gray.stage1_q*]
 # The committed read pointer is bounded and its hold dropped alike.
-set_max_delay -ignore_clock_latency 8.695 -from $read_gray -to $read_gray_sync
+set_max_delay -ignore_clock_latency $main_period -from $read_gray -to $read_gray_sync
 set_false_path -hold -from $read_gray -to $read_gray_sync

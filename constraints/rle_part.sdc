@@ -12,12 +12,21 @@ if {$mode ni {flow func shift}} {
     error "rle_part.sdc: unknown mode $mode"
 }
 
+# Main clock period
+# The 125 MHz grade is the default. Sign-off's 115 MHz configuration sets
+# MAIN_PERIOD_NS to 8.695 for the same layouts.
+if {[info exists ::env(MAIN_PERIOD_NS)]} {
+    set main_period $::env(MAIN_PERIOD_NS)
+} else {
+    set main_period 8.000
+}
+
 # Clock
 if {$mode eq "shift"} {
     create_clock -name clk -period 40.0 [get_ports clk]
     set_clock_uncertainty -setup 1.2 [get_clocks clk]
 } else {
-    create_clock -name clk -period 8.695 [get_ports clk]
+    create_clock -name clk -period $main_period [get_ports clk]
     set_clock_uncertainty -setup 0.261 [get_clocks clk]
 }
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
@@ -57,7 +66,7 @@ if {$mode eq "shift"} {
     set scan_in_pct 40
     set scan_out_pct 40
 } else {
-    set period 8.695
+    set period $main_period
     set north_pct 75
     set reset_pct 60
     set records_pct 70

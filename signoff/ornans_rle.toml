@@ -1,6 +1,13 @@
 # Ornans-RLE top level
 include = "signoff/ornans_rle.limits.toml"
-design = "design.json"
+name = "ornans_rle$grade_suffix"
+design = "design$grade_suffix.json"
+
+# Speed grade: 125 MHz by default. The 115 MHz grade is signed off on the same
+# layouts with -D grade_suffix=_115 -D main_period_ns=8.695.
+[vars]
+grade_suffix = ""
+main_period_ns = "8.000"
 
 # Layout from the flow (make final-ornans_rle): the synthesized netlist it started from, and its
 # final DEF and GDS, which holds the partitions' GDS
@@ -47,6 +54,7 @@ lib = { slow = "build/flow/rle_part/results/ihp-sg13g2/rle_part/base/rle_part_sl
 [[mode]]
 name = "func"
 sdc = ["constraints/ornans_rle.sdc"]
+vars = { MAIN_PERIOD_NS = "$main_period_ns" }
 
 [[mode]]
 name = "shift"

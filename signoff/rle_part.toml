@@ -1,6 +1,13 @@
 # Ornans-RLE partition, tested at its own ports by its own bench
 include = "signoff/rle_part.limits.toml"
-design = "designs/rle_part.json"
+name = "rle_part$grade_suffix"
+design = "designs/rle_part$grade_suffix.json"
+
+# Speed grade: 125 MHz by default. The 115 MHz grade is signed off on the same
+# layouts with -D grade_suffix=_115 -D main_period_ns=8.695.
+[vars]
+grade_suffix = ""
+main_period_ns = "8.000"
 
 # Layout from the flow (make final-rle_part): the synthesized netlist it started from, and its
 # final DEF and GDS
@@ -37,6 +44,7 @@ name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 [[mode]]
 name = "func"
 sdc = ["constraints/rle_part.sdc"]
+vars = { MAIN_PERIOD_NS = "$main_period_ns" }
 
 [[mode]]
 name = "shift"
