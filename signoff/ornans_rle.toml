@@ -16,10 +16,17 @@ synth = "build/flow/ornans_rle/results/ihp-sg13g2/ornans_rle/base/1_2_yosys.v"
 def = "build/flow/ornans_rle/results/ihp-sg13g2/ornans_rle/base/6_final.def"
 gds = "build/flow/ornans_rle/results/ihp-sg13g2/ornans_rle/base/6_final.gds"
 
-# Power on the bench's workload over the whole run, the four partitions included
+# Power on the bench's workload over the whole run at 8.000 ns, the four partitions included
 [[goal]]
 figure = "power_mw"
-max = 110.0
+max = 119.5
+
+# Energy per cycle of the main clock, the same at both grades: 110 mW at 8.695 ns with the four
+# partitions
+[[goal]]
+figure = "energy_per_cycle_pj"
+value = "power_mw * period_ns"
+max = 956.45
 
 # Scan is stitched by the flow after placement. In functional mode the test pins stay at 0.
 [[inserted]]

@@ -16,10 +16,16 @@ synth = "build/flow/rle_part/results/ihp-sg13g2/rle_part/base/1_2_yosys.v"
 def = "build/flow/rle_part/results/ihp-sg13g2/rle_part/base/6_final.def"
 gds = "build/flow/rle_part/results/ihp-sg13g2/rle_part/base/6_final.gds"
 
-# Power on the bench's workload over the whole run
+# Power on the bench's workload over the whole run, at 8.000 ns
 [[goal]]
 figure = "power_mw"
-max = 22.0
+max = 23.9
+
+# Energy per cycle of the main clock, the same at both grades: 22.0 mW at 8.695 ns
+[[goal]]
+figure = "energy_per_cycle_pj"
+value = "power_mw * period_ns"
+max = 191.29
 
 # Scan is stitched by the flow after placement. In functional mode scan_en stays at 0.
 [[inserted]]
