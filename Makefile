@@ -5,6 +5,7 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 # Synthesis targets (synth-LEVEL) and the executables of the flow
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/scripts/checks.mk
+include $(ROOT)/scripts/own_tests.mk
 include $(ROOT)/scripts/level_checks.mk
 include $(ROOT)/scripts/handoff.mk
 

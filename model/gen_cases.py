@@ -684,6 +684,33 @@ def error_mask_cases(c):
     c.wait_gap()
 
 
+def case_high_band_loss(folder):
+    """Partition 3 loses records in bands whose number has bit 8 set: a cluster in band 256 that
+    overflows its queue with the link ready, then bands 300 to 303 under stop with the link
+    stalled. Every overflow record of partition 3 then ends at such a band."""
+    c = Case("high_band_loss", seed=29)
+
+    # 24 adjacent columns closing three runs each, far beyond the six that pass without loss
+    c.map_number(0xD0)
+    c.gap(0)
+    cluster = {3 * COLUMNS_PER_PARTITION + 100 + i: [8195, 8204, 8217] for i in range(24)}
+    c.rows(8192, 8255, cluster)
+    c.flush()
+    c.wait_gap()
+
+    # Every column fails once in band 300, which fills the stalled FIFO, and bands 301 and 302
+    # and the empty band 303 pass the engine under stop.
+    c.map_number(0xD1)
+    c.link(0)
+    c.rows(9600, 9631, {column: [9610] for column in range(ALL_COLUMNS)})
+    c.rows(9632, 9695, {column: [9650] for column in range(3 * COLUMNS_PER_PARTITION, ALL_COLUMNS, 4)})
+    c.flush()
+    c.idle(1500)
+    c.link(100)
+    c.wait_gap(1000)
+    return c.finish(folder)
+
+
 CASES = {
     "workload": case_workload,
     "random_1": lambda folder: random_case(folder, "random_1", 1, density=0.002, dense_columns=4,
@@ -700,6 +727,7 @@ CASES = {
     "dr6": case_dr6,
     "dr11": case_dr11,
     "review": case_review,
+    "high_band_loss": case_high_band_loss,
 }
 
 

@@ -3,11 +3,14 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+from gen_cases import CASES  # noqa: E402
 from rle_model import (  # noqa: E402
     ERROR_EARLY_START, ERROR_OUTSIDE_MAP, ERROR_SELECT, ERROR_SEQUENCE, ERROR_START_IN_MAP,
     KIND_DENSE, KIND_ERROR, KIND_OVERFLOW, KIND_RUN, MIN_GAP, PACKET_ROW, SELECT_FLUSH,
     SELECT_ERROR_MASK, SELECT_GAP, SELECT_GROUP_MAP, SELECT_MAP_START, Model, Record, Stimulus,
     decode, explain_errors, pack_group_map)
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
 def start():
@@ -367,3 +370,16 @@ def test_record_words():
     assert error.word() == bits((3, 2), (0, 2), (0xFF, 8), (3, 4), (0xFFFFF, 20), (2, 4), (0, 8), (65535, 16))
     for record in (run, dense, over, error):
         assert decode(record.word()) == record
+
+
+# the committed cases, the sign-off bench's and our own, are the generator's
+
+def test_committed_cases_are_current(tmp_path):
+    for name, case in CASES.items():
+        case(str(tmp_path))
+        for suffix in (".stim", ".exp"):
+            written = tmp_path / (name + suffix)
+            committed = os.path.join(ROOT, "tests", "cases", name + suffix)
+            text = written.read_text().replace(str(tmp_path), "tests/cases")
+            with open(committed) as f:
+                assert f.read() == text, name + suffix
