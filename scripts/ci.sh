@@ -36,6 +36,12 @@ mkdir -p build/ci
 # Reference model
 step model python3 -m pytest -q model/test_model.py model/test_part_model.py
 
+# Tests of our own on the RTL: our cases on the top's bench, the access checker on both benches,
+# and the mutants that each must catch
+step own-cases make own-cases
+step access-check make access-check
+step mutant-tests make mutant-tests
+
 # Design, bench, coverage and mutants on the RTL
 step function-top signoff_step build/ci/function_top.log signoff/ornans_rle.toml \
     --only lock,design,bench,coverage,mutants --out build/ci/function_top -j 8

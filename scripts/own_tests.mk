@@ -17,7 +17,7 @@ OWN_SOURCES := $(wildcard rtl/*.sv) $(wildcard tb/*.sv) tests/models/clock_gate_
     scripts/own_bench.py design.json designs/rle_part.json
 OWN_CASE_FILES := $(foreach case,$(OWN_CASES),tests/cases/$(case).stim tests/cases/$(case).exp)
 
-.PHONY: own-cases access-check access-check-rle_part access-check-ornans_rle
+.PHONY: own-cases access-check access-check-rle_part access-check-ornans_rle mutant-tests
 
 own-cases: $(OWN)/cases/passed
 
@@ -42,3 +42,20 @@ $(OWN)/access_ornans_rle/passed: $(OWN_SOURCES) $(ACCESS_CHECK_ornans_rle) $(wil
 	$(OWN_BENCH) --level ornans_rle --out $(@D) $(addprefix --with ,$(ACCESS_CHECK_ornans_rle)) --design-runs \
 	    $(addprefix --run +test=,$(OWN_CASES))
 	@touch $@
+
+# Each mutant of sign-off's draw that the benches let through, as a patch on a copy of the RTL,
+# must fail the test made for it, with that test's message, where the clean RTL passes.
+# mutant_test LEVEL, PATCH, BENCH OPTIONS, MESSAGE
+MUTANTS := tests/cases/mutants
+mutant_test = $(OWN_BENCH) --level $(1) --out $(OWN)/mutant_$(basename $(notdir $(2))) --patch $(MUTANTS)/$(2) \
+    $(3) --expect-fail '$(4)'
+
+mutant-tests: own-cases access-check
+	$(call mutant_test,rle_part,rle_part_106_record_read.patch,$(addprefix --with ,$(ACCESS_CHECK_rle_part)) \
+	    --design-runs,access check: .*512 x (16|32) record read enabled)
+	$(call mutant_test,rle_part,rle_part_108_feed_input_gate.patch,$(addprefix --with ,$(ACCESS_CHECK_rle_part)) \
+	    --design-runs,access check: .*feed input gate enabled)
+	$(call mutant_test,ornans_rle,ornans_rle_12_record_write_register.patch, \
+	    $(addprefix --with ,$(ACCESS_CHECK_ornans_rle)) --run +test=workload,access check: .*u_part2.u_run_engine.u_record_low.*B_MEN enabled)
+	$(call mutant_test,ornans_rle,ornans_rle_8_done_band_bit_8.patch,$(addprefix --run +test=,$(OWN_CASES)),CHECK FAILED.*overflow record b[0-9a-f]{15} ends before it starts)
+	@echo "mutant-tests: all four mutants failed their tests as they must"
