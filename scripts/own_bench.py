@@ -74,7 +74,7 @@ def build(description, out, rtl, extra, threads):
             with open(log) as f:
                 print("".join(f.readlines()[-20:]))
             sys.exit("own_bench: %s of %s failed, see %s" % (step, bench["top"], log))
-    print("built %s in %.0f s" % (os.path.join(obj, "bench"), time.time() - start))
+    print("built %s in %.0f s" % (os.path.relpath(os.path.join(obj, "bench"), ROOT), time.time() - start))
     return os.path.join(obj, "bench")
 
 
@@ -136,7 +136,8 @@ def main():
     for name, passed, seconds, first, log in results:
         print("%-4s %-20s %6.1f s  %s" % ("PASS" if passed else "FAIL", name, seconds, "" if passed else first))
     failing = [r for r in results if not r[1]]
-    print("runs: %d of %d pass at clk %g ns (%s)" % (len(results) - len(failing), len(results), period_ns, out))
+    print("runs: %d of %d pass at clk %g ns (%s)" % (len(results) - len(failing), len(results), period_ns,
+                                                     os.path.relpath(out, ROOT)))
 
     if args.expect_fail is None:
         sys.exit(1 if failing else 0)
