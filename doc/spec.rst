@@ -1632,6 +1632,142 @@ partition that skips record or bank accesses it still needs gives a wrong or mis
 The twelve runs take about 6 s of simulation together in sign-off's bench check. Their coverage
 and mutant figures are recorded in ``runs/mutants.rst``.
 
+Access rules
+~~~~~~~~~~~~
+
+The power measures of release 1.4 skip memory accesses and register loads that nothing needs,
+and a bench that checks outputs cannot tell when one of them comes back. Sign-off's mutants check
+showed this in clean run c7, where mutants that read the record macros between bands, write the
+512 x 32 macro in every cycle or load the feed's input registers in every cycle all survived.
+We therefore hold every SRAM port and every clock gate of both levels to the rule below, which
+says when the access is needed. A rule names only pins, the signals between the units of section
+Data flow and pipeline, and the ports of the SRAM wrappers and clock gates, so that it holds
+through a change inside a unit. Where the exact need depends on a unit's own state (an error at
+I1, a dropped record in the queue) the rule gives the event that every needed access comes with.
+A row that names registers stands for the enable of their clock gate. Stage Ek holds the column
+that was at E0 k cycles before, and P0 and I0 hold what the pins carried at the edge before.
+
+.. list-table:: Access rules of the partition
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Access
+     - When it is needed
+   * - any SRAM macro port (memory enable, and the read or write enable of a bank)
+     - in the cycle after its wrapper's port asked for that access
+   * - bank write
+     - a beat is at P0, and only one bank takes it
+   * - bank read
+     - a band handed to the read-out still has words to read (512 each), one bank at a time
+   * - record macro reads and writes
+     - as the table of section Record macro access gives them. A read names the column at E0, a
+       write the column at E5, and the 512 x 32 macro is written only with the 512 x 16 macro
+       of the same column, its open bit set.
+   * - feed input registers
+     - the pins carry a beat or a flush
+   * - feed band number
+     - a band opens at P0, or a flush there makes an empty last band
+   * - feed band configuration
+     - a band opens at P0
+   * - feed row mask
+     - a band opens at P0, or beat 15 of a row is there
+   * - pending band of the bank store
+     - a band is handed over while a read-out runs
+   * - band being read
+     - a read-out starts, so word 0 is read in the next cycle
+   * - transposer rows (32 gates)
+     - a word enters, or a column leaves in the next cycle
+   * - transposer output register
+     - a column leaves in the next cycle
+   * - transposer descriptor
+     - column 0 of a band leaves in the next cycle
+   * - column registers of Ek (E1 to E5)
+     - a column is at E(k-1)
+   * - band registers of Ek (E1 to E5)
+     - column 0 of a band is at E(k-1)
+   * - tile flags
+     - the last column of a tile is at E4
+   * - start and last of the kept record
+     - the next cycle writes a record at E5 that stays open
+   * - queue entries (16 gates)
+     - no more entries load than the engine hands records to the queue in that cycle
+   * - queue loss sums
+     - column 0 of a band reaches the queue, or the records offered exceed the room that
+       ``record_level`` leaves (a record may be dropped)
+   * - queue band of the last column
+     - a column reaches the queue
+   * - overflow record
+     - column 511 of a band reached the queue in the cycle before, and the band may have dropped
+       a record or its registered ``stop`` was high at one of its columns
+   * - queue output register
+     - ``record_valid`` is high in the next cycle
+
+.. list-table:: Access rules of the top
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Access
+     - When it is needed
+   * - FIFO write, both macros together
+     - a landing register holds a record, that is a partition's ``record_valid`` or the error
+       register's valid was high in the cycle before
+   * - group map
+     - a packet of select 0 is at I0
+   * - error mask
+     - a packet of select 4 is at I0
+   * - gap count
+     - a flush packet is at I0 or was there within the last MIN_GAP - 1 = 1,099 cycles
+   * - fields and count of the waiting error record
+     - a beat or packet is at I0
+   * - error output register
+     - the error record leaves in the next cycle
+   * - landing register of partition k, and of the error record
+     - partition k's ``record_valid``, or the error register's valid, is high
+   * - FIFO write pointer
+     - a record is written into the FIFO
+   * - committed read pointer (``rec_clk``)
+     - a record moves on the link (``link_valid`` and ``link_ready``)
+   * - link buffer entries (``rec_clk``, 4 gates)
+     - a word read from the FIFO reaches the read side's output register, three ``rec_clk``
+       edges after its read request, and only one entry takes it
+   * - link register (``rec_clk``)
+     - ``link_valid`` is low or its record moves, and ``link_valid`` is high in the next cycle
+
+The FIFO's read port is held only to the first row. Every rule is checked in a cycle in which
+the domain's reset has been high since the edge before, so a reset between two edges never counts
+against an access.
+
+Tests beside the sign-off benches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both sign-off benches have the twelve runs that sign-off allows, and their cases are locked, so
+the tests below run outside sign-off's checks. Each builds its bench in Verilator with the same
+options as sign-off's bench check, with the kit's SRAM models and a model of the latch clock gate
+(``tests/models/clock_gate_cell.sv``), at the main clock period of the design description
+(``scripts/own_bench.py``). CI runs all three, in about two and a half minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Target
+     - Test
+   * - ``make own-cases``
+     - the top's bench on cases of our own from ``model/gen_cases.py``. Case
+       ``high_band_loss`` makes partition 3 lose records in band 256, where 24 adjacent columns
+       close three runs each with the link ready, and in bands 300 to 303, which pass the engine
+       under ``stop`` with the link stalled. Every overflow record of partition 3 then ends at a
+       band whose number has bit 8 set, which no locked case does.
+   * - ``make access-check``
+     - the checkers of ``tests/access/``, bound into the SRAM wrappers, ``rle_part`` and
+       ``ornans_rle`` with ``bind``, on every run of both benches and on our own cases. A checker
+       fails the run with ``$error`` at the first access that breaks its rule in the tables
+       above, and prints at the end how many accesses it saw.
+   * - ``make mutant-tests``
+     - the mutants that sign-off's draw of clean run c7 left alive, each a patch in
+       ``tests/cases/mutants/`` applied to a copy of the RTL. Each must fail the test made for
+       it with that test's message, while the clean RTL passes both tests.
+
 
 Power
 -----

@@ -505,3 +505,95 @@ Clean run c6, one commit earlier with the same RTL, drew and scored the same.
 Mutants 106, 108 and 12 come from the power measures, and a bench that checks outputs cannot
 catch a change that moves only power. They are listed, not mended: the design is not changed to
 remove them.
+
+Tests for the survivors of c7
+-----------------------------
+
+Four of the six survivors of run c7 can be caught by a test of our own. Mutants 106, 108 and 12
+change only when a macro or a clock gate is enabled, which no output shows, and mutant 8 needs a
+case that no locked run has. Both benches already hold the twelve runs that sign-off allows and
+their cases are locked, so the tests run beside sign-off's bench check (Ornans-RLE
+specification, section Verification, which also gives every access rule):
+
+* ``make access-check`` binds checkers into the SRAM wrappers, ``rle_part`` and ``ornans_rle``,
+  which stop a run with ``$error`` at the first macro access or clock gate enable that its rule
+  does not need.
+* ``make own-cases`` runs case ``high_band_loss`` on the top's bench. Partition 3 loses records
+  in band 256 and under ``stop`` in bands 300 to 303, so its overflow records end at bands
+  whose number has bit 8 set.
+* ``make mutant-tests`` applies each mutant, kept as a patch in ``tests/cases/mutants/``, to a
+  copy of the RTL and requires its test to fail with that test's message, after the clean RTL
+  has passed both tests.
+
+The mutants are written as sign-off's list gives them. A mutant of one partition of the top
+(8 and 12) is a ``force`` of the register in that partition alone, and a partition mutant (106
+and 108) changes the expression in ``rle_part``'s RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 34 48
+
+   * - Level
+     - Mutant
+     - Test that catches it
+     - Runs that fail
+   * - partition
+     - 106
+     - ``make access-check``, partition bench
+     - 11 of the 12 partition runs. The mutant makes no extra read in ``part_overflow``.
+   * - partition
+     - 108
+     - ``make access-check``, partition bench
+     - all 12 partition runs, in the first idle cycle after the first reset
+   * - top
+     - 12
+     - ``make access-check``, top bench
+     - ``workload`` (the only run that ``make mutant-tests`` gives it)
+   * - top
+     - 8
+     - ``make own-cases``
+     - ``high_band_loss``. The twelve locked top runs still pass with it.
+
+``make own-cases access-check mutant-tests`` on commit 956838f, whose RTL and benches are those of
+run c7 (b3ed455), at the 8.0 ns main clock of the design description, in Verilator 5.046, took
+22 s, 38 s and 72 s from an empty build folder. The mutants failed as follows (the first failing
+run of each, and its summary):
+
+.. code-block:: text
+
+   FAIL part_workload           0.1 s  [74180000] %Error: partition_access_check.sv:255: Assertion failed in rle_part_tb.dut.u_access_check: access check: rle_part_tb.dut.u_access_check: 512 x 32 record read enabled when no column at E0 of a band after a map's first has an open run in its tile
+   runs: 1 of 12 pass at clk 8 ns (build/own/mutant_rle_part_106_record_read)
+   FAIL part_workload           0.0 s  [44000] %Error: partition_access_check.sv:333: Assertion failed in rle_part_tb.dut.u_access_check: access check: rle_part_tb.dut.u_access_check: feed input gate enabled when the pins carry no beat and no flush
+   runs: 0 of 12 pass at clk 8 ns (build/own/mutant_rle_part_108_feed_input_gate)
+   FAIL workload                0.1 s  [92000] %Error: macro_pin_check.sv:29: Assertion failed in ornans_rle_tb.dut.u_part2.u_run_engine.u_record_low.u_check_write: access check: ornans_rle_tb.dut.u_part2.u_run_engine.u_record_low.u_check_write: B_MEN enabled with no request in the cycle before
+   runs: 0 of 1 pass at clk 8 ns (build/own/mutant_ornans_rle_12_record_write_register)
+   FAIL high_band_loss          0.3 s  CHECK FAILED at time 8907000: overflow record bd00201a00000024 ends before it starts
+   runs: 0 of 1 pass at clk 8 ns (build/own/mutant_ornans_rle_8_done_band_bit_8)
+   mutant-tests: all four mutants failed their tests as they must
+
+Without the mutants the same tests passed first:
+
+.. code-block:: text
+
+   runs: 1 of 1 pass at clk 8 ns (build/own/cases)
+   runs: 12 of 12 pass at clk 8 ns (build/own/access_rle_part)
+   runs: 13 of 13 pass at clk 8 ns (build/own/access_ornans_rle)
+
+In ``high_band_loss`` the clean RTL sends partition 3's overflow records for bands 256 to 256,
+300 to 300 and 301 to 303, and mutant 8 turns them into 256 to 0, 300 to 44 and 301 to 47. The
+checkers also report what each run exercised. On the top's workload every partition writes its
+banks 8,192 times and reads them 8,704 times (17 bands), reads its record macros 608 to 1,088
+times and writes the 512 x 16 macro 550 to 577 times and the 512 x 32 macro 21 to 36 times.
+
+To see that the rules are not looser than they look, we also tried 16 one-line changes of our
+own, each of which enables one port or gate more often than needed (the E3 gate always, the 512
+x 16 write for every column, the 512 x 32 write without the open bit, bank reads outside a
+read-out, the link register and committed pointer gates on ``load`` and ``link_valid``, and ten
+more). Each failed ``make access-check`` with the rule of its port or gate, in all runs of its
+bench but the committed pointer's, which failed in 8 of 12. These changes were not kept.
+
+Sign-off's mutants check still draws its mutants from the design description's bench, which is
+locked and runs neither the checkers nor our own case. A sign-off run of these commits will
+therefore again list partition mutants 106 and 108 and top mutants 8 and 12 as survivors, as c7
+did. Sign-off was not run for this record, nor were the checkers run in the simulator or on
+a netlist.

@@ -205,12 +205,15 @@ Verilator, Yosys, OpenROAD and KLayout. `build/` holds every output and is not c
 |---|---|
 | `make signoff` | both levels from synthesis to GDS, the partition's views, sign-off of each level, then every check of our own (`SIGNOFF_ARGS=--record` records the figures) |
 | `make handoff`, `make check-handoff` | the views for chip integration of both levels in `build/handoff/`, and their check against the netlists, parasitics and GDS |
-| `scripts/ci.sh` | the landing checks (the test command that `.ci/run` calls): model tests, the bench with coverage and mutants, the partition through global placement with its checks, equivalence of that netlist, early sign-off of both levels |
+| `scripts/ci.sh` | the landing checks (the test command that `.ci/run` calls): model tests, our own cases, access checker and mutant tests, the bench with coverage and mutants, the partition through global placement with its checks, equivalence of that netlist, early sign-off of both levels |
 | `make synth-rle_part synth-ornans_rle` | synthesis of each level |
 | `make final-rle_part`, `make abstract-rle_part`, `make final-ornans_rle` | the partition's layout to GDS, its LEF and per-corner Liberty views, the top's layout to GDS |
 | `make own-checks` | flop counts on the flat netlist, scan shift through every chain, four-state reset, the spare cells against their plan |
 | `make cross-level-checks` | flat timing across both levels, the bus plan against the specification, utilization, channels and clock arrival, current density, the partition's port budgets |
 | `make cross-level-checks-bad`, `make own-checks-bad` | each own check on inputs it must fail |
+| `make own-cases` | the top's bench on cases of our own beside the locked ones |
+| `make access-check` | both benches with the access checkers bound in, which fail a run at any SRAM access or clock gate enable that is not needed |
+| `make mutant-tests` | the survivors of sign-off's mutants check kept in `tests/cases/mutants/`, each of which must fail its test on a copy of the RTL |
 | `make pin-table` | the pin tables of the integration notes, from the top's final DEF |
 
 ## Documents
