@@ -126,7 +126,7 @@ export KEEPOUT_MACROS = $(SRAM_MACROS)
 # the FIFO's SRAMs alone, since the partitions are blocks too.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/decap.tcl
 export DECAP_CELLS = sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179
-export DECAP_TARGETS = clock * 459 20 macro *u_macro 281 60 register u_exp_station_* 283 20 register * 494 20
+export DECAP_TARGETS = clock * 675 20 macro *u_macro 280 60 register u_exp_station_* 282 20 register * 488 20
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # Final

@@ -71,5 +71,5 @@ export ROUTING_RESERVE = 0.3
 # order of priority. The capacitances are the needs of the specification's decap table.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/decap.tcl
 export DECAP_CELLS = sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179
-export DECAP_TARGETS = clock * 576 20 macro * 706 60 register * 1042 20
+export DECAP_TARGETS = clock * 564 20 macro * 706 60 register * 1043 20
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
