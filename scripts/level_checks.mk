@@ -13,7 +13,7 @@ level_lefs = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 
 .PHONY: flat-timing flat-timing-bad bus-plan bus-plan-doc bus-plan-bad level-checks level-checks-bad current-density \
 	current-density-case current-density-bad port-budgets port-budgets-case port-budgets-bad \
-	cross-level-checks cross-level-checks-bad
+	cross-level-checks cross-level-checks-bad timing-classes timing-classes-bad
 
 cross-level-checks: flat-timing bus-plan level-checks current-density port-budgets
 
@@ -189,3 +189,20 @@ port-budgets-bad:
 	! $(port_budgets) --flat $(FLAT) --config $(BUDGETS_BAD)/rle_part.toml > $(BUDGETS_BAD)/config.txt
 	grep -E "^FAIL: .*rle_part.toml, mode func: scan_out output budget -max 8.6081 ns, -min 0.0000 ns, but the budget table's row 'scan outputs' gives" $(BUDGETS_BAD)/config.txt
 	@echo "port-budgets-bad: all three inputs failed as they must"
+
+# Flat slack of every functional endpoint by the class of its path (specification, section Speed
+# grade), on the same sign-off outputs as flat-timing
+TIMING_CLASSES := build/timing_classes
+
+timing-classes:
+	$(PYTHON) scripts/timing_classes.py --out $(TIMING_CLASSES) $(flat_inputs)
+
+# A copy of the last endpoint lists with one path that fits no class, which must fail
+timing-classes-bad:
+	@rm -rf $(TIMING_CLASSES)/bad && mkdir -p $(TIMING_CLASSES)/bad
+	cp -r $(TIMING_CLASSES)/func_slow_1p08V_125C $(TIMING_CLASSES)/func_fast_1p32V_m40C $(TIMING_CLASSES)/bad/
+	printf 'u_part0/u_feed_in.band[0]$$_DFF_PN0_/Q\tsg13g2_dfrbpq_1\tu_part1/u_feed_in.band[0]$$_DFF_PN0_/D\tsg13g2_dfrbpq_1\tclk\t1.0\n' \
+	    >> $(TIMING_CLASSES)/bad/func_slow_1p08V_125C/endpoints_max.tsv
+	! $(PYTHON) scripts/timing_classes.py --out $(TIMING_CLASSES)/bad --reports-only > $(TIMING_CLASSES)/bad/classes.log
+	grep -q '^FAIL: no class for u_part0/u_feed_in.band\[0\]' $(TIMING_CLASSES)/bad/classes.log
+	@echo "timing-classes-bad: the path between two copies failed as it must"
