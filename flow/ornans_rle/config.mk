@@ -35,7 +35,8 @@ export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 
 # Placement
 export PLACE_DENSITY = 0.50
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/regions.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/pre_global_place_hooks.tcl
+export PRE_GLOBAL_PLACE_HOOK_SOURCES = $(FLOW_SCRIPTS)/regions.tcl $(FLOW_SCRIPTS)/blockages.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_hooks.tcl
 export GLOBAL_PLACE_HOOK_SOURCES = $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/spares.tcl
 export SCAN_CHAINS = clk 48-52 rec_clk 53-54
