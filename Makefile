@@ -253,22 +253,40 @@ ci-place: inputs-rle_part
 $(CI_DEF):
 	$(MAKE) ci-place
 
-# The floorplan check on a copy of the CI layout with the west bank mirrored, which must fail
+# The floorplan check on bad copies of the CI layout, each of which must fail with its own
+# message: the west bank mirrored, and GROWN_FLOPS more scan flops placed in the core
+GROWN_FLOPS = 5000
 check-floorplan-bad: $(CI_DEF)
 	sed -E '0,/RM_IHPSG13_1P_512x32/s/\) N ;/) FS ;/' $(CI_DEF) > $(call work,rle_part)/bad_mirrored_bank.def
 	! $(call check_floorplan,$(call work,rle_part)/bad_mirrored_bank.def,rle_part)
+	awk '/^END COMPONENTS/ { for (i = 0; i < $(GROWN_FLOPS); i++) \
+		print "    - extra_flop_" i " sg13g2_sdfrbpq_1 + PLACED ( 480000 700560 ) N ;" } { print }' \
+		$(CI_DEF) > $(call work,rle_part)/bad_grown.def
+	$(call check_floorplan,$(call work,rle_part)/bad_grown.def,rle_part) > $(call work,rle_part)/bad_grown.log 2>&1; \
+		status=$$?; grep -E "^(utilization|FAIL|check_floorplan)" $(call work,rle_part)/bad_grown.log; \
+		test $$status -ne 0 && grep -q "^FAIL: utilization .* is over" $(call work,rle_part)/bad_grown.log
 
 # The outline checks on bad copies, each of which must fail with its own message: the partition
-# netlist with 100 more flops, which no longer fits the fixed outline at 52%, and the CI layout
-# with its die 20 sites wider
+# netlist with GROWN_FLOPS more flops, which takes it over the floorplan's bound of 70%, the top's
+# netlist with TOP_GROWN_FLOPS more, over the strips' bound of 60%, and the CI layout with its die
+# 20 sites wider. The top's plan reads the partition's size from a LEF of its outline alone.
 BAD = $(call work,rle_part)/bad
-check-outline-bad: $(CI_DEF) $(call netlist,rle_part)
+TOP_GROWN_FLOPS = 12000
+check-outline-bad: $(CI_DEF) $(call netlist,rle_part) $(call netlist,ornans_rle)
 	@mkdir -p $(BAD)
-	awk '/^endmodule/ { for (i = 0; i < 100; i++) print "  sg13g2_dfrbpq_1 extra_flop_" i " ();" } { print }' \
+	awk '/^endmodule/ { for (i = 0; i < $(GROWN_FLOPS); i++) print "  sg13g2_dfrbpq_1 extra_flop_" i " ();" } { print }' \
 		$(call netlist,rle_part) > $(BAD)/grown.v
 	$(PYTHON) $(ROOT)/flow/floorplan.py --level rle_part --netlist $(BAD)/grown.v --spec $(SPEC) \
 		$(foreach f,$(PLAN_LEFS),--lef $(f)) --out $(BAD)/plan > $(BAD)/grown.log 2>&1; \
 		status=$$?; cat $(BAD)/grown.log; test $$status -ne 0 && grep -q "does not fit its fixed outline" $(BAD)/grown.log
+	awk '/^endmodule/ { for (i = 0; i < $(TOP_GROWN_FLOPS); i++) print "  sg13g2_dfrbpq_1 extra_flop_" i " ();" } { print }' \
+		$(call netlist,ornans_rle) > $(BAD)/top_grown.v
+	awk '/^die_(width|height)_um/ { size[$$1] = $$2 } END { printf "MACRO rle_part\n  CLASS BLOCK ;\n  SIZE %s BY %s ;\nEND rle_part\n", \
+		size["die_width_um"], size["die_height_um"] }' $(call work,rle_part)/plan/floorplan.txt > $(BAD)/rle_part_outline.lef
+	$(PYTHON) $(ROOT)/flow/floorplan.py --level ornans_rle --netlist $(BAD)/top_grown.v --spec $(SPEC) \
+		$(foreach f,$(PLAN_LEFS) $(BAD)/rle_part_outline.lef,--lef $(f)) \
+		--partition-plan $(call work,rle_part)/plan/floorplan.txt --out $(BAD)/top_plan > $(BAD)/top_grown.log 2>&1; \
+		status=$$?; cat $(BAD)/top_grown.log; test $$status -ne 0 && grep -q "does not fit its fixed outline" $(BAD)/top_grown.log
 	sed -E 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 979200 1406160 ) ;/' $(CI_DEF) > $(BAD)/wide_die.def
 	$(call check_floorplan,$(BAD)/wide_die.def,rle_part) > $(BAD)/wide_die.log 2>&1; \
 		status=$$?; grep -E "^(die|FAIL: die|check_floorplan)" $(BAD)/wide_die.log; \

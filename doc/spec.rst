@@ -217,8 +217,9 @@ records that change.
 We first looked at reading the 512 x 16 macro for every column and the 512 x 32 macro only behind
 an open bit. The record is needed at E3, and E0 is the first stage that knows the column, so the
 second read would add three stages to the engine and move every record. A flag per column would
-cost 512 flops, about 33,000 um2 with scan, which the fixed outline cannot take. The tile flags,
-their selection and the write enables add 19 flops and two clock gates.
+cost 512 flops, about 33,000 um2 with scan, which the fixed outline could not take under the 52%
+stop of the time (section RTL freeze gives the present bound). The tile flags, their selection and
+the write enables add 19 flops and two clock gates.
 
 
 Clocks, modes and resets
@@ -1871,7 +1872,8 @@ Measures
 A per-column flag costs one scan flop (``sg13g2_sdfrbpq_1``, 63.50 um2), so 512 flags take
 32,514 um2 of cells and, at 52% utilization, 62,527 um2 of core. Release 1.3's netlist left 3,760
 um2 of the fixed core (about 1,955 um2 of cells, 30 scan flops), so per-column flags do not fit,
-and neither do 512 zero flags per bank. The measures below are what the fixed outline allows.
+and neither do 512 zero flags per bank. The measures below are what the fixed outline allowed
+under the 52% stop, which section RTL freeze has since replaced by a bound from layout runs.
 Savings are sign-off's figures for one partition unless a row says otherwise. Runs p19 to p21
 and t38 are the layout runs between the releases (``runs/runs.csv``), and c6 is the clean run of
 release 1.4.
@@ -2233,11 +2235,30 @@ derive them. The partition's core is 960.00 x 1,398.60 um, and the die's aspect 
 
 The layout flow takes each level's die from this table. ``flow/floorplan.py`` reads it and stops
 on a missing or malformed entry. It also stops when the synthesized netlist needs more area than
-its outline gives at 52% utilization, and reports the area needed against the area there is: the
-partition's cells, scan twins and macros against its core, and the top's own cells, scan twins
-and FIFO macros against the strips. The floorplan check in CI holds the placed die to the same
-table. ``make check-outline-bad`` shows both checks failing, on a partition netlist with 100 more
-flops and on a placed partition 20 sites wider.
+its outline gives at the level's utilization bound, 70% for the partition and 60% for the top's
+strips, and reports the area needed against the area there is: the partition's cells, scan twins
+and macros against its core, and the top's own cells, scan twins and FIFO macros against the
+strips. The floorplan check in CI holds the placed die to the same table, and the placed
+partition to 76% utilization, which is the bound of 70% with the 14 to 15% that layout adds to
+the synthesized cells. The level checks hold the routed partition to the same 76%.
+``make check-outline-bad`` shows the floorplan script failing on a partition netlist with 5,000
+more flops and on a top netlist with 12,000 more, and the floorplan check failing on a placed
+partition 20 sites wider. ``make check-floorplan-bad`` shows the floorplan check failing on a
+placed partition with 5,000 more flops.
+
+The 52% that fixed the outlines is no limit on later netlists. The macros take 30% of the
+partition's core, so at 52% the layout's cells fill only about 38% of the rows (run p23). We placed
+and routed the partition on its outline with blockages taking part of the rows, and with the global
+router's capacity cut for the wires of the logic they stand for (runs p23 to p30 at commit 3fb4049,
+in the run record Utilization bound of the fixed outlines). A netlist that needs 72.6% of the core
+routed without overflow, and its timing at 8.000 ns did not change (+0.232 ns at global route, run
+p27). At 78.8% the global route first overflowed, at the east end of the engine's rows between the
+record macros (run p29), and at 85.0% it failed, with 1,576 nets to take across the middle of the
+partition on 992 tracks (run p30). The bound of 70% stays below the last clean run, because the
+blocked rows stand for logic without timing paths of its own and the cut for its wires is an
+estimate. The top could not be emulated in the same way, since most of its cells sit in register
+regions. Its bound holds its cells at global route to the share of the rows that the partition
+carried in run p27 (74.5%), which its figures in run t40 allow up to 62% of the strips.
 
 From here on an RTL change needs a reason from a report, a review or a failing test, and the
 outline changes only with the RTL.

@@ -9,7 +9,10 @@ import sys
 
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
-UTILIZATION = 0.52
+
+# Highest utilization that placement and routing on the fixed outlines were seen to carry, less
+# a margin (specification, section RTL freeze)
+UTILIZATION = {"rle_part": 0.70, "ornans_rle": 0.60}
 
 # Fixed outlines, from the specification's section RTL freeze
 OUTLINE_SECTION = "RTL freeze"
@@ -236,12 +239,12 @@ def um2(value):
 def partition_plan(outline, cells, scan, macros, sizes, instances):
     die, core = fixed_core("rle_part", outline, MARGIN_X, MARGIN_Y)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    needed = (cells + scan + macros) / UTILIZATION
+    needed = (cells + scan + macros) / UTILIZATION["rle_part"]
     if needed > core_area:
         sys.exit("floorplan: rle_part does not fit its fixed outline. At %.0f%% utilization it needs "
                  "%s um2 of core (%s um2 of cells, %s um2 more for their scan twins, %s um2 of macros), "
                  "and the outline of %s has a core of %s, %s um2."
-                 % (100 * UTILIZATION, um2(needed), um2(cells), um2(scan), um2(macros),
+                 % (100 * UTILIZATION["rle_part"], um2(needed), um2(cells), um2(scan), um2(macros),
                     size(die[2], die[3]), size(core[2] - core[0], core[3] - core[1]), um2(core_area)))
     fit = [("needed_core_um2", "%.0f" % needed), ("core_area_um2", "%.0f" % core_area)]
 
@@ -325,15 +328,15 @@ def top_plan(outline, cells, scan, sizes, instances, part_width, part_height, pa
         sys.exit("floorplan: the fixed outline of ornans_rle leaves channels of %.2f um between the "
                  "partitions, over %.0f um" % (channel, CHANNEL))
 
-    # The top's own cells and the FIFO macros go in the strips, at the partition's utilization
+    # The top's own cells and the FIFO macros go in the strips
     fifo_area = 2 * fifo_width * fifo_height
     strip_area = core_width * (core_height - part_height)
-    needed = (cells + scan + fifo_area) / UTILIZATION
+    needed = (cells + scan + fifo_area) / UTILIZATION["ornans_rle"]
     if needed > strip_area:
         sys.exit("floorplan: ornans_rle does not fit its fixed outline. At %.0f%% utilization its own "
                  "logic needs %s um2 of the strips (%s um2 of cells, %s um2 more for their scan twins, "
                  "%s um2 of FIFO macros), and the outline of %s leaves %s um2 beside the partitions."
-                 % (100 * UTILIZATION, um2(needed), um2(cells), um2(scan), um2(fifo_area),
+                 % (100 * UTILIZATION["ornans_rle"], um2(needed), um2(cells), um2(scan), um2(fifo_area),
                     size(die[2], die[3]), um2(strip_area)))
     fit = [("needed_strip_um2", "%.0f" % needed), ("strip_area_um2", "%.0f" % strip_area),
            ("channel_um", "%.2f" % channel)]

@@ -20,18 +20,19 @@ equivalent is the real netlist (298,877 um2 of cells and scan twins at this comm
 rows over the rows left free, and the table gives the utilization that the floorplan script would
 compute for it.
 
-Blockages keep cells out but leave their tracks to the router, which would make routing look
-easier than it is, since the added logic would bring its own wires. From run p28 on, the global
-router's capacity is therefore cut as well, per layer, by the demand of the run without the cut at
-the same share times the growth of the logic (``ROUTING_RESERVE`` on the command line, for example
-``Metal2 0.467 Metal3 0.427 Metal4 0.497 Metal5 0.393`` at 70%, against 0.3 on every layer). At 80%
-and 90% the demand of p26 (70%) stood in, which understates it a little. The cut is uniform over
-the die, so Metal5 over the SRAMs loses some capacity that new logic would not use. ``PLACE_DENSITY`` was set 0.1 above the share.
+Blockages keep cells out but leave their tracks to the router, which would make routing look easier
+than it is, since the added logic would bring its own wires. In runs p27 to p30 the global router's
+capacity is therefore cut as well, per layer, by the demand of the run without the cut at the same
+share times the growth of the logic. At 70% that sets ``ROUTING_RESERVE`` on the command line to
+``Metal2 0.467 Metal3 0.427 Metal4 0.497 Metal5 0.393``, against 0.3 on every layer. At 80% and 90%
+the demand of p26 (70%) stood in, which understates it a little. The cut is uniform over the die,
+so Metal5 over the SRAMs loses some capacity that new logic would not use. ``PLACE_DENSITY`` was
+set 0.1 above the share.
 
 All runs are at commit 3fb4049 with the main clock at 8.000 ns and ``FLOW_THREADS=4``, each in
 its own flow variant (``make report-grt-rle_part VARIANT_rle_part=p27 EMULATED_SHARE=0.70
-PLACE_DENSITY=0.80 ROUTING_RESERVE=...``). A run to global route took 70 to 100 s, so we ran more
-than the three to five we had planned: first blockages alone, then blockages with the capacity cut.
+PLACE_DENSITY=0.80 ROUTING_RESERVE=...``). A run to global route took 70 to 100 s (p30 six
+minutes), so we ran eight, first with blockages alone and then with the capacity cut as well.
 
 Results
 -------

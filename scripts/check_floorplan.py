@@ -10,8 +10,10 @@ import tomllib
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
 from floorplan import read_outlines
 
-UTILIZATION_TARGET = 52.0
-UTILIZATION_TOLERANCE = 4.0
+# Utilization of the placed or routed partition at most: the floorplan's bound of 70% on the
+# synthesized netlist with the 14 to 15% that layout adds to its cells (ties, port buffers,
+# repair, spares and the clock tree)
+UTILIZATION_MAX = 76.0
 
 # Top level: channels between partitions and the die's shape
 CHANNEL_MAX = 30.0
@@ -244,9 +246,8 @@ def main():
     utilization = 100.0 * (cell_area + macro_area) / core_area
     print("utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)"
           % (utilization, cell_area, macro_area, core_area))
-    if plan["level"] == "rle_part" and abs(utilization - UTILIZATION_TARGET) > UTILIZATION_TOLERANCE:
-        fail("utilization %.1f%% is more than %.0f points from %.0f%%"
-             % (utilization, UTILIZATION_TOLERANCE, UTILIZATION_TARGET))
+    if plan["level"] == "rle_part" and utilization > UTILIZATION_MAX:
+        fail("utilization %.1f%% is over %.0f%%" % (utilization, UTILIZATION_MAX))
     if plan["level"] == "ornans_rle":
         aspect = (layout.die[2] - layout.die[0]) / (layout.die[3] - layout.die[1])
         print("aspect %.2f" % aspect)

@@ -10,7 +10,7 @@ import sys
 from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import CHANNEL_MAX, UTILIZATION_TARGET, UTILIZATION_TOLERANCE, Def, Lef, placed_box  # noqa: E402
+from check_floorplan import CHANNEL_MAX, UTILIZATION_MAX, Def, Lef, placed_box  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TOP = "ornans_rle"
@@ -48,11 +48,10 @@ def utilization(layout, lef, plan, failures):
             cells += width * height
     core = core_area(plan)
     percent = 100.0 * (cells + macros) / core
-    print("partition utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), against %.0f%% +- %.0f"
-          % (percent, cells, macros, core, UTILIZATION_TARGET, UTILIZATION_TOLERANCE))
-    if abs(percent - UTILIZATION_TARGET) > UTILIZATION_TOLERANCE:
-        failures.append("partition utilization %.1f%% is more than %.0f points from %.0f%%"
-                        % (percent, UTILIZATION_TOLERANCE, UTILIZATION_TARGET))
+    print("partition utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), at most %.0f%%"
+          % (percent, cells, macros, core, UTILIZATION_MAX))
+    if percent > UTILIZATION_MAX:
+        failures.append("partition utilization %.1f%% is over %.0f%%" % (percent, UTILIZATION_MAX))
     return percent
 
 

@@ -173,8 +173,8 @@ plan, the hand-off views and `make signoff` from a clean checkout.
   existing run of the project's own cases.
 - The power of the banks (4.78 mW per partition) and the transposer's registers (4.41 mW) is
   untouched. A zero flag per tile and bank would save about 1.2 mW per partition, but it needs
-  2,032 um2 of the 2,138 um2 of cells that the fixed outline has left (specification, section
-  Power).
+  2,032 um2 of the 2,138 um2 of cells that the fixed outline had left under the 52% stop of
+  release 1.4 (specification, sections Power and RTL freeze).
 - Sign-off weighs an SRAM's clock-edge energy by the product of its enable pins' activities. The
   two-port macros now count their accesses at their rate, but a bank's MEN is its REN or WEN, so
   the banks' figures stay below the as-driven estimate (3.46 and 3.66 mW against 2.27 and 2.52).
