@@ -77,9 +77,9 @@ if {[llength $gates]} {
 # Rewrites that eqcheck finds hardest to prove are left out. Without this the
 # partition's first netlist was refused by eqcheck, though no simulation found a
 # difference; with it the cell count stayed the same and the proof took seconds.
-# The partition is held to the outline fixed at RTL freeze at 52% utilization, with
-# about 180 um2 to spare. At the default effort its tightened port budgets took it 53 um2
-# over; high effort builds it in about 15 s with 0.8% less cell area.
+# The partition takes high effort, which builds it in about 15 s with 0.8% less cell
+# area. At the default effort its tightened port budgets once took it 53 um2 over the
+# 52% stop that the floorplan then had.
 set effort medium
 if {$top eq "rle_part"} {
     set effort high
