@@ -2062,8 +2062,9 @@ take 833.28 um of the 960 um width, and the macros stacked at the west end take 
 um of the height, which leaves the middle of the partition to the transposer and the engine.
 
 The record macro gating (see Record macro access) came after the freeze and adds 19 flops and two
-clock gates. Its netlist has 247,960 um2 of cells and 51,079 um2 of scan twins, so the core needs
-1,341,558 um2 of the 1,342,656 um2 that the outline gives.
+clock gates. Its netlist has 247,960 um2 of cells and 51,079 um2 of scan twins, so at 52% the core
+needs 1,341,558 um2 of the 1,342,656 um2 that the outline gives. Section RTL freeze explains why
+later netlists are held to a bound of 70% instead.
 
 Die outline
 ~~~~~~~~~~~
