@@ -2248,18 +2248,18 @@ partition 20 sites wider. ``make check-floorplan-bad`` shows the floorplan check
 placed partition with 5,000 more flops.
 
 The 52% that fixed the outlines is no limit on later netlists. The macros take 30% of the
-partition's core, so at 52% the layout's cells fill only about 38% of the rows (run p23). We placed
+partition's core, so at 52% the layout's cells fill only about 38% of the rows (run u0). We placed
 and routed the partition on its outline with blockages taking part of the rows, and with the global
-router's capacity cut for the wires of the logic they stand for (runs p23 to p30 at commit 3fb4049,
+router's capacity cut for the wires of the logic they stand for (runs u0 to u7 at commit 3fb4049,
 in the run record Utilization bound of the fixed outlines). A netlist that needs 72.6% of the core
 routed without overflow, and its timing at 8.000 ns did not change (+0.232 ns at global route, run
-p27). At 78.8% the global route first overflowed, at the east end of the engine's rows between the
-record macros (run p29), and at 85.0% it failed, with 1,576 nets to take across the middle of the
-partition on 992 tracks (run p30). The bound of 70% stays below the last clean run, because the
+u5). At 78.8% the global route first overflowed, at the east end of the engine's rows between the
+record macros (run u6), and at 85.0% it failed, with 1,576 nets to take across the middle of the
+partition on 992 tracks (run u7). The bound of 70% stays below the last clean run, because the
 blocked rows stand for logic without timing paths of its own and the cut for its wires is an
 estimate. The top could not be emulated in the same way, since most of its cells sit in register
 regions. Its bound holds its cells at global route to the share of the rows that the partition
-carried in run p27 (74.5%), which its figures in run t40 allow up to 62% of the strips.
+carried in run u5 (74.5%), which its figures in run u8 allow up to 62% of the strips.
 
 From here on an RTL change needs a reason from a report, a review or a failing test, and the
 outline changes only with the RTL.

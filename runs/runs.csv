@@ -86,16 +86,16 @@ p21,rle_part,RUNS_PER_BAND 3 + record tile flags + clock gating,final,0.400,0.00
 t38,ornans_rle,RUNS_PER_BAND 3 + record tile flags + clock gating,final,0.800,0.000,,,,241001,power_release_1_4.rst,commit b57089f: 8 more clock gates at the top on p21's views; sign-off power of the top's own cells 18.194 mW; slack setup +1.461 hold +0.076 (--only); structure crossings electrical clocks PASS
 p22,rle_part,RUNS_PER_BAND 3 + record tile flags + clock gating,final,0.400,0.000,,,0,339627,power_release_1_4.rst,commit 3ac225c: p21 with the decap targets of release 1.4's powers (576/706/1042 pF; placed 576.0/170.4/248.0 pF); built by clean run c6: SIGNOFF PASS 29 checks; setup +0.425 hold +0.076; power 19.521 mW; IR 0.030%
 t39,ornans_rle,RUNS_PER_BAND 3 + record tile flags + clock gating,final,0.800,0.000,,,0,241001,power_release_1_4.rst,commit 3ac225c: t38 with the decap targets of release 1.4's powers (459/281/283/494 pF; placed 457.3/135.2/24.0/309.4 pF) on p22's views; built by clean run c6: SIGNOFF PASS 31 checks; setup +1.461 hold +0.076; power 96.28 mW with the partitions; IR 0.062%; own checks count-flops and bus-plan FAIL (stop loop not traced through the FIFO pointer's clock gate)
-p23,rle_part,RUNS_PER_BAND 3 + record tile flags + clock gating,grt,0.264,0.000,0.094,0,,344081,utilization_bound.rst,commit 3fb4049 with the main clock at 8.000 ns and no blockages: the cells take 38.1% of the rows at global route; usage 16.7%; tightest gcell 99%
-p24,rle_part,RUNS_PER_BAND 3 + record tile flags + clock gating,grt,0.294,0.000,0.097,0,,347742,utilization_bound.rst,blockages for a share of 50% of the free rows (floorplan equivalent 60.5%); usage 19.2%
-p25,rle_part,RUNS_PER_BAND 3 + record tile flags + clock gating,grt,0.012,0.000,0.100,0,,353935,utilization_bound.rst,share 60% (equivalent 66.8%); worst path a reset recovery at u_record_low; usage 20.6%
-p26,rle_part,RUNS_PER_BAND 3 + record tile flags + clock gating,grt,0.231,0.000,0.083,0,,349019,utilization_bound.rst,share 70% (equivalent 72.6%); usage 21.1%
-p28,rle_part,RUNS_PER_BAND 3 + record tile flags + clock gating,grt,0.177,0.000,0.099,0,,354069,utilization_bound.rst,p25's share with the global route's capacity cut by the added logic's wiring; usage 24.1%
-p27,rle_part,RUNS_PER_BAND 3 + record tile flags + clock gating,grt,0.232,0.000,0.090,0,,349012,utilization_bound.rst,p26's share with the capacity cut; usage 26.2%; tightest gcell 74%; the last step without overflow
-p27,rle_part,RUNS_PER_BAND 3 + record tile flags + clock gating,final,0.228,0.000,0.082,0,0,349023,utilization_bound.rst,detailed route without decap (the decap script places over blockages); not signed off
-p29,rle_part,RUNS_PER_BAND 3 + record tile flags + clock gating,grt,0.193,0.000,0.096,15,,357482,utilization_bound.rst,share 80% (equivalent 78.8%) with the capacity cut: 15 edges one track over at the 512 x 16 macro's east end and in the feed channel and the queue
-p29,rle_part,RUNS_PER_BAND 3 + record tile flags + clock gating,final,0.238,0.000,0.080,0,0,357487,utilization_bound.rst,detailed route without decap on all tracks; not signed off
-p30,rle_part,RUNS_PER_BAND 3 + record tile flags + clock gating,grt,,,,39916,,,utilization_bound.rst,share 90% (equivalent 85.0%) with the capacity cut: failed (GRT-0232); 1576 nets across the middle band against 992 tracks; up to 164% near the 512 x 16 macro's east end
-t40,ornans_rle,RUNS_PER_BAND 3 + record tile flags + clock gating,grt,1.062,0.000,0.059,76,,245725,utilization_bound.rst,commit 3fb4049 at 8.000 ns on partition base views of the same commit: own cells 17.5% of the rows; overflow in the north strip's centre
-t41,ornans_rle,RUNS_PER_BAND 3 + record tile flags + clock gating,place,,,,,,,utilization_bound.rst,commit 4e66c07 with blockages for 50% of the rows: stopped in the hook (the slots outside the register regions hold 1014177 of 1059149 um2)
-t42,ornans_rle,RUNS_PER_BAND 3 + record tile flags + clock gating,place,,,,,,,utilization_bound.rst,as t41 at 70%: stopped in the hook
+u0,rle_part,RUNS_PER_BAND 3 + record tile flags + clock gating,grt,0.264,0.000,0.094,0,,344081,utilization_bound.rst,commit 3fb4049 with the main clock at 8.000 ns and no blockages: the cells take 38.1% of the rows at global route; usage 16.7%; tightest gcell 99%
+u1,rle_part,RUNS_PER_BAND 3 + record tile flags + clock gating,grt,0.294,0.000,0.097,0,,347742,utilization_bound.rst,blockages for a share of 50% of the free rows (floorplan equivalent 60.5%); usage 19.2%
+u2,rle_part,RUNS_PER_BAND 3 + record tile flags + clock gating,grt,0.012,0.000,0.100,0,,353935,utilization_bound.rst,share 60% (equivalent 66.8%); worst path a reset recovery at u_record_low; usage 20.6%
+u3,rle_part,RUNS_PER_BAND 3 + record tile flags + clock gating,grt,0.231,0.000,0.083,0,,349019,utilization_bound.rst,share 70% (equivalent 72.6%); usage 21.1%
+u4,rle_part,RUNS_PER_BAND 3 + record tile flags + clock gating,grt,0.177,0.000,0.099,0,,354069,utilization_bound.rst,u2's share with the global route's capacity cut by the added logic's wiring; usage 24.1%
+u5,rle_part,RUNS_PER_BAND 3 + record tile flags + clock gating,grt,0.232,0.000,0.090,0,,349012,utilization_bound.rst,u3's share with the capacity cut; usage 26.2%; tightest gcell 74%; the last step without overflow
+u5,rle_part,RUNS_PER_BAND 3 + record tile flags + clock gating,final,0.228,0.000,0.082,0,0,349023,utilization_bound.rst,detailed route without decap (the decap script places over blockages); not signed off
+u6,rle_part,RUNS_PER_BAND 3 + record tile flags + clock gating,grt,0.193,0.000,0.096,15,,357482,utilization_bound.rst,share 80% (equivalent 78.8%) with the capacity cut: 15 edges one track over at the 512 x 16 macro's east end and in the feed channel and the queue
+u6,rle_part,RUNS_PER_BAND 3 + record tile flags + clock gating,final,0.238,0.000,0.080,0,0,357487,utilization_bound.rst,detailed route without decap on all tracks; not signed off
+u7,rle_part,RUNS_PER_BAND 3 + record tile flags + clock gating,grt,,,,39916,,,utilization_bound.rst,share 90% (equivalent 85.0%) with the capacity cut: failed (GRT-0232); 1576 nets across the middle band against 992 tracks; up to 164% near the 512 x 16 macro's east end
+u8,ornans_rle,RUNS_PER_BAND 3 + record tile flags + clock gating,grt,1.062,0.000,0.059,76,,245725,utilization_bound.rst,commit 3fb4049 at 8.000 ns on partition base views of the same commit: own cells 17.5% of the rows; overflow in the north strip's centre
+u9,ornans_rle,RUNS_PER_BAND 3 + record tile flags + clock gating,place,,,,,,,utilization_bound.rst,commit 4e66c07 with blockages for 50% of the rows: stopped in the hook (the slots outside the register regions hold 1014177 of 1059149 um2)
+u10,ornans_rle,RUNS_PER_BAND 3 + record tile flags + clock gating,place,,,,,,,utilization_bound.rst,as u9 at 70%: stopped in the hook
