@@ -10,7 +10,8 @@ runs leave as 64-bit records, which the top merges into an asynchronous FIFO and
 a valid/ready link on the controller's clock. The block also carries the pattern generator's
 144-bit expected-data bus from west to east through exactly two flops per bit.
 
-The design is implemented in IHP SG13G2 at 115 MHz with 18 SRAM macros. What is seen at the
+The design is implemented in IHP SG13G2 at 125 MHz with 18 SRAM macros, and the same layout is
+also signed off as a 115 MHz grade (section Speed grade). What is seen at the
 ports (formats, sequence rules, latencies, record order and the outcome wherever requests meet)
 is fixed in the Ornans-RLE interface document, and this specification does not repeat it. The
 RTL is frozen, and both outlines with it (section RTL freeze). The error mask of the top
@@ -235,7 +236,7 @@ Clocks, modes and resets
      - Setup uncertainty
      - Logic
    * - ``clk``
-     - 8.695 ns (115 MHz)
+     - 8.000 ns (125 MHz), 8.695 ns (115 MHz)
      - 40 ns
      - 0.261 ns
      - everything but the FIFO read side and the link
@@ -246,7 +247,8 @@ Clocks, modes and resets
      - FIFO read side and south link
 
 In mode func the clocks are asynchronous to each other. Setup uncertainty is 3% of each period
-(1.2 ns in mode shift) and hold uncertainty is 0.05 ns. Timing is signed off at slow_1p08V_125C
+(1.2 ns in mode shift), and ``clk`` keeps the 0.261 ns of the 115 MHz grade at 125 MHz as well,
+3.3% of 8.000 ns and hold uncertainty is 0.05 ns. Timing is signed off at slow_1p08V_125C
 and fast_1p32V_m40C with 5% OCV, early and late, on cells and nets. Mode func has ``scan_en`` and
 ``test_mode`` at 0.
 
@@ -297,11 +299,158 @@ These are the limits of ``make level-checks``, taken from sign-off's rule for po
 
 The crossings are bounded rather than cut. The paths from each reset pin, and from each bit of
 the write and committed read pointers in Gray code to its synchronizer's first flop, have
-``set_max_delay -ignore_clock_latency 8.695`` (the shorter period), and their hold checks are
+``set_max_delay -ignore_clock_latency`` of one ``clk`` period (the shorter period), and their hold checks are
 dropped with ``set_false_path -hold``. With the bound, the far side samples either the old or the
 new pointer. Each reset pin also has a zero input delay on its own clock, so that the timer starts
 its paths. Apart from the flow's test-control paths above, there are no clock groups and no false
 paths between the clocks, so any other path between them is timed and would show.
+
+
+Speed grade
+-----------
+
+The block has two speed grades on one layout. At 125 MHz ``clk`` runs at 8.000 ns, and the layout
+flow closes timing for that period. The same layouts are signed off at 115 MHz (8.695 ns) as well.
+``rec_clk`` stays at 100 MHz and scan shift at 25 MHz in both grades, the partition's port budgets
+stay shares of the period, and the top's budgets stay in nanoseconds. The constraints take the
+main period from ``MAIN_PERIOD_NS`` and use 8.000 ns when it is unset. Sign-off's configurations
+name the 125 MHz grade by default, and ``-D grade_suffix=_115 -D main_period_ns=8.695`` selects
+the 115 MHz grade with its own design description and run name.
+
+Before any change we timed release 1.4's routed layouts (clean run c7) at 8.000 ns (run g1):
+sign-off's timing at each level, flat timing, and ``make timing-classes``, which sorts the flat
+run's worst path to every endpoint in mode func by the class of the path. No endpoint failed. The
+partition's sign-off gave +0.252 ns of setup slack, the top's +0.766 ns, and flat timing +0.292
+ns, with hold at +0.076 ns at both levels.
+
+.. list-table:: Flat slack by class at 8.000 ns, release 1.4 layouts (run g1)
+   :header-rows: 1
+   :widths: 34 10 10 10 36
+
+   * - Class
+     - Endpoints
+     - Setup (ns)
+     - Hold (ns)
+     - Worst path
+   * - Macro output to flop
+     - 420
+     - +0.292
+     - +2.155
+     - 512 x 32 record macro read (6.96 ns with derate), a buffer on 19 fF of wire, and the scan flop's 0.35 ns setup
+   * - Flop to macro input
+     - 704
+     - +6.075
+     - +0.078
+     - hold at a bank's address pin at the fast corner; setup is far from binding
+   * - Partition: feed_in
+     - 724
+     - +3.277
+     - +0.130
+     - band counter carry
+   * - Partition: band_store
+     - 1,444
+     - +2.873
+     - +0.129
+     - read-out counter
+   * - Partition: transposer
+     - 8,608
+     - +2.899
+     - +0.116
+     - shift-axis select to the 1,024 flops
+   * - Partition: run_engine
+     - 5,644
+     - +2.897
+     - +0.110
+     - end positions at E1 to E2
+   * - Partition: record_queue
+     - 7,600
+     - +1.315
+     - +0.108
+     - write pointer decode to the entries
+   * - Partition: between units
+     - 3,616
+     - +1.212
+     - +0.104
+     - transposer gap to the engine's E1
+   * - Partition ports, input side: feed and configuration
+     - 288
+     - +5.615
+     - +0.222
+     - feed station to the feed's input clock gate
+   * - Partition ports, input side: grants and stop
+     - 12
+     - +4.936
+     - +0.312
+     - ``stop`` from the FIFO to partition 3
+   * - Partition ports, input side: reset
+     - 1,020
+     - +2.490
+     - +1.031
+     - synchronized reset to the clears
+   * - Partition ports, output side: records and levels
+     - 280
+     - +5.385
+     - +0.315
+     - record valid to the landing clock gate
+   * - Partition ports, output side: scan
+     - 48
+     - +2.103
+     - +0.553
+     - scan output of a partition chain
+   * - Top: north feed (fail ports, ingress, feed stations)
+     - 1,328
+     - +0.766
+     - +0.081
+     - the error record's 16-bit saturating error count in the ingress
+   * - Top: pass-through stations
+     - 731
+     - +1.397
+     - +0.141
+     - station B to the east pins (4.35 ns outside)
+   * - Top: arbiter
+     - 469
+     - +1.342
+     - +0.122
+     - grant to the FIFO room flag
+   * - Top: FIFO write
+     - 303
+     - +2.219
+     - +0.076
+     - landing valid to the FIFO write data
+   * - Top: FIFO read side and link (rec_clk)
+     - 1,081
+     - +2.411
+     - +0.094
+     - FIFO macro read at 10 ns
+   * - Top: reset synchronizers and pointer crossings
+     - 309
+     - +2.469
+     - +0.128
+     - main reset to the landing level registers
+   * - Top: scan ports
+     - 62
+     - +0.807
+     - +0.159
+     - a feed station's flop to a scan output (3.5 ns outside)
+
+A first estimate put the partition about 0.7 ns short at 8.000 ns. It took release 1.4's partition
+slack of +0.425 ns at 8.695 ns as a path that loses the whole 0.695 ns. That path runs from the
+north pins to the feed's input clock gate, and its budget gives three quarters of the period to
+the top, so the partition's share shrinks by a quarter of 0.695 ns only, to +0.252 ns. The paths
+that lose the whole 0.695 ns are those from the record macros, which had +0.987 ns at 8.695 ns.
+At 8.000 ns the 512 x 32 macro's read of 6.96 ns with derate, a repair buffer of 0.19 ns and the
+flop's setup of 0.35 ns leave +0.29 ns, with the flop clocked 0.05 ns after the macro once the
+common part of their tree is taken out.
+
+No class fails, so the RTL is unchanged for the grade. No macro output gets a second register, no
+unit path is split or retimed, and no useful skew is set. The pipeline, the seven cycles of the
+stop loop, the two flops on each pass-through bit and the throughput of 128 fail bits per cycle
+are those of release 1.4, so no read-after-write hazard changes and the design review gets no new
+row. The layout flow now repairs against 8.000 ns. The classes with the least margin are the macro
+outputs and the feed's input clock gate in the partition, and the error count and the scan
+outputs at the top. Should a later change cost them their margin, the first fix for the macro
+outputs is to place each output flop at its macro's pins, which saves the repair buffer, and the
+next is a register after the output flop with the logic moved behind it.
 
 
 Floorplan
@@ -449,18 +598,20 @@ first.
 The capacitance of a group is the charge it draws per cycle over the droop we allow, C = Q / dV.
 The slow corner times the cells at 1.08 V, 10% under the 1.2 V supply. The static drop may take 3%
 of that (section IR drop), and we allow the clock edge a droop of 5% (60 mV), which leaves 2% to
-the supply outside the block. The charge per cycle is Q = P x 8.695 ns / 1.2 V, where P is the
-group's power in layout runs p21 and t38 at commit b57089f, which have release 1.4's RTL (typical
-corner, the bench's workload). A clock
-driver is a cell that drives a clock net, clock gates included, and a register is any other
-sequential cell, so the groups' powers are sign-off's clock, sequential and macro figures. In the
-top the sequential figure is split by instance between the pass-through stations and the other
-registers, and the macro figure is taken for the FIFO's SRAMs alone. We count the whole cycle's
-charge as drawn at the edge, which overstates it for the registers' data outputs but not for the
-clock tree or the SRAMs. The table gives each group's need and what the script placed for it in
-release 1.4 (clean run c6 at commit 3ac225c), where the objects are counted as the script found
-them (estimates, since the power rests on the Liberty tables). Release 1.3's needs, from run c3,
-were 698, 2,020 and 1,227 pF in the partition and 623, 51, 282 and 665 pF in the top.
+the supply outside the block. The charge per cycle is Q = P x 8.000 ns / 1.2 V, where P is the
+group's power at 125 MHz in layout runs p23 and t40 at commit 0d1c0b6 (typical corner, the
+bench's workload). Since the charge is the energy of a cycle over the supply, it hardly changes
+between the grades, and the needs hold for 115 MHz as well. A clock
+driver is a cell that drives a clock net, clock gates and the top's balance delay cells included,
+and a register is any other sequential cell, so the groups' powers are sign-off's clock,
+sequential and macro figures. In the top the sequential figure is split by instance between the
+pass-through stations and the other registers, and the macro figure is taken for the FIFO's SRAMs
+alone. We count the whole cycle's charge as drawn at the edge, which overstates it for the
+registers' data outputs but not for the clock tree or the SRAMs. The table gives each group's need
+and what the script placed for it in runs p24 and t41 (commit 7ff869f), where the objects are
+counted as the script found them (estimates, since the power rests on the Liberty tables).
+Release 1.4's needs, from runs p21 and t38 at 8.695 ns, were 576, 706 and 1,042 pF in the
+partition and 459, 281, 283 and 494 pF in the top.
 
 .. list-table::
    :header-rows: 1
@@ -475,63 +626,65 @@ were 698, 2,020 and 1,227 pF in the partition and 623, 51, 282 and 665 pF in the
      - Placed (pF)
    * - partition
      - clock drivers
-     - 1,118
-     - 4.77
-     - 34.6
-     - 576
-     - 576.0
+     - 1,194
+     - 5.08
+     - 33.9
+     - 564
+     - 564.0
    * - partition
      - SRAMs
      - 4
-     - 5.85
+     - 6.36
      - 42.4
      - 706
-     - 170.4
+     - 149.1
    * - partition
      - registers
      - 3,539
-     - 8.63
-     - 62.5
-     - 1,042
-     - 248.0
+     - 9.39
+     - 62.6
+     - 1,043
+     - 229.5
    * - top
      - clock drivers
-     - 656
-     - 3.80
-     - 27.5
-     - 459
-     - 457.3
+     - 1,433
+     - 6.08
+     - 40.5
+     - 675
+     - 518.8
    * - top
      - FIFO SRAMs
      - 2
-     - 2.33
-     - 16.9
-     - 281
-     - 135.2
+     - 2.52
+     - 16.8
+     - 280
+     - 134.8
    * - top
      - pass-through stations
      - 288
-     - 2.34
-     - 17.0
-     - 283
-     - 24.0
+     - 2.54
+     - 16.9
+     - 282
+     - 24.1
    * - top
      - other registers
      - 1,957
-     - 4.09
-     - 29.6
-     - 494
-     - 309.4
+     - 4.39
+     - 29.3
+     - 488
+     - 307.3
 
-The partition's clock drivers get their whole need and the top's nearly all of it. The record
-macros' power fell to a tenth, so the SRAMs' need fell from 2,020 to 706 pF, and the FIFO's rose
-from 51 to 281 pF, since its accesses are now counted at their rate. Elsewhere the rows within
-reach hold far less than the need, because the clock drivers' decap already fills most of the
-free sites beside the same cells. Around the pass-through stations the rows within 20 um are
-nearly full. A partition carries 994.4 pF in 29,543 cells against 2.32 nF needed, and the top
-carries 925.9 pF of its own in 26,807 cells, so the die carries 4.90 nF. The charge that the decap
-doesn't hold comes through the grid within the cycle and from the cells' own capacitance, which
-we don't count. Sign-off checks the static drop alone, so the droop at the edge is not measured.
+The partition's clock drivers get their whole need. The top's clock need rose from 459 to 675 pF
+because the partition's tree came out about 0.4 ns longer at 125 MHz (section Speed grade), so
+the top's balance put 992 delay cells on its early leaves, where release 1.4 had 240, and
+those cells draw their charge at the edge too. Elsewhere the rows within reach hold far less than
+the need, because the clock drivers' decap already fills most of the free sites beside the same
+cells. Around the pass-through stations the rows within 20 um are nearly full. A partition
+carries 942.6 pF in 28,081 cells against 2.31 nF needed, and the top carries 985.1 pF of its own
+in 28,489 cells, so the die carries 4.76 nF. The charge that the decap doesn't hold comes through
+the grid within the cycle and from the cells' own capacitance, which we don't count. Sign-off
+checks the static drop alone, so the droop at the edge is not measured.
+
 
 Scan and clock gating
 ---------------------
@@ -1099,18 +1252,18 @@ must not retime, merge or duplicate them, and hold repair adds only buffers.
    * - input
      - west pins to station A
      - about 1,000 um
-     - 8.695 - 4.35 - 0.261 = 4.08 ns less setup
+     - 8.000 - 4.35 - 0.261 = 3.39 ns less setup
    * - middle
      - station A to station B
      - about 2,000 um
-     - 8.695 - 0.261 = 8.43 ns less clock-to-output and setup
+     - 8.000 - 0.261 = 7.74 ns less clock-to-output and setup
    * - output
      - station B to east pins
      - about 1,000 um
-     - 4.08 ns less clock-to-output
+     - 3.39 ns less clock-to-output
 
 Station A stands at a quarter of the die's width and station B at three quarters, both in the
-north strip. The 1:2:1 spacing matches the budgets, so each segment has about 4.1 to 4.2 ns per
+north strip. The 1:2:1 spacing matches the budgets, so each segment has about 3.3 to 3.7 ns per
 millimetre and the repeaters are spread evenly. Repeated Metal5 is far faster than that. The bus
 plan records each bit's width, layers, stations and repeaters with the flat slack at every
 station.
@@ -1135,7 +1288,7 @@ no more than that layer's track pitch, to cross a wire or to break an antenna. S
 not counted as routing on that layer, and the check lists the bridges apart.
 
 On Metal3 to Metal5 the flat run's slow extraction gives about 0.22 fF and 1.1 ohm per um. A
-buffer of drive 2 turns 0.22 pF into a 0.69 ns edge at the slow corner, 8% of the 8.695 ns
+buffer of drive 2 turns 0.22 pF into a 0.69 ns edge at the slow corner, 9% of the 8.000 ns
 period, and the wire adds about 0.12 ns. A bus within a strip therefore gets a repeater at least
 every 1,000 um. The top's layout flow repeats every data net once the clock tree is built, ahead
 of the timing repair, at 900 um of wire at most and to a 0.7 ns edge, a tenth inside these
@@ -2240,22 +2393,23 @@ derate.
    * - 1P 512x32 (``clk``)
      - 6.69 ns
      - 7.02 ns
-     - 8.695 - 0.261 - 7.02 = 1.41 ns
+     - 8.000 - 0.261 - 7.02 = 0.72 ns
    * - 2P 512x32 (``clk``)
      - 6.86 ns
      - 7.21 ns
-     - 8.695 - 0.261 - 7.21 = 1.23 ns
+     - 8.000 - 0.261 - 7.21 = 0.53 ns
    * - 2P 512x16 (``clk``)
      - 6.67 ns
      - 7.00 ns
-     - 8.695 - 0.261 - 7.00 = 1.43 ns
+     - 8.000 - 0.261 - 7.00 = 0.74 ns
    * - 2P 256x32 (``rec_clk``)
      - 5.57 ns
      - 5.85 ns
      - 10.0 - 0.300 - 5.85 = 3.85 ns
 
-Access is the largest clock-to-output in the slow Liberty tables (estimate). About 1.2 ns is the
-tightest margin, so no logic may stand between a macro and its output flop.
+Access is the largest clock-to-output in the slow Liberty tables (estimate). At 125 MHz about
+0.5 ns is the tightest margin, and the output flop's setup time comes out of it, so no logic may
+stand between a macro and its output flop. At 115 MHz each margin is 0.695 ns larger.
 
 SRAM hold
 ~~~~~~~~~
@@ -2292,14 +2446,15 @@ never understated. A script checks the seven flops on the flat netlist.
 Record rates
 ~~~~~~~~~~~~
 
-The FIFO takes at most one record per ``clk`` cycle (115 M records/s). The link moves one per
-``rec_clk`` cycle, 100 / 115 = 0.87 per ``clk`` cycle. A band time is 512 ``clk`` cycles
-(4.45 us), in which the FIFO can take 512 records and the link drain 445. One band of one
-partition can produce up to 512 x ``RUNS_PER_BAND`` = 1,536 records.
+The FIFO takes at most one record per ``clk`` cycle (125 M records/s). The link moves one per
+``rec_clk`` cycle, 100 / 125 = 0.80 per ``clk`` cycle. A band time is 512 ``clk`` cycles
+(4.10 us), in which the FIFO can take 512 records and the link drain 410. At 115 MHz the band
+time is 4.45 us and the link drains 445. One band of one partition can produce up to 512 x
+``RUNS_PER_BAND`` = 1,536 records.
 
 A fully failing row closes one run in each of the 2,048 columns, 2,048 records in one band time.
-The FIFO then gains about 512 - 445 = 67 records a band, so from empty it reaches the stop level
-after about four bands, while about 2,048 - 512 = 1,536 records a band are dropped at the queues
+The FIFO then gains about 512 - 410 = 102 records a band (67 at 115 MHz), so from empty it
+reaches the stop level after about three bands (four at 115 MHz), while about 2,048 - 512 = 1,536 records a band are dropped at the queues
 and reported in overflow records (DR-2). Heavy fail patterns lose records by design, and every
 loss is reported.
 
