@@ -999,9 +999,9 @@ uncertainty, and the top must not need them for longer than that.
      - Dir
      - Top side (ns)
      - Partition side (ns)
-     - Outside max, func
+     - Outside max, func at 8.000 ns
      - Setup margins (ns)
-     - Outside max, shift
+     - Outside max, shift at 40 ns
      - Outside min (ns)
      - Hold margins (ns)
    * - north feed and configuration
@@ -1009,7 +1009,7 @@ uncertainty, and the top must not need them for longer than that.
      - in
      - 1.326
      - 1.035
-     - 75% (6.521 ns)
+     - 75% (6.000 ns)
      - 5.195, 0.877
      - 25% (10.000 ns)
      - 0.000
@@ -1019,7 +1019,7 @@ uncertainty, and the top must not need them for longer than that.
      - in
      - 2.850
      - 2.046
-     - 60% (5.217 ns)
+     - 60% (4.800 ns)
      - 2.367, 1.171
      - 25% (10.000 ns)
      - 0.000
@@ -1029,7 +1029,7 @@ uncertainty, and the top must not need them for longer than that.
      - out
      - 1.203
      - 1.211
-     - 70% (6.087 ns)
+     - 70% (5.600 ns)
      - 4.883, 1.137
      - 25% (10.000 ns)
      - 0.000
@@ -1039,7 +1039,7 @@ uncertainty, and the top must not need them for longer than that.
      - in
      - 2.560
      - 1.002
-     - 75% (6.521 ns)
+     - 75% (6.000 ns)
      - 3.962, 0.910
      - 25% (10.000 ns)
      - 0.000
@@ -1049,7 +1049,7 @@ uncertainty, and the top must not need them for longer than that.
      - in
      - 4.182
      - 1.437
-     - 70% (6.087 ns)
+     - 70% (5.600 ns)
      - 1.905, 0.911
      - 40% (16.000 ns)
      - -0.050
@@ -1059,7 +1059,7 @@ uncertainty, and the top must not need them for longer than that.
      - out
      - 3.920
      - 1.446
-     - 70% (6.087 ns)
+     - 70% (5.600 ns)
      - 2.167, 0.902
      - 40% (16.000 ns)
      - 0.000

@@ -18,6 +18,7 @@ PARTITION = "rle_part"
 LEVELS = (TOP, PARTITION)
 COPIES = ["u_part0", "u_part1", "u_part2", "u_part3"]
 MODES = ["func", "shift"]
+MAIN_CLOCK = "clk"
 
 MACROS = {
     TOP: ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
@@ -125,6 +126,8 @@ def session(args, mode, corner, inputs):
                        FLAT_LIBERTY=" ".join(liberty_files(corner)),
                        FLAT_NETLISTS=" ".join(inputs[level]["netlist"] for level in LEVELS),
                        FLAT_SPEF=" ".join(spef_pairs), FLAT_SDC=args.sdc)
+    if args.period:
+        environment["MAIN_PERIOD_NS"] = args.period
     for path in environment["FLAT_LIBERTY"].split() + [args.sdc]:
         if not os.path.isfile(path):
             return "%s %s: no file %s" % (mode, corner, path)
@@ -278,14 +281,28 @@ def read_ports(path, failures):
             "groups": {"%s:%s:%s" % key: value for key, value in sorted(groups.items())}}
 
 
+def read_clocks(path, failures):
+    clocks = {}
+    for line in open(path):
+        fields = line.split()
+        try:
+            clocks[fields[0]] = round(float(fields[1]), 4)
+        except (IndexError, ValueError):
+            failures.add("unparsed line in %s: %s" % (path, line.strip()))
+    if not clocks:
+        failures.add("no clock in %s" % path)
+    return clocks
+
+
 def read_run(out, failures):
     figures = {}
     for name in ("totals.rpt", "unannotated.txt", "annotation.rpt", "setup_ends.rpt", "hold_ends.rpt",
                  "setup_paths.rpt", "hold_paths.rpt", "crossing.rpt", "slacks.txt", "clock_arrival.txt",
-                 "boundaries.txt", "boundary_ports.txt"):
+                 "boundaries.txt", "boundary_ports.txt", "clocks.txt"):
         if not os.path.isfile(os.path.join(out, name)):
             failures.add("no report %s in %s" % (name, out))
             return None
+    figures["clocks"] = read_clocks(os.path.join(out, "clocks.txt"), failures)
     figures.update(read_totals(os.path.join(out, "totals.rpt"), failures))
     annotation = open(os.path.join(out, "annotation.rpt")).read()
     if not re.search(r"^Found \d+ unannotated drivers\.$", annotation, re.M):
@@ -312,10 +329,15 @@ def read_run(out, failures):
     return figures
 
 
-def judge(runs, failures):
+def judge(args, runs, failures):
     for (mode, corner), figures in sorted(runs.items()):
         if figures is None:
             continue
+        # A constraints file that ignores MAIN_PERIOD_NS would time another grade than the one asked for.
+        timed = figures.get("clocks", {}).get(MAIN_CLOCK)
+        if mode == "func" and args.period and (timed is None or abs(timed - float(args.period)) > 0.0005):
+            failures.add("%s %s: %s timed at %s, not at the given %.3f ns" % (
+                mode, corner, MAIN_CLOCK, "no period" if timed is None else "%.3f ns" % timed, float(args.period)))
         for key, what in (("setup_wns", "setup"), ("hold_wns", "hold")):
             if key in figures and figures[key] < 0:
                 failures.add("%s %s: %s WNS %.3f ns" % (mode, corner, what, figures[key]))
@@ -376,7 +398,14 @@ def write_summary(args, inputs, times, runs, failures):
         lines.append("  %s layout %s" % (level, inputs[level]["layout"]))
         for corner in args.corners:
             lines.append("  %s %s parasitics %s" % (level, corner, inputs[level]["spef"][corner]))
-    lines.append("  constraints %s, SIGNOFF_MODE %s" % (args.sdc, " and ".join(args.modes)))
+    lines.append("  constraints %s, SIGNOFF_MODE %s, MAIN_PERIOD_NS %s" % (
+        args.sdc, " and ".join(args.modes), args.period or "unset"))
+    for mode in args.modes:
+        clocks = next((runs[(mode, corner)]["clocks"] for corner in args.corners
+                       if runs.get((mode, corner)) and "clocks" in runs[(mode, corner)]), None)
+        if clocks:
+            lines.append("  clocks in mode %s: %s" % (mode, ", ".join(
+                "%s %.3f ns" % (name, period) for name, period in sorted(clocks.items()))))
     lines.append("")
     header = "%-6s %-16s %9s %10s %9s %10s %13s %13s %11s" % (
         "mode", "corner", "setup WNS", "setup TNS", "hold WNS", "hold TNS", "crossing setup", "crossing hold",
@@ -423,6 +452,7 @@ def write_summary(args, inputs, times, runs, failures):
                                                "netlist": inputs[level]["netlist"]}
                    for level in LEVELS for corner in args.corners},
         "sdc": args.sdc,
+        "main_period_ns": float(args.period) if args.period else None,
         "runs": {"%s:%s" % key: value for key, value in runs.items()},
         "failures": list(failures),
     }
@@ -436,6 +466,9 @@ def main():
     parser.add_argument("--signoff", action="append", metavar="LEVEL=FOLDER",
                         help="a level's sign-off output folder; default: build/signoff/LEVEL")
     parser.add_argument("--sdc", default=os.path.join(ROOT, "constraints/ornans_rle.sdc"))
+    parser.add_argument("--period", default=os.environ.get("MAIN_PERIOD_NS"),
+                        help="the main clock's period in ns, given to the constraints as MAIN_PERIOD_NS; default: "
+                        "MAIN_PERIOD_NS of the environment, else the constraints' own")
     parser.add_argument("--modes", nargs="+", default=MODES)
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=list(CORNERS))
     parser.add_argument("--out", default=os.path.join(ROOT, "build/flat"))
@@ -445,6 +478,8 @@ def main():
     parser.add_argument("--reports-only", action="store_true", help="judge the reports of the last run again")
     args = parser.parse_args()
     args.jobs = max(1, min(args.jobs, 4))
+    if args.period and not re.fullmatch(r"\d+(\.\d+)?", args.period):
+        parser.error("--period '%s' is no period in ns" % args.period)
     args.out = os.path.abspath(args.out)
     args.sdc = os.path.abspath(args.sdc)
     os.makedirs(args.out, exist_ok=True)
@@ -472,7 +507,7 @@ def main():
     for task in tasks:
         if timed[task]:
             runs[task] = read_run(os.path.join(args.out, "%s_%s" % task), failures)
-    judge(runs, failures)
+    judge(args, runs, failures)
     write_summary(args, inputs, times, runs, failures)
     return 1 if failures else 0
 

@@ -57,6 +57,13 @@ foreach driver [unannotated_drivers $out/annotation.rpt] {
 close $unannotated
 check_setup -verbose > $out/check_setup.rpt
 
+# Clock periods as the constraints set them
+set periods [open $out/clocks.txt w]
+foreach clock [all_clocks] {
+    puts $periods "[get_name $clock] [get_property $clock period]"
+}
+close $periods
+
 # Totals
 report_worst_slack -max -digits 4 > $out/totals.rpt
 report_tns -max -digits 4 >> $out/totals.rpt

@@ -3,8 +3,13 @@
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
+MAIN_PERIOD_NS ?= 8.000
 FLAT := build/flat
 LEVEL_CHECKS := build/level_checks
+
+# A figure at the main clock's period p, for the messages that bad inputs must give: expression, format
+at_period = $(shell awk 'BEGIN { p = $(MAIN_PERIOD_NS); printf "$(2)", $(1) }')
+
 TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 level_lefs = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
@@ -13,9 +18,13 @@ level_lefs = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 
 .PHONY: flat-timing flat-timing-bad bus-plan bus-plan-doc bus-plan-bad level-checks level-checks-bad current-density \
 	current-density-case current-density-bad port-budgets port-budgets-case port-budgets-bad \
-	cross-level-checks cross-level-checks-bad
+	cross-level-checks cross-level-checks-bad timing-checks
 
+# Every check here reads its constraints with the main clock at MAIN_PERIOD_NS. The timing checks
+# are those that change with it, which make signoff runs again at the 115 MHz grade.
 cross-level-checks: flat-timing bus-plan level-checks current-density port-budgets
+
+timing-checks: flat-timing bus-plan level-checks port-budgets
 
 cross-level-checks-bad: flat-timing-bad bus-plan-bad level-checks-bad current-density-bad port-budgets-bad
 
@@ -26,23 +35,28 @@ FLAT_SIGNOFF ?=
 flat_inputs = $(addprefix --signoff ,$(FLAT_SIGNOFF))
 
 flat-timing:
-	$(PYTHON) scripts/flat_timing.py --out $(FLAT) $(flat_inputs)
+	$(PYTHON) scripts/flat_timing.py --out $(FLAT) --period $(MAIN_PERIOD_NS) $(flat_inputs)
 
-# Two runs that must fail: clk's period cut to 4 ns in a copy of the constraints, and the
-# partition's sign-off outputs without their slow parasitics
+# Three runs that must fail: clk's period cut to 4 ns, the same with a copy of the constraints that
+# keeps its own period, and the partition's sign-off outputs without their slow parasitics
 flat-timing-bad:
 	@rm -rf $(FLAT)/bad && mkdir -p $(FLAT)/bad/partial/parasitics
-	sed 's/-name clk -period 8.695/-name clk -period 4.0/' constraints/ornans_rle.sdc > $(FLAT)/bad/short_period.sdc
-	! grep -q 'period 8.695 \[get_ports clk\]' $(FLAT)/bad/short_period.sdc
-	! $(PYTHON) scripts/flat_timing.py --out $(FLAT)/bad/short_period --sdc $(FLAT)/bad/short_period.sdc \
+	! $(PYTHON) scripts/flat_timing.py --out $(FLAT)/bad/short_period --period 4.0 \
 	    --modes func --corners slow_1p08V_125C $(flat_inputs) > $(FLAT)/bad/short_period.txt
+	grep -E '^  clocks in mode func: clk 4.000 ns' $(FLAT)/bad/short_period.txt
 	grep -E '^  func slow_1p08V_125C: setup WNS -' $(FLAT)/bad/short_period.txt
+	sed 's/set main_period $$::env(MAIN_PERIOD_NS)/set main_period 8.000/' constraints/ornans_rle.sdc \
+	    > $(FLAT)/bad/own_period.sdc
+	! cmp -s constraints/ornans_rle.sdc $(FLAT)/bad/own_period.sdc
+	! $(PYTHON) scripts/flat_timing.py --out $(FLAT)/bad/own_period --sdc $(FLAT)/bad/own_period.sdc --period 4.0 \
+	    --modes func --corners slow_1p08V_125C $(flat_inputs) > $(FLAT)/bad/own_period.txt
+	grep -E '^FAIL: func slow_1p08V_125C: clk timed at 8.000 ns, not at the given 4.000 ns' $(FLAT)/bad/own_period.txt
 	ln -s $(abspath build/signoff/rle_part/layout) $(FLAT)/bad/partial/layout
 	ln -s $(abspath build/signoff/rle_part/parasitics/fast_1p32V_m40C.spef) $(FLAT)/bad/partial/parasitics/
-	! $(PYTHON) scripts/flat_timing.py --out $(FLAT)/bad/no_spef --signoff rle_part=$(FLAT)/bad/partial \
-	    > $(FLAT)/bad/no_spef.txt
+	! $(PYTHON) scripts/flat_timing.py --out $(FLAT)/bad/no_spef --period $(MAIN_PERIOD_NS) \
+	    --signoff rle_part=$(FLAT)/bad/partial > $(FLAT)/bad/no_spef.txt
 	grep -E '^FAIL: no file .*bad/partial/parasitics/slow_1p08V_125C.spef' $(FLAT)/bad/no_spef.txt
-	@echo "flat-timing-bad: both runs failed as they must"
+	@echo "flat-timing-bad: all three runs failed as they must"
 
 # The routed top and the flat run held to the specification's bus plan, written into the
 # documents. The runs named there are the last final runs in runs/runs.csv, or TOP_RUN and
@@ -50,6 +64,10 @@ flat-timing-bad:
 bus_plan = $(PYTHON) scripts/bus_plan.py --flat $(FLAT) --tech-lef $(TECH_LEF) \
 	--floorplan build/flow/ornans_rle/plan/floorplan.tcl
 BUS_BAD := $(LEVEL_CHECKS)/bus_bad
+
+# The top's netlist that the flat run read
+flat_top_netlist = $(shell $(PYTHON) -c 'import json; \
+	print(json.load(open("$(FLAT)/summary.json"))["inputs"]["ornans_rle:slow_1p08V_125C"]["netlist"])')
 
 bus-plan:
 	@mkdir -p $(LEVEL_CHECKS)
@@ -68,12 +86,12 @@ bus-plan-doc:
 # station B's, and without the link's row
 bus-plan-bad:
 	@rm -rf $(BUS_BAD) && mkdir -p $(BUS_BAD)
-	$(PYTHON) scripts/netlist_fault.py $(FLAT)/ornans_rle/ornans_rle.v $(BUS_BAD)/buffer.v \
+	$(PYTHON) scripts/netlist_fault.py $(flat_top_netlist) $(BUS_BAD)/buffer.v \
 	    --buffer 'u_exp_station_b.exp_q[5]'
 	! $(bus_plan) --netlist ornans_rle=$(BUS_BAD)/buffer.v --out $(BUS_BAD)/buffer.rst > $(BUS_BAD)/buffer.txt
 	grep -E '^FAIL: pass-through: station u_exp_station_b holds 143 bits, the plan gives 144' $(BUS_BAD)/buffer.txt
 	grep -E '^FAIL: pass-through: bit 5 passes 1 flops' $(BUS_BAD)/buffer.txt
-	sed 's/^ rle_part u_part3 (/ rle_part u_part9 (/' $(FLAT)/ornans_rle/ornans_rle.v > $(BUS_BAD)/renamed.v
+	sed 's/^ rle_part u_part3 (/ rle_part u_part9 (/' $(flat_top_netlist) > $(BUS_BAD)/renamed.v
 	! $(bus_plan) --netlist ornans_rle=$(BUS_BAD)/renamed.v --out $(BUS_BAD)/renamed.rst > $(BUS_BAD)/renamed.txt
 	grep -E '^FAIL: feed 3: 0 bits, the plan gives 71' $(BUS_BAD)/renamed.txt
 	grep -E '^FAIL: record return 3: 0 bits, the plan gives 69' $(BUS_BAD)/renamed.txt
@@ -96,19 +114,20 @@ bus-plan-bad:
 # rule for a level's port registers: within 2% of the period or 300 ps of the clock's mean arrival,
 # macros within 3% or 500 ps.
 level_checks = $(PYTHON) scripts/level_checks.py $(foreach f,$(level_lefs),--lef $(f)) \
-	--period clk=8.695 --period rec_clk=10.0 --flop-limit 0.02 0.3 --macro-limit 0.03 0.5
+	--period rec_clk=10.0 --flop-limit 0.02 0.3 --macro-limit 0.03 0.5
 
 level-checks:
 	@mkdir -p $(LEVEL_CHECKS)
-	$(level_checks) --flat $(FLAT) --out $(LEVEL_CHECKS)/figures.json
+	$(level_checks) --period clk=$(MAIN_PERIOD_NS) --flat $(FLAT) --out $(LEVEL_CHECKS)/figures.json
 
-# Two inputs that must fail: the top's layout with u_part3 moved 20 um east, and the flat run's
-# clock arrivals with u_part1's registers 0.6 ns late
+# Three inputs that must fail: the top's layout with u_part3 moved 20 um east, the flat run's
+# clock arrivals with u_part1's registers 0.6 ns late, and a period 1 ns longer than the flat run's
 level-checks-bad:
 	@rm -rf $(LEVEL_CHECKS)/bad && mkdir -p $(LEVEL_CHECKS)/bad
 	top=$$($(PYTHON) -c 'import json; print(json.load(open("$(FLAT)/summary.json"))["layouts"]["ornans_rle"])'); \
 	awk '$$2 == "u_part3" && $$3 == "rle_part" { $$7 += 20000 } { print }' $$top > $(LEVEL_CHECKS)/bad/moved.def
-	! $(level_checks) --flat $(FLAT) --top-def $(LEVEL_CHECKS)/bad/moved.def > $(LEVEL_CHECKS)/bad/moved.txt
+	! $(level_checks) --period clk=$(MAIN_PERIOD_NS) --flat $(FLAT) --top-def $(LEVEL_CHECKS)/bad/moved.def \
+	    > $(LEVEL_CHECKS)/bad/moved.txt
 	grep -E '^FAIL: channel of 49.76 um between u_part2 and u_part3' $(LEVEL_CHECKS)/bad/moved.txt
 	cp $(FLAT)/summary.json $(LEVEL_CHECKS)/bad/summary.json
 	for run in $(FLAT)/func_*; do \
@@ -116,9 +135,12 @@ level-checks-bad:
 	    awk '$$1 ~ /^u_part1\// { $$4 += 0.6; $$5 += 0.6 } { print }' $$run/clock_arrival.txt \
 	        > $(LEVEL_CHECKS)/bad/$$(basename $$run)/clock_arrival.txt; \
 	done
-	! $(level_checks) --flat $(LEVEL_CHECKS)/bad > $(LEVEL_CHECKS)/bad/late.txt
+	! $(level_checks) --period clk=$(MAIN_PERIOD_NS) --flat $(LEVEL_CHECKS)/bad > $(LEVEL_CHECKS)/bad/late.txt
 	grep -E '^FAIL: clk at .* flop of u_part1 arrives' $(LEVEL_CHECKS)/bad/late.txt
-	@echo "level-checks-bad: both inputs failed as they must"
+	! $(level_checks) --period clk=$(call at_period,p + 1,%.3f) --flat $(FLAT) > $(LEVEL_CHECKS)/bad/other_period.txt
+	grep -E '^level_checks: the flat run func:.* timed clk at $(call at_period,p,%.3f) ns, not at the given $(call at_period,p + 1,%.3f) ns' \
+	    $(LEVEL_CHECKS)/bad/other_period.txt
+	@echo "level-checks-bad: all three inputs failed as they must"
 
 # Current density on every supply net of each level, from sign-off's segment currents and the
 # layout that its IR analysis read
@@ -162,30 +184,32 @@ BUDGETS_BAD := $(LEVEL_CHECKS)/budgets_bad
 
 port-budgets:
 	@mkdir -p $(LEVEL_CHECKS)
-	$(port_budgets) --flat $(FLAT) --out $(LEVEL_CHECKS)/port_budgets.json
+	$(port_budgets) --flat $(FLAT) --period $(MAIN_PERIOD_NS) --out $(LEVEL_CHECKS)/port_budgets.json
 
-# A small boundary report within the budgets: u_part0's records from the flat run on t11 and p6,
-# one bit of each bus, with two of its flops' clock arrivals
+# A small boundary report within the budgets: u_part0's records from the flat run on t11 and p6 at
+# 8.695 ns, one bit of each bus, with two of its flops' clock arrivals
 port-budgets-case:
 	$(port_budgets) --flat $(BUDGET_CASE)
 
-# Three inputs that must fail on the last flat run: a copy of the budget table with the north feed
-# at 95% outside, which leaves the partition 0.174 ns; a copy of the constraints with another
-# outside max for the grants; and a copy of the sign-off configuration with another one for the
-# scan outputs
+# Four inputs that must fail on the last flat run: a copy of the budget table with the north feed
+# at 95% outside, which leaves the partition 5% of the period less the setup uncertainty; a copy
+# of the constraints with 99% outside for the grants; a copy of the sign-off configuration with
+# 99% for the scan outputs; and a period longer than the limits'
 port-budgets-bad:
 	@rm -rf $(BUDGETS_BAD) && mkdir -p $(BUDGETS_BAD)
 	awk '/^   \* - / { row = $$0 } \
 	    row == "   * - north feed and configuration" && !done && /^     - [0-9]+% \([0-9.]+ ns\)$$/ \
-	    { print "     - 95% (8.260 ns)"; done = 1; next } { print }' doc/spec.rst > $(BUDGETS_BAD)/spec.rst
-	grep -q '^     - 95% (8.260 ns)$$' $(BUDGETS_BAD)/spec.rst
-	! $(port_budgets) --flat $(FLAT) --spec $(BUDGETS_BAD)/spec.rst > $(BUDGETS_BAD)/table.txt
-	grep -E '^FAIL: north feed and configuration: setup at func slow_1p08V_125C, .* partition side [0-9.]+ ns exceeds its share 0.174 ns' $(BUDGETS_BAD)/table.txt
+	    { print "     - 95% (7.600 ns)"; done = 1; next } { print }' doc/spec.rst > $(BUDGETS_BAD)/spec.rst
+	grep -q '^     - 95% (7.600 ns)$$' $(BUDGETS_BAD)/spec.rst
+	! $(port_budgets) --flat $(FLAT) --period $(MAIN_PERIOD_NS) --spec $(BUDGETS_BAD)/spec.rst > $(BUDGETS_BAD)/table.txt
+	grep -E '^FAIL: north feed and configuration: setup at func slow_1p08V_125C, .* partition side [0-9.]+ ns exceeds its share $(call at_period,p - 0.261 - 95 * p / 100,%.3f) ns' $(BUDGETS_BAD)/table.txt
 	sed '0,/set grants_pct [0-9]*/! s/set grants_pct [0-9]*/set grants_pct 99/' constraints/rle_part.sdc > $(BUDGETS_BAD)/rle_part.sdc
-	! $(port_budgets) --flat $(FLAT) --sdc $(BUDGETS_BAD)/rle_part.sdc > $(BUDGETS_BAD)/sdc.txt
-	grep -E "^FAIL: .*rle_part.sdc, mode func: record_grant, record_grant_overflow, stop have input -max 8.6081 ns, but the budget table's row 'grants and stop' gives" $(BUDGETS_BAD)/sdc.txt
+	! $(port_budgets) --flat $(FLAT) --period $(MAIN_PERIOD_NS) --sdc $(BUDGETS_BAD)/rle_part.sdc > $(BUDGETS_BAD)/sdc.txt
+	grep -E "^FAIL: .*rle_part.sdc, mode func: record_grant, record_grant_overflow, stop have input -max $(call at_period,99 * p / 100,%.4f) ns, but the budget table's row 'grants and stop' gives" $(BUDGETS_BAD)/sdc.txt
 	sed '/^name = "scan_out\*"$$/ { n; /^modes = \["func"\]$$/ { n; s/^output_pct = .*/output_pct = [0, 99]/ } }' \
 	    signoff/rle_part.toml > $(BUDGETS_BAD)/rle_part.toml
-	! $(port_budgets) --flat $(FLAT) --config $(BUDGETS_BAD)/rle_part.toml > $(BUDGETS_BAD)/config.txt
-	grep -E "^FAIL: .*rle_part.toml, mode func: scan_out output budget -max 8.6081 ns, -min 0.0000 ns, but the budget table's row 'scan outputs' gives" $(BUDGETS_BAD)/config.txt
-	@echo "port-budgets-bad: all three inputs failed as they must"
+	! $(port_budgets) --flat $(FLAT) --period $(MAIN_PERIOD_NS) --config $(BUDGETS_BAD)/rle_part.toml > $(BUDGETS_BAD)/config.txt
+	grep -E "^FAIL: .*rle_part.toml, mode func: scan_out output budget -max $(call at_period,99 * p / 100,%.4f) ns, -min 0.0000 ns, but the budget table's row 'scan outputs' gives" $(BUDGETS_BAD)/config.txt
+	! $(port_budgets) --flat $(FLAT) --period 9.000 > $(BUDGETS_BAD)/long_period.txt
+	grep -E "^FAIL: clk's period of 9.000 ns is longer than the limits' [0-9.]+ ns" $(BUDGETS_BAD)/long_period.txt
+	@echo "port-budgets-bad: all four inputs failed as they must"

@@ -104,6 +104,13 @@ def clocks(flat, summary, periods, limits, failures):
     figures = {}
     for run in runs:
         corner = run.split(":")[1]
+        timed = summary["runs"][run].get("clocks")
+        if not timed:
+            raise CheckError("the flat run %s records no clock periods: run it again" % run)
+        for clock, period in sorted(periods.items()):
+            if clock in timed and abs(timed[clock] - period) > 0.0005:
+                raise CheckError("the flat run %s timed %s at %.3f ns, not at the given %.3f ns"
+                                 % (run, clock, timed[clock], period))
         groups = clock_arrivals(os.path.join(flat, run.replace(":", "_"), "clock_arrival.txt"))
         for clock in sorted({key[0] for key in groups}):
             if clock not in periods:

@@ -17,14 +17,15 @@ RUNS = ["func_slow_1p08V_125C", "func_fast_1p32V_m40C", "shift_slow_1p08V_125C",
 MODES = ["func", "shift"]
 CLOCK = "clk"
 TABLE = "Partition port budgets"
-HEADER = ["Interface", "Ports", "Dir", "Top side (ns)", "Partition side (ns)", "Outside max, func",
-          "Setup margins (ns)", "Outside max, shift", "Outside min (ns)", "Hold margins (ns)"]
+HEADER = ["Interface", "Ports", "Dir", "Top side (ns)", "Partition side (ns)", "Outside max, func at PERIOD",
+          "Setup margins (ns)", "Outside max, shift at PERIOD", "Outside min (ns)", "Hold margins (ns)"]
 TOLERANCE = 0.0005
 
 ARRIVAL_LINE = re.compile(r"^(\S+) (\S+) \{([^}]*)\}\s+(\S+)\s+(\S+)$")
 NUMBER = r"-?\d+\.\d+"
 PORTS_CELL = re.compile(r"^``[A-Za-z_][A-Za-z0-9_*]*``(, ``[A-Za-z_][A-Za-z0-9_*]*``)*$")
 SHARE_CELL = re.compile(r"^(\d+)% \((\d+\.\d+) ns\)$")
+PERIOD_CELL = re.compile(r"^Outside max, (func|shift) at (\d+(?:\.\d+)?) ns$")
 PAIR_CELL = re.compile(r"^(%s), (%s)$" % (NUMBER, NUMBER))
 RECORD_KEYS = ["copy", "port", "direction", "check", "startpoint", "endpoint", "clock", "period_ns",
                "clock_pin_ns", "arrival_ns", "required_ns", "slack_ns"]
@@ -90,10 +91,29 @@ def share(cell, period, where):
     return percent
 
 
-def read_budgets(path, periods):
+def table_periods(path, header):
+    """The periods at which the table gives each mode's outside max in ns, from its header."""
+    periods = {}
+    names = []
+    for cell in header:
+        match = PERIOD_CELL.match(cell)
+        if match:
+            periods[match.group(1)] = float(match.group(2))
+            cell = "Outside max, %s at PERIOD" % match.group(1)
+        names.append(cell)
+    if names != HEADER:
+        raise CheckError("table '%s' of %s: the header is not %s, with each PERIOD as 'NS ns'"
+                         % (TABLE, path, " | ".join(HEADER)))
+    return periods
+
+
+def read_budgets(path):
+    """The budget table's rows. Its figures in ns are those of the periods in its header, and only
+    its percentages count as budgets, at whatever period the check runs."""
     rows = table_rows(path)
-    if not rows or rows[0] != HEADER:
-        raise CheckError("table '%s' of %s: the header is not %s" % (TABLE, path, " | ".join(HEADER)))
+    if not rows:
+        raise CheckError("table '%s' of %s is empty" % (TABLE, path))
+    periods = table_periods(path, rows[0])
     groups = []
     for row in rows[1:]:
         where = "table '%s', row '%s'" % (TABLE, row[0])
@@ -147,6 +167,28 @@ def clock_limits(path):
         if mode not in found:
             raise CheckError("%s gives no clock %s in mode %s" % (path, CLOCK, mode))
     return found
+
+
+def main_period(args, limits):
+    """The main clock's period in mode func: the one given, else the one the flat run was timed at. It
+    may not be longer than the limits' period."""
+    if args.period is not None:
+        period = args.period
+    else:
+        found = set()
+        for run in args.runs:
+            if run.split("_")[0] != "func":
+                continue
+            records = read_records(os.path.join(args.flat, run, "boundary.json"))
+            found |= {record.get("period_ns") for record in records
+                      if record.get("clock") == CLOCK and record.get("period_ns") is not None}
+        if len(found) != 1:
+            raise CheckError("the flat run in %s times %s at %s in mode func, not at one period" % (
+                args.flat, CLOCK, ", ".join("%s ns" % value for value in sorted(found)) or "no period"))
+        period = found.pop()
+    if period > limits + TOLERANCE:
+        raise CheckError("%s's period of %.3f ns is longer than the limits' %.3f ns" % (CLOCK, period, limits))
+    return period
 
 
 # Flat run
@@ -217,9 +259,10 @@ def sides(record, mean, budget, clock):
             "partition_margin": arrival - split, "top_margin": split - required}
 
 
-def top_bounds(path):
+def top_bounds(path, period):
     """Top-level pins whose paths the top's constraints bound with set_max_delay in each mode."""
-    return {mode: {pattern for kind, _, _, patterns in sdc_delays(path, mode) if kind == "bound" for pattern in patterns}
+    return {mode: {pattern for kind, _, _, patterns in sdc_delays(path, mode, period) if kind == "bound"
+                   for pattern in patterns}
             for mode in MODES}
 
 
@@ -339,14 +382,16 @@ proc set_max_delay {args} {
 """
 
 
-def sdc_delays(path, mode):
-    """The input and output delays that the constraints set in one mode, as (kind, side, ns, patterns)."""
+def sdc_delays(path, mode, period):
+    """The input and output delays that the constraints set in one mode with the main clock at the
+    given period, as (kind, side, ns, patterns)."""
     if not os.path.isfile(path):
         raise CheckError("no constraints %s" % path)
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as handle:
         handle.write(SDC_HARNESS + "\nsource {%s}\n" % os.path.abspath(path))
     environment = dict(os.environ)
     environment.pop("SIGNOFF_MODE", None)
+    environment["MAIN_PERIOD_NS"] = "%.4f" % period
     if mode != "flow":
         environment["SIGNOFF_MODE"] = mode
     try:
@@ -387,7 +432,7 @@ def check_sdc(path, groups, ports, periods, failures):
     seen = set()
     mismatches = defaultdict(list)
     for mode in ["flow"] + MODES:
-        delays = sdc_delays(path, mode)
+        delays = sdc_delays(path, mode, periods["func"])
         for port, direction in sorted(ports):
             group = group_of(groups, port, failures, seen)
             if group is None:
@@ -423,7 +468,7 @@ def entry_window(entry, key, period):
     return None
 
 
-def check_toml(path, groups, ports, periods, failures):
+def check_toml(path, groups, ports, periods, longest, failures):
     """Sign-off binds the first [[timing.port]] entry that matches a port, so each interface's entry
     must stand before '*', and be at least as tight."""
     if not os.path.isfile(path):
@@ -454,11 +499,16 @@ def check_toml(path, groups, ports, periods, failures):
             if group is None:
                 continue
             key = "input" if direction == "in" else "output"
-            window = next((entry_window(entry, key, period) for entry in matching
-                           if entry_window(entry, key, period)
-                           and any(fnmatch.fnmatchcase(port, name) for name in entry_names(entry))), None)
+            entry = next((entry for entry in matching if entry_window(entry, key, period)
+                          and any(fnmatch.fnmatchcase(port, name) for name in entry_names(entry))), None)
+            window = entry_window(entry, key, period) if entry else None
             want_max = expected(group, mode, periods, "-max")
             want_min = expected(group, mode, periods, "-min")
+            # A min in percent moves with the period, while the table's is in ns. Sign-off holds the
+            # SDC's min at or below the entry's at every grade, so the entry's share is the table's
+            # min at the longest period that the limits allow, and is compared as such.
+            if entry and key + "_pct" in entry:
+                want_min *= period / longest[mode]
             if window is None or abs(window[1] - want_max) > TOLERANCE or abs(window[0] - want_min) > TOLERANCE:
                 message = "%s, mode %s: %%s %s budget %s, but the budget table's row '%s' gives -max %.4f ns " \
                     "and -min %.4f ns" % (path, mode, key,
@@ -514,18 +564,24 @@ def main():
     parser.add_argument("--sdc", default=os.path.join(ROOT, "constraints/rle_part.sdc"))
     parser.add_argument("--top-sdc", default=os.path.join(ROOT, "constraints/ornans_rle.sdc"))
     parser.add_argument("--config", default=os.path.join(ROOT, "signoff/rle_part.toml"))
-    parser.add_argument("--limits", default=os.path.join(ROOT, "signoff/rle_part.limits.toml"))
+    parser.add_argument("--limits", default=os.path.join(ROOT, "signoff/rle_part.limits.toml"),
+                        help="the clocks' uncertainties, the shift period and the longest main period")
+    parser.add_argument("--period", type=float,
+                        help="the main clock's period in ns in mode func; default: the flat run's")
     parser.add_argument("--out", help="JSON of the worst figures")
     args = parser.parse_args()
     failures = Failures()
     try:
         clocks = clock_limits(args.limits)
+        longest = {mode: clocks[mode]["period"] for mode in MODES}
+        clocks["func"]["period"] = main_period(args, longest["func"])
         periods = {mode: clocks[mode]["period"] for mode in MODES}
-        groups = read_budgets(args.spec, periods)
-        bounds = top_bounds(args.top_sdc)
+        print("%s at %.3f ns in mode func and %.3f ns in mode shift" % (CLOCK, periods["func"], periods["shift"]))
+        groups = read_budgets(args.spec)
+        bounds = top_bounds(args.top_sdc, periods["func"])
         worst, ports, counts = judge_runs(args, groups, clocks, bounds, failures)
         check_sdc(args.sdc, groups, ports, periods, failures)
-        check_toml(args.config, groups, ports, periods, failures)
+        check_toml(args.config, groups, ports, periods, longest, failures)
     except CheckError as error:
         failures.add(str(error))
         print("Result: FAIL, the check could not run")
