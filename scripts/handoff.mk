@@ -2,6 +2,7 @@
 
 PYTHON ?= python3
 OPENROAD ?= openroad
+MAIN_PERIOD_NS ?= 8.000
 HANDOFF := build/handoff
 
 # The top's flow variant and sign-off folder. HANDOFF_SIGNOFF can name another folder of the
@@ -29,7 +30,8 @@ handoff-netlist-rle_part handoff-netlist-ornans_rle: handoff-netlist-%:
 # the views are written and again once they are. HANDOFF_UNSIGNED=1 goes on, and the manifest
 # then records what changed. Each level's layout run is its last run of runs/runs.csv at the
 # stage of its variant (final for base, eco for an ECO), unless HANDOFF_RUNS names it, such as
-# HANDOFF_RUNS="rle_part=p8".
+# HANDOFF_RUNS="rle_part=p8". The constraints are written with the main clock at MAIN_PERIOD_NS,
+# which the manifest records.
 HANDOFF_UNSIGNED ?=
 HANDOFF_RUNS ?=
 
@@ -39,8 +41,9 @@ handoff:
 	mkdir -p $(HANDOFF)/logs && touch $(HANDOFF)/logs/started
 	$(MAKE) abstract-rle_part handoff-netlist-rle_part
 	$(MAKE) abstract-ornans_rle handoff-netlist-ornans_rle VARIANT_ornans_rle=$(HANDOFF_VARIANT)
-	$(PYTHON) scripts/handoff.py sdc $(handoff_top) --out $(HANDOFF)
-	$(PYTHON) scripts/handoff.py collect $(handoff_top) --out $(HANDOFF) --since $(HANDOFF)/logs/started \
+	$(PYTHON) scripts/handoff.py sdc $(handoff_top) --out $(HANDOFF) --period $(MAIN_PERIOD_NS)
+	$(PYTHON) scripts/handoff.py collect $(handoff_top) --out $(HANDOFF) --period $(MAIN_PERIOD_NS) \
+	    --since $(HANDOFF)/logs/started \
 	    $(if $(HANDOFF_UNSIGNED),--unsigned) $(addprefix --run ,$(HANDOFF_RUNS))
 
 # The views read back: files against the manifest, the merged GDS, each LEF against its GDS,

@@ -8,6 +8,7 @@ import datetime
 import hashlib
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -192,7 +193,7 @@ def command_sdc(args):
             sdc = os.path.join(out, "%s_%s.sdc" % (level, mode))
             environment = dict(os.environ, HANDOFF_LIBERTY=" ".join(liberty), HANDOFF_NETLIST=inputs[-3],
                                HANDOFF_TOP=level, HANDOFF_SPEF=inputs[-2], HANDOFF_CONSTRAINTS=inputs[-1],
-                               HANDOFF_SDC=sdc, SIGNOFF_MODE=mode)
+                               HANDOFF_SDC=sdc, SIGNOFF_MODE=mode, MAIN_PERIOD_NS=args.period)
             environment.pop("PORT_DRIVERS", None)
             log = os.path.join(logs, "sdc_%s.log" % mode)
             result = run([args.sta, "-no_init", "-no_splash", "-threads", "1", "-exit",
@@ -213,6 +214,7 @@ def command_collect(args):
         "design": TOP,
         "written": datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M:%S UTC"),
         "commit": head + ("+changes" if dirty else ""),
+        "main_period_ns": float(args.period),
         "levels": {},
         "files": [],
     }
@@ -291,8 +293,12 @@ def main():
     parser.add_argument("--top-variant", default="base", help="the flow variant of the top's layout")
     parser.add_argument("--top-signoff", default="build/signoff/" + TOP,
                         help="the folder of the top's sign-off report, from the project's root")
+    parser.add_argument("--period", help="sdc, collect: the main clock's period in ns, given to the constraints "
+                        "as MAIN_PERIOD_NS and recorded in the manifest")
     parser.add_argument("--sta", default=os.environ.get("STA", "sta"))
     args = parser.parse_args()
+    if args.command != "signed" and not re.fullmatch(r"\d+(\.\d+)?", args.period or ""):
+        parser.error("%s needs --period NS" % args.command)
     args.out = os.path.abspath(args.out)
     return {"signed": command_signed, "sdc": command_sdc, "collect": command_collect}[args.command](args)
 
