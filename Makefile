@@ -217,12 +217,19 @@ $(call work,ornans_rle)/plan/floorplan.mk: $(call netlist,ornans_rle) $(ROOT)/fl
 		--partition-plan $(call work,rle_part)/plan/floorplan.txt --out $(@D)
 
 # Sign-off from the checkout: both levels to GDS, the partition's views between them, the
-# sign-off command at each level and the project's own checks. Every step runs, and the target
-# fails if any of them did.
+# sign-off command at each level and the project's own checks at 125 MHz, then the sign-off
+# command and the timing checks again at 115 MHz on the same layouts. Every step runs, and the
+# target fails if any of them did.
 SIGNOFF ?= signoff
 # Extra options of each level's sign-off run, such as --record or --release, and its cores
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(FLOW_THREADS)
+
+# The 115 MHz grade: its sign-off runs in build/signoff/LEVEL_115, and its flat run and checks in
+# build/flat_115 and build/level_checks_115
+GRADE_115 = -D grade_suffix=_115 -D main_period_ns=8.695
+CHECKS_115 = MAIN_PERIOD_NS=8.695 FLAT=build/flat_115 LEVEL_CHECKS=build/level_checks_115 \
+	FLAT_SIGNOFF="rle_part=build/signoff/rle_part_115 ornans_rle=build/signoff/ornans_rle_115"
 
 # Make runs a line that names $(MAKE) even under -n, so the sign-off runs have a line of their own,
 # which make -n signoff only prints. A failed step is noted in a file until the end.
@@ -236,6 +243,10 @@ signoff:
 	for config in rle_part ornans_rle; do \
 		$(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED); done
 	$(MAKE) -k own-checks cross-level-checks || touch $(SIGNOFF_FAILED)
+	for config in rle_part ornans_rle; do \
+		$(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(GRADE_115) \
+			|| touch $(SIGNOFF_FAILED); done
+	$(MAKE) -k timing-checks $(CHECKS_115) || touch $(SIGNOFF_FAILED)
 	@test ! -e $(SIGNOFF_FAILED) || { echo "signoff: a sign-off run or a check of our own failed"; exit 1; }
 
 # CI: the partition through global placement, its checks, and the DEF for the early sign-off
