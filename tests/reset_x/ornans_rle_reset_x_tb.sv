@@ -3,6 +3,8 @@
 
 module ornans_rle_reset_x_tb;
 
+    // The bench runs without timing, so clk need not have the speed grade's period. At 8.695 ns its
+    // edges stay apart from rec_clk's, which at 8.000 ns they would meet every 40 ns.
     localparam real CLK_PERIOD_NS = 8.695;
     localparam real REC_PERIOD_NS = 10.0;
     localparam int RESET_CYCLES = 8;
