@@ -987,7 +987,8 @@ of which can also be run alone:
      - the top's LEF and Liberty, after its parasitics, each corner with the partition's model of
        that corner
    * - ``scripts/handoff.py sdc`` and ``collect``
-     - the SDC files, the copies in ``build/handoff/`` and the manifest
+     - the SDC files, with ``clk`` at ``MAIN_PERIOD_NS`` (8.000 ns unless given), the copies in
+       ``build/handoff/`` and the manifest, which records that period
 
 ``HANDOFF_VARIANT`` and ``HANDOFF_SIGNOFF`` set the top's flow variant and sign-off folder,
 ``base`` and ``build/signoff/ornans_rle`` unless set. The report of a sign-off run with ``--only``

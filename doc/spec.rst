@@ -968,10 +968,10 @@ Every partition port is registered on both sides, so each crossing is a flop-to-
 one boundary. The partition's ``rst_n`` comes from the top's reset synchronizer and is timed like
 the feed, with recovery and removal at the clears. The partition started with 60% of the period
 outside on every port. Each interface now has its own budget, set from flat timing
-(``make flat-timing`` on runs t11 and p6). The partition keeps its worst delay with at least
-0.75 ns to spare, the outside max is the rest rounded down to 5% of the period, and the top must
-fit into it. No interface goes below the first 60%, which the partition's sign-off configuration
-keeps as the loosest budget of any port.
+(``make flat-timing`` on runs t11 and p6 at 8.695 ns). The partition keeps its worst delay with
+at least 0.75 ns to spare, the outside max is the rest rounded down to 5% of the period, and the
+top must fit into it. No interface goes below the first 60%, which the partition's sign-off
+configuration keeps as the loosest budget of any port.
 
 Both sides are counted from the mean clock arrival at the copy's own flops, midway between early
 and late, with macros and clock gates left out. The partition's constraints count their port
@@ -1007,77 +1007,84 @@ uncertainty, and the top must not need them for longer than that.
    * - north feed and configuration
      - ``feed_*``, ``cfg_*``
      - in
-     - 1.326
-     - 1.035
+     - 0.890
+     - 1.464
      - 75% (6.000 ns)
-     - 5.195, 0.877
+     - 5.110, 0.275
      - 25% (10.000 ns)
      - 0.000
-     - 0.051, 0.089
+     - 0.074, 0.116
    * - reset
      - ``rst_n``
      - in
-     - 2.850
-     - 2.046
+     - 2.809
+     - 2.441
      - 60% (4.800 ns)
-     - 2.367, 1.171
+     - 1.991, 0.498
      - 25% (10.000 ns)
      - 0.000
-     - 0.733, 0.167
+     - 0.827, 0.200
    * - south records and levels
      - ``record_valid``, ``record_data``, ``record_level``, ``record_overflow``
      - out
-     - 1.203
-     - 1.211
+     - 1.263
+     - 1.486
      - 70% (5.600 ns)
-     - 4.883, 1.137
+     - 4.337, 0.653
      - 25% (10.000 ns)
      - 0.000
-     - 0.088, 0.085
+     - 0.036, 0.106
    * - grants and stop
      - ``record_grant``, ``record_grant_overflow``, ``stop``
      - in
-     - 2.560
-     - 1.002
+     - 2.260
+     - 0.578
      - 75% (6.000 ns)
-     - 3.962, 0.910
+     - 3.740, 1.161
      - 25% (10.000 ns)
      - 0.000
-     - 0.170, 0.120
+     - 0.264, 0.047
    * - scan inputs
      - ``scan_en``, ``scan_in``
      - in
-     - 4.182
-     - 1.437
+     - 4.017
+     - 1.379
      - 70% (5.600 ns)
-     - 1.905, 0.911
+     - 1.583, 0.760
      - 40% (16.000 ns)
      - -0.050
-     - 0.048, 0.041
+     - 0.036, 0.118
    * - scan outputs
      - ``scan_out``
      - out
-     - 3.920
-     - 1.446
+     - 4.613
+     - 1.316
      - 70% (5.600 ns)
-     - 2.167, 0.902
+     - 0.987, 0.823
      - 40% (16.000 ns)
      - 0.000
-     - 0.137, 0.143
+     - 0.281, 0.166
 
 The sides are the worst over the four copies and both corners in mode func, and the margins
-(top first) are those left to each side against its share. The top side of a scan path holds the
-top's own scan port budget of 3.5 ns outside the die. In mode shift every interface keeps a
-quarter of 40 ns, except the scan pins. There the top's scan ports already take a quarter of the
-period, and the top side reaches 11.72 ns at the partition's scan inputs (``scan_en`` through its
-buffer tree) and 10.42 ns at its scan outputs, so these pins give the outside 40%. Also in mode
-shift, ``rst_n`` comes straight from the top's ``rst_n`` pin through the synchronizer's bypass.
-The top bounds that path with ``set_max_delay`` rather than the clock, so it has no sides to split.
+(top first) are those left to each side against its share. They were measured on release 1.4's
+layouts (runs p22 and t39) at 8.000 ns, by ``make port-budgets`` at commit 62ecea2 on the
+timing outputs of each level's sign-off. At 8.695 ns the same sides leave larger setup margins,
+the smallest being the partition's 0.449 ns on the north feed, and the same hold margins.
+The top side of a scan path holds the top's own scan port budget of 3.5 ns outside the die. In
+mode shift every interface keeps a quarter of 40 ns, except the scan pins. There the top's scan
+ports already take a quarter of the period, and the top side reaches 11.72 ns at the partition's
+scan inputs (``scan_en`` through its buffer tree) and 10.42 ns at its scan outputs, so these pins
+give the outside 40%. Also in mode shift, ``rst_n`` comes straight from the top's ``rst_n`` pin
+through the synchronizer's bypass. The top bounds that path with ``set_max_delay`` rather than
+the clock, so it has no sides to split.
 
 ``make port-budgets`` reads the boundary report of the last flat run, which holds the worst setup
 and hold path through every port of each copy in both modes at both corners. It fails where the
 top side or the partition side of a path exceeds its share, and where the partition's
 constraints or its sign-off configuration give an interface another budget than this table.
+The budgets are the percentages, at either speed grade. The check takes the period of ``clk``
+from ``MAIN_PERIOD_NS`` (8.000 ns unless given, as in the table's figures in ns), and
+``make signoff`` runs it again at 8.695 ns on a flat run of its own.
 
 Pass-through bus
 ----------------

@@ -203,13 +203,14 @@ Verilator, Yosys, OpenROAD and KLayout. `build/` holds every output and is not c
 
 | Command | What it does |
 |---|---|
-| `make signoff` | both levels from synthesis to GDS, the partition's views, sign-off of each level, then every check of our own (`SIGNOFF_ARGS=--record` records the figures) |
+| `make signoff` | both levels from synthesis to GDS, the partition's views, sign-off of each level, then every check of our own, at 125 MHz; then on the same layouts each level's sign-off and the timing checks at 115 MHz, into `build/signoff/LEVEL_115`, `build/flat_115` and `build/level_checks_115` (`SIGNOFF_ARGS=--record` records the figures) |
 | `make handoff`, `make check-handoff` | the views for chip integration of both levels in `build/handoff/`, and their check against the netlists, parasitics and GDS |
 | `scripts/ci.sh` | the landing checks (the test command that `.ci/run` calls): model tests, the bench with coverage and mutants, the partition through global placement with its checks, equivalence of that netlist, early sign-off of both levels |
 | `make synth-rle_part synth-ornans_rle` | synthesis of each level |
 | `make final-rle_part`, `make abstract-rle_part`, `make final-ornans_rle` | the partition's layout to GDS, its LEF and per-corner Liberty views, the top's layout to GDS |
 | `make own-checks` | flop counts on the flat netlist, scan shift through every chain, four-state reset, the spare cells against their plan |
-| `make cross-level-checks` | flat timing across both levels, the bus plan against the specification, utilization, channels and clock arrival, current density, the partition's port budgets |
+| `make cross-level-checks` | flat timing across both levels, the bus plan against the specification, utilization, channels and clock arrival, current density, the partition's port budgets, with `clk` at `MAIN_PERIOD_NS` (8.000 ns unless given) |
+| `make timing-checks MAIN_PERIOD_NS=8.695 FLAT=build/flat_115 LEVEL_CHECKS=build/level_checks_115` | the cross-level checks that depend on the period (all but current density) at 115 MHz |
 | `make cross-level-checks-bad`, `make own-checks-bad` | each own check on inputs it must fail |
 | `make pin-table` | the pin tables of the integration notes, from the top's final DEF |
 
