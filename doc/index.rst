@@ -1,7 +1,8 @@
 Ornans-RLE
 ==========
 
-Ornans-RLE is the column-run fail-map engine of the fail-capture ASIC in IHP SG13G2 at 115 MHz.
+Ornans-RLE is the column-run fail-map engine of the fail-capture ASIC in IHP SG13G2 at 125 MHz, with a
+115 MHz grade on the same layout.
 
 .. toctree::
    :maxdepth: 2

@@ -372,7 +372,7 @@ Clocks
      - Period
      - Relation
    * - ``clk``
-     - 8.695 ns (115 MHz)
+     - 8.000 ns (125 MHz), or 8.695 ns (115 MHz grade)
      - The clock of the compare block, the pattern generator and the formatter. Every north,
        west and east signal port is timed against it.
    * - ``rec_clk``
@@ -463,7 +463,8 @@ interface document, section Clocks and resets.
 The FIFO's pointers are cleared by ``por_n = rst_n | rec_rst_n``, so the FIFO is emptied whenever
 both resets are low at the same time, even briefly. A reset of one domain must therefore not
 overlap the other reset, and must not be asserted within 10 ns of the other's release. The 10 ns
-cover the 8.695 ns to which each reset pin's path inside the block is bounded.
+cover the one ``clk`` period (8.000 ns, 8.695 ns at 115 MHz) to which each reset pin's path inside
+the block is bounded.
 
 With ``test_mode`` at 1 the reset synchronizers are bypassed and the reset pins act directly, as
 scan requires. ``test_mode`` is 0 in functional operation.
@@ -515,7 +516,7 @@ the resets, ``scan_en`` and ``test_mode`` meets a flop just inside the block.
    * - resets
      - ``rst_n``, ``rec_rst_n``
      - none
-     - asynchronous, 8.695 ns at most from the pin to the block's first flops
+     - asynchronous, one ``clk`` period at most from the pin to the block's first flops
 
 Minimum outside delays are 0, so hold at the block's inputs is met for a neighbour whose output
 changes no earlier than its clock edge. Budgets count from the mean clock arrival at the block's

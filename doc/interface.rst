@@ -36,7 +36,7 @@ Top-level ports
      - in
      - 1
      -
-     - main clock, 8.695 ns (115 MHz)
+     - main clock, 8.000 ns (125 MHz) or 8.695 ns (115 MHz grade)
    * - ``rst_n``
      - in
      - 1
@@ -241,7 +241,7 @@ Clocks and resets
      - Mode shift
      - Logic
    * - ``clk``
-     - 8.695 ns (115 MHz)
+     - 8.000 ns (125 MHz), 8.695 ns (115 MHz grade)
      - 40 ns
      - ingress, partitions, arbiter, FIFO write side, pass-through
    * - ``rec_clk``

@@ -1125,7 +1125,9 @@ outside on every port. Each interface now has its own budget, set from flat timi
 (``make flat-timing`` on runs t11 and p6 at 8.695 ns). The partition keeps its worst delay with
 at least 0.75 ns to spare, the outside max is the rest rounded down to 5% of the period, and the
 top must fit into it. No interface goes below the first 60%, which the partition's sign-off
-configuration keeps as the loosest budget of any port.
+configuration keeps as the loosest budget of any port. The budgets were set at 8.695 ns and kept as
+shares at 125 MHz, where release 1.4's layouts (runs p22 and t39) leave the partition 0.275 ns on
+the north feed, 0.498 ns on the reset and 0.653 ns on the south records.
 
 Both sides are counted from the mean clock arrival at the copy's own flops, midway between early
 and late, with macros and clock gates left out. The partition's constraints count their port

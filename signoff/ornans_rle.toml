@@ -66,6 +66,7 @@ vars = { MAIN_PERIOD_NS = "$main_period_ns" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/ornans_rle.sdc"]
+vars = { MAIN_PERIOD_NS = "$main_period_ns" }
 
 # Crossings
 [[crossing]]

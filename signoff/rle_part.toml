@@ -55,6 +55,7 @@ vars = { MAIN_PERIOD_NS = "$main_period_ns" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/rle_part.sdc"]
+vars = { MAIN_PERIOD_NS = "$main_period_ns" }
 
 # Port budgets
 # Each interface has its own budget from flat timing, as the specification's port budget table gives
