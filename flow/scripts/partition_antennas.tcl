@@ -50,6 +50,35 @@ foreach inst [$block getInsts] {
 }
 puts "Placed $::antenna_count antenna diodes at the partitions' edges"
 
+# Antenna diodes at the top's input ports
+# The top's pins carry no diffusion, and the hold repair leaves a port's first cell up to about
+# 200 um from its pin. In run c8 the router's antenna repair lifted such a wire (fail_data[58])
+# onto TopMetal1 for 7.2 um, which the bus plan does not allow. Every gate that an input port
+# drives gets a diode beside it, clocks aside.
+set partition_diodes $::antenna_count
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net == "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"
+       || [$bterm getName] in $clock_ports } {
+    continue
+  }
+  foreach load [$net getITerms] {
+    set gate [$load getInst]
+    if { ![$load isInputSignal] || [[$gate getMaster] isBlock] } {
+      continue
+    }
+    lassign [$gate getLocation] x y
+    place_diode $net $x $y
+  }
+}
+puts "Placed [expr { $::antenna_count - $partition_diodes }] antenna diodes at gates that the top's input ports drive"
+
 global_connect
 detailed_placement
 check_placement -verbose
