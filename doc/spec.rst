@@ -323,115 +323,157 @@ run's worst path to every endpoint in mode func by the class of the path. No end
 partition's sign-off gave +0.252 ns of setup slack, the top's +0.766 ns, and flat timing +0.292
 ns, with hold at +0.076 ns at both levels.
 
-.. list-table:: Flat slack by class at 8.000 ns, release 1.4 layouts (run g1)
+.. list-table:: Flat slack by class at 8.000 ns, release 1.4 (run g1) and release 1.5 (clean run c8)
    :header-rows: 1
-   :widths: 34 10 10 10 36
+   :widths: 30 9 9 9 9 9 25
 
    * - Class
-     - Endpoints
-     - Setup (ns)
-     - Hold (ns)
-     - Worst path
+     - Endpoints (c8)
+     - Setup g1 (ns)
+     - Setup c8 (ns)
+     - Hold g1 (ns)
+     - Hold c8 (ns)
+     - Worst path in c8
    * - Macro output to flop
      - 420
      - +0.292
+     - +0.424
      - +2.155
-     - 512 x 32 record macro read (6.96 ns with derate), a buffer on 19 fF of wire, and the scan flop's 0.35 ns setup
+     - +2.148
+     - setup: a bank's read into its output flop
    * - Flop to macro input
      - 704
      - +6.075
+     - +6.032
      - +0.078
-     - hold at a bank's address pin at the fast corner; setup is far from binding
+     - +0.077
+     - hold at the 512 x 16 macro's write enable, fast corner
    * - Partition: feed_in
-     - 724
+     - 692
      - +3.277
+     - +3.209
      - +0.130
+     - +0.138
      - band counter carry
    * - Partition: band_store
-     - 1,444
+     - 1,436
      - +2.873
+     - +2.625
      - +0.129
-     - read-out counter
-   * - Partition: transposer
-     - 8,608
-     - +2.899
      - +0.116
-     - shift-axis select to the 1,024 flops
+     - read-out count to the bank's clock gate enable
+   * - Partition: transposer
+     - 8,680
+     - +2.899
+     - +2.307
+     - +0.116
+     - +0.096
+     - shift-axis select to the matrix
    * - Partition: run_engine
-     - 5,644
+     - 5,676
      - +2.897
+     - +2.178
      - +0.110
-     - end positions at E1 to E2
+     - +0.088
+     - end positions from E1 to E2
    * - Partition: record_queue
-     - 7,600
+     - 7,596
      - +1.315
+     - +1.617
      - +0.108
-     - write pointer decode to the entries
+     - +0.093
+     - level to the output record
    * - Partition: between units
-     - 3,616
+     - 3,556
      - +1.212
+     - +1.434
      - +0.104
-     - transposer gap to the engine's E1
+     - +0.101
+     - E5 column to the queue's dropped-band register
    * - Partition ports, input side: feed and configuration
      - 288
      - +5.615
+     - +5.566
      - +0.222
-     - feed station to the feed's input clock gate
+     - +0.218
+     - feed valid to the feed's input clock gate
    * - Partition ports, input side: grants and stop
      - 12
      - +4.936
+     - +4.087
+     - +0.312
      - +0.312
      - ``stop`` from the FIFO to partition 3
    * - Partition ports, input side: reset
      - 1,020
      - +2.490
+     - +3.525
      - +1.031
+     - +0.771
      - synchronized reset to the clears
    * - Partition ports, output side: records and levels
      - 280
      - +5.385
+     - +5.272
      - +0.315
+     - +0.330
      - record valid to the landing clock gate
    * - Partition ports, output side: scan
      - 48
      - +2.103
+     - +2.250
      - +0.553
-     - scan output of a partition chain
+     - +0.471
+     - a partition chain's scan output
    * - Top: north feed (fail ports, ingress, feed stations)
      - 1,328
      - +0.766
+     - +1.087
      - +0.081
-     - the error record's 16-bit saturating error count in the ingress
+     - +0.003
+     - setup: tag check to the expected row; hold: ``fail_data[23]`` at its sample flop
    * - Top: pass-through stations
      - 731
      - +1.397
+     - +1.117
      - +0.141
-     - station B to the east pins (4.35 ns outside)
+     - +0.049
+     - west pins to station A
    * - Top: arbiter
      - 469
      - +1.342
+     - +1.036
      - +0.122
+     - +0.098
      - grant to the FIFO room flag
    * - Top: FIFO write
-     - 303
+     - 302
      - +2.219
+     - +1.988
      - +0.076
-     - landing valid to the FIFO write data
+     - +0.036
+     - setup: landing valid to the write data; hold at the FIFO macro's data pin
    * - Top: FIFO read side and link (rec_clk)
      - 1,081
      - +2.411
+     - +2.870
      - +0.094
-     - FIFO macro read at 10 ns
+     - +0.109
+     - ``link_ready`` to the read count
    * - Top: reset synchronizers and pointer crossings
-     - 309
+     - 310
      - +2.469
+     - +2.075
      - +0.128
-     - main reset to the landing level registers
+     - +0.136
+     - ``rst_n`` to the power-on synchronizer
    * - Top: scan ports
      - 62
      - +0.807
+     - +0.807
      - +0.159
-     - a feed station's flop to a scan output (3.5 ns outside)
+     - +0.167
+     - station A flop to a scan output (3.5 ns outside)
 
 A first estimate put the partition about 0.7 ns short at 8.000 ns. It took release 1.4's partition
 slack of +0.425 ns at 8.695 ns as a path that loses the whole 0.695 ns. That path runs from the
@@ -1294,7 +1336,11 @@ the nets that must go between the strips: the error records, the scan chains and
 controls. Every other bus stays within its strip and never uses TopMetal1. Metal1 is left to
 the cells, and TopMetal2 carries power only. The router may lift a wire onto another layer for
 no more than that layer's track pitch, to cross a wire or to break an antenna. Such a bridge is
-not counted as routing on that layer, and the check lists the bridges apart.
+not counted as routing on that layer, and the check lists the bridges apart. Ahead of global routing
+the top's flow puts an antenna diode at each partition input and beside each gate that a
+partition output or a top input port drives, so that the router's antenna repair has no long wire
+to lift. Without the diodes at the input ports, clean run c8 lifted 7.2 um of ``fail_data[58]``
+onto TopMetal1, since the hold repair had left its first cell 190 um from the pin.
 
 On Metal3 to Metal5 the flat run's slow extraction gives about 0.22 fF and 1.1 ohm per um. A
 buffer of drive 2 turns 0.22 pF into a 0.69 ns edge at the slow corner, 9% of the 8.000 ns

@@ -597,3 +597,13 @@ locked and runs neither the checkers nor our own case. A sign-off run of these c
 therefore again list partition mutants 106 and 108 and top mutants 8 and 12 as survivors, as c7
 did. Sign-off was not run for this record, nor were the checkers run in the simulator or on
 a netlist.
+
+
+Clean run c8
+------------
+
+Clean run c8 (commit b4b802d, the 125 MHz grade) has release 1.4's RTL, so sign-off drew the
+mutants of run c7 and scored them alike at 125 MHz and at 115 MHz: in the partition 30 of 30 and
+18 of 20 (survivors 106 and 108), at the top 27 of 30 and 19 of 20 (survivors 8, 12, 29 and 90).
+As said above, the first four are caught by ``make mutant-tests``, which CI ran on the same
+commit (own-cases, access-check and mutant-tests passed), and sign-off still lists them.

@@ -99,3 +99,10 @@ u7,rle_part,RUNS_PER_BAND 3 + record tile flags + clock gating,grt,,,,39916,,,ut
 u8,ornans_rle,RUNS_PER_BAND 3 + record tile flags + clock gating,grt,1.062,0.000,0.059,76,,245725,utilization_bound.rst,commit 3fb4049 at 8.000 ns on partition base views of the same commit: own cells 17.5% of the rows; overflow in the north strip's centre
 u9,ornans_rle,RUNS_PER_BAND 3 + record tile flags + clock gating,place,,,,,,,utilization_bound.rst,commit 4e66c07 with blockages for 50% of the rows: stopped in the hook (the slots outside the register regions hold 1014177 of 1059149 um2)
 u10,ornans_rle,RUNS_PER_BAND 3 + record tile flags + clock gating,place,,,,,,,utilization_bound.rst,as u9 at 70%: stopped in the hook
+g1,rle_part,RUNS_PER_BAND 3 + record tile flags + clock gating,final,0.252,0.000,0.076,,,339627,speed_grade.rst,"clean run c7's layout (commit b3ed455) timed at 8.000 ns with the constraints of commit 0d1c0b6: sign-off --only timing PASS (setup +0.252 at the feed's input clock gate, hold +0.076); flat func slow +0.292 / +0.199, fast hold +0.076; make timing-classes: no failing endpoint in any class"
+g1,ornans_rle,RUNS_PER_BAND 3 + record tile flags + clock gating,final,0.766,0.000,0.076,,,241001,speed_grade.rst,"clean run c7's top timed at 8.000 ns: sign-off --only timing PASS (setup +0.766 hold +0.076)"
+p23,rle_part,RUNS_PER_BAND 3 + record tile flags + clock gating,final,0.230,0.000,,,,344092,speed_grade.rst,"commit 0d1c0b6: the flow against 8.000 ns with release 1.4's decap targets; sign-off --only timing,power: setup +0.248 hold +0.052, 21.115 mW; clock tree latency 1.97 to 2.12 ns (1.54 to 1.68 in c7)"
+t40,ornans_rle,RUNS_PER_BAND 3 + record tile flags + clock gating,final,0.230,0.000,,,,245737,speed_grade.rst,"commit 0d1c0b6 on p23's views: sign-off --only timing: setup +0.888 hold +0.036; --only power: own cells 21.54 mW (clock 6.08); 992 clock balance delay cells (240 in c7)"
+p24,rle_part,RUNS_PER_BAND 3 + record tile flags + clock gating,final,0.230,0.000,,,0,344092,speed_grade.rst,"commit 7ff869f: p23 with the decap targets of the 8.000 ns powers (564/706/1043 pF; placed 564.0/149.1/229.5 pF); whole sign-off 29 of 30, record failed on release 1.4's figures: setup +0.248 hold +0.052, 21.115 mW, IR 0.041%; built again by clean run c8"
+t41,ornans_rle,RUNS_PER_BAND 3 + record tile flags + clock gating,final,0.230,0.000,,,0,245737,speed_grade.rst,"commit 7ff869f on p24's views: decap targets 675/280/282/488 pF (placed 518.8/134.8/24.1/307.3 pF); built by clean run c8: SIGNOFF PASS 31 checks at 125 MHz; setup +0.888 hold +0.036; 106.0 mW with the partitions; IR 0.080%; own check bus-plan FAIL (fail_data[58] 7.2 um on TopMetal1)"
+t42,ornans_rle,RUNS_PER_BAND 3 + record tile flags + clock gating,final,0.140,0.000,,,,,speed_grade.rst,"commit 497dcf3 on p24's views: t41 with a diode beside every gate that a top input port drives (357); no port net on TopMetal1; sign-off --only timing: setup +0.788 hold +0.057; flat func slow +0.424 / +0.153, fast hold +0.018; bus plan PASS (17 buses); level checks PASS"
