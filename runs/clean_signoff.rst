@@ -472,6 +472,85 @@ The mutants check caught 30 of 30 and 18 of 20 in the partition, with survivors 
 top's bench ran 44.6 s of simulation and the partition's 6.3 s; sign-off notes the top's as over
 40 s.
 
+Run c8
+------
+
+Commit b4b802d (the 125 MHz grade), wall time 12,243 s (204 minutes), ``make signoff FLOW_THREADS=4 SIGNOFF_JOBS=8
+SIGNOFF_ARGS=--record``, which now signs off both levels at 125 MHz, runs every own check, and
+then signs off the same layouts at 115 MHz and runs the timing checks again at 8.695 ns. The CI
+run of the same commit shared the machine during the layouts and the partition's first checks.
+Both final DEFs are the same, byte for byte, as those of runs p24 and t41.
+
+::
+
+    SIGNOFF PASS rle_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ornans_rle: 31 passed; not applicable: frozen, rebuilt, record
+    SIGNOFF PASS rle_part_115: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ornans_rle_115: 31 passed; not applicable: frozen, rebuilt, record
+
+The goals check passed at both levels at 125 MHz: 21.12 mW and 168.9 pJ a cycle per partition
+(goals 23.9 mW and 191.29 pJ), and 106.0 mW and 848.0 pJ a cycle for the top with its four
+partitions (goals 119.5 mW and 956.45 pJ). The top's faults check caught the error mask's six
+planted faults. The mutants are those of run c7, with the same survivors (106 and 108 in the
+partition, 8, 12, 29 and 90 at the top); the tests of our own that catch the first four are in
+``runs/mutants.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Own check at 8.000 ns
+     - Result
+     - Figures
+   * - count-flops
+     - PASS
+     - 2 flops on each of 144 pass-through bits, stop loop 7 flops
+   * - scan-shift
+     - PASS
+     - 12 of 12 partition chains, 55 of 55 chains flat on the top
+   * - reset-x
+     - PASS
+     - RTL and netlist of both levels
+   * - check-spares
+     - PASS
+     - 160 of 160 in the partition, 126 of 126 at the top
+   * - flat-timing
+     - PASS
+     - func slow +0.424 / +0.126 ns, func fast hold +0.003 ns, shift slow setup +1.227 ns
+   * - bus-plan
+     - FAIL
+     - fail ingress: 7.2 um of ``fail_data[58]`` on TopMetal1, which the plan does not give it
+   * - level-checks
+     - PASS
+     - the top's latest ``clk`` flops 0.278 ns after the mean of both levels (limit 0.300 ns),
+       utilization 55.3%, channels 29.76 um
+   * - current-density
+     - PASS
+     - 28.6% (VDD) and 37.0% (VSS) of the LEF limit at the top, 16.7% and 19.5% in the partition
+   * - port-budgets
+     - PASS
+     - smallest partition margin 0.460 ns (north feed, setup), smallest hold margin 0.054 ns
+
+At 115 MHz on the same layouts the partition's setup slack is +0.422 ns and the top's +1.584 ns,
+with the same hold figures, 19.43 mW per partition and 97.61 mW for the top, and the same energy
+per cycle (168.9 and 848.7 pJ). The timing checks at 8.695 ns gave flat func slow +1.119 /
++0.126 ns, func fast hold +0.003 ns, shift slow setup +1.922 ns, level checks and port budgets
+PASS (smallest partition margin 0.634 ns), and the same bus plan finding.
+
+So ``make signoff`` failed, and release 1.5 is not signed off by this run. Commit 497dcf3 puts
+an antenna diode beside every gate that a top input port drives, and its layout run t42 passes
+the bus plan (``runs/speed_grade.rst``); a clean run with it has not been made. The bus plan lets the
+router lift a wire onto another layer for no more than that layer's track pitch (2.28 um on
+TopMetal1). The north input ``fail_data[58]`` enters on Metal4 at the die's north edge, and its
+port cell, which the hold repair made an ``sg13g2_dlygate4sd2_1``, stands 108 um east and 158 um
+south of the pin. The wire between them broke the antenna rule during detailed routing, and the
+router's antenna repair (``Inserted 86 jumpers for 86 nets`` in the route log) lifted it to
+TopMetal1 for 7.2 um at (2123.5, 1727.7 to 1734.8). In release 1.4
+the same net had a diode instead. The flat hold of +0.003 ns at ``fail_data[23]`` is the other
+thin figure of this run: the north inputs' minimum delay counts from the mean clock arrival over
+both levels, and the top's repair works against its own mean.
+
+
 Release bars
 ------------
 

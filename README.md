@@ -1,7 +1,7 @@
 # Ornans-RLE
 
 Ornans-RLE is the column-run fail-map engine of a memory tester's fail-capture ASIC, in IHP SG13G2
-at 115 MHz. It takes one 128-bit fail beat per cycle from the compare block, descrambles it, and
+at 125 MHz, with a 115 MHz grade on the same layout. It takes one 128-bit fail beat per cycle from the compare block, descrambles it, and
 hands 32 columns of each beat to four identical hardened partitions (`rle_part`, 512 columns each).
 Each partition buffers a 32-row band in two single-port SRAM banks, transposes it, and runs one
 column per cycle through a run engine that extends, gap-merges and closes vertical runs against a
@@ -11,6 +11,38 @@ asynchronous FIFO and sends 64-bit records south over a valid/ready link on the 
 west edge to its east edge through exactly two flops per bit.
 
 ![Routed top level: north strip with the pass-through bus, four partitions, south strip with the FIFO macros](runs/layout_ornans_rle.png)
+
+Release 1.5, the 125 MHz grade (`clk` at 8.000 ns, specification, section Speed grade), is built
+but not yet signed off or released. Timed at 8.000 ns, release 1.4's layouts already met setup
+and hold at both levels and flat (run g1), so the RTL is unchanged, and the layout flow now
+repairs against 8.000 ns. Clean run c8 at commit b4b802d gave SIGNOFF PASS at both levels at
+125 MHz, with the new power goals, and again at 115 MHz on the same layouts. One check of our own
+failed at both grades: the bus plan, on a 7.2 um antenna jumper that the router put on TopMetal1
+in the north input `fail_data[58]` (`runs/clean_signoff.rst`, run c8). Commit 497dcf3 gives every
+gate that a top input port drives an antenna diode, which keeps every port net off TopMetal1 in
+run t42, and the next clean run must confirm it. Until then `signoff/pending` lists the bus plan,
+and release 1.4 below is the latest release.
+
+| Figure at 125 MHz | Partition 1.4 (run g1) | Partition, clean run c8 | Top 1.4 (run g1) | Top, clean run c8 |
+|---|---|---|---|---|
+| Sign-off setup slack at 8.000 ns | +0.252 ns | +0.248 ns | +0.766 ns | +0.888 ns |
+| Sign-off setup slack at 8.695 ns, same layouts | +0.425 ns (c7) | +0.422 ns | +1.461 ns (c7) | +1.584 ns |
+| Sign-off hold slack | +0.076 ns | +0.052 ns | +0.076 ns | +0.036 ns |
+| Flat setup / hold, func | | | +0.292 / +0.076 ns | +0.424 / +0.003 ns |
+| Power on the workload | 19.52 mW at 8.695 ns (c7) | 21.12 mW (goal 23.9) | 96.28 mW at 8.695 ns (c7) | 106.0 mW (goal 119.5) |
+| Energy per cycle | 169.7 pJ | 168.9 pJ | 837.1 pJ | 848.0 pJ |
+| Static IR drop | 0.030% (c7) | 0.041% | 0.062% (c7) | 0.080% |
+| Worst current density, share of the limit | 17.6% (c7) | 19.5% | 34.3% (c7) | 37.0% |
+| Placed cells, without fill and decap | 16,389 (c7) | 17,062 | 12,939 (c7) | 13,299 |
+| Cell area | 339,627 um2 (c7) | 344,092 um2 | 241,001 um2 (c7) | 245,737 um2 |
+| Utilization | 55.0% (c7) | 55.3% | | |
+| Decap | 994.4 pF (c7) | 942.6 pF, 28,081 cells | 925.9 pF (c7) | 985.1 pF, 28,489 cells |
+
+Slack by class of path, before and after, is in the specification's section Speed grade, and the
+worst paths of run c8 are in `runs/worst_paths_c8.rst`. The partition's clock tree came out
+about 0.4 ns longer in the 125 MHz layout, so the top's balance added 992 delay cells to its own
+leaves (240 in release 1.4), which raised the top's clock power from 3.80 to 6.08 mW
+(`runs/speed_grade.rst`).
 
 Release 1.4 is commit b3ed455. It recovers power on the bench's workload and folds release 1.3's
 error mask into the RTL, and the ports behave as in release 1.3. From a clean clone at that
@@ -163,18 +195,21 @@ plan, the hand-off views and `make signoff` from a clean checkout.
 
 ## Open items
 
-- Mutant survivors (clean run c7): in the partition 106 and 108, at the top 8, 12, 29 and 90. Partition mutants 106 and 108 and top mutant 12 only
-  open a gate or an SRAM port more often, which changes power and no output, so no output check
-  can catch them. Top mutant 8 needs partition 3 to lose records in a band numbered 256 or more,
-  which no top run does. Mutant 29 has been proved equivalent in earlier runs but not within
-  sign-off's 20 s of processor time in most, and 90 is as in earlier releases
-  (`runs/mutants.rst`).
+- The bus plan check failed in clean run c8 on a 7.2 um jumper on TopMetal1 in `fail_data[58]`
+  (`signoff/pending`). The diodes of commit 497dcf3 keep every port net off TopMetal1 in run t42,
+  but no clean run has been made with them yet.
+- Mutant survivors of sign-off's draw (clean runs c7 and c8): in the partition 106 and 108, at the
+  top 8, 12, 29 and 90. Sign-off's mutants check draws from the locked benches, so it still lists
+  them. Tests of our own now catch the first four: the access checker catches 106, 108 and 12,
+  which change only power, and the top case `high_band_loss` catches 8 (`make mutant-tests`,
+  `runs/mutants.rst`). Mutant 29 has been proved equivalent in earlier runs but not within
+  sign-off's 20 s of processor time in most, and 90 is as in earlier releases.
 - Both benches now have the twelve runs that sign-off allows, so a new case must join an
   existing run of the project's own cases.
 - The power of the banks (4.78 mW per partition) and the transposer's registers (4.41 mW) is
-  untouched. A zero flag per tile and bank would save about 1.2 mW per partition, but it needs
-  2,032 um2 of the 2,138 um2 of cells that the fixed outline had left under the 52% stop of
-  release 1.4 (specification, sections Power and RTL freeze).
+  untouched. A zero flag per tile and bank would save about 1.2 mW per partition. The floorplan's
+  stop now allows 70% of the partition's core (specification, section RTL freeze), so its
+  2,032 um2 would fit.
 - Sign-off weighs an SRAM's clock-edge energy by the product of its enable pins' activities. The
   two-port macros now count their accesses at their rate, but a bank's MEN is its REN or WEN, so
   the banks' figures stay below the as-driven estimate (3.46 and 3.66 mW against 2.27 and 2.52).
@@ -184,10 +219,16 @@ plan, the hand-off views and `make signoff` from a clean checkout.
 - The top's bench runs took 44.6 s of simulation, over the 40 s beyond which sign-off notes
   that gatesim and mutants slow down.
 - The decap placed is short of what the specification's charge estimate asks beside the SRAMs and
-  registers: a partition carries 994.4 pF against 2.32 nF, because its rows have no more room near
-  them. The droop at the clock edge is not measured, since sign-off checks static drop only.
-- The top's worst current density, 34.3% of the limit, is a 0.16 um Metal1 link on the VDD
-  followpin under the north strip, at (1790.5, 1692.8). It was not traced further.
+  registers: a partition carries 942.6 pF against 2.31 nF in run c8, because its rows have no more
+  room near them. The droop at the clock edge is not measured, since sign-off checks static drop only.
+- The top's worst current density was 34.3% of the limit in release 1.4, a 0.16 um Metal1 link on
+  the VDD followpin under the north strip, at (1790.5, 1692.8), and is 37.0% on VSS in run c8.
+  Neither was traced further.
+- Thin margins at 125 MHz in run c8: flat hold +0.003 ns at the north input `fail_data[23]`,
+  whose minimum delay counts from the mean clock arrival over both levels while the top's repair
+  works against its own, and the top's latest `clk` flops 0.278 ns after the mean of both levels
+  against the limit of 0.300 ns. Both come with the partition's clock tree, which is about 0.4 ns
+  longer than in release 1.4 for reasons not traced (`runs/speed_grade.rst`).
 - The top's own reset pins keep the placement's chain of buffers behind the reset synchronizer.
   Their paths meet timing, but the flow's mode-less constraints time the test mode's bypass into
   them at the functional clock.
