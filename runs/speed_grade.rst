@@ -133,4 +133,9 @@ timing on t42 and the project's checks on its flat run gave::
     level_checks: PASS (the top's latest clk flops +0.273 ns off the mean, limit 0.300 ns)
 
 The diodes' load also raised the flat hold at the north inputs from +0.003 to +0.018 ns. The
-partition is c8's. A whole sign-off of t42 and a clean run with the diodes have not been run.
+partition is c8's. A whole sign-off of t42 was started with a copy of c8's partition run in its
+build folder. Every check that had ended when this was written passed (antenna, routing, grid,
+IR, timing, power, gatesim, mutants among them) but LVS, which found nothing to show the
+partition clean (``error inside/rle_part: nothing shows that this macro is clean``), since the
+partition's run it reads was made in another checkout. DRC had not ended, and no clean run has
+been made with the diodes.
