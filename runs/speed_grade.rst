@@ -139,3 +139,7 @@ IR, timing, power, gatesim, mutants among them) but LVS, which found nothing to 
 partition clean (``error inside/rle_part: nothing shows that this macro is clean``), since the
 partition's run it reads was made in another checkout. DRC had not ended, and no clean run has
 been made with the diodes.
+
+``layout_rle_part_c8.png`` and ``layout_ornans_rle_c8.png`` are the layouts of clean run c8,
+drawn by ``make image-rle_part image-ornans_rle`` in its checkout. ``layout_rle_part.png`` and
+``layout_ornans_rle.png`` stay those of release 1.4 (clean run c7).

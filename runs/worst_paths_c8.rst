@@ -10,7 +10,7 @@ run a path's clock counts from its ``clk`` pin, and in the flat run from the top
 Partition, setup
 ----------------
 
-The feed's input clock gate, behind the north port's budget of 75% outside, slow corner.
+The feed's input clock gate, behind the north port's budget of 75% outside, slow corner. Cut by ``python3 scripts/path_excerpt.py build/signoff/rle_part/timing/func/slow_1p08V_125C/setup.rpt 'Startpoint: feed_valid'``.
 
 ::
 
@@ -50,7 +50,7 @@ The feed's input clock gate, behind the north port's budget of 75% outside, slow
 Partition, SRAM read
 --------------------
 
-The tightest macro read, a bank into its output flop, slow corner.
+The tightest macro read, a bank into its output flop, slow corner. Cut by ``python3 scripts/path_excerpt.py build/signoff/rle_part/timing/func/slow_1p08V_125C/setup.rpt 'Startpoint: u_band_store.gen_bank[1]'``.
 
 ::
 
@@ -89,7 +89,7 @@ The tightest macro read, a bank into its output flop, slow corner.
 Partition, hold
 ---------------
 
-A feed input at its input register, fast corner.
+A feed input at its input register, fast corner. Cut by ``python3 scripts/path_excerpt.py build/signoff/rle_part/timing/func/fast_1p32V_m40C/hold.rpt 'row_q[17]'``.
 
 ::
 
@@ -128,7 +128,7 @@ A feed input at its input register, fast corner.
 Top, setup between registers
 ----------------------------
 
-The arbiter's grant to the FIFO room flag, slow corner.
+The arbiter's grant to the FIFO room flag, slow corner. Cut by ``python3 scripts/path_excerpt.py build/signoff/ornans_rle/timing/func/slow_1p08V_125C/setup.rpt 'Endpoint: u_record_arbiter.room_q'``.
 
 ::
 
@@ -201,7 +201,7 @@ The arbiter's grant to the FIFO room flag, slow corner.
 Top, setup at an output
 -----------------------
 
-A pass-through flop on a scan chain to its scan output, 3.5 ns outside, slow corner.
+A pass-through flop on a scan chain to its scan output, 3.5 ns outside, slow corner. Cut by ``python3 scripts/path_excerpt.py build/signoff/ornans_rle/timing/func/slow_1p08V_125C/setup.rpt 'Endpoint: scan_out[51]'``.
 
 ::
 
@@ -258,7 +258,7 @@ A pass-through flop on a scan chain to its scan output, 3.5 ns outside, slow cor
 Top, hold
 ---------
 
-The FIFO's write data at the macro's data pin, fast corner.
+The FIFO's write data at the macro's data pin, fast corner. Cut by ``python3 scripts/path_excerpt.py build/signoff/ornans_rle/timing/func/fast_1p32V_m40C/hold.rpt 'write_data_q[3]'``.
 
 ::
 
@@ -309,7 +309,7 @@ The FIFO's write data at the macro's data pin, fast corner.
 Flat, setup
 -----------
 
-The worst flat setup path, a bank read in partition 0, slow corner.
+The worst flat setup path, a bank read in partition 0, slow corner. Cut by ``python3 scripts/path_excerpt.py build/flat/func_slow_1p08V_125C/setup_paths.rpt 'gen_bank[1].u_bank.u_macro'``.
 
 ::
 
@@ -348,7 +348,7 @@ The worst flat setup path, a bank read in partition 0, slow corner.
 Flat, hold
 ----------
 
-The worst flat hold path, a north input at its sample flop, fast corner. The input's minimum delay counts from the mean clock arrival over both levels.
+The worst flat hold path, a north input at its sample flop, fast corner. The input's minimum delay counts from the mean clock arrival over both levels. Cut by ``python3 scripts/path_excerpt.py build/flat/func_fast_1p32V_m40C/hold_paths.rpt 'Startpoint: fail_data[23]'``.
 
 ::
 

@@ -30,7 +30,7 @@ and release 1.4 below is the latest release.
 | Sign-off hold slack | +0.076 ns | +0.052 ns | +0.076 ns | +0.036 ns |
 | Flat setup / hold, func | | | +0.292 / +0.076 ns | +0.424 / +0.003 ns |
 | Power on the workload | 19.52 mW at 8.695 ns (c7) | 21.12 mW (goal 23.9) | 96.28 mW at 8.695 ns (c7) | 106.0 mW (goal 119.5) |
-| Energy per cycle | 169.7 pJ | 168.9 pJ | 837.1 pJ | 848.0 pJ |
+| Energy per cycle | 169.7 pJ (c7) | 168.9 pJ | 837.1 pJ (c7) | 848.0 pJ |
 | Static IR drop | 0.030% (c7) | 0.041% | 0.062% (c7) | 0.080% |
 | Worst current density, share of the limit | 17.6% (c7) | 19.5% | 34.3% (c7) | 37.0% |
 | Placed cells, without fill and decap | 16,389 (c7) | 17,062 | 12,939 (c7) | 13,299 |
