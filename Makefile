@@ -8,6 +8,7 @@ include $(ROOT)/scripts/checks.mk
 include $(ROOT)/scripts/own_tests.mk
 include $(ROOT)/scripts/level_checks.mk
 include $(ROOT)/scripts/handoff.mk
+include $(ROOT)/scripts/clock_tree.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
