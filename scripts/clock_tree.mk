@@ -12,6 +12,8 @@ TREE_DB ?= $(TREE_RESULTS)/4_1_cts.odb
 TREE_SDC ?= $(TREE_RESULTS)/4_cts.sdc
 TREE_OUT ?= build/clock_tree/rle_part
 TREE_DIFF ?=
+# Period of the power figure (ns); empty: the constraints' own
+TREE_PERIOD ?=
 TREE_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach m,1P_512x32 2P_512x32 2P_512x16 2P_256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(m)_c2_bm_bist_slow_1p08V_125C.lib)
 
@@ -20,10 +22,10 @@ TREE_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_1
 clock-tree: flow-exe
 	@mkdir -p $(TREE_OUT)
 	WALK_ODB=$(TREE_DB) WALK_SDC=$(TREE_SDC) WALK_LIBERTY="$(TREE_LIBERTY)" WALK_OUT=$(TREE_OUT) \
-	WALK_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+	WALK_PERIOD=$(TREE_PERIOD) WALK_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
 		$(FLOW_EXE) -threads $(FLOW_THREADS) -exit scripts/clock_tree_walk.tcl > $(TREE_OUT)/walk.log 2>&1 \
 		|| { tail -5 $(TREE_OUT)/walk.log; exit 1; }
-	@grep -A12 "^clock_tree_walk:" $(TREE_OUT)/walk.log
+	@grep -E "^clock_tree_walk:|latency|skew|^Clock |^Total " $(TREE_OUT)/walk.log
 
 clock-tree-diff:
 	@test -n "$(TREE_DIFF)" || { echo "clock-tree-diff: TREE_DIFF names no trees"; exit 1; }

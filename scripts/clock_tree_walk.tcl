@@ -108,6 +108,7 @@ set port_arrival [time_ns [get_property [get_ports $clock_port] arrival_max_rise
 set queue [list [list [$bterm getNet] 0 $clock_port rise $port_arrival $root_x $root_y]]
 set stage_count 0
 set sink_count 0
+set tree_area 0.0
 
 while {[llength $queue] > 0} {
     lassign [lindex $queue 0] net level parent edge parent_arrival driver_x driver_y
@@ -155,6 +156,9 @@ while {[llength $queue] > 0} {
             $cell_delay $wire_delay [pin_time $iterm slew $edge] [pin_time $output slew $edge_out] \
             $load] \t]
         incr stage_count
+        if {$kind ne "gate"} {
+            set tree_area [expr {$tree_area + [get_property $cell area]}]
+        }
         lappend queue [list $out_net [expr {$level + 1}] [$inst getName] $edge_out $arrival_out \
             $center_x $center_y]
     }
@@ -162,5 +166,13 @@ while {[llength $queue] > 0} {
 close $stages
 close $sinks
 puts "clock_tree_walk: $stage_count stages, $sink_count sinks in $out"
+puts [format "clock_tree_walk: tree buffers and inverters %.0f um2" $tree_area]
 
 report_clock_latency -digits 4
+
+# Power, at another period where trees of two grades are compared
+if {[info exists ::env(WALK_PERIOD)] && $::env(WALK_PERIOD) ne ""} {
+    create_clock -name [get_name [lindex [all_clocks] 0]] -period $::env(WALK_PERIOD) [get_ports $clock_port]
+    set_propagated_clock [all_clocks]
+}
+report_power -digits 4
