@@ -2,6 +2,7 @@
 #
 #   clock-tree        tables of TREE_DB (a flow database with its clock tree) in TREE_OUT
 #   clock-tree-diff   where the trees in TREE_DIFF (NAME=FOLDER ...) differ
+#   clock-sinks       where the sinks of the placed layouts in TREE_DIFF lie, by unit and by gate
 
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
@@ -17,7 +18,7 @@ TREE_PERIOD ?=
 TREE_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach m,1P_512x32 2P_512x32 2P_512x16 2P_256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(m)_c2_bm_bist_slow_1p08V_125C.lib)
 
-.PHONY: clock-tree clock-tree-diff
+.PHONY: clock-tree clock-tree-diff clock-sinks
 
 clock-tree: flow-exe
 	@mkdir -p $(TREE_OUT)
@@ -30,3 +31,7 @@ clock-tree: flow-exe
 clock-tree-diff:
 	@test -n "$(TREE_DIFF)" || { echo "clock-tree-diff: TREE_DIFF names no trees"; exit 1; }
 	$(PYTHON) scripts/clock_tree_compare.py --gates $(TREE_DIFF)
+
+clock-sinks:
+	@test -n "$(TREE_DIFF)" || { echo "clock-sinks: TREE_DIFF names no layouts"; exit 1; }
+	$(PYTHON) scripts/clock_sink_spread.py $(TREE_DIFF)
