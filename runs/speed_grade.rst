@@ -80,10 +80,11 @@ now arrive at 2.687 ns at the slow corner by the partition's views, against 2.08
 
 The partition's tree came out one level deeper (18 to 21 against 17 to 20) with 1,122 buffers
 against 1,046, from a placement that now works against 8.000 ns. Its first stages are smaller
-inverters (an ``sg13g2_inv_2`` with a 0.14 ns edge on the trunk), so every register is about
-0.4 ns later. We did not trace the tree builder's choice further, and no setting was changed for
-it. The top's clock power of 6.08 mW against 4.13 mW for release 1.4's tree at 125 MHz is the
-cost, and it stays within the power goal.
+inverters (an ``sg13g2_inv_2`` with a 0.14 ns edge on the trunk), so every register is about 0.4 ns
+later. The run record Partition clock tree, section Latency at 8.000 ns, traces this to the tree
+builder's choice of weaker cells ahead of the clock gates (run k1 tries stronger ones), and no
+setting has been changed for it yet. The top's clock power of 6.08 mW against 4.13 mW for release
+1.4's tree at 125 MHz is the cost, and it stays within the power goal.
 
 Decap targets at 8.000 ns (runs p24 and t41)
 --------------------------------------------
