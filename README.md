@@ -253,6 +253,7 @@ Verilator, Yosys, OpenROAD and KLayout. `build/` holds every output and is not c
 | `make cross-level-checks` | flat timing across both levels, the bus plan against the specification, utilization, channels and clock arrival, current density, the partition's port budgets, with `clk` at `MAIN_PERIOD_NS` (8.000 ns unless given) |
 | `make timing-checks MAIN_PERIOD_NS=8.695 FLAT=build/flat_115 LEVEL_CHECKS=build/level_checks_115` | the cross-level checks that depend on the period (all but current density) at 115 MHz |
 | `make timing-classes` | the flat slack of every functional endpoint by the class of its path, on the last sign-off runs (specification, section Speed grade) |
+| `make clock-tree TREE_RESULTS=DIR TREE_OUT=OUT`, `make clock-tree-diff TREE_DIFF="A=OUT B=OUT"` | a built clock tree stage by stage at the slow corner, and where two trees differ (`make clock-sinks` compares the sinks of placed layouts) |
 | `make cross-level-checks-bad`, `make own-checks-bad` | each own check on inputs it must fail |
 | `make own-cases` | the top's bench on cases of our own beside the locked ones |
 | `make access-check` | both benches with the access checkers bound in, which fail a run at any SRAM access or clock gate enable that is not needed |
