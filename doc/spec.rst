@@ -323,17 +323,17 @@ run's worst path to every endpoint in mode func by the class of the path. No end
 partition's sign-off gave +0.252 ns of setup slack, the top's +0.766 ns, and flat timing +0.292
 ns, with hold at +0.076 ns at both levels.
 
-.. list-table:: Flat slack by class at 8.000 ns, release 1.4 (run g1) and release 1.5 (clean run c8)
+.. list-table:: Flat slack by class at 8.000 ns, release 1.4 (run g1) and release 1.5 (clean run c9)
    :header-rows: 1
    :widths: 30 9 9 9 9 9 25
 
    * - Class
-     - Endpoints (c8)
+     - Endpoints (c9)
      - Setup g1 (ns)
-     - Setup c8 (ns)
+     - Setup c9 (ns)
      - Hold g1 (ns)
-     - Hold c8 (ns)
-     - Worst path in c8
+     - Hold c9 (ns)
+     - Worst path in c9
    * - Macro output to flop
      - 420
      - +0.292
@@ -393,86 +393,86 @@ ns, with hold at +0.076 ns at both levels.
    * - Partition ports, input side: feed and configuration
      - 288
      - +5.615
-     - +5.566
+     - +5.585
      - +0.222
-     - +0.218
+     - +0.222
      - feed valid to the feed's input clock gate
    * - Partition ports, input side: grants and stop
      - 12
      - +4.936
-     - +4.087
+     - +4.075
      - +0.312
-     - +0.312
+     - +0.323
      - ``stop`` from the FIFO to partition 3
    * - Partition ports, input side: reset
      - 1,020
      - +2.490
-     - +3.525
+     - +3.270
      - +1.031
-     - +0.771
+     - +0.788
      - synchronized reset to the clears
    * - Partition ports, output side: records and levels
      - 280
      - +5.385
-     - +5.272
+     - +5.263
      - +0.315
-     - +0.330
+     - +0.303
      - record valid to the landing clock gate
    * - Partition ports, output side: scan
      - 48
      - +2.103
-     - +2.250
+     - +2.296
      - +0.553
-     - +0.471
+     - +0.461
      - a partition chain's scan output
    * - Top: north feed (fail ports, ingress, feed stations)
      - 1,328
      - +0.766
-     - +1.087
+     - +1.145
      - +0.081
-     - +0.003
-     - setup: tag check to the expected row; hold: ``fail_data[23]`` at its sample flop
+     - +0.018
+     - setup: tag check to the expected row; hold: ``fail_data[3]`` at its sample flop
    * - Top: pass-through stations
      - 731
      - +1.397
-     - +1.117
+     - +1.242
      - +0.141
-     - +0.049
+     - +0.065
      - west pins to station A
    * - Top: arbiter
      - 469
      - +1.342
-     - +1.036
+     - +1.243
      - +0.122
-     - +0.098
+     - +0.108
      - grant to the FIFO room flag
    * - Top: FIFO write
      - 302
      - +2.219
-     - +1.988
+     - +1.895
      - +0.076
-     - +0.036
-     - setup: landing valid to the write data; hold at the FIFO macro's data pin
+     - +0.103
+     - setup: landing valid to the write data; hold: write pointer to the level's scan input
    * - Top: FIFO read side and link (rec_clk)
      - 1,081
      - +2.411
-     - +2.870
+     - +2.859
      - +0.094
-     - +0.109
+     - +0.105
      - ``link_ready`` to the read count
    * - Top: reset synchronizers and pointer crossings
-     - 310
+     - 312
      - +2.469
-     - +2.075
+     - +2.026
      - +0.128
-     - +0.136
+     - +0.129
      - ``rst_n`` to the power-on synchronizer
    * - Top: scan ports
      - 62
      - +0.807
-     - +0.807
+     - +0.723
      - +0.159
-     - +0.167
+     - +0.158
      - station A flop to a scan output (3.5 ns outside)
 
 A first estimate put the partition about 0.7 ns short at 8.000 ns. It took release 1.4's partition
