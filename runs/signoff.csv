@@ -1,36 +1,36 @@
 name,figure,value
 ornans_rle,bench_cycles,8424
 ornans_rle,bench_fail_bits_per_cycle,128
-ornans_rle,cell_area_um2,245737
+ornans_rle,cell_area_um2,246962
 ornans_rle,core_area_um2,7.25895e+06
 ornans_rle,die_area_um2,7.48422e+06
-ornans_rle,energy_per_cycle_pj,847.96
-ornans_rle,excepted_endpoints,762
+ornans_rle,energy_per_cycle_pj,847.988
+ornans_rle,excepted_endpoints,770
 ornans_rle,exceptions,8
-ornans_rle,hold_slack_ns,0.036226
+ornans_rle,hold_slack_ns,0.057155
 ornans_rle,max_delays_ns,8
 ornans_rle,period_ns,8
-ornans_rle,power_mw,105.995
-ornans_rle,setup_slack_ns,0.888482
+ornans_rle,power_mw,105.998
+ornans_rle,setup_slack_ns,0.787887
 ornans_rle,synth_cells,5384
-ornans_rle,timed_endpoints,11777
-ornans_rle,wire_length_um,2.06135e+06
+ornans_rle,timed_endpoints,11781
+ornans_rle,wire_length_um,2.05756e+06
 ornans_rle_115,bench_cycles,8424
 ornans_rle_115,bench_fail_bits_per_cycle,128
-ornans_rle_115,cell_area_um2,245737
+ornans_rle_115,cell_area_um2,246962
 ornans_rle_115,core_area_um2,7.25895e+06
 ornans_rle_115,die_area_um2,7.48422e+06
-ornans_rle_115,energy_per_cycle_pj,848.703
-ornans_rle_115,excepted_endpoints,762
+ornans_rle_115,energy_per_cycle_pj,848.729
+ornans_rle_115,excepted_endpoints,770
 ornans_rle_115,exceptions,8
-ornans_rle_115,hold_slack_ns,0.036226
+ornans_rle_115,hold_slack_ns,0.057155
 ornans_rle_115,max_delays_ns,8.695
 ornans_rle_115,period_ns,8.695
-ornans_rle_115,power_mw,97.6082
-ornans_rle_115,setup_slack_ns,1.58348
+ornans_rle_115,power_mw,97.6112
+ornans_rle_115,setup_slack_ns,1.48289
 ornans_rle_115,synth_cells,5384
-ornans_rle_115,timed_endpoints,11777
-ornans_rle_115,wire_length_um,2.06135e+06
+ornans_rle_115,timed_endpoints,11781
+ornans_rle_115,wire_length_um,2.05756e+06
 ornans_rle_eco,bench_cycles,8424
 ornans_rle_eco,bench_fail_bits_per_cycle,128
 ornans_rle_eco,cell_area_um2,247188
