@@ -103,7 +103,7 @@ g1,rle_part,RUNS_PER_BAND 3 + record tile flags + clock gating,final,0.252,0.000
 g1,ornans_rle,RUNS_PER_BAND 3 + record tile flags + clock gating,final,0.766,0.000,0.076,,,241001,speed_grade.rst,"clean run c7's top timed at 8.000 ns: sign-off --only timing PASS (setup +0.766 hold +0.076)"
 p23,rle_part,RUNS_PER_BAND 3 + record tile flags + clock gating,final,0.230,0.000,,,,344092,speed_grade.rst,"commit 0d1c0b6: the flow against 8.000 ns with release 1.4's decap targets; sign-off --only timing,power: setup +0.248 hold +0.052, 21.115 mW; clock tree latency 1.97 to 2.12 ns (1.54 to 1.68 in c7)"
 t40,ornans_rle,RUNS_PER_BAND 3 + record tile flags + clock gating,final,0.230,0.000,,,,245737,speed_grade.rst,"commit 0d1c0b6 on p23's views: sign-off --only timing: setup +0.888 hold +0.036; --only power: own cells 21.54 mW (clock 6.08); 992 clock balance delay cells (240 in c7)"
-p24,rle_part,RUNS_PER_BAND 3 + record tile flags + clock gating,final,0.230,0.000,,,0,344092,speed_grade.rst,"commit 7ff869f: p23 with the decap targets of the 8.000 ns powers (564/706/1043 pF; placed 564.0/149.1/229.5 pF); whole sign-off 29 of 30, record failed on release 1.4's figures: setup +0.248 hold +0.052, 21.115 mW, IR 0.041%; built again by clean run c8"
+p24,rle_part,RUNS_PER_BAND 3 + record tile flags + clock gating,final,0.230,0.000,,,0,344092,speed_grade.rst,"commit 7ff869f: p23 with the decap targets of the 8.000 ns powers (564/706/1043 pF; placed 564.0/149.1/229.5 pF); whole sign-off 29 of 30, record failed on release 1.4's figures: setup +0.248 hold +0.052, 21.115 mW, IR 0.041%; built again by clean runs c8 and c9"
 t41,ornans_rle,RUNS_PER_BAND 3 + record tile flags + clock gating,final,0.230,0.000,,,0,245737,speed_grade.rst,"commit 7ff869f on p24's views: decap targets 675/280/282/488 pF (placed 518.8/134.8/24.1/307.3 pF); built by clean run c8: SIGNOFF PASS 31 checks at 125 MHz; setup +0.888 hold +0.036; 106.0 mW with the partitions; IR 0.080%; own check bus-plan FAIL (fail_data[58] 7.2 um on TopMetal1)"
-t42,ornans_rle,RUNS_PER_BAND 3 + record tile flags + clock gating,final,0.140,0.000,,,,,speed_grade.rst,"commit 497dcf3 on p24's views: t41 with a diode beside every gate that a top input port drives (357); no port net on TopMetal1; sign-off --only timing: setup +0.788 hold +0.057; flat func slow +0.424 / +0.153, fast hold +0.018; bus plan PASS (17 buses); level checks PASS"
+t42,ornans_rle,RUNS_PER_BAND 3 + record tile flags + clock gating,final,0.140,0.000,,,,,speed_grade.rst,"commit 497dcf3 on p24's views: t41 with a diode beside every gate that a top input port drives (357); no port net on TopMetal1; sign-off --only timing: setup +0.788 hold +0.057; flat func slow +0.424 / +0.153, fast hold +0.018; bus plan PASS (17 buses); level checks PASS; built by clean run c9 (commit 1f6f732) with the same timing figures: SIGNOFF PASS 31 checks at 125 MHz, 106.0 mW with the partitions, IR 0.088%"
 k1,rle_part,RUNS_PER_BAND 3 + record tile flags + clock gating,cts,0.164,0.000,0.100,,,,partition_clock_tree.rst,"commit a76f6ec: the clock tree step alone on clean run c8's placement with tree cells of drive 4 and up (-buf_list); slacks as the step's repair reports them; latency 1.62 to 1.74 ns, skew 120.5 ps, 1,060 cells (c8: 1.97 to 2.12 ns, 158.3 ps, 1,122); not routed"
