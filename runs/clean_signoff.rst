@@ -551,6 +551,80 @@ thin figure of this run: the north inputs' minimum delay counts from the mean cl
 both levels, and the top's repair works against its own mean.
 
 
+Run c9
+------
+
+Commit 1f6f732 (release 1.5, the 125 MHz grade with the port diodes of commit 497dcf3),
+``make signoff FLOW_THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record``, wall time 12,568 s
+(209 minutes). The CI run of the same commit shared the machine for its first 13 minutes. The
+partition's sign-off figures are those of run c8 but for the bench time, and the top's timing
+figures are those of layout run t42.
+
+::
+
+    SIGNOFF PASS rle_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ornans_rle: 31 passed; not applicable: frozen, rebuilt, record
+    SIGNOFF PASS rle_part_115: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ornans_rle_115: 31 passed; not applicable: frozen, rebuilt, record
+
+The goals check passed at both levels at 125 MHz: 21.11 mW and 168.9 pJ a cycle per partition,
+and 106.0 mW and 848.0 pJ a cycle for the top with its four partitions. The top's faults check
+caught the error mask's six planted faults. Mutants: 30 of 30 and 18 of 20 in the partition
+(survivors 106 and 108), 28 of 30 and 19 of 20 at the top (survivors 8, 12 and 90). Mutant 29
+did not survive in this run. The tests of our own that catch 106, 108, 8 and 12 are in
+``runs/mutants.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Own check at 8.000 ns
+     - Result
+     - Figures
+   * - count-flops
+     - PASS
+     - 2 flops on each of 144 pass-through bits, stop loop 7 flops
+   * - scan-shift
+     - PASS
+     - 12 of 12 partition chains, 55 of 55 chains flat on the top
+   * - reset-x
+     - PASS
+     - RTL and netlist of both levels
+   * - check-spares
+     - PASS
+     - 160 of 160 in the partition, 126 of 126 at the top
+   * - flat-timing
+     - PASS
+     - func slow +0.424 / +0.153 ns, func fast hold +0.018 ns, shift slow setup +0.873 ns
+   * - bus-plan
+     - PASS
+     - 17 buses, no port net on TopMetal1
+   * - level-checks
+     - PASS
+     - the top's latest ``clk`` flops 0.273 ns after the mean of both levels (limit 0.300 ns)
+   * - current-density
+     - PASS
+     - 27.9% (VDD) and 39.7% (VSS) of the LEF limit at the top, 16.7% and 19.5% in the partition
+   * - port-budgets
+     - PASS
+     - smallest partition margin 0.459 ns (north feed, setup), smallest hold margin 0.055 ns
+
+At 115 MHz on the same layouts the partition's setup slack is +0.422 ns and the top's
++1.483 ns, with the same hold figures, 19.43 mW per partition and 97.61 mW for the top. The
+timing checks at 8.695 ns gave flat func slow +1.119 / +0.153 ns, func fast hold +0.018 ns,
+shift slow setup +1.568 ns, and the bus plan (17 buses), level checks and port budgets (smallest
+partition margin 0.632 ns) passed.
+
+The top has 13,481 placed cells and 246,962 um2 of cells (13,299 and 245,737 in c8), the 357
+port diodes among them, and 28,508 decap cells of 985.4 pF. Its static IR drop is 0.088%
+(0.080% in c8). The flat hold at the north inputs rose from +0.003 ns in c8 to +0.018 ns, at
+``fail_data[3]``. The top's bench took 25.5 s of simulation and the partition's 3.5 s.
+
+``make handoff`` and ``make check-handoff`` then passed in the same clone, every model within
+5 ps of its netlist, the manifest naming runs p24 and t42. ``doc/bus_plan.rst`` was written by
+``make bus-plan-doc`` in an unchanged clone of the same commit on c9's build folder.
+
+
 Release bars
 ------------
 
@@ -638,3 +712,18 @@ leave open what the earlier release bars left open, listed above: the kit's extr
 (not run on a release of over 10,000 cells) and density, the partition and SRAMs as black boxes
 in the top's DRC and LVS, scan paths in the crossing search, and glitch power. The top's bench
 runs took 45 s, over the 40 s that sign-off notes.
+
+
+In the checkout of run c9 (commit 1f6f732, release 1.5), after the hand-off views were built,
+the partition's release run and then the top's, both with ``-j 8`` on an otherwise idle
+machine, gave:
+
+::
+
+    SIGNOFF PASS rle_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ornans_rle: 32 passed; not applicable: frozen, rebuilt
+
+Both levels passed their power goals at 125 MHz, and the top's faults check caught the six
+planted faults. The mutants were those of the clean run (survivors 106 and 108 in the
+partition, 8, 12 and 90 at the top). They leave open what the earlier release bars left open,
+listed above. The release bars were run at 125 MHz only, not at 115 MHz.

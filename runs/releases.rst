@@ -45,6 +45,13 @@ repository, so a clone may not have them: the commit is the name that always hol
      - p22, t39
      - SIGNOFF PASS at both levels (29 and 31 checks passed, the power goals and the top's
        faults among them), every own check PASS; release bars SIGNOFF PASS at both levels (30 and 32 passed)
+   * - 1.5
+     - 1f6f732
+     - c9
+     - p24, t42
+     - SIGNOFF PASS at both levels at 125 MHz and at 115 MHz on the same layouts (29 and 31
+       checks passed), every own check PASS at both grades; release bars SIGNOFF PASS at both
+       levels at 125 MHz (30 and 32 passed)
 
 Release 1.1 changed the top alone: the partitions' reset branch behind the clock tree and the tree
 drivers sized to a 0.15 ns edge (``runs/top_reset_branch.rst``). The partition's layout is the
@@ -61,3 +68,8 @@ Release 1.4 recovers power on the workload, 137.75 to 96.28 mW at the top and 29
 per partition: the record macros are read and written only where a record can matter, 16 more
 register groups are clock gated, and the two-port macros count each access at its rate. It folds
 release 1.3's error mask into the RTL and builds both levels afresh (``runs/power_release_1_4.rst``).
+
+Release 1.5 runs ``clk`` at 8.000 ns (125 MHz) and keeps the 115 MHz grade on the same layouts
+(specification, section Speed grade). The RTL is release 1.4's. The layout flow repairs against
+8.000 ns, the decap targets follow the 8.000 ns powers, and every gate that a top input port
+drives has an antenna diode (``runs/speed_grade.rst``).
