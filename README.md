@@ -12,34 +12,35 @@ west edge to its east edge through exactly two flops per bit.
 
 ![Routed top level: north strip with the pass-through bus, four partitions, south strip with the FIFO macros](runs/layout_ornans_rle.png)
 
-Release 1.5, the 125 MHz grade (`clk` at 8.000 ns, specification, section Speed grade), is built
-but not yet signed off or released. Timed at 8.000 ns, release 1.4's layouts already met setup
-and hold at both levels and flat (run g1), so the RTL is unchanged, and the layout flow now
-repairs against 8.000 ns. Clean run c8 at commit b4b802d gave SIGNOFF PASS at both levels at
-125 MHz, with the new power goals, and again at 115 MHz on the same layouts. One check of our own
-failed at both grades: the bus plan, on a 7.2 um antenna jumper that the router put on TopMetal1
-in the north input `fail_data[58]` (`runs/clean_signoff.rst`, run c8). Commit 497dcf3 gives every
-gate that a top input port drives an antenna diode, which keeps every port net off TopMetal1 in
-run t42, and the next clean run must confirm it. Until then `signoff/pending` lists the bus plan,
-and release 1.4 below is the latest release.
+Release 1.5 is commit 1f6f732, the 125 MHz grade (`clk` at 8.000 ns, specification, section
+Speed grade) with the 115 MHz grade on the same layouts. Timed at 8.000 ns, release 1.4's layouts
+already met setup and hold at both levels and flat (run g1), so the RTL is unchanged, and the
+layout flow now repairs against 8.000 ns. From a clean clone at that commit, `make signoff` gave
+SIGNOFF PASS at both levels at 125 MHz and again at 115 MHz on the same layouts, and every check
+of our own passed at both grades, the bus plan among them (clean run c9,
+`runs/clean_signoff.rst`). `make handoff` and `make check-handoff` passed in the same clone, and
+sign-off's release bars gave SIGNOFF PASS at both levels (30 and 32 checks). Clean run c8 had
+failed the bus plan on a 7.2 um antenna jumper on TopMetal1 in `fail_data[58]`, and commit
+497dcf3 gives every gate that a top input port drives an antenna diode, which keeps every port
+net off TopMetal1.
 
-| Figure at 125 MHz | Partition 1.4 (run g1) | Partition, clean run c8 | Top 1.4 (run g1) | Top, clean run c8 |
+| Figure at 125 MHz | Partition 1.4 (run g1) | Partition 1.5 (clean run c9) | Top 1.4 (run g1) | Top 1.5 (clean run c9) |
 |---|---|---|---|---|
-| Sign-off setup slack at 8.000 ns | +0.252 ns | +0.248 ns | +0.766 ns | +0.888 ns |
-| Sign-off setup slack at 8.695 ns, same layouts | +0.425 ns (c7) | +0.422 ns | +1.461 ns (c7) | +1.584 ns |
-| Sign-off hold slack | +0.076 ns | +0.052 ns | +0.076 ns | +0.036 ns |
-| Flat setup / hold, func | | | +0.292 / +0.076 ns | +0.424 / +0.003 ns |
+| Sign-off setup slack at 8.000 ns | +0.252 ns | +0.248 ns | +0.766 ns | +0.788 ns |
+| Sign-off setup slack at 8.695 ns, same layouts | +0.425 ns (c7) | +0.422 ns | +1.461 ns (c7) | +1.483 ns |
+| Sign-off hold slack | +0.076 ns | +0.052 ns | +0.076 ns | +0.057 ns |
+| Flat setup / hold, func | | | +0.292 / +0.076 ns | +0.424 / +0.018 ns |
 | Power on the workload | 19.52 mW at 8.695 ns (c7) | 21.12 mW (goal 23.9) | 96.28 mW at 8.695 ns (c7) | 106.0 mW (goal 119.5) |
 | Energy per cycle | 169.7 pJ (c7) | 168.9 pJ | 837.1 pJ (c7) | 848.0 pJ |
-| Static IR drop | 0.030% (c7) | 0.041% | 0.062% (c7) | 0.080% |
-| Worst current density, share of the limit | 17.6% (c7) | 19.5% | 34.3% (c7) | 37.0% |
-| Placed cells, without fill and decap | 16,389 (c7) | 17,062 | 12,939 (c7) | 13,299 |
-| Cell area | 339,627 um2 (c7) | 344,092 um2 | 241,001 um2 (c7) | 245,737 um2 |
+| Static IR drop | 0.030% (c7) | 0.041% | 0.062% (c7) | 0.088% |
+| Worst current density, share of the limit | 17.6% (c7) | 19.5% | 34.3% (c7) | 39.7% |
+| Placed cells, without fill and decap | 16,389 (c7) | 17,062 | 12,939 (c7) | 13,481 |
+| Cell area | 339,627 um2 (c7) | 344,092 um2 | 241,001 um2 (c7) | 246,962 um2 |
 | Utilization | 55.0% (c7) | 55.3% | | |
-| Decap | 994.4 pF (c7) | 942.6 pF, 28,081 cells | 925.9 pF (c7) | 985.1 pF, 28,489 cells |
+| Decap | 994.4 pF (c7) | 942.6 pF, 28,081 cells | 925.9 pF (c7) | 985.4 pF, 28,508 cells |
 
 Slack by class of path, before and after, is in the specification's section Speed grade, and the
-worst paths of run c8 are in `runs/worst_paths_c8.rst`. The partition's clock tree came out
+worst paths of clean run c8, whose partition c9 built again, are in `runs/worst_paths_c8.rst`. The partition's clock tree came out
 about 0.4 ns longer in the 125 MHz layout, so the top's balance added 992 delay cells to its own
 leaves (240 in release 1.4), which raised the top's clock power from 3.80 to 6.08 mW
 (`runs/speed_grade.rst`).
@@ -157,7 +158,7 @@ Release 1.2 changes the layout of both levels against release 1.1 and adds to th
 
 The figures are those of release 1.4 (clean run c7, commit b3ed455), which built the partition
 from the files of layout run p22 and the top from those of run t39 (`runs/runs.csv`);
-`runs/signoff.csv` holds the figures that its sign-off recorded.
+Release 1.5's figures at 125 MHz and 115 MHz (clean run c9, commit 1f6f732) are in the table at the top and in `runs/clean_signoff.rst`, and `runs/signoff.csv` now holds the figures that c9's sign-off recorded.
 
 | Target | Specification | Partition `rle_part` | Top `ornans_rle` |
 |---|---|---|---|
@@ -195,11 +196,8 @@ plan, the hand-off views and `make signoff` from a clean checkout.
 
 ## Open items
 
-- The bus plan check failed in clean run c8 on a 7.2 um jumper on TopMetal1 in `fail_data[58]`
-  (`signoff/pending`). The diodes of commit 497dcf3 keep every port net off TopMetal1 in run t42,
-  but no clean run has been made with them yet.
-- Mutant survivors of sign-off's draw (clean runs c7 and c8): in the partition 106 and 108, at the
-  top 8, 12, 29 and 90. Sign-off's mutants check draws from the locked benches, so it still lists
+- Mutant survivors of sign-off's draw (clean run c9): in the partition 106 and 108, at the
+  top 8, 12 and 90 (29 as well in c7 and c8). Sign-off's mutants check draws from the locked benches, so it still lists
   them. Tests of our own now catch the first four: the access checker catches 106, 108 and 12,
   which change only power, and the top case `high_band_loss` catches 8 (`make mutant-tests`,
   `runs/mutants.rst`). Mutant 29 has been proved equivalent in earlier runs but not within
@@ -222,13 +220,15 @@ plan, the hand-off views and `make signoff` from a clean checkout.
   registers: a partition carries 942.6 pF against 2.31 nF in run c8, because its rows have no more
   room near them. The droop at the clock edge is not measured, since sign-off checks static drop only.
 - The top's worst current density was 34.3% of the limit in release 1.4, a 0.16 um Metal1 link on
-  the VDD followpin under the north strip, at (1790.5, 1692.8), and is 37.0% on VSS in run c8.
+  the VDD followpin under the north strip, at (1790.5, 1692.8), and is 39.7% on VSS in clean run c9.
   Neither was traced further.
-- Thin margins at 125 MHz in run c8: flat hold +0.003 ns at the north input `fail_data[23]`,
+- Thin margins at 125 MHz in clean run c9: flat hold +0.018 ns at the north input `fail_data[3]`,
   whose minimum delay counts from the mean clock arrival over both levels while the top's repair
-  works against its own, and the top's latest `clk` flops 0.278 ns after the mean of both levels
+  works against its own, and the top's latest `clk` flops 0.273 ns after the mean of both levels
   against the limit of 0.300 ns. Both come with the partition's clock tree, which is about 0.4 ns
-  longer than in release 1.4 for reasons not traced (`runs/speed_grade.rst`).
+  longer than in release 1.4. The run record Partition clock tree traces it to weaker tree cells
+  ahead of the clock gates, and trial run k1 with tree cells of drive 4 and up gave 1.62 to
+  1.74 ns, but was not routed or signed off, so release 1.5 keeps c8's tree.
 - The top's own reset pins keep the placement's chain of buffers behind the reset synchronizer.
   Their paths meet timing, but the flow's mode-less constraints time the test mode's bypass into
   them at the functional clock.
