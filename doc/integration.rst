@@ -7,6 +7,12 @@ controller on its south edge, and carries the pattern generator's expected-data 
 edge to the pin-electronics formatter on its east edge. Its behaviour at the pins is given in the
 Ornans-RLE interface document and its floorplan and budgets in the Ornans-RLE specification.
 
+Release 1.5 (commit 1f6f732, clean run c9) runs ``clk`` at 8.000 ns and keeps the pins of
+release 1.4 at the same places. Its hand-off views passed ``make check-handoff`` in the checkout
+of c9, every model within 5 ps of its netlist. The layout figures below still come from release
+1.4 and have not been brought to c9, except where a paragraph names c9 (``runs/clean_signoff.rst``,
+run c9, has c9's figures).
+
 Layout figures here come from clean run c6 at commit 3ac225c (release 1.4), which built the
 partition as run p22 and the top as run t39 (table of runs), unless another run is named with
 them. ``make pin-table`` writes the pin and supply tables again from the top's final DEF of any

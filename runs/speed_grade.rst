@@ -1,5 +1,5 @@
-Speed grade 125 MHz (runs g1, p23, t40, p24, t41 and clean run c8)
-===================================================================
+Speed grade 125 MHz (runs g1, p23, t40, p24, t41, t42 and clean runs c8 and c9)
+==============================================================================
 
 Release 1.5 runs ``clk`` at 8.000 ns (125 MHz) and keeps the 115 MHz grade on the same layouts.
 The constraints take the period from ``MAIN_PERIOD_NS`` (8.000 ns unless set), and the sign-off
@@ -142,5 +142,21 @@ partition's run it reads was made in another checkout. DRC had not ended, and no
 been made with the diodes.
 
 ``layout_rle_part_c8.png`` and ``layout_ornans_rle_c8.png`` are the layouts of clean run c8,
-drawn by ``make image-rle_part image-ornans_rle`` in its checkout. ``layout_rle_part.png`` and
-``layout_ornans_rle.png`` stay those of release 1.4 (clean run c7).
+drawn by ``make image-rle_part image-ornans_rle`` in its checkout. The pictures of release 1.4
+(clean run c7) are replaced by those of clean run c9, below.
+
+Clean run c9 (release 1.5)
+--------------------------
+
+Clean run c9 at commit 1f6f732 built the partition of p24 and the top of t42 with the diodes,
+and gave SIGNOFF PASS at both levels at both grades and every own check PASS, the bus plan
+among them (``runs/clean_signoff.rst``, run c9)::
+
+    ornans_rle  period_ns=8 setup_slack_ns=0.787887 hold_slack_ns=0.057155
+    flat        func slow +0.424 / +0.153, func fast hold +0.018, shift slow setup +0.873
+    bus_plan: 17 buses, PASS, written to build/level_checks/bus_plan.rst
+
+The top's timing figures are t42's. The pictures ``layout_rle_part.png`` and
+``layout_ornans_rle.png`` are now those of c9, drawn by ``make image-rle_part image-ornans_rle``
+in its checkout, and the class table of the specification's section Speed grade compares g1 with
+c9 (``make timing-classes`` in the same checkout).
