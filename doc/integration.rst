@@ -9,9 +9,8 @@ Ornans-RLE interface document and its floorplan and budgets in the Ornans-RLE sp
 
 Release 1.5 (commit 1f6f732, clean run c9) runs ``clk`` at 8.000 ns and keeps the pins of
 release 1.4 at the same places. Its hand-off views passed ``make check-handoff`` in the checkout
-of c9, every model within 5 ps of its netlist. The layout figures below still come from release
-1.4 and have not been brought to c9, except where a paragraph names c9 (``runs/clean_signoff.rst``,
-run c9, has c9's figures).
+of c9, every model within 5 ps of its netlist. The figures below are still release 1.4's, and
+c9's are in the run record Clean sign-off runs, section Run c9.
 
 Layout figures here come from clean run c6 at commit 3ac225c (release 1.4), which built the
 partition as run p22 and the top as run t39 (table of runs), unless another run is named with

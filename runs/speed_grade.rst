@@ -148,15 +148,16 @@ drawn by ``make image-rle_part image-ornans_rle`` in its checkout. The pictures 
 Clean run c9 (release 1.5)
 --------------------------
 
-Clean run c9 at commit 1f6f732 built the partition of p24 and the top of t42 with the diodes,
-and gave SIGNOFF PASS at both levels at both grades and every own check PASS, the bus plan
+Clean run c9 at commit 1f6f732 built both levels again from the files of p24 and t42, and
+gave SIGNOFF PASS at both levels at both grades and every own check PASS, the bus plan
 among them (``runs/clean_signoff.rst``, run c9)::
 
     ornans_rle  period_ns=8 setup_slack_ns=0.787887 hold_slack_ns=0.057155
     flat        func slow +0.424 / +0.153, func fast hold +0.018, shift slow setup +0.873
     bus_plan: 17 buses, PASS, written to build/level_checks/bus_plan.rst
 
-The top's timing figures are t42's. The pictures ``layout_rle_part.png`` and
+The partition's sign-off figures are c8's and the top's timing figures are t42's. The DEFs
+were not compared byte for byte, since t42's database was not kept. The pictures ``layout_rle_part.png`` and
 ``layout_ornans_rle.png`` are now those of c9, drawn by ``make image-rle_part image-ornans_rle``
 in its checkout, and the class table of the specification's section Speed grade compares g1 with
 c9 (``make timing-classes`` in the same checkout).

@@ -19,7 +19,7 @@ layout flow now repairs against 8.000 ns. From a clean clone at that commit, `ma
 SIGNOFF PASS at both levels at 125 MHz and again at 115 MHz on the same layouts, and every check
 of our own passed at both grades, the bus plan among them (clean run c9,
 `runs/clean_signoff.rst`). `make handoff` and `make check-handoff` passed in the same clone, and
-sign-off's release bars gave SIGNOFF PASS at both levels (30 and 32 checks). Clean run c8 had
+sign-off's release bars at 125 MHz gave SIGNOFF PASS at both levels (30 and 32 checks). Clean run c8 had
 failed the bus plan on a 7.2 um antenna jumper on TopMetal1 in `fail_data[58]`, and commit
 497dcf3 gives every gate that a top input port drives an antenna diode, which keeps every port
 net off TopMetal1.
@@ -40,7 +40,7 @@ net off TopMetal1.
 | Decap | 994.4 pF (c7) | 942.6 pF, 28,081 cells | 925.9 pF (c7) | 985.4 pF, 28,508 cells |
 
 Slack by class of path, before and after, is in the specification's section Speed grade, and the
-worst paths of clean run c8, whose partition c9 built again, are in `runs/worst_paths_c8.rst`. The partition's clock tree came out
+worst paths of clean run c8 are in `runs/worst_paths_c8.rst`. The partition's clock tree came out
 about 0.4 ns longer in the 125 MHz layout, so the top's balance added 992 delay cells to its own
 leaves (240 in release 1.4), which raised the top's clock power from 3.80 to 6.08 mW
 (`runs/speed_grade.rst`).
@@ -157,8 +157,9 @@ Release 1.2 changes the layout of both levels against release 1.1 and adds to th
 ## Targets and results
 
 The figures are those of release 1.4 (clean run c7, commit b3ed455), which built the partition
-from the files of layout run p22 and the top from those of run t39 (`runs/runs.csv`);
-Release 1.5's figures at 125 MHz and 115 MHz (clean run c9, commit 1f6f732) are in the table at the top and in `runs/clean_signoff.rst`, and `runs/signoff.csv` now holds the figures that c9's sign-off recorded.
+from the files of layout run p22 and the top from those of run t39 (`runs/runs.csv`). Release
+1.5's figures (clean run c9, commit 1f6f732) are in the table at the top and in
+`runs/clean_signoff.rst`, and `runs/signoff.csv` holds those that c9's sign-off recorded.
 
 | Target | Specification | Partition `rle_part` | Top `ornans_rle` |
 |---|---|---|---|
@@ -197,10 +198,10 @@ plan, the hand-off views and `make signoff` from a clean checkout.
 ## Open items
 
 - Mutant survivors of sign-off's draw (clean run c9): in the partition 106 and 108, at the
-  top 8, 12 and 90 (29 as well in c7 and c8). Sign-off's mutants check draws from the locked benches, so it still lists
+  top 8, 12 and 90. Sign-off's mutants check draws from the locked benches, so it still lists
   them. Tests of our own now catch the first four: the access checker catches 106, 108 and 12,
   which change only power, and the top case `high_band_loss` catches 8 (`make mutant-tests`,
-  `runs/mutants.rst`). Mutant 29 has been proved equivalent in earlier runs but not within
+  `runs/mutants.rst`). Mutant 29, a survivor in c7 and c8, has been proved equivalent in some runs but not within
   sign-off's 20 s of processor time in most, and 90 is as in earlier releases.
 - Both benches now have the twelve runs that sign-off allows, so a new case must join an
   existing run of the project's own cases.
