@@ -34,9 +34,17 @@ module record_fifo (
     logic [7:0]  sram_read_address;
     logic [63:0] sram_read_data;
 
+    // The level, the prefetch and the link register follow the pointers, so a power-on reset that
+    // clears the pointers clears them too, even when it is too short for a domain's own reset.
+    logic write_side_rst_n;
+    logic read_side_rst_n;
+
+    assign write_side_rst_n = rst_n & por_n;
+    assign read_side_rst_n = rec_rst_n & rec_por_n;
+
     record_fifo_write u_write (
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(write_side_rst_n),
         .pointer_rst_n(por_n),
         .scan_en(scan_en),
         .write_valid(write_valid),
@@ -96,7 +104,7 @@ module record_fifo (
 
     record_fifo_read u_read (
         .rec_clk(rec_clk),
-        .rst_n(rec_rst_n),
+        .rst_n(read_side_rst_n),
         .pointer_rst_n(rec_por_n),
         .write_gray_sync(write_gray_sync),
         .read_gray(read_gray),

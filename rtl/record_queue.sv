@@ -17,6 +17,7 @@ module record_queue #(
     input  logic [8:0]                     in_column,
     input  logic [14:0]                    in_band,
     input  logic [7:0]                     in_map,
+    input  logic                           in_first_of_map,
     input  logic                           in_dense,
     input  logic [1:0]                     in_count,
     input  logic [RUNS_PER_BAND-1:0][39:0] in_body,
@@ -220,6 +221,20 @@ module record_queue #(
 
     assign band_overflow = band_done & (band_stopped | (band_dropped != 11'd0));
 
+    // Map numbers repeat, so the record's first map is told from later ones by this flag, which is
+    // set when the record is made and cleared by the first column of a map's first band.
+    logic first_map_open;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            first_map_open <= 1'b0;
+        end else if (in_valid && band_first && in_first_of_map) begin
+            first_map_open <= 1'b0;
+        end else if (band_overflow && fresh) begin
+            first_map_open <= 1'b1;
+        end
+    end
+
     // an update in the cycle of the record's grant starts a new record
     assign fresh = ~overflow_valid | grant_overflow_q;
     assign lost_sum = {1'b0, lost} + {4'd0, band_dropped};
@@ -259,7 +274,7 @@ module record_queue #(
                 lost <= {3'd0, band_dropped};
             end else begin
                 lost <= lost_sum[14] ? 14'h3FFF : lost_sum[13:0];
-                if (done_map == first_map && band_lowest < first_band) begin
+                if (first_map_open && band_lowest < first_band) begin
                     first_band <= band_lowest;
                 end
             end

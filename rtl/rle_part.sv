@@ -161,6 +161,7 @@ module rle_part #(
     logic [8:0]                            engine_column;
     logic [14:0]                           engine_band;
     logic [7:0]                            engine_map;
+    logic                                  engine_first_of_map;
     logic                                  engine_dense;
     logic [1:0]                            engine_count;
     logic [RUNS_PER_BAND-1:0][39:0]        engine_body;
@@ -185,6 +186,7 @@ module rle_part #(
         .record_column(engine_column),
         .record_band(engine_band),
         .record_map(engine_map),
+        .record_first_of_map(engine_first_of_map),
         .record_dense(engine_dense),
         .record_count(engine_count),
         .record_body(engine_body),
@@ -202,6 +204,7 @@ module rle_part #(
         .in_column(engine_column),
         .in_band(engine_band),
         .in_map(engine_map),
+        .in_first_of_map(engine_first_of_map),
         .in_dense(engine_dense),
         .in_count(engine_count),
         .in_body(engine_body),

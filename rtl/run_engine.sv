@@ -29,6 +29,7 @@ module run_engine #(
     output logic [8:0]                        record_column,
     output logic [14:0]                       record_band,
     output logic [7:0]                        record_map,
+    output logic                              record_first_of_map,
     output logic                              record_dense,
     output logic [1:0]                        record_count,
     output logic [RUNS_PER_BAND-1:0][39:0]    record_body,
@@ -531,6 +532,7 @@ module run_engine #(
     logic [19:0]           e5_keep_last;
     logic [14:0]           e5_band;
     logic [7:0]            e5_map;
+    logic                  e5_first_of_map;
     logic                  e5_clock;
     logic                  e5_band_clock;
 
@@ -585,6 +587,7 @@ module run_engine #(
     always_ff @(posedge e5_band_clock) begin
         e5_band <= e4_band;
         e5_map <= e4_map;
+        e5_first_of_map <= e4_first_of_map;
     end
 
     // tile flags of this band
@@ -669,6 +672,7 @@ module run_engine #(
     assign record_column = e5_column;
     assign record_band = e5_band;
     assign record_map = e5_map;
+    assign record_first_of_map = e5_first_of_map;
     assign record_dense = e5_dense;
     assign record_count = e5_count;
     assign record_body = e5_body;
