@@ -14,8 +14,8 @@ Partition k owns physical columns 512k to 512k + 511. The partition parameter
 so the defaults are the design, and every figure below is for them unless it says otherwise.
 Edges are rising edges of ``clk`` unless ``rec_clk`` is named.
 
-The document describes release 1.4, whose ports behave as release 1.3's. Release 1.3 added the
-error mask (packet select 4) to release 1.2, and nothing else at the ports differs. Release 1.2's
+The document describes release 1.6. Release 1.3 added the error mask (packet select 4) to
+release 1.2, and nothing else at the ports differs between them. Release 1.2's
 netlist lacks the mask, and sections Configuration packets and Error records say what it does
 instead.
 
@@ -538,7 +538,8 @@ rows 94 and 95 at gap 0 closes its run 94 to 95 at row 96 of that band. A flush 
 partition with no map open is ignored, and the ingress never sends one.
 
 A band's read-out starts in the cycle after the band's last write, or, if the previous read-out
-is still running, right after it ends. It reads 512 words in 512 cycles, tile by tile, where
+is still running, right after it ends. For a band ended by a flush, the flush counts as its last
+write. It reads 512 words in 512 cycles, tile by tile, where
 tile b is the 32 words of beat b for row offsets 0 to 31. A 32 x 32 transposer turns each tile
 into 32 columns of 32 bits (bit r is row offset r), one column per cycle, so the engine sees each
 band's columns in ascending order 0 to 511. The column stream can pause between bands. A bank is
@@ -795,7 +796,7 @@ Ornans-RLE specification, section Sizes and margins.
 
 A band is an overflow band if one of its records was dropped, or if the partition's registered
 ``stop`` input was high in a cycle in which the engine handed one of the band's columns to the
-queue. One cycle after the band's last column has been handed over, an overflow band makes or
+queue. Every column is handed over, with or without records. One cycle after the band's last column has been handed over, an overflow band makes or
 updates the partition's overflow record:
 
 * If no overflow record waits, a new one gets first = last = (map, band) and the number of
@@ -930,17 +931,19 @@ Throughput and record rates
    * - records into the FIFO
      - at most 1 per ``clk`` cycle
    * - records over the link
-     - 1 per ``rec_clk`` cycle, 100 / 115 = 0.87 per ``clk`` cycle
+     - 1 per ``rec_clk`` cycle, 100 / 125 = 0.80 per ``clk`` cycle (0.87 in the 115 MHz grade)
    * - records of one failing row
      - 2,048 in one band time, one run per column
 
 A band of one partition can produce up to 512 x 3 = 1,536 records, so heavy fail patterns lose
 records by design and report every loss. A fully failing row, for example, closes 2,048 runs in
-one band time, while the FIFO takes at most 512 and the link drains about 445.
+one band time, while the FIFO takes at most 512 and the link drains about 410 (445 in the 115 MHz
+grade).
 
 Let N be the edge that samples a band's last beat. With the queues and the FIFO empty and no
-other requester, the records of the band's column c are written into the FIFO at edge N + 51 + c
-and offered on the link six ``rec_clk`` edges later, as above.
+other requester, the first record of the band's column c is written into the FIFO at edge
+N + 51 + c, and the column's further records at the following edges, one per edge. Each is offered
+on the link six ``rec_clk`` edges later, as above.
 
 
 Where requests meet

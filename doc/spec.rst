@@ -1106,7 +1106,8 @@ Port budgets
 
 Top-level ports are driven by sg13g2_buf_2 and loaded with 20 fF. Budgets count from the mean
 clock arrival at the registers. The inside budget below is the period less the outside delay and
-the setup uncertainty, before the flop's setup or clock-to-output.
+the setup uncertainty, before the flop's setup or clock-to-output. On ``clk`` it is given at 8.000 ns,
+with the figure at 8.695 ns in parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -1121,17 +1122,17 @@ the setup uncertainty, before the flop's setup or clock-to-output.
      - ``fail_valid``, ``fail_tag``, ``fail_data``
      - ``clk``
      - 3.5 ns in
-     - 4.93 ns
+     - 4.24 ns (4.93 ns)
    * - west pass-through
      - ``exp_in``
      - ``clk``
      - 4.35 ns in
-     - 4.08 ns
+     - 3.39 ns (4.08 ns)
    * - east pass-through
      - ``exp_out``
      - ``clk``
      - 4.35 ns out
-     - 4.08 ns
+     - 3.39 ns (4.08 ns)
    * - south link
      - ``link_valid``, ``link_data``, ``link_ready``
      - ``rec_clk``
@@ -1141,7 +1142,7 @@ the setup uncertainty, before the flop's setup or clock-to-output.
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` of the ``clk`` chains
      - ``clk``
      - 3.5 ns
-     - 4.93 ns
+     - 4.24 ns (4.93 ns)
    * - test ports, mode func
      - ``scan_in[54:53]``, ``scan_out[54:53]``
      - ``rec_clk``
