@@ -466,7 +466,8 @@ offered and not taken is offered again after release. The exact timing at the pi
 interface document, section Clocks and resets.
 
 The FIFO's pointers are cleared by ``por_n = rst_n | rec_rst_n``, so the FIFO is emptied whenever
-both resets are low at the same time, even briefly. A reset of one domain must therefore not
+both resets are low at the same time, even briefly. ``link_valid`` then falls at once, and a
+record that reaches the FIFO during that reset is discarded. A reset of one domain must therefore not
 overlap the other reset, and must not be asserted within 10 ns of the other's release. The 10 ns
 cover the one ``clk`` period (8.000 ns, 8.695 ns at 115 MHz) to which each reset pin's path inside
 the block is bounded.

@@ -273,6 +273,9 @@ asynchronously. The timing at the pins follows from the two flops.
    * - ``rec_rst_n`` rises before ``rec_clk`` edge N
      - The first read address is registered at edge N+3. If records wait in the FIFO,
        ``link_valid`` rises after edge N+6.
+   * - both pins low together, however briefly
+     - ``link_valid`` falls at once, without a clock edge, and a handshake at the next
+       ``rec_clk`` edge does not complete.
 
 An edge of a reset pin inside the first flop's setup window is seen at edge N or N+1. With
 ``test_mode`` at 1 each synchronizer passes its pin straight through, so a reset pulse acts at
@@ -299,11 +302,14 @@ once.
        pointer, so a record that was offered and not taken is offered again first.
    * - both together
      - The power-on reset ``por_n = rst_n | rec_rst_n`` is asserted asynchronously while both
-       pins are low and released through a two-flop synchronizer in each domain. It clears only
-       the FIFO's pointers, which are the write pointer and its Gray copy, the committed read pointer and
-       its Gray copy, the read pointer, both pointer synchronizers and the enable flops of the
-       FIFO's SRAM wrappers. Everything else is cleared by each domain's own reset. The FIFO is
-       then empty.
+       pins are low and released through a two-flop synchronizer in each domain. It clears the
+       FIFO's pointers, which are the write pointer and its Gray copy, the committed read pointer
+       and its Gray copy, the read pointer, both pointer synchronizers and the enable flops of the
+       FIFO's SRAM wrappers. With them it clears what follows the pointers in each domain: the
+       write side's level and ``stop``, held at 256 and high, and the read side's prefetch, read
+       pipeline, link buffer and link register. Everything else is cleared by each domain's own
+       reset. A record that reaches the FIFO while the power-on reset is asserted on ``clk`` is
+       discarded. The FIFO is then empty.
 
 Both pins low at the same time, even briefly, is a power-on reset and empties the FIFO.
 
@@ -803,8 +809,9 @@ updates the partition's overflow record:
   records dropped in the band. Its first band is then lowered to the lowest start band of the
   band's dropped records, if there are any.
 * If an overflow record waits, its last (map, band) becomes this band's, the lost count adds this
-  band's drops (saturating), and if this band's map is the record's first map, the first band is
-  lowered to the band's lowest start band if that is lower.
+  band's drops (saturating), and if this band belongs to the map in which the record was made
+  (that map itself, not a later map with the same number), the first band is lowered to the
+  band's lowest start band if that is lower.
 * An update in the cycle in which the waiting record is sent goes into a fresh record, and the
   sent record leaves unchanged.
 

@@ -267,7 +267,10 @@ sees a reset edge inside its setup window (design review case SR-2). The synchro
 clears the domain's flops asynchronously, and the partitions get the synchronized main reset on
 their ``rst_n`` port. The FIFO's pointers, pointer synchronizers and SRAM enable flops are
 cleared only while both resets are low, through ``por_n = rst_n | rec_rst_n`` with an
-asynchronous-assert, synchronous-release synchronizer in each domain. With ``test_mode`` at 1
+asynchronous-assert, synchronous-release synchronizer in each domain. The registers that follow
+the pointers (the write side's level and stop, the read side's prefetch count, read pipeline, link
+buffer and link valid) take their domain's reset and its power-on reset together, because a pulse
+of ``por_n`` that falls between two edges never reaches the domain's own synchronizer. With ``test_mode`` at 1
 the synchronizers pass their pins through, so scan controls the resets. What each reset does at
 the pins is given in the interface document, section Clocks and resets.
 
