@@ -51,8 +51,10 @@ def copy_rtl(out, patches):
     return os.path.join(out, "rtl")
 
 
-def build(description, out, rtl, extra, threads):
+def build(description, out, rtl, extra, threads, directed):
     bench = description["bench"]
+    if directed:
+        bench = {"top": os.path.splitext(os.path.basename(directed))[0], "files": [directed]}
     obj = os.path.join(out, "obj")
     shutil.rmtree(obj, ignore_errors=True)
     os.makedirs(obj)
@@ -113,8 +115,11 @@ def main():
     parser.add_argument("--patch", action="append", default=[], help="patch for a copy of the RTL")
     parser.add_argument("--run", action="append", default=[], help="a run's plusargs, such as '+test=dr1'")
     parser.add_argument("--design-runs", action="store_true", help="the runs of the level's design description")
+    parser.add_argument("--bench", metavar="FILE", help="a directed bench in place of the level's own, "
+                        "whose module is named after the file")
     parser.add_argument("--expect-fail", metavar="REGEX",
                         help="pass only if a run fails and every failing run's log matches REGEX")
+    parser.add_argument("--each-fails", action="store_true", help="with --expect-fail, every run must fail")
     parser.add_argument("--threads", type=int, default=int(os.environ.get("FLOW_THREADS", "4")))
     args = parser.parse_args()
 
@@ -128,7 +133,7 @@ def main():
     out = os.path.abspath(args.out)
     os.makedirs(out, exist_ok=True)
     rtl = copy_rtl(out, args.patch) if args.patch else os.path.join(ROOT, "rtl")
-    binary = build(description, out, rtl, args.extra, args.threads)
+    binary = build(description, out, rtl, args.extra, args.threads, args.bench)
 
     with concurrent.futures.ThreadPoolExecutor(args.threads) as pool:
         results = list(pool.map(lambda plusargs: run(binary, plusargs, period_ns, out), runs))
@@ -145,6 +150,9 @@ def main():
     unexpected = [r for r in failing if not any(expected.search(line) for line in open(r[4]))]
     if not failing:
         sys.exit("own_bench: every run passed, but this copy must fail")
+    if args.each_fails and len(failing) < len(results):
+        sys.exit("own_bench: %s passed, but every run must fail on this copy"
+                 % ", ".join(r[0] for r in results if r[1]))
     if unexpected:
         sys.exit("own_bench: %s failed without '%s'" % (", ".join(r[0] for r in unexpected), args.expect_fail))
     print("own_bench: the copy fails as it must, in %s" % ", ".join(r[0] for r in failing))
