@@ -42,6 +42,10 @@ step own-cases make own-cases
 step access-check make access-check
 step mutant-tests make mutant-tests
 
+# Directed benches on the RTL, and on copies without the fixes that they cover
+step directed-tests make directed-tests
+step directed-tests-unmended make directed-tests-unmended
+
 # Design, bench, coverage and mutants on the RTL
 step function-top signoff_step build/ci/function_top.log signoff/ornans_rle.toml \
     --only lock,design,bench,coverage,mutants --out build/ci/function_top -j 8

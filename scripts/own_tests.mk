@@ -17,7 +17,8 @@ OWN_SOURCES := $(wildcard rtl/*.sv) $(wildcard tb/*.sv) tests/models/clock_gate_
     scripts/own_bench.py design.json designs/rle_part.json
 OWN_CASE_FILES := $(foreach case,$(OWN_CASES),tests/cases/$(case).stim tests/cases/$(case).exp)
 
-.PHONY: own-cases access-check access-check-rle_part access-check-ornans_rle mutant-tests
+.PHONY: own-cases access-check access-check-rle_part access-check-ornans_rle mutant-tests \
+    directed-tests directed-tests-unmended
 
 own-cases: $(OWN)/cases/passed
 
@@ -59,3 +60,37 @@ mutant-tests: own-cases access-check
 	    $(addprefix --with ,$(ACCESS_CHECK_ornans_rle)) --run +test=workload,access check: .*u_part2.u_run_engine.u_record_low.*B_MEN enabled)
 	$(call mutant_test,ornans_rle,ornans_rle_8_done_band_bit_8.patch,$(addprefix --run +test=,$(OWN_CASES)),CHECK FAILED.*overflow record b[0-9a-f]{15} ends before it starts)
 	@echo "mutant-tests: all four mutants failed their tests as they must"
+
+# Directed benches of our own, for rules that the locked benches can't drive: a map number used
+# twice, and reset pins that overlap between clock edges
+DIRECTED := tests/directed
+REPEATED_MAP_BENCH := $(DIRECTED)/rle_part_repeated_map_tb.sv
+POWER_ON_RESET_BENCH := $(DIRECTED)/ornans_rle_power_on_reset_tb.sv
+POWER_ON_RESET_RUNS := main_reset_long record_reset_long both_resets_brief
+
+directed-tests: $(OWN)/directed_rle_part/passed $(OWN)/directed_ornans_rle/passed
+
+$(OWN)/directed_rle_part/passed: $(OWN_SOURCES) $(REPEATED_MAP_BENCH)
+	@rm -f $@
+	$(OWN_BENCH) --level rle_part --out $(@D) --bench $(REPEATED_MAP_BENCH) --run +test=repeated_map
+	@touch $@
+
+$(OWN)/directed_ornans_rle/passed: $(OWN_SOURCES) $(POWER_ON_RESET_BENCH)
+	@rm -f $@
+	$(OWN_BENCH) --level ornans_rle --out $(@D) --bench $(POWER_ON_RESET_BENCH) \
+	    $(addprefix --run +test=,$(POWER_ON_RESET_RUNS))
+	@touch $@
+
+# Each directed bench must fail with its own message on a copy of the RTL without the fix it
+# covers. The long rec_rst_n clears the read side by itself, so record_reset_long passes on that
+# copy too and is left out here.
+UNMENDED := tests/cases/unmended
+
+directed-tests-unmended: directed-tests
+	$(OWN_BENCH) --level rle_part --out $(OWN)/unmended_record_queue --patch $(UNMENDED)/record_queue_first_map.patch \
+	    --bench $(REPEATED_MAP_BENCH) --run +test=repeated_map \
+	    --expect-fail 'CHECK FAILED.*overflow record [0-9a-f]+ has first map 5 band 3,'
+	$(OWN_BENCH) --level ornans_rle --out $(OWN)/unmended_record_fifo --patch $(UNMENDED)/record_fifo_power_on_reset.patch \
+	    --bench $(POWER_ON_RESET_BENCH) --run +test=main_reset_long --run +test=both_resets_brief --each-fails \
+	    --expect-fail 'CHECK FAILED.*record [0-9a-f]+ of the old map 17 was delivered after the power-on reset'
+	@echo "directed-tests-unmended: both copies failed their tests as they must"
