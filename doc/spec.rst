@@ -1957,7 +1957,8 @@ Both sign-off benches have the twelve runs that sign-off allows, and their cases
 the tests below run outside sign-off's checks. Each builds its bench in Verilator with the same
 options as sign-off's bench check, with the kit's SRAM models and a model of the latch clock gate
 (``tests/models/clock_gate_cell.sv``), at the main clock period of the design description
-(``scripts/own_bench.py``). CI runs all three, in about two and a half minutes.
+(``scripts/own_bench.py``). CI runs all five, the first three in about two and a half minutes
+and the directed ones in about a minute.
 
 .. list-table::
    :header-rows: 1
@@ -1980,6 +1981,21 @@ options as sign-off's bench check, with the kit's SRAM models and a model of the
      - the mutants that sign-off's draw of clean run c7 left alive, each a patch in
        ``tests/cases/mutants/`` applied to a copy of the RTL. Each must fail the test made for
        it with that test's message, while the clean RTL passes both tests.
+   * - ``make directed-tests``
+     - the directed benches of ``tests/directed/``, for rules that the sign-off benches can't
+       drive, because they name a map by its number and move the reset pins only on clock
+       edges. ``rle_part_repeated_map_tb`` feeds two maps numbered 5 (band 100, then band 3)
+       into a full queue at ``RUNS_PER_BAND`` 3, 2 and 1, and the one overflow record must
+       cover both, from map 5 band 100 to map 5 band 3 with 104 records lost.
+       ``ornans_rle_power_on_reset_tb`` holds 32 records in the FIFO and five on the read side
+       with ``link_ready`` low, then overlaps the reset pins for 2 ns, with ``rst_n`` long,
+       ``rec_rst_n`` long, or both between clock edges. No old record may reach the link
+       after that, and the 128 run records of the next map must.
+   * - ``make directed-tests-unmended``
+     - each directed bench on a copy of the RTL without the fix it covers, a patch in
+       ``tests/cases/unmended/``, where it must fail with its own message. The run with
+       ``rec_rst_n`` long is left out, because that reset clears the read side by itself and
+       the run passes on the copy too.
 
 
 Power

@@ -247,7 +247,7 @@ Verilator, Yosys, OpenROAD and KLayout. `build/` holds every output and is not c
 |---|---|
 | `make signoff` | both levels from synthesis to GDS, the partition's views, sign-off of each level, then every check of our own, at 125 MHz; then on the same layouts each level's sign-off and the timing checks at 115 MHz, into `build/signoff/LEVEL_115`, `build/flat_115` and `build/level_checks_115` (`SIGNOFF_ARGS=--record` records the figures) |
 | `make handoff`, `make check-handoff` | the views for chip integration of both levels in `build/handoff/`, and their check against the netlists, parasitics and GDS |
-| `scripts/ci.sh` | the landing checks (the test command that `.ci/run` calls): model tests, our own cases, access checker and mutant tests, the bench with coverage and mutants, the partition through global placement with its checks, equivalence of that netlist, early sign-off of both levels |
+| `scripts/ci.sh` | the landing checks (the test command that `.ci/run` calls): model tests, our own cases, access checker, mutant tests and directed tests, the bench with coverage and mutants, the partition through global placement with its checks, equivalence of that netlist, early sign-off of both levels |
 | `make synth-rle_part synth-ornans_rle` | synthesis of each level |
 | `make final-rle_part`, `make abstract-rle_part`, `make final-ornans_rle` | the partition's layout to GDS, its LEF and per-corner Liberty views, the top's layout to GDS |
 | `make own-checks` | flop counts on the flat netlist, scan shift through every chain, four-state reset, the spare cells against their plan |
@@ -259,6 +259,8 @@ Verilator, Yosys, OpenROAD and KLayout. `build/` holds every output and is not c
 | `make own-cases` | the top's bench on cases of our own beside the locked ones |
 | `make access-check` | both benches with the access checkers bound in, which fail a run at any SRAM access or clock gate enable that is not needed |
 | `make mutant-tests` | the survivors of sign-off's mutants check kept in `tests/cases/mutants/`, each of which must fail its test on a copy of the RTL |
+| `make directed-tests` | directed benches in `tests/directed/` for a map number used twice at the partition and for overlapping reset pins at the top |
+| `make directed-tests-unmended` | each directed bench on a copy of the RTL without the fix it covers (`tests/cases/unmended/`), which it must fail |
 | `make pin-table` | the pin tables of the integration notes, from the top's final DEF |
 
 ## Documents
