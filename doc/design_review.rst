@@ -155,8 +155,9 @@ Second review
        window and corrupt it.
      - serious
      - Single-domain resets are synchronized on both edges. Only both resets together clear the
-       pointers asynchronously.
-     - bench run dr5, sign-off's crossing check at the top
+       pointers asynchronously, and with them what follows the pointers in each domain.
+     - bench run dr5, sign-off's crossing check at the top, ``make directed-tests``
+       (``ornans_rle_power_on_reset_tb``, reset pins overlapping between clock edges)
      - passes, the crossing check in the top's sign-off (run t9)
    * - SR-3
      - An 8-entry queue lost records of a cluster of five columns, each closing two runs, with the
@@ -180,7 +181,8 @@ Second review
      - serious
      - An 8-bit map number in every record. The overflow record carries first and last map.
      - bench run review (one overflow record covering two stalled maps, and records sent while
-       the next map's first band is in the engine)
+       the next map's first band is in the engine), ``make directed-tests``
+       (``rle_part_repeated_map_tb``, two stalled maps with the same number)
      - passes
    * - SR-6
      - A reset released in mid-row let old SRAM data of the row's missing beats appear as new
