@@ -78,7 +78,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BU
 	-sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
-export CTS_HOOK_SOURCES = $(foreach f,cells reset_branch fifo_keepout bus_repeaters driver_stacks clock_balance driver_stacks cts_repair,$(FLOW_SCRIPTS)/$(f).tcl)
+export CTS_HOOK_SOURCES = $(foreach f,cells clock_ports reset_branch fifo_keepout bus_repeaters driver_stacks clock_balance driver_stacks cts_repair,$(FLOW_SCRIPTS)/$(f).tcl)
+export CLOCK_PORT_CELL = sg13g2_buf_16
 export CLOCK_BALANCE_CELL = sg13g2_dlygate4sd1_1
 export CLOCK_DRIVER_EDGE = 0.15
 export HOLD_SLACK_MARGIN = 0.1
