@@ -607,3 +607,34 @@ mutants of run c7 and scored them alike at 125 MHz and at 115 MHz: in the partit
 18 of 20 (survivors 106 and 108), at the top 27 of 30 and 19 of 20 (survivors 8, 12, 29 and 90).
 As said above, the first four are caught by ``make mutant-tests``, which CI ran on the same
 commit (own-cases, access-check and mutant-tests passed), and sign-off still lists them.
+
+
+Clean run c11
+-------------
+
+Clean run c11 (commit d6fec3d, release 1.6's RTL) drew new mutants at the top. In the partition
+it scored 30 of 30 and 18 of 20 (survivors 106 and 108, as before), at the top 28 of 30 and 18
+of 20 (survivors 8, 12, 90 and 101). Mutant 101 is new:
+
+.. code-block:: text
+
+   survivor 101 (control): rtl/record_queue.sv:232: bit 0 of a constant inverted in
+   'first_map_open <= 1'b0;', in the logic of u_part1.u_record_queue.first_map_open
+
+The first column of a map's first band then sets the record queue's flag instead of clearing it,
+so a later map's band lowers a waiting overflow record's first band, which is the defect that
+release 1.6 mends. The locked benches name a map by its number and never stall two maps that
+could tell it. ``tests/cases/mutants/ornans_rle_101_first_map_open_clear.patch`` applies the
+mutant to a copy of the RTL, and ``make mutant-tests`` requires the directed bench
+``rle_part_repeated_map_tb`` to fail on it:
+
+.. code-block:: text
+
+   FAIL repeated_map  CHECK FAILED at time 33104000, cycle 4138: RUNS_PER_BAND 3: overflow record
+   20500060a000c068 has first map 5 band 3, last map 5 band 3, lost 104, expected first map 5 band
+   100, last map 5 band 3, lost 104
+   own_bench: the copy fails as it must, in repeated_map
+   mutant-tests: all five mutants failed their tests as they must
+
+The clean RTL passes the same bench (``make directed-tests``). Sign-off's draw will still list
+101, as it lists 8 and 12.

@@ -51,7 +51,7 @@ MUTANTS := tests/cases/mutants
 mutant_test = $(OWN_BENCH) --level $(1) --out $(OWN)/mutant_$(basename $(notdir $(2))) --patch $(MUTANTS)/$(2) \
     $(3) --expect-fail '$(4)'
 
-mutant-tests: own-cases access-check
+mutant-tests: own-cases access-check directed-tests
 	$(call mutant_test,rle_part,rle_part_106_record_read.patch,$(addprefix --with ,$(ACCESS_CHECK_rle_part)) \
 	    --design-runs,access check: .*512 x (16|32) record read enabled)
 	$(call mutant_test,rle_part,rle_part_108_feed_input_gate.patch,$(addprefix --with ,$(ACCESS_CHECK_rle_part)) \
@@ -59,7 +59,9 @@ mutant-tests: own-cases access-check
 	$(call mutant_test,ornans_rle,ornans_rle_12_record_write_register.patch, \
 	    $(addprefix --with ,$(ACCESS_CHECK_ornans_rle)) --run +test=workload,access check: .*u_part2.u_run_engine.u_record_low.*B_MEN enabled)
 	$(call mutant_test,ornans_rle,ornans_rle_8_done_band_bit_8.patch,$(addprefix --run +test=,$(OWN_CASES)),CHECK FAILED.*overflow record b[0-9a-f]{15} ends before it starts)
-	@echo "mutant-tests: all four mutants failed their tests as they must"
+	$(call mutant_test,rle_part,ornans_rle_101_first_map_open_clear.patch, \
+	    --bench $(REPEATED_MAP_BENCH) --run +test=repeated_map,CHECK FAILED.*overflow record [0-9a-f]+ has first map 5 band 3[^0-9])
+	@echo "mutant-tests: all five mutants failed their tests as they must"
 
 # Directed benches of our own, for rules that the locked benches can't drive: a map number used
 # twice, and reset pins that overlap between clock edges
