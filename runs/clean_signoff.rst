@@ -625,6 +625,98 @@ port diodes among them, and 28,508 decap cells of 985.4 pF. Its static IR drop i
 ``make bus-plan-doc`` in an unchanged clone of the same commit on c9's build folder.
 
 
+Run c10
+-------
+
+Commit a4964f8 (the RTL of release 1.6: the record queue's first-map flag and the FIFO's power-on
+reset on both sides), ``make signoff FLOW_THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record``,
+stopped after 3,379 s in its 115 MHz part. It built partition layout p25 and top layout t43.
+
+::
+
+    SIGNOFF PASS rle_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL ornans_rle (not signed off): 30 passed; failed: electrical; not applicable: frozen, rebuilt, record
+        fail fanout/func/slow_1p08V_125C: 1 pins over; worst rec_clk 10 (at most 8)
+
+The same fanout failure stood in both modes at all three corners. The tree builder had hung ten
+first-level buffers on the ``rec_clk`` port, with no root buffer. Of our own checks, the level
+check failed with the top's latest ``clk`` flop 0.310 ns after the mean of both levels (limit
+0.300 ns), and the others passed. Cause, fix and trial run t44 are in ``runs/release_1_6.rst``.
+
+
+Run c11
+-------
+
+Commit d6fec3d (release 1.6: c10's RTL, and a buffer per even group of loads on a clock port
+with more than eight), ``make signoff FLOW_THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record``, wall
+time 4,887 s on an otherwise idle machine. It built layouts p25 and t44 again, with the same
+figures as c10's partition and the t44 trial.
+
+::
+
+    SIGNOFF PASS rle_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ornans_rle: 31 passed; not applicable: frozen, rebuilt, record
+    SIGNOFF PASS rle_part_115: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ornans_rle_115: 31 passed; not applicable: frozen, rebuilt, record
+
+The goals check passed at both levels at 125 MHz: 21.18 mW and 169.5 pJ a cycle per partition,
+and 104.7 mW and 837.5 pJ a cycle for the top with its four partitions. The top's faults check
+caught the error mask's six planted faults. Mutants: 30 of 30 and 18 of 20 in the partition
+(survivors 106 and 108), 28 of 30 and 18 of 20 at the top (survivors 8, 12, 90 and the new 101,
+which ``make mutant-tests`` now catches, ``runs/mutants.rst``). Coverage was 100% of lines and
+branches at both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Own check at 8.000 ns
+     - Result
+     - Figures
+   * - count-flops
+     - PASS
+     - 2 flops on each of 144 pass-through bits, stop loop 7 flops
+   * - scan-shift
+     - PASS
+     - 12 of 12 partition chains, 55 of 55 chains flat on the top
+   * - reset-x
+     - PASS
+     - RTL and netlist of both levels
+   * - check-spares
+     - PASS
+     - 160 of 160 in the partition, 126 of 126 at the top
+   * - flat-timing
+     - PASS
+     - func slow +0.277 / +0.184 ns, func fast hold +0.029 ns, shift slow setup +0.881 ns
+   * - bus-plan
+     - PASS
+     - 17 buses
+   * - level-checks
+     - PASS
+     - the top's latest ``clk`` flops 0.297 ns after the mean of both levels (limit 0.300 ns)
+   * - current-density
+     - PASS
+     - 41.0% (VDD) and 45.6% (VSS) of the LEF limit at the top, 18.9% and 18.6% in the partition
+   * - port-budgets
+     - PASS
+     - smallest partition margin 0.383 ns (reset, setup), smallest hold margin 0.036 ns (scan
+       inputs, top side)
+
+At 115 MHz on the same layouts the partition's setup slack is +0.602 ns and the top's
++1.435 ns, with the same hold figures, 19.49 mW per partition and 96.43 mW for the top. The
+timing checks at 8.695 ns gave flat func slow +0.972 / +0.184 ns, func fast hold +0.029 ns,
+shift slow setup +1.577 ns, and the bus plan (17 buses), level checks (0.297 ns) and port
+budgets (smallest partition margin 0.661 ns) passed.
+
+The partition has 16,733 placed cells and 346,251 um2 of cells at 55.5% (17,062 and 344,092 um2
+in c9), and 29,019 decap cells of 975.7 pF; its static IR drop is 0.051%. The top has 13,189
+placed cells and 243,209 um2 of cells, 27,800 decap cells of 960.6 pF, and a static IR drop of
+0.093%. The top's worst current density is now on VSS, a Metal1 link under the north strip at
+(2215.2, 1689.7) (45.6%), and on VDD the Metal1 link into the via stack at (2015.2, 22.7), 17 um
+from the two new ``rec_clk`` port buffers (41.0%). The top's bench took 23.1 s
+of simulation and the partition's 3.7 s.
+
+
 Release bars
 ------------
 

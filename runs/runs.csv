@@ -107,3 +107,6 @@ p24,rle_part,RUNS_PER_BAND 3 + record tile flags + clock gating,final,0.230,0.00
 t41,ornans_rle,RUNS_PER_BAND 3 + record tile flags + clock gating,final,0.230,0.000,,,0,245737,speed_grade.rst,"commit 7ff869f on p24's views: decap targets 675/280/282/488 pF (placed 518.8/134.8/24.1/307.3 pF); built by clean run c8: SIGNOFF PASS 31 checks at 125 MHz; setup +0.888 hold +0.036; 106.0 mW with the partitions; IR 0.080%; own check bus-plan FAIL (fail_data[58] 7.2 um on TopMetal1)"
 t42,ornans_rle,RUNS_PER_BAND 3 + record tile flags + clock gating,final,0.140,0.000,,,,,speed_grade.rst,"commit 497dcf3 on p24's views: t41 with a diode beside every gate that a top input port drives (357); no port net on TopMetal1; sign-off --only timing: setup +0.788 hold +0.057; flat func slow +0.424 / +0.153, fast hold +0.018; bus plan PASS (17 buses); level checks PASS; built by clean run c9 (commit 1f6f732) with the same timing figures: SIGNOFF PASS 31 checks at 125 MHz, 106.0 mW with the partitions, IR 0.088%"
 k1,rle_part,RUNS_PER_BAND 3 + record tile flags + clock gating,cts,0.164,0.000,0.100,,,,partition_clock_tree.rst,"commit a76f6ec: the clock tree step alone on clean run c8's placement with tree cells of drive 4 and up (-buf_list); slacks as the step's repair reports them; latency 1.62 to 1.74 ns, skew 120.5 ps, 1,060 cells (c8: 1.97 to 2.12 ns, 158.3 ps, 1,122); not routed"
+p25,rle_part,RUNS_PER_BAND 3 + record tile flags + clock gating + release 1.6 mends,final,0.270,0.000,,,0,346251,release_1_6.rst,"commit a4964f8 (the record queue's first-map flag), built by clean run c10 and again by c11 (commit d6fec3d) with the same figures: SIGNOFF PASS 29 checks at 125 MHz, setup +0.277 hold +0.061, 21.18 mW, 169.5 pJ, IR 0.051%; +0.602 at 8.695 ns"
+t43,ornans_rle,RUNS_PER_BAND 3 + record tile flags + clock gating + release 1.6 mends,final,,,,,0,243710,release_1_6.rst,"commit a4964f8 on p25's views, built by clean run c10: SIGNOFF FAIL, electrical: rec_clk port fanout 10 (at most 8); setup +0.649 hold +0.067, 104.6 mW with the partitions; level check FAIL (latest top clk flop 0.310 ns off the mean)"
+t44,ornans_rle,RUNS_PER_BAND 3 + record tile flags + clock gating + release 1.6 mends,final,0.260,0.000,,,0,243209,release_1_6.rst,"commit d6fec3d on p25's views: t43's placement with a buf_16 per five rec_clk port loads; sign-off --only electrical,slack,clocks: PASS, setup +0.740 hold +0.078; level check 0.297 ns; built again by clean run c11 with the same figures: SIGNOFF PASS 31 checks at 125 MHz, 104.7 mW with the partitions, IR 0.093%; +1.435 at 8.695 ns"
