@@ -7,10 +7,12 @@ controller on its south edge, and carries the pattern generator's expected-data 
 edge to the pin-electronics formatter on its east edge. Its behaviour at the pins is given in the
 Ornans-RLE interface document and its floorplan and budgets in the Ornans-RLE specification.
 
-Release 1.5 (commit 1f6f732, clean run c9) runs ``clk`` at 8.000 ns and keeps the pins of
-release 1.4 at the same places. Its hand-off views passed ``make check-handoff`` in the checkout
-of c9, every model within 5 ps of its netlist. The figures below are still release 1.4's, and
-c9's are in the run record Clean sign-off runs, section Run c9.
+Release 1.6 (commit d6fec3d, clean run c11) runs ``clk`` at 8.000 ns and keeps the pins of
+release 1.4 at the same places, as the pin tables below, written again from its top layout t44,
+show. A power-on reset now drops ``link_valid`` at once (section Resets). Its hand-off views
+passed ``make check-handoff`` in the checkout of c11, every model within 4 ps of its netlist. The
+layout figures below are still release 1.4's, and c11's are in the run record Clean sign-off
+runs, section Run c11.
 
 Layout figures here come from clean run c6 at commit 3ac225c (release 1.4), which built the
 partition as run p22 and the top as run t39 (table of runs), unless another run is named with
@@ -102,7 +104,7 @@ Pins
 .. begin pin tables (make pin-table)
 
 These tables are written by ``make pin-table`` (``scripts/pin_table.py``) from the PINS section of
-the top's final DEF of run t39, and are not edited by hand. Positions are pin centres from the
+the top's final DEF of run t44, and are not edited by hand. Positions are pin centres from the
 die's south-west corner, x along the north and south edges and y along the west and east edges,
 with the block in R0.
 

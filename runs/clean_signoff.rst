@@ -649,7 +649,7 @@ Run c11
 
 Commit d6fec3d (release 1.6: c10's RTL, and a buffer per even group of loads on a clock port
 with more than eight), ``make signoff FLOW_THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record``, wall
-time 4,887 s on an otherwise idle machine. It built layouts p25 and t44 again, with the same
+time 4,887 s. The project's mutant tests shared the machine for about two minutes. It built layouts p25 and t44 again, with the same
 figures as c10's partition and the t44 trial.
 
 ::
@@ -819,3 +819,19 @@ Both levels passed their power goals at 125 MHz, and the top's faults check caug
 planted faults. The mutants were those of the clean run (survivors 106 and 108 in the
 partition, 8, 12 and 90 at the top). They leave open what the earlier release bars left open,
 listed above. The release bars were run at 125 MHz only, not at 115 MHz.
+
+In the checkout of run c11 (commit d6fec3d, release 1.6), after ``make handoff`` and
+``make check-handoff`` had passed, the partition's release run and then the top's, both with
+``-j 8``, gave:
+
+::
+
+    SIGNOFF PASS rle_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ornans_rle: 32 passed; not applicable: frozen, rebuilt
+
+Both levels passed their power goals at 125 MHz and their record check against c11's
+``runs/signoff.csv``, and the top's faults check caught the six planted faults. The hand-off's
+manifest of that first ``make handoff`` named release 1.5's runs p24 and t42, since the table of
+runs at d6fec3d did not yet hold p25 and t44. ``make handoff HANDOFF_RUNS="rle_part=p25
+ornans_rle=t44"`` and ``make check-handoff`` were then run again in the same checkout and passed,
+every model within 4 ps of its netlist. The release bars were run at 125 MHz only.

@@ -52,6 +52,13 @@ repository, so a clone may not have them: the commit is the name that always hol
      - SIGNOFF PASS at both levels at 125 MHz and at 115 MHz on the same layouts (29 and 31
        checks passed), every own check PASS at both grades; release bars SIGNOFF PASS at both
        levels at 125 MHz (30 and 32 passed)
+   * - 1.6
+     - d6fec3d
+     - c11
+     - p25, t44
+     - SIGNOFF PASS at both levels at 125 MHz and at 115 MHz on the same layouts (29 and 31
+       checks passed), every own check PASS at both grades; release bars SIGNOFF PASS at both
+       levels at 125 MHz (30 and 32 passed)
 
 Release 1.1 changed the top alone: the partitions' reset branch behind the clock tree and the tree
 drivers sized to a 0.15 ns edge (``runs/top_reset_branch.rst``). The partition's layout is the
@@ -73,3 +80,8 @@ Release 1.5 runs ``clk`` at 8.000 ns (125 MHz) and keeps the 115 MHz grade on th
 (specification, section Speed grade). The RTL is release 1.4's. The layout flow repairs against
 8.000 ns, the decap targets follow the 8.000 ns powers, and every gate that a top input port
 drives has an antenna diode (``runs/speed_grade.rst``).
+
+Release 1.6 mends two defects of release 1.5: an overflow record's first band is lowered only
+within the map in which the record was made, and a power-on reset from both reset pins, however
+brief, clears what follows the FIFO's pointers on each side. The top's flow buffers a clock port
+with more than eight loads (``runs/release_1_6.rst``).

@@ -12,6 +12,38 @@ west edge to its east edge through exactly two flops per bit.
 
 ![Routed top level: north strip with the pass-through bus, four partitions, south strip with the FIFO macros](runs/layout_ornans_rle.png)
 
+Release 1.6 is commit d6fec3d. It mends two defects of release 1.5 on legal input. An overflow
+record waiting across two maps with the same number now keeps its first band in the first map,
+since the record queue tells the record's own map by a flag rather than by its number. Both reset
+pins low together, however briefly, now also clear what follows the FIFO's pointers on each side
+(the write side's level and stop, the read side's prefetch and link register), so `link_valid`
+falls at once and the link goes on with the next map's records (`doc/interface.rst`, sections
+Record queue and overflow records, and Clocks and resets). Directed benches of our own show each
+defect on release 1.5's RTL and pass on release 1.6's (`make directed-tests`,
+`make directed-tests-unmended`, `runs/release_1_6.rst`). Both levels were laid out again, and the
+top's flow now buffers a clock port that has more than eight loads, since clean run c10 had
+hung ten first-level buffers on `rec_clk` and failed sign-off's fanout limit. From a clean clone
+at d6fec3d, `make signoff` gave SIGNOFF PASS at both levels at 125 MHz and again at 115 MHz on the
+same layouts, and every check of our own passed at both grades (clean run c11,
+`runs/clean_signoff.rst`). `make handoff` and `make check-handoff` passed in the same clone,
+every model within 4 ps of its netlist, and sign-off's release bars at 125 MHz gave SIGNOFF PASS
+at both levels (30 and 32 checks). The tests and records after d6fec3d change no layout.
+
+| Figure at 125 MHz | Partition 1.5 (c9) | Partition 1.6 (c11) | Top 1.5 (c9) | Top 1.6 (c11) |
+|---|---|---|---|---|
+| Sign-off setup slack at 8.000 ns | +0.248 ns | +0.277 ns | +0.788 ns | +0.740 ns |
+| Sign-off setup slack at 8.695 ns, same layouts | +0.422 ns | +0.602 ns | +1.483 ns | +1.435 ns |
+| Sign-off hold slack | +0.052 ns | +0.061 ns | +0.057 ns | +0.078 ns |
+| Flat setup / hold, func | | | +0.424 / +0.018 ns | +0.277 / +0.029 ns |
+| Latest top `clk` flop after the mean (limit 0.300 ns) | | | 0.273 ns | 0.297 ns |
+| Power on the workload | 21.11 mW | 21.18 mW (goal 23.9) | 106.0 mW | 104.7 mW (goal 119.5) |
+| Energy per cycle | 168.9 pJ | 169.5 pJ | 848.0 pJ | 837.5 pJ |
+| Static IR drop | 0.041% | 0.051% | 0.088% | 0.093% |
+| Worst current density, share of the limit | 19.5% | 18.9% | 39.7% | 45.6% |
+| Placed cells, without fill and decap | 17,062 | 16,733 | 13,481 | 13,189 |
+| Cell area | 344,092 um2 | 346,251 um2 | 246,962 um2 | 243,209 um2 |
+| Decap | 942.6 pF | 975.7 pF, 29,019 cells | 985.4 pF | 960.6 pF, 27,800 cells |
+
 Release 1.5 is commit 1f6f732, the 125 MHz grade (`clk` at 8.000 ns, specification, section
 Speed grade) with the 115 MHz grade on the same layouts. Timed at 8.000 ns, release 1.4's layouts
 already met setup and hold at both levels and flat (run g1), so the RTL is unchanged, and the
@@ -156,34 +188,33 @@ Release 1.2 changes the layout of both levels against release 1.1 and adds to th
 
 ## Targets and results
 
-The figures are those of release 1.4 (clean run c7, commit b3ed455), which built the partition
-from the files of layout run p22 and the top from those of run t39 (`runs/runs.csv`). Release
-1.5's figures (clean run c9, commit 1f6f732) are in the table at the top and in
-`runs/clean_signoff.rst`, and `runs/signoff.csv` holds those that c9's sign-off recorded.
+The figures are those of release 1.6 (clean run c11, commit d6fec3d), which built the partition
+as layout run p25 and the top as layout run t44 (`runs/runs.csv`), at the default period of
+8.000 ns. `runs/signoff.csv` holds those that c11's sign-off recorded.
 
 | Target | Specification | Partition `rle_part` | Top `ornans_rle` |
 |---|---|---|---|
-| Setup slack at 8.695 ns, slow corner, 5% OCV, func and shift | 0 ns or more | +0.425 ns | +1.461 ns |
-| Hold slack, every corner and mode | 0 ns or more | +0.076 ns | +0.076 ns |
-| Flat setup and hold across both levels | 0 ns or more | | func +0.987 / +0.076 ns, shift +1.964 / +0.076 ns |
-| Power on the bench's workload | 22.0 mW per partition, 110 mW for the top with its partitions | 19.52 mW | 96.28 mW (18.19 mW in its own cells) |
-| Partition port budgets, both sides | within the specification's shares | | PASS (`make port-budgets`) |
-| Clock arrival across levels | within 300 ps of the mean (flops), 500 ps (macros) | | latest top flop +0.160 ns at the slow corner |
+| Setup slack, slow corner, 5% OCV, func and shift | 0 ns or more | +0.277 ns (+0.602 ns at 8.695 ns) | +0.740 ns (+1.435 ns at 8.695 ns) |
+| Hold slack, every corner and mode | 0 ns or more | +0.061 ns | +0.078 ns |
+| Flat setup and hold across both levels | 0 ns or more | | func +0.277 / +0.029 ns, shift +0.881 / +0.029 ns |
+| Power on the bench's workload at 125 MHz | 23.9 mW per partition, 119.5 mW for the top with its partitions | 21.18 mW | 104.69 mW |
+| Partition port budgets, both sides | within the specification's shares | | PASS (`make port-budgets`), smallest partition margin 0.383 ns |
+| Clock arrival across levels | within 300 ps of the mean (flops), 500 ps (macros) | | latest top flop +0.297 ns at the slow corner |
 | Throughput | 128 fail bits per cycle | 32 per partition (own bench) | 128.00 (bench run workload) |
 | Pass-through flops | exactly 2 per bit | | 2 on each of 144 bits |
 | Stop loop | 7 flops at most | | 7 |
 | Bus plan | every bus as the specification plans it | | 17 buses match (`doc/bus_plan.rst`) |
-| Static IR drop | 1.5% per level | 0.030% | 0.062% |
-| Current density | DCCURRENTDENSITY of the technology LEF | 17.6% of the limit | 34.3% of the limit |
+| Static IR drop | 1.5% per level | 0.051% | 0.093% |
+| Current density | DCCURRENTDENSITY of the technology LEF | 18.9% of the limit | 45.6% of the limit |
 | DRC, LVS, antennas | clean | 0, clean, clean | 0, clean, clean |
-| Decoupling capacitance | the specification's plan | 994.4 pF | 925.9 pF |
-| Spare cells | about 1% of placed cells, 16 flops or more at the top | 160 | 126, 18 of them flops |
-| Partition utilization | 52% when the outline is fixed | 55.0% after the clock tree and repair | |
+| Decoupling capacitance | the specification's plan | 975.7 pF | 960.6 pF |
+| Spare cells | about 1% of placed cells, 16 flops or more at the top | 160 | 126 |
+| Partition utilization | 70% of the core at most (specification, section RTL freeze) | 55.5% after the clock tree and repair | |
 | Outline | fixed at RTL freeze; about 2:1, channels of 30 um at most | 969.60 x 1,406.16 um | 4,008.00 x 1,867.32 um, channels 29.76 um |
-| Cells | 15,000 per partition and 13,000 at the top, planned | 11,886 synthesized, 16,389 placed | 5,396 synthesized, 12,939 placed; 78,495 placed in all |
+| Cells | 15,000 per partition and 13,000 at the top, planned | 11,811 synthesized, 16,733 placed | 5,387 synthesized, 13,189 placed; 80,121 placed in all |
 | Coverage | 90% of lines and branches | 100%, 100% | 100%, 100% |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | 27 of 30, 19 of 20 |
-| Hand-off views against netlist and parasitics | 10 ps | within 3 ps | within 3 ps |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | 28 of 30, 18 of 20 |
+| Hand-off views against netlist and parasitics | 10 ps | within 4 ps | within 4 ps |
 | LEF against GDS | every pin on its shapes, every other shape under an obstruction | PASS | PASS |
 | Sign-off | SIGNOFF PASS at both levels | PASS (29 checks; 30 with the release bars) | PASS (31 checks, levels, goals and faults included; 32 with the release bars) |
 
@@ -197,11 +228,11 @@ plan, the hand-off views and `make signoff` from a clean checkout.
 
 ## Open items
 
-- Mutant survivors of sign-off's draw (clean run c9): in the partition 106 and 108, at the
-  top 8, 12 and 90. Sign-off's mutants check draws from the locked benches, so it still lists
-  them. Tests of our own now catch the first four: the access checker catches 106, 108 and 12,
-  which change only power, and the top case `high_band_loss` catches 8 (`make mutant-tests`,
-  `runs/mutants.rst`). Mutant 29, a survivor in c7 and c8, has been proved equivalent in some runs but not within
+- Mutant survivors of sign-off's draw (clean run c11): in the partition 106 and 108, at the
+  top 8, 12, 90 and 101. Sign-off's mutants check draws from the locked benches, so it still lists
+  them. Tests of our own catch all but 90: the access checker catches 106, 108 and 12, which
+  change only power, the top case `high_band_loss` catches 8, and the directed bench
+  `rle_part_repeated_map_tb` catches 101 (`make mutant-tests`, `runs/mutants.rst`). Mutant 29, a survivor in c7 and c8, has been proved equivalent in some runs but not within
   sign-off's 20 s of processor time in most, and 90 is as in earlier releases.
 - Both benches now have the twelve runs that sign-off allows, so a new case must join an
   existing run of the project's own cases.
@@ -218,18 +249,29 @@ plan, the hand-off views and `make signoff` from a clean checkout.
 - The top's bench runs took 44.6 s of simulation, over the 40 s beyond which sign-off notes
   that gatesim and mutants slow down.
 - The decap placed is short of what the specification's charge estimate asks beside the SRAMs and
-  registers: a partition carries 942.6 pF against 2.31 nF in run c8, because its rows have no more
+  registers: a partition carries 975.7 pF against 2.31 nF in clean run c11, because its rows have no more
   room near them. The droop at the clock edge is not measured, since sign-off checks static drop only.
-- The top's worst current density was 34.3% of the limit in release 1.4, a 0.16 um Metal1 link on
-  the VDD followpin under the north strip, at (1790.5, 1692.8), and is 39.7% on VSS in clean run c9.
-  Neither was traced further.
-- Thin margins at 125 MHz in clean run c9: flat hold +0.018 ns at the north input `fail_data[3]`,
-  whose minimum delay counts from the mean clock arrival over both levels while the top's repair
-  works against its own, and the top's latest `clk` flops 0.273 ns after the mean of both levels
-  against the limit of 0.300 ns. Both come with the partition's clock tree, which is about 0.4 ns
+- The top's worst current density was 34.3% of the limit in release 1.4 and 39.7% in release 1.5,
+  and is 45.6% in clean run c11, a Metal1 link on VSS under the north strip at (2215.2, 1689.7).
+  None was traced further.
+- Thin margins at 125 MHz in clean run c11: flat hold +0.029 ns at the north inputs
+  (`u_fail_ingress.sample_data_q[88]`), whose minimum delay counts from the mean clock arrival
+  over both levels while the top's repair works against its own, and the top's latest `clk` flops
+  0.297 ns after the mean of both levels against the limit of 0.300 ns (0.310 ns in clean run c10,
+  which failed the level check). The clock balance predicts the top's leaves 0.005 ns before the
+  partitions' registers at the slow corner, but on extracted parasitics their mean lies 0.15 ns
+  after them, and the latest sit behind the ingress's clock gates (`runs/release_1_6.rst`). That
+  error of the balance's trial route is not mended. The partition's clock tree is about 0.4 ns
   longer than in release 1.4. The run record Partition clock tree traces it to weaker tree cells
   ahead of the clock gates, and trial run k1 with tree cells of drive 4 and up gave 1.62 to
-  1.74 ns, but was not routed or signed off, so release 1.5 keeps c8's tree.
+  1.74 ns, but was not routed or signed off.
+- A record that reaches the FIFO while its power-on reset holds the `clk` side is discarded
+  without an overflow record. That happens only when `rst_n` falls and rises between two `clk`
+  edges while `rec_rst_n` is low, since a longer `rst_n` clears the records upstream too. The
+  directed bench starts the next map after the reset and does not cover records in flight.
+- The directed bench's run with `rec_rst_n` long passes on release 1.5's RTL too, because that
+  reset clears the read side by itself, so it shows no defect and `make directed-tests-unmended`
+  leaves it out.
 - The top's own reset pins keep the placement's chain of buffers behind the reset synchronizer.
   Their paths meet timing, but the flow's mode-less constraints time the test mode's bypass into
   them at the functional clock.
