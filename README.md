@@ -275,6 +275,9 @@ plan, the hand-off views and `make signoff` from a clean checkout.
 - The top's own reset pins keep the placement's chain of buffers behind the reset synchronizer.
   Their paths meet timing, but the flow's mode-less constraints time the test mode's bypass into
   them at the functional clock.
+- The release bars were run at 125 MHz only. The integration notes' layout figures are still
+  release 1.4's (clean run c6), and the specification's class table in section Speed grade
+  compares run g1 with clean run c9, not with c11.
 - Not checked: the block in orientation MX, and any chip-level DRC (`doc/integration.rst`,
   section What was checked).
 
