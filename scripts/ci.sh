@@ -37,14 +37,13 @@ mkdir -p build/ci
 step model python3 -m pytest -q model/test_model.py model/test_part_model.py
 
 # Tests of our own on the RTL: our cases on the top's bench, the access checker on both benches,
-# and the mutants that each must catch
+# the directed benches, and copies of the RTL that the directed benches and the mutant tests
+# must fail
 step own-cases make own-cases
 step access-check make access-check
-step mutant-tests make mutant-tests
-
-# Directed benches on the RTL, and on copies without the fixes that they cover
 step directed-tests make directed-tests
 step directed-tests-unmended make directed-tests-unmended
+step mutant-tests make mutant-tests
 
 # Design, bench, coverage and mutants on the RTL
 step function-top signoff_step build/ci/function_top.log signoff/ornans_rle.toml \
