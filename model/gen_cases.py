@@ -469,6 +469,36 @@ def case_dr5(folder):
     return c.finish(folder)
 
 
+def case_record_reset_partial_link(folder):
+    """rec_rst_n pulses of 2 to 150 cycles while heavy fails keep the FIFO filled and the link
+    takes records at 30 to 70 percent, before and after each pulse."""
+    c = Case("record_reset_partial_link", seed=30)
+    c.map_number(0xE0)
+    c.gap(1)
+    last = 32 * 7 - 1
+    fails = c.random_fails(0, last, 0.004)
+
+    # Band 0's records reach the link from about row 36. From then on the link buffer is in
+    # use at every pulse, so each one finds its pointers at another entry. A pulse of 2 cycles
+    # still spans a rec_clk edge at the 8.0 ns clock.
+    pulses = [(2, 40), (7, 60), (3, 30), (150, 70), (4, 50), (12, 35), (2, 65), (25, 45),
+              (5, 55), (60, 30), (3, 70), (9, 50), (40, 40), (2, 60), (6, 35)]
+    c.link(50)
+    c.rows(0, 39, fails)
+    row = 40
+    for length, percent in pulses:
+        c.s.rec_reset(0)
+        c.idle(length)
+        c.s.rec_reset(1)
+        c.link(percent)
+        c.rows(row, row + 11, fails)
+        row += 12
+    c.rows(row, last, fails)
+    c.flush()
+    c.wait_gap()
+    return c.finish(folder)
+
+
 def case_dr6(folder):
     """Second review case 3 clusters, the DR-6 pattern and a DR-8 burst."""
     c = Case("dr6", seed=26, light=True, min_burst=200)
@@ -724,6 +754,7 @@ CASES = {
     "dr3": case_dr3,
     "dr4": case_dr4,
     "dr5": case_dr5,
+    "record_reset_partial_link": case_record_reset_partial_link,
     "dr6": case_dr6,
     "dr11": case_dr11,
     "review": case_review,

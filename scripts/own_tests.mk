@@ -7,6 +7,7 @@ OWN_BENCH = $(PYTHON) scripts/own_bench.py
 
 # Cases of our own for the top's bench, made by model/gen_cases.py beside the locked ones
 OWN_CASES := high_band_loss
+OWN_CASES += record_reset_partial_link
 
 # Access checker sources for each level's bench
 ACCESS_CHECK_rle_part := tests/access/macro_pin_check.sv tests/access/partition_access_check.sv
@@ -46,6 +47,7 @@ $(OWN)/access_ornans_rle/passed: $(OWN_SOURCES) $(ACCESS_CHECK_ornans_rle) $(wil
 
 # Each mutant of sign-off's draw that the benches let through, as a patch on a copy of the RTL,
 # must fail the test made for it, with that test's message, where the clean RTL passes.
+# The link buffer's tail reset is a fault reported from outside that draw.
 # mutant_test LEVEL, PATCH, BENCH OPTIONS, MESSAGE
 MUTANTS := tests/cases/mutants
 mutant_test = $(OWN_BENCH) --level $(1) --out $(OWN)/mutant_$(basename $(notdir $(2))) --patch $(MUTANTS)/$(2) \
@@ -61,7 +63,9 @@ mutant-tests: own-cases access-check directed-tests
 	$(call mutant_test,ornans_rle,ornans_rle_8_done_band_bit_8.patch,$(addprefix --run +test=,$(OWN_CASES)),CHECK FAILED.*overflow record b[0-9a-f]{15} ends before it starts)
 	$(call mutant_test,rle_part,ornans_rle_101_first_map_open_clear.patch, \
 	    --bench $(REPEATED_MAP_BENCH) --run +test=repeated_map,CHECK FAILED.*overflow record [0-9a-f]+ has first map 5 band 3[^0-9])
-	@echo "mutant-tests: all five mutants failed their tests as they must"
+	$(call mutant_test,ornans_rle,ornans_rle_link_buffer_tail_reset.patch, \
+	    --run +test=record_reset_partial_link,CHECK FAILED.*partition [0-3] sent record [0-9a-f]{16} that the model does not have at or after its place)
+	@echo "mutant-tests: all six mutants failed their tests as they must"
 
 # Directed benches of our own, for rules that the locked benches can't drive: a map number used
 # twice, and reset pins that overlap between clock edges
