@@ -1971,7 +1971,12 @@ and the directed ones in about a minute.
        ``high_band_loss`` makes partition 3 lose records in band 256, where 24 adjacent columns
        close three runs each with the link ready, and in bands 300 to 303, which pass the engine
        under ``stop`` with the link stalled. Every overflow record of partition 3 then ends at a
-       band whose number has bit 8 set, which no locked case does.
+       band whose number has bit 8 set, which no locked case does. Case
+       ``record_reset_partial_link`` pulses ``rec_rst_n`` 15 times, for 2 to 150 cycles, while
+       random fails keep the FIFO filled and ``link_ready`` is high in 30 to 70% of the cycles
+       before and after each pulse. Each pulse then finds the link buffer's pointers at another
+       entry, and after release the records read again from the committed pointer must leave
+       the buffer in order.
    * - ``make access-check``
      - the checkers of ``tests/access/``, bound into the SRAM wrappers, ``rle_part`` and
        ``ornans_rle`` with ``bind``, on every run of both benches and on our own cases. A checker
@@ -1980,7 +1985,9 @@ and the directed ones in about a minute.
    * - ``make mutant-tests``
      - the mutants that sign-off's draw of clean run c7 left alive, each a patch in
        ``tests/cases/mutants/`` applied to a copy of the RTL. Each must fail the test made for
-       it with that test's message, while the clean RTL passes both tests.
+       it with that test's message, while the clean RTL passes both tests. A fault reported
+       from outside that draw, the link buffer's tail pointer left out of the read side's
+       reset, is kept there too.
    * - ``make directed-tests``
      - the directed benches of ``tests/directed/``, for rules that the sign-off benches can't
        drive, because they name a map by its number and move the reset pins only on clock

@@ -638,3 +638,60 @@ mutant to a copy of the RTL, and ``make mutant-tests`` requires the directed ben
 
 The clean RTL passes the same bench (``make directed-tests``). Sign-off's draw will still list
 101, as it lists 8 and 12.
+
+
+Link buffer tail pointer
+------------------------
+
+A fault outside sign-off's draw was reported for the FIFO's read side. The link buffer's tail
+pointer is left out of the read side's reset, while its head pointer and count clear:
+
+.. code-block:: text
+
+   rtl/record_fifo_read.sv:146, in the if (!rst_n) branch of the link buffer's pointers:
+   'tail_q <= '0;' becomes ';'
+
+After ``rec_rst_n`` alone, taken while the tail pointer is not 0, the buffer writes its records
+to one entry and reads them from another, so the link sends stale records as soon as it stalls
+with a read in flight. The twelve locked top runs pass with it. Their three ``rec_rst_n`` pulses
+(one in ``dr3``, two in ``dr5``) all find the tail pointer at 0, because the buffer took a
+multiple of four records (4 or 8) since the reset before.
+
+Case ``record_reset_partial_link`` (``make own-cases``) pulses ``rec_rst_n`` 15 times, for 2 to
+150 cycles, with random fails at a density of 0.004 in one map of seven bands and ``link_ready``
+high in 30 to 70% of the cycles before and after each pulse.
+``tests/cases/mutants/ornans_rle_link_buffer_tail_reset.patch`` applies the fault to a copy of
+the RTL, and ``make mutant-tests`` requires the case to fail on it with a record that the model
+does not have at or after its place:
+
+.. code-block:: text
+
+   FAIL record_reset_partial_link    0.2 s  CHECK FAILED at time 5477000: partition 2 sent record 2e01e0000a0000a0 that the model does not have at or after its place 9
+   runs: 0 of 1 pass at clk 8 ns (build/own/mutant_ornans_rle_link_buffer_tail_reset)
+   own_bench: the copy fails as it must, in record_reset_partial_link
+   mutant-tests: all six mutants failed their tests as they must
+
+The first failure follows the first pulse by 85 ns. To see that the case does not rest on one
+timing, we ran it with seeds 1 to 8 (each gives ``rec_clk`` another phase and the link another
+pattern) at both main clock periods, with a probe bound into the read side that counts the
+buffer's reads from an entry other than the oldest one written:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 48
+
+   * - Main clock period
+     - Clean RTL
+     - With the fault
+   * - 8.0 ns
+     - 8 of 8 seeds pass
+     - 8 of 8 seeds fail, 8 to 13 of the 15 pulses followed by stale records (13 with seed 1)
+   * - 8.695 ns
+     - 8 of 8 seeds pass
+     - 8 of 8 seeds fail, 10 to 13 of the 15 pulses followed by stale records
+
+On the clean RTL, 9 to 15 of the 15 pulses find the tail pointer away from 0 with the buffer
+read again before the next pulse, so each of them would show the fault on its own. The numbers
+come from commit 80da902 in Verilator 5.046, on which ``make own-cases`` (2 of 2 runs) and
+``make mutant-tests`` passed. The probe was not kept, and sign-off was not run for this
+record. Sign-off's draw does not contain this fault, so it will not list it.
