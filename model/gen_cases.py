@@ -711,6 +711,36 @@ def case_high_band_loss(folder):
     return c.finish(folder)
 
 
+def case_fifo_last_entry(folder):
+    """Overflow records take the stalled FIFO's last entry and no more. In each map every partition
+    closes a run in every column from column start on, so run records fill the empty FIFO one a
+    cycle to 255 at about the time that the band's overflow records are made. The start steps by 2
+    from 240 to 270, and from 252 to 259 the overflow records meet the last run grants. A reset of
+    rec_clk alone with the link still stalled then makes the read side fetch the oldest record
+    again from the FIFO entry that a 257th record would overwrite."""
+    c = Case("fifo_last_entry", seed=30)
+    c.gap(0)
+    for index, start in enumerate(range(240, 271, 2)):
+        c.map_number(0xE0 + index)
+        c.link(0)
+        fails = {column: [10] for column in range(ALL_COLUMNS) if column % COLUMNS_PER_PARTITION >= start}
+        c.rows(0, 31, fails)
+        c.flush()
+
+        # rec_rst_n held in even maps, pulsed in test mode in odd ones
+        c.idle(800)
+        if index % 2:
+            c.s.test_mode_rec_reset()
+        else:
+            c.s.rec_reset(0)
+            c.idle(30)
+            c.s.rec_reset(1)
+        c.idle(20)
+        c.link(100)
+        c.wait_gap(400)
+    return c.finish(folder)
+
+
 CASES = {
     "workload": case_workload,
     "random_1": lambda folder: random_case(folder, "random_1", 1, density=0.002, dense_columns=4,
@@ -728,6 +758,7 @@ CASES = {
     "dr11": case_dr11,
     "review": case_review,
     "high_band_loss": case_high_band_loss,
+    "fifo_last_entry": case_fifo_last_entry,
 }
 
 

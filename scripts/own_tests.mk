@@ -7,6 +7,7 @@ OWN_BENCH = $(PYTHON) scripts/own_bench.py
 
 # Cases of our own for the top's bench, made by model/gen_cases.py beside the locked ones
 OWN_CASES := high_band_loss
+OWN_CASES += fifo_last_entry
 
 # Access checker sources for each level's bench
 ACCESS_CHECK_rle_part := tests/access/macro_pin_check.sv tests/access/partition_access_check.sv
@@ -44,12 +45,17 @@ $(OWN)/access_ornans_rle/passed: $(OWN_SOURCES) $(ACCESS_CHECK_ornans_rle) $(wil
 	    $(addprefix --run +test=,$(OWN_CASES))
 	@touch $@
 
-# Each mutant of sign-off's draw that the benches let through, as a patch on a copy of the RTL,
-# must fail the test made for it, with that test's message, where the clean RTL passes.
+# Each mutant of sign-off's draw that the benches let through, and each fault reported from
+# outside that draw, as a patch on a copy of the RTL, must fail the test made for it, with that
+# test's message, where the clean RTL passes.
 # mutant_test LEVEL, PATCH, BENCH OPTIONS, MESSAGE
 MUTANTS := tests/cases/mutants
 mutant_test = $(OWN_BENCH) --level $(1) --out $(OWN)/mutant_$(basename $(notdir $(2))) --patch $(MUTANTS)/$(2) \
     $(3) --expect-fail '$(4)'
+
+# The RTL's own assertion stops a run at the first write into a full FIFO, before the ports can
+# show it, so the FIFO fault's run goes on past its assertion failures.
+PAST_ASSERTIONS := +verilator+error+limit+100
 
 mutant-tests: own-cases access-check directed-tests
 	$(call mutant_test,rle_part,rle_part_106_record_read.patch,$(addprefix --with ,$(ACCESS_CHECK_rle_part)) \
@@ -61,7 +67,9 @@ mutant-tests: own-cases access-check directed-tests
 	$(call mutant_test,ornans_rle,ornans_rle_8_done_band_bit_8.patch,$(addprefix --run +test=,$(OWN_CASES)),CHECK FAILED.*overflow record b[0-9a-f]{15} ends before it starts)
 	$(call mutant_test,rle_part,ornans_rle_101_first_map_open_clear.patch, \
 	    --bench $(REPEATED_MAP_BENCH) --run +test=repeated_map,CHECK FAILED.*overflow record [0-9a-f]+ has first map 5 band 3[^0-9])
-	@echo "mutant-tests: all five mutants failed their tests as they must"
+	$(call mutant_test,ornans_rle,ornans_rle_fifo_in_flight_start.patch, \
+	    --run '+test=fifo_last_entry $(PAST_ASSERTIONS)',CHECK FAILED.*record [0-9a-f]{16} offered before rec_rst_n was not offered again first)
+	@echo "mutant-tests: all six mutants failed their tests as they must"
 
 # Directed benches of our own, for rules that the locked benches can't drive: a map number used
 # twice, and reset pins that overlap between clock edges
