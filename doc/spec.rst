@@ -1971,7 +1971,12 @@ and the directed ones in about a minute.
        ``high_band_loss`` makes partition 3 lose records in band 256, where 24 adjacent columns
        close three runs each with the link ready, and in bands 300 to 303, which pass the engine
        under ``stop`` with the link stalled. Every overflow record of partition 3 then ends at a
-       band whose number has bit 8 set, which no locked case does.
+       band whose number has bit 8 set, which no locked case does. Case ``fifo_last_entry``
+       fills the FIFO with run records while the link is stalled, in 16 maps whose runs start at
+       column 240 to 270 of every partition, so that in some maps the band's overflow records
+       meet the last run grants and one takes the FIFO's last entry. A reset of ``rec_clk``
+       alone then makes the read side fetch the oldest record again, which a write into the full
+       FIFO would have overwritten.
    * - ``make access-check``
      - the checkers of ``tests/access/``, bound into the SRAM wrappers, ``rle_part`` and
        ``ornans_rle`` with ``bind``, on every run of both benches and on our own cases. A checker

@@ -638,3 +638,44 @@ mutant to a copy of the RTL, and ``make mutant-tests`` requires the directed ben
 
 The clean RTL passes the same bench (``make directed-tests``). Sign-off's draw will still list
 101, as it lists 8 and 12.
+
+
+Arbiter fault outside the draw
+------------------------------
+
+A one-line fault in the arbiter was reported from outside sign-off's draw, and every CI test
+passed with it. In ``record_arbiter.sv`` the count of grants in flight (``fifo_in_flight``, 4
+bits) starts at all ones instead of 0, so it reads 15 with no grant in flight and one less than
+the grants otherwise. The room check for overflow and error records then holds them out while
+the level is 241 to 255 and nothing is in flight, which only changes which records are lost. With
+grants in flight it allows one record too many: when the last run grants bring the FIFO to 255
+and two overflow records wait, the first takes the last entry and the second is written into the
+full FIFO (the 257th record), over the entry at the committed read pointer.
+
+While the link is stalled the read side already holds that entry in its link register, so the
+link still sends the old record and nothing shows at the ports until the read side fetches the
+entry again. A reset of ``rec_clk`` alone does that, and the interface requires the withdrawn
+record to be offered again first. Case ``fifo_last_entry`` stalls the link in 16 maps, fills the
+empty FIFO with one run a column from column 240 to 270 (in steps of 2) of every partition, and
+resets ``rec_clk`` alone after each band, by ``rec_rst_n`` held low or pulsed in test mode in
+turn. With the fault, the maps starting at columns 252 to 258 overfill the FIFO, and the first
+fails at the link:
+
+.. code-block:: text
+
+   FAIL fifo_last_entry         1.2 s  [105484000] %Error: record_fifo_write.sv:97: Assertion failed in ornans_rle_tb.dut.u_record_fifo.u_write: 'assert' failed.
+   CHECK FAILED at time 107687000: record 2e67e00005000050 offered before rec_rst_n was not offered again first (got ae60001cc00000b4)
+   BENCH FAIL 11 checks failed, first: record 2e67e00005000050 offered before rec_rst_n was not offered again first (got ae60001cc00000b4)
+   own_bench: the copy fails as it must, in fifo_last_entry
+   mutant-tests: all six mutants failed their tests as they must
+
+The RTL's assertion that the FIFO is never written when full runs in these Verilator builds and
+stops the run at the overfill, before the ports show it. The test's run therefore raises the
+simulator's error limit to go on past it, and ``make mutant-tests`` accepts only the bench's
+check at the link. The same run built without assertions fails with the same first check. The
+fault is kept as ``tests/cases/mutants/ornans_rle_fifo_in_flight_start.patch``.
+
+The clean RTL passes the case at both speed grades' main clock periods (8.0 ns and 8.695 ns) and
+rec_clk phases of seeds 1 to 3, and the fault fails it at both periods. ``make own-cases`` and
+``make mutant-tests`` passed on commit 61ee835 in Verilator 5.046, the case taking about 1 s of
+the 2 min 20 s. Sign-off was not run for this record.
