@@ -1976,7 +1976,11 @@ and the directed ones in about a minute.
        random fails keep the FIFO filled and ``link_ready`` is high in 30 to 70% of the cycles
        before and after each pulse. Each pulse then finds the link buffer's pointers at another
        entry, and after release the records read again from the committed pointer must leave
-       the buffer in order.
+       the buffer in order. Case ``fifo_last_entry`` fills the FIFO with run records while the
+       link is stalled, in 16 maps whose runs start at column 240 to 270 of every partition, so
+       that in some maps the band's overflow records meet the last run grants and one takes the
+       FIFO's last entry. A reset of ``rec_clk`` alone then makes the read side fetch the oldest
+       record again, which a write into the full FIFO would have overwritten.
    * - ``make access-check``
      - the checkers of ``tests/access/``, bound into the SRAM wrappers, ``rle_part`` and
        ``ornans_rle`` with ``bind``, on every run of both benches and on our own cases. A checker
@@ -1985,9 +1989,9 @@ and the directed ones in about a minute.
    * - ``make mutant-tests``
      - the mutants that sign-off's draw of clean run c7 left alive, each a patch in
        ``tests/cases/mutants/`` applied to a copy of the RTL. Each must fail the test made for
-       it with that test's message, while the clean RTL passes both tests. A fault reported
-       from outside that draw, the link buffer's tail pointer left out of the read side's
-       reset, is kept there too.
+       it with that test's message, while the clean RTL passes both tests. Two faults reported
+       from outside that draw are kept there too: the link buffer's tail pointer left out of
+       the read side's reset, and the arbiter's count of grants in flight started at all ones.
    * - ``make directed-tests``
      - the directed benches of ``tests/directed/``, for rules that the sign-off benches can't
        drive, because they name a map by its number and move the reset pins only on clock
