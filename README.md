@@ -234,6 +234,16 @@ plan, the hand-off views and `make signoff` from a clean checkout.
   change only power, the top case `high_band_loss` catches 8, and the directed bench
   `rle_part_repeated_map_tb` catches 101 (`make mutant-tests`, `runs/mutants.rst`). Mutant 29, a survivor in c7 and c8, has been proved equivalent in some runs but not within
   sign-off's 20 s of processor time in most, and 90 is as in earlier releases.
+- Two faults from outside sign-off's draw passed every CI test: the link buffer's tail pointer
+  left out of the read side's reset, and the arbiter's count of grants in flight started at all
+  ones. The top cases `record_reset_partial_link` and `fifo_last_entry` now catch them
+  (`make mutant-tests`). The second fault shows at the ports only through the 257th record that
+  it writes into a full FIFO, and only after a reset of `rec_clk` alone fetches the overwritten
+  entry again. Its other effect, overflow and error records held out while the level is 241 to
+  255 with no grant in flight, changes only which records are lost, and no test checks the room
+  check's exactness at the ports. `fifo_last_entry` meets the overfill in maps whose runs start
+  at columns 252 to 258, so a change of a dozen cycles in the FIFO's latency could move the
+  window out of its 240 to 270 sweep without the clean run noticing.
 - Both benches now have the twelve runs that sign-off allows, so a new case must join an
   existing run of the project's own cases.
 - The power of the banks (4.78 mW per partition) and the transposer's registers (4.41 mW) is
@@ -303,7 +313,7 @@ Verilator, Yosys, OpenROAD and KLayout. `build/` holds every output and is not c
 | `make cross-level-checks-bad`, `make own-checks-bad` | each own check on inputs it must fail |
 | `make own-cases` | the top's bench on cases of our own beside the locked ones |
 | `make access-check` | both benches with the access checkers bound in, which fail a run at any SRAM access or clock gate enable that is not needed |
-| `make mutant-tests` | the survivors of sign-off's mutants check kept in `tests/cases/mutants/`, each of which must fail its test on a copy of the RTL |
+| `make mutant-tests` | the survivors of sign-off's mutants check, and faults from outside its draw, kept in `tests/cases/mutants/`, each of which must fail its test on a copy of the RTL |
 | `make directed-tests` | directed benches in `tests/directed/` for a map number used twice at the partition and for overlapping reset pins at the top |
 | `make directed-tests-unmended` | each directed bench on a copy of the RTL without the fix it covers (`tests/cases/unmended/`), which it must fail |
 | `make pin-table` | the pin tables of the integration notes, from the top's final DEF |
