@@ -242,8 +242,8 @@ plan, the hand-off views and `make signoff` from a clean checkout.
   entry again. Its other effect, overflow and error records held out while the level is 241 to
   255 with no grant in flight, changes only which records are lost, and no test checks the room
   check's exactness at the ports. `fifo_last_entry` meets the overfill in maps whose runs start
-  at columns 252 to 258, so a change of a dozen cycles in the FIFO's latency could move the
-  window out of its 240 to 270 sweep without the clean run noticing.
+  at columns 252 to 258, so a change in the FIFO path's latency that moves this window by more
+  than about 12 columns would take it out of the 240 to 270 sweep without the clean run noticing.
 - Both benches now have the twelve runs that sign-off allows, so a new case must join an
   existing run of the project's own cases.
 - The power of the banks (4.78 mW per partition) and the transposer's registers (4.41 mW) is
