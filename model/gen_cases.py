@@ -105,6 +105,11 @@ class Case:
     def link(self, percent):
         self.s.link(percent)
 
+    def rec_reset_pulse(self, cycles):
+        self.s.rec_reset(0)
+        self.idle(cycles)
+        self.s.rec_reset(1)
+
     def random_fails(self, first, last, density, columns=range(ALL_COLUMNS)):
         fails = {}
         for row in range(first, last + 1):
@@ -487,9 +492,7 @@ def case_record_reset_partial_link(folder):
     c.rows(0, 39, fails)
     row = 40
     for length, percent in pulses:
-        c.s.rec_reset(0)
-        c.idle(length)
-        c.s.rec_reset(1)
+        c.rec_reset_pulse(length)
         c.link(percent)
         c.rows(row, row + 11, fails)
         row += 12
@@ -762,9 +765,7 @@ def case_fifo_last_entry(folder):
         if index % 2:
             c.s.test_mode_rec_reset()
         else:
-            c.s.rec_reset(0)
-            c.idle(30)
-            c.s.rec_reset(1)
+            c.rec_reset_pulse(30)
         c.idle(20)
         c.link(100)
         c.wait_gap(400)
