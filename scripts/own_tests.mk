@@ -65,7 +65,7 @@ mutant-tests: own-cases access-check directed-tests
 	    --design-runs,access check: .*feed input gate enabled)
 	$(call mutant_test,ornans_rle,ornans_rle_12_record_write_register.patch, \
 	    $(addprefix --with ,$(ACCESS_CHECK_ornans_rle)) --run +test=workload,access check: .*u_part2.u_run_engine.u_record_low.*B_MEN enabled)
-	$(call mutant_test,ornans_rle,ornans_rle_8_done_band_bit_8.patch,$(addprefix --run +test=,$(OWN_CASES)),CHECK FAILED.*overflow record b[0-9a-f]{15} ends before it starts)
+	$(call mutant_test,ornans_rle,ornans_rle_8_done_band_bit_8.patch,--run +test=high_band_loss,CHECK FAILED.*overflow record b[0-9a-f]{15} ends before it starts)
 	$(call mutant_test,rle_part,ornans_rle_101_first_map_open_clear.patch, \
 	    --bench $(REPEATED_MAP_BENCH) --run +test=repeated_map,CHECK FAILED.*overflow record [0-9a-f]+ has first map 5 band 3[^0-9])
 	$(call mutant_test,ornans_rle,ornans_rle_link_buffer_tail_reset.patch, \
