@@ -241,7 +241,7 @@ plan, the hand-off views and `make signoff` from a clean checkout.
   it writes into a full FIFO, and only after a reset of `rec_clk` alone fetches the overwritten
   entry again. Its other effect, overflow and error records held out while the level is 241 to
   255 with no grant in flight, changes only which records are lost, and no test checks the room
-  check's exactness at the ports. `fifo_last_entry` meets the overfill in maps whose runs start
+  check's exactness at the ports. `fifo_last_entry` meets the overfill (commit 61ee835, `runs/mutants.rst`) in maps whose runs start
   at columns 252 to 258, so a change in the FIFO path's latency that moves this window by more
   than about 12 columns would take it out of the 240 to 270 sweep without the clean run noticing.
 - Both benches now have the twelve runs that sign-off allows, so a new case must join an
