@@ -703,11 +703,21 @@ Arbiter fault outside the draw
 A one-line fault in the arbiter was reported from outside sign-off's draw, and every CI test
 passed with it. In ``record_arbiter.sv`` the count of grants in flight (``fifo_in_flight``, 4
 bits) starts at all ones instead of 0, so it reads 15 with no grant in flight and one less than
-the grants otherwise. The room check for overflow and error records then holds them out while
-the level is 241 to 255 and nothing is in flight, which only changes which records are lost. With
-grants in flight it allows one record too many: when the last run grants bring the FIFO to 255
-and two overflow records wait, the first takes the last entry and the second is written into the
-full FIFO (the 257th record), over the entry at the committed read pointer.
+the grants otherwise. The fault shows at the ports in two ways.
+
+With no grant in flight, the room check for overflow and error records (``fifo_claim``, the FIFO
+level plus the count) finds no room from level 241 on, so it holds those records out while the
+level is 241 to 255. With the link stalled the read pointer does not move, so they wait while the
+FIFO still has free entries. The interface document (section Arbiter, FIFO and stop) states that
+the room check is exact apart from the lag of the synchronized read pointer and that these
+records may take the last entry, so a stalled FIFO that stops short of its last entry with such
+records waiting breaks a stated rule, without any reset of ``rec_clk``. This effect is read from
+the RTL; no case of our own checks it, and this record has no run of it.
+
+With grants in flight the count allows one record too many: when the last run grants bring the
+FIFO to 255 and two overflow records wait, the first takes the last entry and the second is
+written into the full FIFO (the 257th record), over the entry at the committed read pointer.
+Case ``fifo_last_entry`` checks this effect, as follows.
 
 While the link is stalled the read side already holds that entry in its link register, so the
 link still sends the old record and nothing shows at the ports until the read side fetches the

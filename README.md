@@ -234,16 +234,19 @@ plan, the hand-off views and `make signoff` from a clean checkout.
   change only power, the top case `high_band_loss` catches 8, and the directed bench
   `rle_part_repeated_map_tb` catches 101 (`make mutant-tests`, `runs/mutants.rst`). Mutant 29, a survivor in c7 and c8, has been proved equivalent in some runs but not within
   sign-off's 20 s of processor time in most, and 90 is as in earlier releases.
-- Two faults from outside sign-off's draw passed every CI test: the link buffer's tail pointer
+- `make mutant-tests` holds two faults from outside sign-off's draw, and the top cases
+  `record_reset_partial_link` and `fifo_last_entry` catch them: the link buffer's tail pointer
   left out of the read side's reset, and the arbiter's count of grants in flight started at all
-  ones. The top cases `record_reset_partial_link` and `fifo_last_entry` now catch them
-  (`make mutant-tests`). The second fault shows at the ports only through the 257th record that
-  it writes into a full FIFO, and only after a reset of `rec_clk` alone fetches the overwritten
-  entry again. Its other effect, overflow and error records held out while the level is 241 to
-  255 with no grant in flight, changes only which records are lost, and no test checks the room
-  check's exactness at the ports. `fifo_last_entry` meets the overfill (commit 61ee835, `runs/mutants.rst`) in maps whose runs start
-  at columns 252 to 258, so a change in the FIFO path's latency that moves this window by more
-  than about 12 columns would take it out of the 240 to 270 sweep without the clean run noticing.
+  ones. The arbiter fault shows at the ports in two ways. With no grant in flight the count reads
+  15, so the room check holds overflow and error records out from FIFO level 241: with the link
+  stalled they wait while the FIFO still has free entries, where they must take entries up to the
+  last (`doc/interface.rst`, section Arbiter, FIFO and stop). With grants in flight it writes a
+  257th record over the oldest, which reaches the link once a reset of `rec_clk` alone fetches
+  that entry again. `fifo_last_entry` checks the second, and no case of our own checks the first.
+  `fifo_last_entry` meets the overfill in maps whose runs start at columns 252 to 258 (commit
+  61ee835, `runs/mutants.rst`), so a change in the FIFO path's latency that moves this window by
+  more than about 12 columns would take it out of the 240 to 270 sweep without the clean run
+  noticing.
 - Both benches now have the twelve runs that sign-off allows, so a new case must join an
   existing run of the project's own cases.
 - The power of the banks (4.78 mW per partition) and the transposer's registers (4.41 mW) is
