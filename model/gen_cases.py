@@ -748,9 +748,9 @@ def case_fifo_last_entry(folder):
     """Overflow records take the stalled FIFO's last entry and no more. In each map every partition
     closes a run in every column from column start on, so run records fill the empty FIFO one a
     cycle to 255 at about the time that the band's overflow records are made. The start steps by 2
-    from 240 to 270, and from 252 to 259 the overflow records meet the last run grants. A reset of
-    rec_clk alone with the link still stalled then makes the read side fetch the oldest record
-    again from the FIFO entry that a 257th record would overwrite."""
+    from 240 to 270, and in the maps that start at 252 to 258 the overflow records meet the last run
+    grants. A reset of rec_clk alone with the link still stalled then makes the read side fetch the
+    oldest record again from the FIFO entry that a 257th record would overwrite."""
     c = Case("fifo_last_entry", seed=30)
     c.gap(0)
     for index, start in enumerate(range(240, 271, 2)):
